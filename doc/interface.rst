@@ -30,7 +30,7 @@ The parameters below are fixed for the design.
    Name               Value    Meaning
    =================  =======  ==============================================
    ``N_STOPS``        8        ring stops, one agent each
-   ``BEAT_DEPTH``     4        beats in each injection and ejection buffer
+   ``BEAT_DEPTH``     5        beats in each injection and ejection buffer
    ``F_DAT``          24       slots in the data-ring frame
    ``F_SNP``          25       slots in the snoop-ring frame
    ``RQ_DEPTH``       8        request-queue entries per stop
@@ -40,8 +40,8 @@ The parameters below are fixed for the design.
    ``OP_RD_CREDITS``  2        OP read-buffer entries per stop
    ``OP_WB_CREDITS``  1        OP writeback entries per stop
    ``OP_ENTRIES``     24       OP entries (16 read, 8 writeback)
-   ``TILE_CHAINS``    16       scan chains per tile
-   ``TOP_CHAINS``     24       scan chains of the top's own logic
+   ``TILE_CHAINS``    19       scan chains per tile
+   ``TOP_CHAINS``     27       scan chains of the top's own logic
    =================  =======  ==============================================
 
 2 Top-level ports (``ring_top``)
@@ -89,11 +89,11 @@ occupies bits ``[s*W +: W]`` of a vector of width ``8*W``.
    ``reg_rsp_error``       out    1      ``clk_reg``   access failed (section 5.3)
    ``test_mode``           in     1      static        1 in capture and shift
    ``scan_en``             in     1      static        1 in shift
-   ``scan_in``             in     152    shift         chains 0 to 127 tiles, 128 to 151 top
-   ``scan_out``            out    152    shift         chain outputs
+   ``scan_in``             in     179    shift         chains 0 to 151 tiles, 152 to 178 top
+   ``scan_out``            out    179    shift         chain outputs
    ======================  =====  =====  ============  =====================================
 
-Tile ``s`` owns scan chains ``16*s`` to ``16*s+15``.
+Tile ``s`` owns scan chains ``19*s`` to ``19*s+18``.
 
 3 Tile ports (``ring_tile``)
 ============================
@@ -137,8 +137,8 @@ the spine can route each field in bit order.
    ``regring_out_data``      out    8      ``clk_reg``   flit data
    ``test_mode``             in     1      static        test mode
    ``scan_en``               in     1      static        shift enable
-   ``scan_in``               in     16     shift         chain inputs
-   ``scan_out``              out    16     shift         chain outputs, tied low in the RTL
+   ``scan_in``               in     19     shift         chain inputs
+   ``scan_out``              out    19     shift         chain outputs, tied low in the RTL
    ========================  =====  =====  ============  ==================================
 
 The ``op_*`` signals travel between each tile and the OP through pipeline
@@ -453,10 +453,10 @@ when its CR is sent. Each freed entry returns its credit to the stop.
 
 An SNP is retried when any stop answered RETRY. A retried read is reissued at
 once, without counting, if a writeback of its line was issued after the read's
-last issue. Otherwise it is reissued with a new stamp while it has been
-retried fewer than two times, and is parked after the second retry. A parked
-read is issued directly after the SNP of the next writeback of its line, and
-its CR then has bit 62 set.
+last issue. Otherwise it is reissued with a new stamp, at most twice in
+all, so a read whose SNP returns retried after its second counted reissue is
+parked. A parked read is issued directly after the SNP of the next writeback
+of its line, and its CR then has bit 62 set.
 
 7.5 Request credits
 -------------------

@@ -1,0 +1,23 @@
+// ============================================================================
+// reset_pipe.sv : register pipeline for a synchronized reset
+// ============================================================================
+
+module reset_pipe #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic [STAGES-1:0] stage;
+
+  // The stages carry the reset itself, so they have none of their own. The
+  // reset inputs must stay asserted for longer than the pipeline is deep.
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], rst_in_n};
+  end
+
+  assign rst_out_n = stage[STAGES-1];
+
+endmodule

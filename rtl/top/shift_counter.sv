@@ -1,0 +1,29 @@
+// ============================================================================
+// shift_counter.sv : test-clock phase counter for the shift clocks
+// ============================================================================
+
+module shift_counter (
+  input  logic       clk_test,
+  input  logic       test_mode,
+  output logic [3:0] phase_enable
+);
+
+  logic [1:0] phase;
+
+  always_ff @(posedge clk_test) begin
+    if (!test_mode) begin
+      phase <= 2'd0;
+    end
+    else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // one enable per shift clock group
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      phase_enable[group] = (phase == 2'(group));
+    end
+  end
+
+endmodule
