@@ -1,0 +1,105 @@
+# ============================================================================
+# scan_stitch.tcl : placement-ordered scan chains on the scan ports
+# ============================================================================
+
+# The chains are cut from the die in strips of equal flop count that stand
+# on the edge where the scan ports are, chain 0 first from the west or north.
+# Each chain runs away from that edge through one half of its strip and back
+# through the other, so it starts and ends near its ports.
+set block [ord::get_db_block]
+
+# ============================================================================
+# Scan flops and ports
+# ============================================================================
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] findMTerm SE] ne "NULL"} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+set chain_count 0
+foreach port [$block getBTerms] {
+  if {[regexp "^${scan_in_port}\\\[(\\d+)\\\]$" [$port getName] -> chain]} {
+    set chain_count [expr {max($chain_count, $chain + 1)}]
+  }
+}
+
+set flop_count [llength $flops]
+if {$chain_count == 0 || $flop_count > $chain_count * $scan_chain_limit} {
+  error "scan: $flop_count flops do not fit $chain_count chains of $scan_chain_limit"
+}
+
+# ============================================================================
+# Chain order
+# ============================================================================
+
+# Coordinates across the strips and along them, both rising away from chain 0
+# and from the start edge.
+switch $scan_start_edge {
+  south { set across 1; set along 2; set across_sign  1; set along_sign  1 }
+  north { set across 1; set along 2; set across_sign  1; set along_sign -1 }
+  west  { set across 2; set along 1; set across_sign -1; set along_sign  1 }
+  east  { set across 2; set along 1; set across_sign -1; set along_sign -1 }
+  default { error "scan: no start edge $scan_start_edge" }
+}
+set flops [lmap flop $flops {
+  list [lindex $flop 0] [expr {$across_sign * [lindex $flop $across]}] [expr {$along_sign * [lindex $flop $along]}]
+}]
+
+set flops [lsort -integer -increasing -index 1 $flops]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+  set strip  [lrange $flops $first [expr {$first + $length - 1}]]
+  set half   [expr {($length + 1) / 2}]
+  set out    [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set back   [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  lappend chains [lmap flop [concat $out $back] {lindex $flop 0}]
+  incr first $length
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+# The RTL ties each scan output low. The port is cut from that net first,
+# and the tie cell and port buffers left without loads are removed.
+proc free_scan_output {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $port disconnect
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      set input "NULL"
+    } elseif {[string match BUF* $master]} {
+      set input [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set previous [port_net "${scan_in_port}\[$chain\]"]
+  foreach inst [lindex $chains $chain] {
+    [$inst findITerm SI] connect $previous
+    set previous [pin_net $inst QN]
+  }
+
+  set out_port [$block findBTerm "${scan_out_port}\[$chain\]"]
+  free_scan_output $out_port
+  $out_port connect $previous
+}
+
+puts "scan stitch: $flop_count flops on $chain_count chains of [llength [lindex $chains end]] to [llength [lindex $chains 0]]"

@@ -1,0 +1,129 @@
+# ============================================================================
+# setup.tcl : ring_top layout settings
+# ============================================================================
+
+# ============================================================================
+# Tile views
+# ============================================================================
+
+# The tile is a hardened macro at this level. Its abstract and timing views
+# come from the tile's own run.
+set tile_master   ring_tile
+set tile_lef      $::env(TILE_LEF)
+set tile_lib_slow $::env(TILE_LIB_SLOW)
+set tile_lib_fast $::env(TILE_LIB_FAST)
+
+read_lef $tile_lef
+read_liberty -corner slow $tile_lib_slow
+read_liberty -corner fast $tile_lib_fast
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site_name        asap7sc7p5t
+set core_margin      1.08
+
+# Stop number of the tile in each row, north to south. The ring is folded so
+# that no segment spans more than two rows.
+set stop_rows        {0 7 1 6 2 5 3 4}
+set tile_instance    {^g_stop\[(\d)\]\.u_tile$}
+
+# The spine carries, at any height, about two ring segments of 410 bits,
+# up to 176 scan wires and 160 ordering-point wires: some 1,180 vertical
+# wires. M5 and M7 give 36.4 tracks per um, and at 70% usable after straps
+# and vias that needs 46 um.
+set spine_width      45.0
+set tile_channel     5.0
+set north_margin     10.0
+set south_margin     10.0
+set east_margin      2.16
+
+# Tiles stand on a grid common to the M4 and M6 tracks, so that each tile's
+# west-edge pins lie on the top's tracks, and on the site grid across.
+set tile_grid_x      1.728
+set tile_grid_y      0.192
+set tile_halo_x      1.0
+set tile_halo_y      0.54
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layers_west  {M4 M6}
+set pin_layers_north {M5 M7}
+set pin_length       0.3
+
+# Scan pins stand over the spine, control pins over the tile column.
+set north_scan_span  {2.0 43.0}
+set north_ctrl_span  {48.0 108.0}
+set south_scan_span  {2.0 43.0}
+
+# ============================================================================
+# Placement regions
+# ============================================================================
+
+# Registers of the spine's units, found by instance name. The first group of
+# each pattern is the stop or segment number.
+set segment_instance {^g_stop\[(\d)\]\.u_segment\.}
+set monitor_instance {^g_stop\[(\d)\]\.u_monitor\.}
+set north_instance   {^(u_ordering_point|u_regring_master|u_top_registers|u_\w+_reset(_sync)?|u_shift_\w+|u_r\w+_mux\d)\.}
+
+# A unit's logic is claimed over at most this many nets from its registers,
+# never across a net of higher fanout.
+set claim_depth      40
+set claim_fanout     16
+
+set region_type      INCLUSIVE
+set region_density   0.45
+set monitor_width    12.0
+set segment_least_height 8.64
+set north_least_height   20.0
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set supply_pin_layer M9
+
+# Bumps stand on a 50 um grid, VDD and VSS alternating, with pads of 16 um.
+set bump_pitch       50.0
+set bump_pad         16.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_layer        M7
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_enable_port scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_chain_limit 400
+
+# Chains 0 to 127 belong to the tiles. The top stitches only its own.
+set scan_first_chain 128
+set scan_last_chain  151
+
+# The synchronizers' first stages and the shift clock counter stay off the
+# chains.
+set scan_exclude     {*first_stage* u_shift*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.55
