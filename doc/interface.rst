@@ -390,7 +390,12 @@ A table update writes every shadow table first, then TABLE_SWITCH. The OP
 then sets ``switch`` in the next slot of frame 0 on both rings, and each node
 copies its shadow tables to its active tables as that slot passes. The slot
 of frame 0 itself is handled with the new table. The OP clears ``switch``
-when the slot returns.
+when the slot returns. On the snoop ring no message crosses the OP, so every
+message is handled under one table. On the data ring a beat inserted before
+the switch that crosses the segment from stop 7 to stop 0 behind the marked
+slot can reach the slot's new owner full, so the ownership guarantee lapses
+for one revolution after a switch. No beat is lost, and the owner's wait is
+at most one further revolution.
 
 7.2 Snoop ring at a stop
 ------------------------
@@ -445,10 +450,13 @@ releases (below), then a retried read due for reissue, then the oldest stored
 read whose line is not busy.
 
 A line is busy from the issue of a read of it until that read's COMP_ACK, and
-while a read of it is parked. A writeback is never held for a busy line. When
-an SNP has returned and all eight responses of its stops are in, the OP sends
-the CR to stop 7 in its next owned slot and frees its credit of stop 7 when
-that CR is delivered. A read entry is freed at COMP_ACK, and a writeback entry
+while a read of it is parked. A writeback is never held for a busy line. The
+OP completes snoops in the order in which it issued them. A snoop is complete
+when its SNP has returned and all eight responses of its stops are in. A
+complete snoop without RETRY sends its CR to stop 7 in the next owned slot,
+and the OP frees its credit of stop 7 when that CR is delivered. CRs
+therefore reach stop 7 in issue order, so a read issued behind a writeback
+of its line finds that writeback's CR ahead of its own. A read entry is freed at COMP_ACK, and a writeback entry
 when its CR is sent. Each freed entry returns its credit to the stop.
 
 An SNP is retried when any stop answered RETRY. A retried read is reissued at

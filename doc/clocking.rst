@@ -1,0 +1,160 @@
+.. ==========================================================================
+.. clocking.rst : clocks, resets and test modes of the ring block
+.. ==========================================================================
+
+=========================================================
+Coherent ring interconnect: clocks, resets and test modes
+=========================================================
+
+1 Clocks
+========
+
+The ring logic runs on ``clk_ring`` and the register ring on ``clk_reg``,
+which is asynchronous to it. Scan shift runs in four groups on clocks that
+the top divides from ``clk_test``. The clocks are those in this table.
+
+.. table:: Clocks
+
+   ============================  ==========  ============================  ===================================
+   Clock                         Period      Source                        Clocks in
+   ============================  ==========  ============================  ===================================
+   ``clk_ring``                  0.943 ns    top port, 1.06 GHz            ring domain in ``func`` and
+                                                                           ``capture``
+   ``clk_reg``                   10 ns       top port, 100 MHz             register domain in ``func`` and
+                                                                           ``capture``
+   ``clk_test``                  1.25 ns     top port, 800 MHz, parked     shift clock generator
+                                             low outside shift
+   ``clk_shift<g>``              5 ns        shift clock generator,        both domains of group ``g`` in
+                                             200 MHz                       ``shift``
+   ``clk_shift`` (tile)          5 ns        tile ``clk_ring`` and         the whole tile in ``shift``
+                                             ``clk_reg`` ports
+   ============================  ==========  ============================  ===================================
+
+The four group clocks of the ring domain are balanced to one insertion delay
+in ``func`` and ``capture``, because every ring segment starts in one group
+and ends in another. Clock gates, clock multiplexers and synchronizers are
+instantiated through their wrapper modules.
+
+2 Shift clock generator
+=======================
+
+The generator holds a two-bit counter on ``clk_test`` and four clock gates
+fed by ``clk_test``. The counter advances on each rising edge of ``clk_test``.
+Gate ``g`` is enabled while the counter holds ``g``,
+so it passes one pulse of ``clk_test`` in four as ``clk_shift<g>``. The four
+shift clocks thus rise 1.25 ns apart, each a quarter of the shift period
+after the one before. Each pulse is high for half a ``clk_test`` period.
+Because a clock gate's output is low while its clock is low, all four shift
+clocks are low while ``clk_test`` is parked low.
+
+The counter's flops are not on a chain, and they use the library's flop with
+asynchronous clear, which clears them while ``test_mode`` is low. Since
+``clk_test`` is parked low whenever ``test_mode`` changes, the counter leaves
+its clear with no edge to race. The phase of the shift clocks is therefore
+fixed at the boundary. After ``test_mode`` rises, group ``g`` receives pulses
+4k + g + 1 of ``clk_test``, counted from 1. In the constraints each shift
+clock is a generated clock of ``clk_test`` with edges 2g + 1, 2g + 2 and
+2g + 9. The tester gives ``clk_test`` in bursts of whole multiples of four
+pulses, so every group shifts equally often and each burst starts with group
+0.
+
+3 Group clock multiplexers
+==========================
+
+The top holds two clock multiplexers for each group, one for the ring domain
+and one for the register domain. Selected by ``scan_en``, each passes the
+functional clock or ``clk_shift<g>``. Their outputs drive the ``clk_ring``
+and ``clk_reg`` ports of the two tiles of the group, and the multiplexers of
+group 0 also clock the top's own logic. The multiplexer wrapper is a plain
+selector with no glitch protection. It cannot glitch because
+``scan_en`` changes only while both of its inputs are low (Design review,
+DR-9).
+
+Changes of mode follow the sequence in this table, with every clock parked
+low between the steps.
+
+.. table:: Mode change sequence
+
+   ====  ====================================================================
+   Step  Action
+   ====  ====================================================================
+   1     park ``clk_ring``, ``clk_reg`` and ``clk_test`` low
+   2     raise ``test_mode``, which releases the shift clock counter
+   3     raise ``scan_en``
+   4     give ``clk_test`` in whole multiples of four pulses, then park it
+   5     lower ``scan_en``
+   6     give the capture pulses on ``clk_ring`` and ``clk_reg``, then park
+         them
+   7     repeat from step 3, or lower ``test_mode`` and start the functional
+         clocks
+   ====  ====================================================================
+
+4 Modes
+=======
+
+The three modes are set by ``test_mode`` and ``scan_en``. Each mode gives
+the two domains the clocks that this table lists.
+
+.. table:: Modes
+
+   ===========  =============  ===========  ==========================  ==========================
+   Mode         ``test_mode``  ``scan_en``  Ring domain                 Register domain
+   ===========  =============  ===========  ==========================  ==========================
+   ``func``     0              0            ``clk_ring``                ``clk_reg``
+   ``capture``  1              0            ``clk_ring``                ``clk_reg``
+   ``shift``    1              1            ``clk_shift<g>``            ``clk_shift<g>``
+   ===========  =============  ===========  ==========================  ==========================
+
+In ``capture`` and ``shift`` the reset ports drive the resets directly
+(section 6). In ``shift``, ``scan_en`` also opens every functional clock
+gate. Timing in ``shift`` holds ``scan_en`` at 1, so only the chain paths
+remain, and they never cross a group.
+
+5 Scan groups
+=============
+
+Each group is two tiles in neighbouring rows, and group 0 also holds the
+top's own chains. The scan ports of groups 0 and 1 are on the north edge and
+those of groups 2 and 3 on the south edge. The groups are those in this
+table, with chain numbers as in the Interface datasheet, section 2, and flop
+counts from the estimates of the Specification, section 16.
+
+.. table:: Scan groups
+
+   =====  =====  ====  ========================  ======  ======
+   Group  Stops  Rows  Chains                    Edge    Flops
+   =====  =====  ====  ========================  ======  ======
+   0      0, 7   0, 1  0 to 15, 112 to 151       north   23,500
+   1      1, 6   2, 3  16 to 31, 96 to 111       north   13,300
+   2      2, 5   4, 5  32 to 47, 80 to 95        south   13,300
+   3      3, 4   6, 7  48 to 63, 64 to 79        south   13,300
+   =====  =====  ====  ========================  ======  ======
+
+Group 0 holds the most flops, so its shift edge draws the highest peak
+current. Scan input and output ports are timed against the clock of their
+group.
+
+6 Resets
+========
+
+The top's ports ``rst_ring_n`` and ``rst_reg_n`` are asynchronous and active
+low. Each has a synchronizer in the top, on the clock of its domain in group
+0, built from two flops with synchronous data. The reset is therefore
+asserted and released through both stages while the clock runs. When
+``test_mode`` is high the synchronizer is bypassed and the port drives the
+reset directly.
+
+Every ring-domain register of the block must leave reset in the same cycle.
+The ring stages hold the frame indices (Interface datasheet, section 4.5),
+and a stage released a cycle early would lose or repeat a slot. The
+synchronized ring reset therefore passes through three pipeline registers to
+every endpoint. The first is at the north end of the spine, the second beside
+each group's rows, and the third at each tile's ``rst_ring_n`` port or
+beside the top's own logic. After the third register the reset spreads
+through a buffer tree timed within one cycle.
+
+The register-domain reset needs no pipeline. At 10 ns it reaches every node
+from its synchronizer as a buffered net. The tile's reset ports are
+synchronous to the tile's clocks, and all flops use synchronous reset,
+since no ASAP7 scan flop has an asynchronous one. The first stage of each
+synchronizer is not on a chain.

@@ -1,0 +1,142 @@
+.. ==========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ==========================================================================
+
+==========================================
+Coherent ring interconnect: design review
+==========================================
+
+The plan was reviewed by working concrete cases through it before design
+work started, and again after the message flow was complete. Each fault that
+could be shown is listed in this table with its failing case, its severity,
+the fix taken into the specification and the test or run that covers it.
+Testbench runs are named by their ``+test=NAME`` argument.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - If a slot owned by X carries only messages ejected before X, all of
+       X's slots cross the hop into X empty. A hop then carries 21 of 24
+       slots and misses the throughput goal.
+     - blocks sign-off
+     - A message may use X's slot when it is ejected at X or before X, and
+       X ejects and inserts in one cycle. The second OP stage is on the snoop
+       ring only.
+     - ``+test=workload`` hop payload goal, pipeline model
+   * - DR-2
+     - An agent that frees an ejection entry at a fixed rate refuses the
+       beat of one frame phase in every revolution, so that beat can circle
+       without end.
+     - blocks function
+     - The destination serves bypassed frames in ascending order with a
+       reserved entry, which bounds the revolutions of a beat.
+     - ``+test=dr2_bypass``, pipeline model
+   * - DR-3
+     - A read parked after two retries and the writeback of its line wait
+       for each other, whether the writeback arrives after the park or
+       during the last reissue.
+     - blocks function
+     - Writebacks are ordered on arrival ahead of parked reads. A read
+       retried after such a writeback is reissued behind it without
+       counting a retry.
+     - ``+test=dr3_park``, message model with both timings
+   * - DR-4
+     - Two stops each queue reads that wait on the other's writebacks,
+       while their own writebacks sit behind those reads in one queue.
+     - blocks function
+     - Writebacks leave from the tracker with their own credit, ahead of
+       queued reads.
+     - ``+test=dr4_cross``, message model
+   * - DR-5
+     - A run of ten evictions from one stop fills the tracker while request
+       credits keep returning. The ninth writeback gets no entry and a
+       racing read is served stale data.
+     - blocks function
+     - A request credit is returned only while the agent holds fewer
+       credits than both the free queue and the free tracker entries.
+     - ``+test=dr5_evict`` with a tracker assertion
+   * - DR-6
+     - SNPs use up every snoop credit of stop 7, and a home agent that
+       holds an SNP until its combined response never receives it.
+     - blocks function
+     - An SNP is issued only with a second stop-7 credit kept for its CR.
+       Agents accept snoops and read data without waiting on other messages.
+     - ``+test=dr6_hold``, message model
+   * - DR-7
+     - Snoop answers sent on the ring crowd the hop into the OP and limit the
+       ring to about two snoops per frame.
+     - blocks function
+     - Answers reach the OP on dedicated ``op_rsp_*`` wires pipelined in the
+       spine.
+     - ``+test=workload`` snoop rate, top global route congestion
+   * - DR-8
+     - An agent keeps its credits through a ring-domain reset. A request sent
+       during the reset is lost, and afterwards the agent holds more credits
+       than the tile has entries.
+     - blocks function
+     - Each stop drives ``agent_link_up``. Both sides count zero credits while
+       it is low, and the tile grants full credits after it rises.
+     - ``+test=reset_ring``, ``+test=reset_reg``
+   * - DR-9
+     - A counter that divides the test clock always holds some phase outputs
+       high, so raising ``scan_en`` gives two groups a clock edge that races
+       ``scan_en`` itself.
+     - blocks function
+     - Each shift clock is a clock gate on ``clk_test`` that passes one pulse
+       in four. All are low while ``clk_test`` is parked, and ``scan_en``
+       changes only with every clock parked low.
+     - gate-level shift simulation through capture, shift and capture,
+       shift-mode timing
+   * - DR-10
+     - Mirrored tiles reverse their agent pins, so the agent wires cross in
+       the middle of the spine and nearly double its vertical track use.
+     - costs margin
+     - Every tile is placed R0, with the ring pins in one band at the middle
+       of the west edge.
+     - floorplan check of orientation and pin sides, top global route
+       congestion
+   * - DR-11
+     - Table contents written over the slow register ring take effect
+       frames apart at different nodes, so a moved slot is filled by its new
+       owner before the old owner gives it up.
+     - blocks function
+     - Nodes load shadow tables first and switch as a marked slot of frame 0
+       passes them. On the data ring a beat inserted before the switch can
+       still reach a new owner once.
+     - ``+test=dr11_table``, pipeline model
+   * - DR-12
+     - The top's flops were spread over too few chains, which then held
+       about 500 flops each.
+     - costs schedule
+     - The chain count of each level is its flop count over 400, rounded up.
+     - scan check of length and groups, gate-level shift simulation
+   * - DR-13
+     - The top's flops and port buffers alone come near its cell estimate.
+     - minor
+     - The top is expected at 20,000 to 24,000 cells. The sign-off ceiling
+       stays, and the first synthesis gives the figure.
+     - cell count of the first synthesis in the run table
+   * - R2-1
+     - Two writers of one line are snooped a few cycles apart. The first
+       answers the second SNP before its data has arrived, both CRs report
+       no owner, and both agents get the line writable.
+     - blocks function
+     - A line is busy from the issue of a read until that read's COMP_ACK,
+       and while a read of it is parked. Later reads wait, writebacks pass.
+     - ``+test=r2_busy``, message model
+   * - R2-2
+     - An SNP waits in the snoop queue when the agent evicts its line. Either
+       answer then loses data, because the writeback is ordered after the
+       read.
+     - blocks function
+     - A writeback entering the tracker marks every matching SNP in the
+       snoop queue, delivered or not, and the agent's answer to it becomes
+       RETRY.
+     - ``+test=r2_queued``, message model

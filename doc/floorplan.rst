@@ -1,0 +1,221 @@
+.. ==========================================================================
+.. floorplan.rst : floorplan, pins and power grid of the ring block
+.. ==========================================================================
+
+================================================
+Coherent ring interconnect: floorplan and supply
+================================================
+
+1 Block
+=======
+
+The block is a tall column. The hardened agents abut its west edge. The
+spine runs north to south beside them, and the eight tiles stand in a column
+east of the spine. Each agent's wide ports leave the west edge at the height
+of its tile and cross the spine straight to the tile's west edge, so the
+agent's pin order is the tile's agent pin order. Clock, reset, register host
+and test ports are on the north edge. Scan ports are on the north edge for
+groups 0 and 1 and on the south edge for groups 2 and 3.
+
+Every figure in this document is a first estimate from the unit sizes of the
+Specification, section 16. The first synthesis and placement replace them.
+
+2 Tile size
+===========
+
+The tile area follows from its cell count. Scan flops are counted at the
+size of the scan flop (1.35 by 0.27 um), and the other cells at an average of
+4.5 placement sites of 0.054 by 0.27 um, as this table shows.
+
+.. table:: Tile cell area and core
+
+   ==========================  ===========  ============
+   Item                        Count        Area (um2)
+   ==========================  ===========  ============
+   scan flops                  6,650        2,420
+   other cells                 19,350       1,270
+   cells                       26,000       3,700
+   core at 54% utilization                  6,850
+   core, 65 by 104 um                       6,760
+   ==========================  ===========  ============
+
+With an aspect ratio of 1.6 the core is 65.4 by 104.7 um, rounded to 65 um
+wide and 104 um tall (385 rows). The long side faces west toward the spine.
+The tile routes on M1 to M6.
+
+3 Tile pins
+===========
+
+Every tile pin is on the west edge, because all signals of the tile comes
+from the spine. The counts follow from the Interface datasheet, sections 2
+and 3.
+
+.. table:: Tile pins by group
+
+   ==============================================  =====
+   Group                                           Pins
+   ==============================================  =====
+   agent ports                                     827
+   snoop ring in and out                           220
+   data ring in and out                            622
+   ``op_*``                                        20
+   register ring                                   18
+   clocks, resets, ``stop_id``, test controls      9
+   scan in and out                                 38
+   total                                           1,754
+   ==============================================  =====
+
+The pins sit on the horizontal layers M4 and M6. The ASAP7 technology LEF
+gives M4 a pitch of 48 nm and M6 a pitch of 64 nm (M5 48 nm, M7 64 nm, M8 and
+M9 80 nm). Along 104 um this gives 2,166 tracks on M4 and 1,625 on M6. The
+1,754 pins, 16.9 per um, use 46% of these tracks. With pins two tracks apart
+the edge has 1,895 places, of which the pins fill 93%. Pin access at the
+edge is therefore the first thing checked after the first placement.
+
+The pins are placed in bands from north to south, in the order of this
+table.
+
+.. table:: West-edge pin bands, north to south
+
+   ==============================================  =====  ===========
+   Band                                            Pins   Length (um)
+   ==============================================  =====  ===========
+   control pins, register ring, ``op_*``           47     3
+   agent inputs                                    421    25
+   ring pins, inputs and outputs interleaved       842    50
+   agent outputs                                   406    24
+   scan in and out                                 38     2
+   ==============================================  =====  ===========
+
+The ring pins share one band at the middle of the edge, so the spine reaches
+them from north and south alike (Design review, DR-10). Each field keeps its
+bit order, and an input bit lies beside the output bit of the same field.
+
+4 Row order
+===========
+
+The ring is folded so that no segment is long. Stops 0 to 3 pass slots
+southward and stops 4 to 7 northward. Every tile is placed unmirrored (R0),
+so the agent pin order is the same in all rows. Rows are 104 um tiles with
+5 um channels between them, a pitch of 109 um. The rows and tile positions
+are those in this table, with the block origin at its south-west corner.
+
+.. table:: Tile rows, north to south
+
+   ===  ====  =====  ================  =============
+   Row  Stop  Group  Next segment to   Tile origin
+   ===  ====  =====  ================  =============
+   0    0     0      row 2             (55, 779.5)
+   1    7     0      row 0             (55, 670.5)
+   2    1     1      row 4             (55, 561.5)
+   3    6     1      row 1             (55, 452.5)
+   4    2     2      row 6             (55, 343.5)
+   5    5     2      row 3             (55, 234.5)
+   6    3     3      row 7             (55, 125.5)
+   7    4     3      row 5             (55, 16.5)
+   ===  ====  =====  ================  =============
+
+A segment spans at most two rows, 218 um, and its stage in the spine is
+placed midway along it. The segments from stop 3 to stop 4 and from stop 7
+to stop 0 span one row. The channels are 5 um, half the 10 um allowed,
+because no signal runs east of the spine between tiles.
+
+5 Spine
+=======
+
+The spine width is set by its vertical wires. Between two rows the spine
+carries two ring segments and the wires of the tiles on their way to the
+north end. The count is largest between rows 1 and 2, as this table shows.
+
+.. table:: Vertical wires between rows 1 and 2
+
+   ===================================================  =====
+   Wires                                                Count
+   ===================================================  =====
+   two ring segments of 421 bits                        842
+   ``op_*`` of the six tiles in rows 2 to 7             120
+   scan in and out of group 1                           76
+   latency monitor register bus                         40
+   register ring, two segments                          18
+   resets and test controls                             10
+   total                                                1,106
+   ===================================================  =====
+
+At 45 um the spine has 1,250 vertical tracks on M3, 937 on M5 and 703 on M7,
+2,890 in all. The wires use 38% of them. The rest is left for the vias of the
+horizontal agent wires, the buffers on long wires and the power straps.
+
+The spine also holds the top's cells. The ordering point, register-ring
+master, reset synchronizers and shift clock generator stand at the north
+end, beside rows 0 and 1, next to stops 0 and 7. Each latency monitor is
+placed beside its agent's ports and each segment stage midway along its
+segment. The top's cells, about 4,500 um2, fill about 11% of the spine.
+
+6 Block outline
+===============
+
+The block is 120 um wide and 900 um tall. Across, it holds a 5 um margin at
+the west edge, the 45 um spine, a 5 um gap, and the 65 um tiles at the east
+edge. Along, it holds eight rows with seven channels (867 um) and about
+16.5 um at each end for the north and south ports. The west edge carries
+827 agent pins along each tile's height, 8 per um, half the density at the
+tile edge.
+
+7 Power grid
+============
+
+Each level has its own grid, and the top's grid joins the tiles at their M6
+supply pins. The layers are used as this table shows.
+
+.. table:: Power grid layers
+
+   =====  =====  ==========  ==================================================
+   Layer  Level  Direction   Use
+   =====  =====  ==========  ==================================================
+   M1     both   horizontal  cell rails
+   M2     both   horizontal  rails over the M1 rails
+   M5     tile   vertical    straps every 10.8 um (200 sites)
+   M6     tile   horizontal  straps every 10.8 um (40 rows), the tile's supply
+                             pins
+   M5     top    vertical    sparse straps in the spine, every 21.6 um
+   M6     top    horizontal  straps in the spine joining M5 and M7
+   M7     top    vertical    straps every 10.8 um over the tiles, joining
+                             their M6 pins, every 21.6 um over the spine
+   M8     top    horizontal  straps under the bump rows
+   M9     top    vertical    straps under the bump columns
+   =====  =====  ==========  ==================================================
+
+The bumps stand on a 50 um grid with VDD and VSS alternating. The block lies
+under 18 rows and two or three columns of bumps, 36 to 54 in all by its
+alignment to the chip's bump grid, half of them VDD. Straps on M5 and M7 are
+sparse over the spine, because its vertical ring wires use those layers
+most. The tile's M6 straps stop 2 um short of the west edge, so they take no
+pin track. The strap pitches are starting values and are set by the IR
+results of the first placement.
+
+8 IR budget
+===========
+
+The static drop limit applies to each rail at 1.25 times the heavier of two
+loads. One is the testbench's saturated-ring workload with random data, and
+the other an alternating pattern shifting through every chain. Since static
+drop grows in proportion to the current, the 3% limit at 1.25 times the load
+is 2.4% at the plain load. The two levels share it as this table shows,
+because their drops add.
+
+.. table:: Static IR budget per rail at the plain load
+
+   ===================================  ======
+   Part                                 Budget
+   ===================================  ======
+   inside a tile, M6 pins to cells      0.6%
+   top grid, bumps to the tile pins     1.8%
+   total                                2.4%
+   ===================================  ======
+
+The top takes the larger share because it carries the current of all eight
+tiles and its own from the bumps through M9, M8 and M7 in a narrow block,
+while a tile spreads only its current from M6 pins over its area. The
+stagger of the shift groups lowers the peak current but not the average, so
+it does not reduce the static drop of the shift load. Group 0, which holds
+the top's chains, draws the most in shift.
