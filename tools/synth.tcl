@@ -32,11 +32,14 @@ foreach vt $vt_tags {
 
 # Cells left out
 # DFFHQx4 has no scan twin, and every flop must become an SDFH cell later.
-# The scan, latch, asynchronous and falling-edge flops are barred for the same
-# reason. Clock gates stay only where the RTL instantiates them.
+# The scan, latch and falling-edge flops are barred for the same reason.
+# The asynchronous-clear flop stays allowed for the shift clock counter, which
+# must clear with its clock parked and is kept off the chains. No other RTL
+# register has an asynchronous reset. Clock gates stay only where the RTL
+# instantiates them.
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFASRHQN* DFFLQ* DHL* DLL* SDF* ICG*
+  DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG*
 }
 set_dont_use $dont_use
 
