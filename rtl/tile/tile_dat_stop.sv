@@ -255,10 +255,10 @@ module tile_dat_stop
   // Checks
   // ==========================================================================
 
-  serve_is_target: assert property (@(posedge clk) disable iff (!rst_n)
+  serve_is_target: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !serve || (in_frame == target));
 
-  frame_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_frame < FRAME_WIDTH'(F_DAT));
 
 endmodule

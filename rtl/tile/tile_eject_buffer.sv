@@ -159,10 +159,10 @@ module tile_eject_buffer
   // Checks
   // ==========================================================================
 
-  push_has_room: assert property (@(posedge clk) disable iff (!rst_n)
+  push_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !eject_push || eject_has_free);
 
-  push_was_captured: assert property (@(posedge clk) disable iff (!rst_n)
+  push_was_captured: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !eject_push || eject_capture);
 
 endmodule

@@ -194,10 +194,10 @@ module tile_inject_buffer
   // Checks
   // ==========================================================================
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !write || (count != COUNT_WIDTH'(DEPTH)) || buffer_pop);
 
-  pop_has_beat: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_has_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !candidate_pop || candidate_valid);
 
 endmodule

@@ -136,10 +136,10 @@ module tile_request_queue
   // Checks
   // ==========================================================================
 
-  read_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  read_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !write || (queue_count != 4'(RQ_DEPTH)));
 
-  send_from_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  send_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !read_sent || (queue_count != '0));
 
 endmodule

@@ -165,10 +165,10 @@ module tile_response_buffer
   // Checks
   // ==========================================================================
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !write || (count != (INDEX_WIDTH + 1)'(RSP_DEPTH)) || pop);
 
-  agent_codes_only: assert property (@(posedge clk) disable iff (!rst_n)
+  agent_codes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !response_valid || ((response_code != RSP_SKIP) && (response_code != RSP_RETRY)));
 
 endmodule

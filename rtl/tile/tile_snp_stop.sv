@@ -265,13 +265,13 @@ module tile_snp_stop
   // Checks
   // ==========================================================================
 
-  read_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  read_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rd_credit_in && (rd_credits == 2'(OP_RD_CREDITS)) && !read_sent));
 
-  writeback_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  writeback_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(wb_credit_in && wb_credits && !writeback_sent));
 
-  frame_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_frame < FRAME_WIDTH'(F_SNP));
 
 endmodule

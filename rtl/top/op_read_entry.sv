@@ -43,6 +43,7 @@ module op_read_entry
   output logic                   busy,
   output logic                   combined_ready,
   output logic                   complete_request,
+  output logic                   retried,
   output logic                   freed,
   output logic                   reservation_release,
 
@@ -84,6 +85,8 @@ module op_read_entry
   logic comp_ack;
   logic writeback_after_issue;
   logic counted_retry;
+  logic counted_reissue;
+  logic park;
   logic retry_done;
 
   assign valid          = phase != PHASE_IDLE;
@@ -96,6 +99,7 @@ module op_read_entry
   assign busy = (valid && !waiting && !acknowledged) || parked;
 
   assign complete_request = (phase == PHASE_SNOOP) && returned && (&responded);
+  assign retried          = any_retry;
 
   assign comp_ack = comp_ack_valid && (comp_ack_txn == txn) && valid && !waiting;
 
@@ -103,6 +107,8 @@ module op_read_entry
   assign writeback_after_issue = writeback_seen || writeback_issued;
   assign retry_done            = complete_grant && any_retry;
   assign counted_retry         = retry_done && !writeback_after_issue;
+  assign counted_reissue       = counted_retry && (retry_count != 2'd2);
+  assign park                  = counted_retry && (retry_count == 2'd2);
 
   assign reservation_release = retry_done;
 
@@ -142,11 +148,11 @@ module op_read_entry
             if (!any_retry) begin
               phase <= PHASE_COMBINED;
             end
-            else if (writeback_after_issue || (retry_count != 2'd2)) begin
-              phase <= PHASE_DUE;
+            else if (park) begin
+              phase <= PHASE_PARKED;
             end
             else begin
-              phase <= PHASE_PARKED;
+              phase <= PHASE_DUE;
             end
           end
         end
@@ -178,7 +184,7 @@ module op_read_entry
     if (allocate) begin
       retry_count <= 2'd0;
     end
-    else if (counted_retry && (retry_count != 2'd2)) begin
+    else if (counted_reissue) begin
       retry_count <= retry_count + 2'd1;
     end
   end
@@ -249,10 +255,11 @@ module op_read_entry
     address  <= request_address;
   end
 
-  // a counted retry goes out again with a new stamp
+  // Only a counted reissue goes out with a new stamp. A parked read keeps
+  // the stamp of its last counted issue.
   clock_gate u_stamp_gate (
     .clk         (clk),
-    .enable      (allocate || counted_retry),
+    .enable      (allocate || counted_reissue),
     .test_enable (scan_en),
     .gated_clk   (stamp_clk)
   );

@@ -1,5 +1,5 @@
 // ============================================================================
-// op_scheduler.sv : snoop issue order and combined-response choice
+// op_scheduler.sv : snoop issue, completion order and combined responses
 // ============================================================================
 
 module op_scheduler
@@ -22,8 +22,8 @@ module op_scheduler
   input  logic [READS-1:0]                       read_released,
   input  logic [READS-1:0]                       read_busy,
   input  logic [READS-1:0][READS-1:0]            read_match,
-  input  logic [READS+WRITEBACKS-1:0]            combined_ready,
   input  logic [READS+WRITEBACKS-1:0]            complete_request,
+  input  logic [READS+WRITEBACKS-1:0]            complete_retry,
 
   // what the ring port did with the last choice
   input  logic                                   snoop_inserted,
@@ -43,18 +43,6 @@ module op_scheduler
 
   function automatic int pair_index(input int size, input int low, input int high);
     return low * size - (low * (low + 1)) / 2 + (high - low - 1);
-  endfunction
-
-  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] request);
-    logic [ENTRIES-1:0] grant;
-    logic               taken;
-    grant = '0;
-    taken = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      grant[entry] = request[entry] && !taken;
-      taken        = taken || request[entry];
-    end
-    return grant;
   endfunction
 
   function automatic logic [READS-1:0] lowest_read(input logic [READS-1:0] request);
@@ -223,29 +211,128 @@ module op_scheduler
   end
 
   // ==========================================================================
-  // Combined response choice
+  // Issue order
   // ==========================================================================
 
-  logic [ENTRIES-1:0] combined_next;
+  // Snoops complete in the order in which they were issued. An entry has at
+  // most one snoop on the ring, so the queue of issued tags needs one place
+  // per entry. The head is kept decoded, so completion is one AND per entry.
+  localparam int POINTER_WIDTH = $clog2(ENTRIES);
+  localparam int COUNT_WIDTH   = $clog2(ENTRIES + 1);
 
-  assign combined_next = lowest_one(combined_ready & ~(combined_select & {ENTRIES{combined_inserted}}));
+  function automatic logic [POINTER_WIDTH-1:0] pointer_after(input logic [POINTER_WIDTH-1:0] pointer);
+    return (pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  logic [ENTRIES-1:0][TAG_WIDTH-1:0] order_tag;
+  logic [POINTER_WIDTH-1:0]          order_read;
+  logic [POINTER_WIDTH-1:0]          order_write;
+  logic [COUNT_WIDTH-1:0]            order_count;
+  logic [ENTRIES-1:0]                order_head;
+  logic [ENTRIES-1:0]                order_head_next;
+  logic [ENTRIES-1:0]                order_second;
+  logic [TAG_WIDTH-1:0]              issued_tag;
+  logic                              order_push;
+  logic                              order_pop;
+
+  assign order_push = snoop_inserted;
+
+  always_comb begin
+    issued_tag = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (snoop_select[entry]) begin
+        issued_tag = issued_tag | TAG_WIDTH'(entry);
+      end
+    end
+  end
+
+  // entry of the snoop issued after the head
+  always_comb begin
+    logic [POINTER_WIDTH-1:0] second_place;
+    logic [TAG_WIDTH-1:0]     second_tag;
+    second_place = pointer_after(order_read);
+    second_tag   = '0;
+    for (int place = 0; place < ENTRIES; place++) begin
+      if (second_place == POINTER_WIDTH'(place)) begin
+        second_tag = order_tag[place];
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      order_second[entry] = second_tag == TAG_WIDTH'(entry);
+    end
+  end
+
+  always_comb begin
+    if (order_pop && (order_count > COUNT_WIDTH'(1))) begin
+      order_head_next = order_second;
+    end
+    else if ((order_pop || (order_count == '0)) && order_push) begin
+      order_head_next = snoop_select;
+    end
+    else if (order_pop) begin
+      order_head_next = '0;
+    end
+    else begin
+      order_head_next = order_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_read  <= '0;
+      order_write <= '0;
+      order_count <= '0;
+      order_head  <= '0;
+    end
+    else begin
+      if (order_push) begin
+        order_write <= pointer_after(order_write);
+      end
+      if (order_pop) begin
+        order_read <= pointer_after(order_read);
+      end
+      order_count <= order_count + COUNT_WIDTH'(order_push) - COUNT_WIDTH'(order_pop);
+      order_head  <= order_head_next;
+    end
+  end
+
+  // places are read only between the pointers, so they need no reset
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_tag[order_write] <= issued_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Completion and combined response
+  // ==========================================================================
+
+  // The head completes when its snoop is back and every stop has answered.
+  // Without a retry it needs the combined-response register, which is free
+  // or sends its response in this cycle, so responses leave in issue order.
+  logic combined_room;
+  logic combined_grant;
+
+  assign combined_room  = !combined_select_valid || combined_inserted;
+  assign complete_grant = order_head & complete_request
+                        & (complete_retry | {ENTRIES{combined_room}});
+  assign order_pop      = |complete_grant;
+  assign combined_grant = |(complete_grant & ~complete_retry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       combined_select       <= '0;
       combined_select_valid <= 1'b0;
     end
-    else begin
-      combined_select       <= combined_next;
-      combined_select_valid <= |combined_next;
+    else if (combined_grant) begin
+      combined_select       <= complete_grant;
+      combined_select_valid <= 1'b1;
+    end
+    else if (combined_inserted) begin
+      combined_select       <= '0;
+      combined_select_valid <= 1'b0;
     end
   end
-
-  // ==========================================================================
-  // Completion, one entry per cycle
-  // ==========================================================================
-
-  assign complete_grant = lowest_one(complete_request);
 
   // ==========================================================================
   // Checks
@@ -256,5 +343,11 @@ module op_scheduler
 
   combined_select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(combined_select));
+
+  order_head_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(order_head) && ((order_head == '0) == (order_count == '0)));
+
+  order_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (order_count < COUNT_WIDTH'(ENTRIES)) || !order_push || order_pop);
 
 endmodule

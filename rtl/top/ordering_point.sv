@@ -218,6 +218,7 @@ module ordering_point
   logic [WRITEBACKS-1:0]                        writeback_freed;
   logic [ENTRIES-1:0]                           combined_ready;
   logic [ENTRIES-1:0]                           complete_request;
+  logic [ENTRIES-1:0]                           complete_retry;
   logic [ENTRIES-1:0]                           complete_grant;
 
   logic [ENTRIES-1:0][3:0]                      entry_opcode;
@@ -264,6 +265,7 @@ module ordering_point
       .busy                (read_busy[read]),
       .combined_ready      (combined_ready[read]),
       .complete_request    (complete_request[read]),
+      .retried             (complete_retry[read]),
       .freed               (read_freed[read]),
       .reservation_release (read_reservation_release[read]),
       .opcode              (entry_opcode[read]),
@@ -302,8 +304,9 @@ module ordering_point
     );
 
     // a writeback combined response carries no agent result
-    assign entry_opcode[READS+writeback] = OPCODE_WB;
-    assign entry_result[READS+writeback] = 4'(1 << (RESULT_CR_BIT - REQ_RESULT_LO));
+    assign complete_retry[READS+writeback] = 1'b0;
+    assign entry_opcode[READS+writeback]   = OPCODE_WB;
+    assign entry_result[READS+writeback]   = 4'(1 << (RESULT_CR_BIT - REQ_RESULT_LO));
   end
 
   always_comb begin
@@ -344,8 +347,8 @@ module ordering_point
     .read_released         (read_released),
     .read_busy             (read_busy),
     .read_match            (read_match),
-    .combined_ready        (combined_ready),
     .complete_request      (complete_request),
+    .complete_retry        (complete_retry),
     .snoop_inserted        (insert_snoop),
     .combined_inserted     (insert_combined),
     .snoop_select          (snoop_select),
@@ -449,6 +452,9 @@ module ordering_point
 
   request_for_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (snp_in_valid && (snp_in_class != CLASS_CR)) |-> (snp_in_dest == OP_NODE));
+
+  combined_from_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    combined_select_valid |-> |(combined_select & combined_ready));
 
   for (genvar stop = 0; stop < N_STOPS; stop++) begin : g_check
     answer_tag_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -32,6 +32,7 @@ module regring_master
   output logic [OFFSET_WIDTH-1:0] top_offset,
   output logic [REG_WIDTH-1:0]    top_data,
   input  logic                    top_acknowledge,
+  input  logic                    top_error,
   input  logic [REG_WIDTH-1:0]    top_read_data,
   input  logic                    ring_active
 );
@@ -53,13 +54,26 @@ module regring_master
   logic active_sync;
 
   sync_2ff #(
-    .WIDTH (2),
+    .WIDTH (1),
     .CLEAR (1'b1)
-  ) u_top_sync (
+  ) u_acknowledge_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  ({top_acknowledge, ring_active}),
-    .data_out ({acknowledge_sync, active_sync})
+    .data_in  (top_acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  // The ring status keeps following the ring domain through a register
+  // reset. Cleared, it would read as a ring reset for two cycles after the
+  // register reset, and a top access taken then would fail.
+  sync_2ff #(
+    .WIDTH (1),
+    .CLEAR (1'b0)
+  ) u_active_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ring_active),
+    .data_out (active_sync)
   );
 
   // ==========================================================================
@@ -221,7 +235,10 @@ module regring_master
   assign byte_index = 2'(flit_count - 3'd2);
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!rst_n) begin
+      reg_rsp_error <= 1'b0;
+    end
+    else if (accept) begin
       reg_rsp_rdata <= '0;
       reg_rsp_error <= request_error;
     end
@@ -234,7 +251,8 @@ module regring_master
       end
     end
     else if ((state == STATE_TOP_REQUEST) && acknowledge_sync) begin
-      reg_rsp_rdata <= top_read_data;
+      reg_rsp_rdata <= top_error ? '0 : top_read_data;
+      reg_rsp_error <= top_error;
     end
     else if ((state == STATE_TOP_REQUEST) && !active_sync) begin
       reg_rsp_error <= 1'b1;

@@ -551,6 +551,7 @@ module ring_top
   logic [OFFSET_WIDTH-1:0] top_offset;
   logic [REG_WIDTH-1:0]    top_data;
   logic                    top_acknowledge;
+  logic                    top_error;
   logic [REG_WIDTH-1:0]    top_read_data;
   logic                    ring_active;
 
@@ -576,6 +577,7 @@ module ring_top
     .top_offset        (top_offset),
     .top_data          (top_data),
     .top_acknowledge   (top_acknowledge),
+    .top_error         (top_error),
     .top_read_data     (top_read_data),
     .ring_active       (ring_active)
   );
@@ -589,6 +591,7 @@ module ring_top
     .host_offset       (top_offset),
     .host_data         (top_data),
     .host_acknowledge  (top_acknowledge),
+    .host_error        (top_error),
     .host_read_data    (top_read_data),
     .ring_active       (ring_active),
     .switch_request    (switch_request),

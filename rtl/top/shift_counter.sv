@@ -10,7 +10,9 @@ module shift_counter (
 
   logic [1:0] phase;
 
-  always_ff @(posedge clk_test) begin
+  // clk_test is parked while test_mode changes, so the clear must not need
+  // an edge; the counter is off the chains and keeps the clearing flop
+  always_ff @(posedge clk_test or negedge test_mode) begin
     if (!test_mode) begin
       phase <= 2'd0;
     end

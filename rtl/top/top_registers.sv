@@ -15,6 +15,7 @@ module top_registers
   input  logic [OFFSET_WIDTH-1:0]           host_offset,
   input  logic [REG_WIDTH-1:0]              host_data,
   output logic                              host_acknowledge,
+  output logic                              host_error,
   output logic [REG_WIDTH-1:0]              host_read_data,
   output logic                              ring_active,
 
@@ -47,20 +48,17 @@ module top_registers
   localparam logic [OFFSET_WIDTH-1:0] WORD_SNP_SHADOW2  = 8'h0A;
   localparam logic [OFFSET_WIDTH-1:0] WORD_SNP_SHADOW3  = 8'h0B;
 
-  // The master learns of a ring reset from ring_active, which stays low for
-  // this many cycles after the reset. That is more than two register clock
-  // periods, so even a short reset reaches the master's synchronizer.
-  localparam int ACTIVE_DELAY = 32;
-
   // ==========================================================================
   // Handshake
   // ==========================================================================
 
   logic request_sync;
 
+  // The request synchronizer keeps running through a ring reset, so that a
+  // request still high from before the reset is seen as such.
   sync_2ff #(
     .WIDTH (1),
-    .CLEAR (1'b1)
+    .CLEAR (1'b0)
   ) u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -68,10 +66,10 @@ module top_registers
     .data_out (request_sync)
   );
 
-  // A request still high from before a ring reset is not served. The master
-  // drops it when it sees ring_active low, which arms the handshake again.
-  // A monitor is read in the cycle after the access and its register is
-  // collected one cycle later.
+  // A request still high from before a ring reset is not served but answered
+  // with an error, so that the master never waits on a reset that was too
+  // short for its synchronizer. A monitor is read in the cycle after the
+  // access and its register is collected one cycle later.
   typedef enum logic [2:0] {
     STATE_IDLE    = 3'd0,
     STATE_ACCESS  = 3'd1,
@@ -80,24 +78,26 @@ module top_registers
     STATE_DONE    = 3'd4
   } state_t;
 
-  state_t                          state;
-  logic                            armed;
-  logic [$clog2(ACTIVE_DELAY)-1:0] active_count;
-  logic                            access_write;
-  logic [OFFSET_WIDTH-1:0]         access_offset;
-  logic [REG_WIDTH-1:0]            access_data;
-  logic [REG_WIDTH-1:0]            local_data;
-  logic                            monitor_region;
-  logic                            start;
+  state_t                  state;
+  logic                    armed;
+  logic                    access_write;
+  logic [OFFSET_WIDTH-1:0] access_offset;
+  logic [REG_WIDTH-1:0]    access_data;
+  logic [REG_WIDTH-1:0]    local_data;
+  logic                    monitor_region;
+  logic                    start;
+  logic                    refuse;
 
   assign monitor_region = access_offset[7:6] == 2'b01;
   assign start          = (state == STATE_IDLE) && request_sync && armed;
+  assign refuse         = (state == STATE_IDLE) && request_sync && !armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state            <= STATE_IDLE;
       armed            <= 1'b0;
       host_acknowledge <= 1'b0;
+      host_error       <= 1'b0;
       monitor_valid    <= 1'b0;
     end
     else begin
@@ -108,7 +108,13 @@ module top_registers
             armed <= 1'b1;
           end
           if (start) begin
-            state <= STATE_ACCESS;
+            host_error <= 1'b0;
+            state      <= STATE_ACCESS;
+          end
+          if (refuse) begin
+            host_acknowledge <= 1'b1;
+            host_error       <= 1'b1;
+            state            <= STATE_DONE;
           end
         end
         STATE_ACCESS: begin
@@ -180,14 +186,13 @@ module top_registers
   // Ring domain status
   // ==========================================================================
 
+  // high from the first cycle after a ring reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_count <= '0;
-      ring_active  <= 1'b0;
+      ring_active <= 1'b0;
     end
-    else if (!ring_active) begin
-      active_count <= active_count + 1'b1;
-      ring_active  <= &active_count;
+    else begin
+      ring_active <= 1'b1;
     end
   end
 
