@@ -1,0 +1,737 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_shift_sim.py : scan chain trace and shift testbench writer
+# ============================================================================
+"""Trace the scan chains of a gate-level netlist and write a shift testbench.
+
+Usage: scan_shift_sim.py --netlist FILE [--netlist FILE ...] --top MODULE
+                         --lef FILE [...] --models FILE [...] --out DIR
+                         --clock PORT [--clock PORT] [--test-clock PORT]
+
+With one shift clock on the clock ports the testbench shifts one burst.
+With --test-clock it gives the four staggered shift clocks of the top,
+captures twice and shifts three bursts. Exit status 0 when the files are
+written, 1 when a chain is broken or leaves its group, 2 when an input
+cannot be read.
+"""
+
+import argparse
+import random
+import re
+import sys
+from collections import deque
+from pathlib import Path
+
+from gate_netlist import InputError, read_lef, read_netlist
+
+INVERTER = re.compile(r"^(CK)?INV")
+BUFFER = re.compile(r"^(BUF|HB)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+SHIFT_PERIOD_NS = 5.0
+ID_BITS = 64
+
+
+# ============================================================================
+# Chain trace
+# ============================================================================
+
+class Chain:
+    def __init__(self, index):
+        self.index = index
+        self.flops = []
+        self.inversions = 0
+        self.error = None
+        self.group = None
+
+    @property
+    def parity(self):
+        return self.inversions % 2
+
+
+def scan_flops(design, macros):
+    flops = {}
+    for instance, master in design.cells.items():
+        pins = macros[master].signal_pins()
+        if "SI" in pins and "SE" in pins:
+            output = "QN" if "QN" in pins else "Q"
+            flops[instance] = output
+    return flops
+
+
+def reach(design, net, flops, port_pattern):
+    """Scan targets that a net reaches through buffers and inverters.
+
+    Returns (target, inversions) pairs, a target being a flop instance or a
+    scan output port.
+    """
+    found = []
+    seen = {net}
+    queue = deque([(net, 0)])
+    while queue:
+        current, inversions = queue.popleft()
+        for instance, pin in design.net_pins[current]:
+            if instance == "PORT":
+                if port_pattern.fullmatch(pin) and design.ports[pin] == "output":
+                    found.append((pin, inversions))
+                continue
+            if pin == "SI" and instance in flops:
+                found.append((instance, inversions))
+                continue
+            master = design.cells[instance]
+            if pin == "A" and (INVERTER.match(master) or BUFFER.match(master)):
+                output = design.pin_net.get((instance, "Y"))
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    queue.append((output, inversions + (1 if INVERTER.match(master) else 0)))
+    return found
+
+
+def trace_chains(design, macros, scan_in, scan_out):
+    flops = scan_flops(design, macros)
+    in_pattern = re.compile(rf"{re.escape(scan_in)}\[(\d+)\]")
+    out_pattern = re.compile(rf"{re.escape(scan_out)}\[(\d+)\]")
+    indices = sorted(int(match.group(1)) for port in design.ports
+                     for match in [in_pattern.fullmatch(port)] if match)
+    if not indices:
+        raise InputError(f"the netlist has no {scan_in} ports")
+    if indices != list(range(len(indices))):
+        raise InputError(f"{scan_in} ports are not numbered from 0 without gaps")
+
+    chains = []
+    owner = {}
+    for index in indices:
+        chain = Chain(index)
+        chains.append(chain)
+        net = design.pin_net.get(("PORT", f"{scan_in}[{index}]"))
+        while chain.error is None:
+            targets = reach(design, net, flops, out_pattern) if net is not None else []
+            if len(targets) != 1:
+                where = f"after {chain.flops[-1]}" if chain.flops else f"at {scan_in}[{index}]"
+                kinds = ", ".join(target for target, _ in targets[:3])
+                chain.error = (f"open {where}" if not targets
+                               else f"forks {where} to {kinds}")
+                break
+            target, inversions = targets[0]
+            chain.inversions += inversions
+            if target in flops:
+                if target in owner:
+                    chain.error = f"meets {target} of chain {owner[target]}"
+                    break
+                owner[target] = index
+                chain.flops.append(target)
+                if flops[target] == "QN":
+                    chain.inversions += 1
+                net = design.pin_net.get((target, flops[target]))
+            elif target != f"{scan_out}[{index}]":
+                chain.error = f"ends on {target}"
+            else:
+                break
+        if chain.error is None and not chain.flops:
+            chain.error = "holds no flop"
+
+    off_chain = sorted(set(flops) - set(owner))
+    return chains, flops, off_chain
+
+
+# ============================================================================
+# Patterns
+# ============================================================================
+
+def chain_stream(index, burst, cycles):
+    """Bits shifted into one chain in one burst, first bit first.
+
+    The first ID_BITS bits identify the chain: its index in eight bits, the
+    same inverted, then a pseudo-random tail seeded by the index and the
+    burst. The rest alternates, so that every flop toggles in every cycle
+    once it is full.
+    """
+    header = [int(bit) for bit in f"{index:08b}"]
+    header += [1 - bit for bit in header]
+    tail = random.Random(0x5CA7 + 1000 * burst + index)
+    bits = header + [tail.randint(0, 1) for _ in range(ID_BITS - len(header))]
+    bits += [(cycle + index) % 2 for cycle in range(cycles - ID_BITS)]
+    return bits
+
+
+def write_patterns(chains, bursts, out_dir):
+    """Pattern files of all bursts, one after the other, one row a cycle.
+
+    Chain 0 is the least significant bit of each row. Before a burst the
+    chains hold unknown or captured data, so each output is compared from
+    the cycle in which the burst's first bit reaches it.
+    """
+    stimulus, expected, compared = [], [], []
+    for burst, cycles in enumerate(bursts):
+        streams = [chain_stream(chain.index, burst, cycles) for chain in chains]
+        for cycle in range(cycles):
+            stimulus_word, expected_word, compared_word = [], [], []
+            for chain, stream in zip(chains, streams):
+                stimulus_word.append(stream[cycle])
+                # After the clock of cycle k the output holds the bit shifted
+                # in at cycle k - length + 1.
+                source = cycle - len(chain.flops) + 1
+                expected_word.append(stream[source] ^ chain.parity if source >= 0 else 0)
+                compared_word.append(1 if source >= 0 else 0)
+            stimulus.append("".join(map(str, reversed(stimulus_word))))
+            expected.append("".join(map(str, reversed(expected_word))))
+            compared.append("".join(map(str, reversed(compared_word))))
+
+    for name, rows in (("stimulus", stimulus), ("expected", expected), ("compared", compared)):
+        (out_dir / f"{name}.mem").write_text("\n".join(rows) + "\n")
+
+
+# ============================================================================
+# Cell models of every threshold voltage
+# ============================================================================
+
+def model_ports(paths):
+    """Port directions of each module in the cell model files."""
+    modules = {}
+    for path in paths:
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise InputError(f"cannot read cell models {path}: {error}")
+        for match in re.finditer(r"^\s*module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^\s*endmodule",
+                                 text, re.M | re.S):
+            directions = {}
+            for declaration in re.finditer(r"^\s*(input|output)\s+([^;]+);", match.group(3), re.M):
+                for name in declaration.group(2).split(","):
+                    directions[name.strip()] = declaration.group(1)
+            ports = [name.strip() for name in match.group(2).split(",") if name.strip()]
+            modules[match.group(1)] = [(name, directions.get(name)) for name in ports]
+    return modules
+
+
+def write_cell_models(design, macros, model_files, out_dir):
+    """Modules for the masters that the model files lack.
+
+    The kit's models are given for the regular threshold voltage only. A
+    master of another flavour gets a module of its own name that wraps the
+    regular one, and a cell without signal pins an empty module.
+    """
+    models = model_ports(model_files)
+    lines = ["// Written by scripts/scan_shift_sim.py: cell flavours for the kit's models", ""]
+    for master in sorted(set(design.cells.values())):
+        if master in models:
+            continue
+        signal = macros[master].signal_pins()
+        if not signal:
+            if not PHYSICAL.match(master):
+                raise InputError(f"{master} has no signal pins and no model")
+            lines += [f"module {master};", "endmodule", ""]
+            continue
+        regular = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
+        if regular == master or regular not in models:
+            raise InputError(f"no model for {master}")
+        ports = models[regular]
+        if {name for name, _ in ports} != set(signal):
+            raise InputError(f"the model of {regular} and the LEF of {master} differ in pins")
+        names = ", ".join(name for name, _ in ports)
+        lines.append(f"module {master} ({names});")
+        for name, direction in ports:
+            if direction is None:
+                raise InputError(f"the model of {regular} gives no direction for {name}")
+            lines.append(f"  {direction} {name};")
+        connections = ", ".join(f".{name}({name})" for name, _ in ports)
+        lines += [f"  {regular} base ({connections});", "endmodule", ""]
+    (out_dir / "cell_flavours.v").write_text("\n".join(lines))
+
+
+# ============================================================================
+# Shift clock groups
+# ============================================================================
+
+def net_driver(design, macros, net):
+    for instance, pin in design.net_pins[net]:
+        if instance == "PORT":
+            if design.ports[pin] == "input":
+                return instance, pin
+        elif macros[design.cells[instance]].signal_pins().get(pin) == "OUTPUT":
+            return instance, pin
+    return None
+
+
+def clock_groups(design, macros, net, gate_pattern, memo, depth=0):
+    """Shift clock groups whose gate reaches a clock net.
+
+    The search runs back from the net through every combinational cell and
+    through the clock input of a clock gate. It stops at ports, at other
+    sequential cells and at a shift clock gate, whose name gives the group.
+    """
+    if net in memo:
+        return memo[net]
+    memo[net] = frozenset()
+    if depth > 40:
+        raise InputError(f"clock net {net} is more than 40 cells deep")
+    driver = net_driver(design, macros, net)
+    groups = set()
+    if driver and driver[0] != "PORT":
+        instance = driver[0]
+        pins = macros[design.cells[instance]].signal_pins()
+        match = gate_pattern.search(instance)
+        if "GCLK" in pins and match:
+            groups.add(int(match.group(1)))
+        elif "GCLK" in pins:
+            upstream = design.pin_net.get((instance, "CLK"))
+            if upstream is not None:
+                groups |= clock_groups(design, macros, upstream, gate_pattern, memo, depth + 1)
+        elif "CLK" not in pins:
+            for pin, direction in pins.items():
+                upstream = design.pin_net.get((instance, pin))
+                if direction == "INPUT" and upstream is not None:
+                    groups |= clock_groups(design, macros, upstream, gate_pattern, memo, depth + 1)
+    memo[net] = frozenset(groups)
+    return memo[net]
+
+
+def assign_groups(design, macros, chains, gate_pattern):
+    """Group of every chain, from the shift clock gates that reach its flops."""
+    memo = {}
+    for chain in chains:
+        found = set()
+        for flop in chain.flops:
+            net = design.pin_net.get((flop, "CLK"))
+            groups = clock_groups(design, macros, net, gate_pattern, memo) if net else frozenset()
+            if len(groups) != 1:
+                chain.error = (f"flop {flop} is clocked by "
+                               + (f"shift groups {sorted(groups)}" if groups else "no shift clock gate"))
+                break
+            found |= groups
+        if chain.error is None and len(found) != 1:
+            chain.error = f"leaves its group: flops on groups {sorted(found)}"
+        chain.group = min(found) if found else None
+
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+def port_width(design, name):
+    span = design.top.ranges.get(name)
+    return abs(span[0] - span[1]) + 1 if span else 1
+
+
+def port_connections(design, driven, settings):
+    """Port list of the design instance; inputs not named in driven are 0."""
+    top = design.top
+    for name in driven:
+        if name not in top.directions:
+            raise InputError(f"{top.name} has no port {name}")
+    declarations, connections = [], []
+    for port in top.ports:
+        width = port_width(design, port)
+        if port in driven:
+            connections.append(f".{port}({driven[port]})")
+        elif port == settings["scan_in"]:
+            connections.append(f".{port}(scan_in_bits)")
+        elif port == settings["scan_out"]:
+            connections.append(f".{port}(scan_out_bits)")
+        elif top.directions[port] == "input":
+            connections.append(f".{port}({width}'d0)")
+        else:
+            declarations.append(f"  wire [{width - 1}:0] open_{port};")
+            connections.append(f".{port}(open_{port})")
+    return "\n".join(declarations), (",\n    ").join(connections)
+
+
+def hierarchical(path, pin):
+    """Reference to a pin of a flattened instance from the testbench."""
+    parts = path.split("/")
+    return "dut." + ".".join(f"\\{part} " for part in parts) + f".{pin}"
+
+
+HEADER = """// ============================================================================
+// scan_shift_tb.sv : written by scripts/scan_shift_sim.py
+// ============================================================================
+
+`timescale 1ns/1ps
+"""
+
+REPORT = """
+  task automatic compare(input int row, input logic [CHAINS-1:0] select);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (select[chain] && compared[row][chain]) begin
+        checked[chain]++;
+        if (scan_out_bits[chain] !== expected[row][chain]) begin
+          if (mismatches[chain] < 3) begin
+            $display("scan shift: chain %0d row %0d: scan_out %b, expected %b",
+                     chain, row, scan_out_bits[chain], expected[row][chain]);
+          end
+          mismatches[chain]++;
+        end
+      end
+    end
+  endtask
+
+  function automatic int report_chains();
+    int failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan shift: chain %0d length %0d: %0d bits compared, %0d wrong: %s",
+               chain, LENGTH[chain], checked[chain], mismatches[chain],
+               (mismatches[chain] == 0 && checked[chain] > 0) ? "PASS" : "FAIL");
+      failed += (mismatches[chain] != 0 || checked[chain] == 0);
+    end
+    return failed;
+  endfunction
+"""
+
+
+def write_tile_testbench(design, chains, cycles, settings, out_dir):
+    """One shift clock on every clock port, one burst."""
+    driven = {port: "shift_clock" for port in settings["clock_ports"]}
+    driven[settings["test_mode"]] = "1'b1"
+    driven[settings["scan_enable"]] = "1'b1"
+    declarations, connections = port_connections(design, driven, settings)
+    lengths = ", ".join(str(len(chain.flops)) for chain in chains)
+    half = SHIFT_PERIOD_NS / 2
+
+    text = HEADER + f"""
+module scan_shift_tb;
+
+  localparam int CHAINS = {len(chains)};
+  localparam int CYCLES = {cycles};
+  localparam int LENGTH [CHAINS] = '{{{lengths}}};
+
+  logic              shift_clock = 1'b0;
+  logic [CHAINS-1:0] scan_in_bits = '0;
+  wire  [CHAINS-1:0] scan_out_bits;
+{declarations}
+
+  logic [CHAINS-1:0] stimulus [CYCLES];
+  logic [CHAINS-1:0] expected [CYCLES];
+  logic [CHAINS-1:0] compared [CYCLES];
+  int                mismatches [CHAINS] = '{{default: 0}};
+  int                checked [CHAINS] = '{{default: 0}};
+
+  {design.top.name} dut (
+    {connections}
+  );
+{REPORT}
+  initial begin
+    $readmemb("{out_dir}/stimulus.mem", stimulus);
+    $readmemb("{out_dir}/expected.mem", expected);
+    $readmemb("{out_dir}/compared.mem", compared);
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      scan_in_bits = stimulus[cycle];
+      #{half} shift_clock = 1'b1;
+      #{half - 0.5} compare(cycle, '1);
+      #0.5 shift_clock = 1'b0;
+    end
+
+    if (report_chains() != 0) begin
+      $error("scan shift: FAIL, %0d wrong bits", mismatches.sum());
+      $fatal(1);
+    end
+    $display("scan shift: PASS, %0d chains, %0d cycles", CHAINS, CYCLES);
+    $finish;
+  end
+
+endmodule
+"""
+    (out_dir / "scan_shift_tb.sv").write_text(text)
+    return ID_BITS + max(len(chain.flops) for chain in chains)
+
+
+# Timeline of the staggered testbench, in ns
+TEST_PERIOD_NS = 1.25
+STEP_NS = 10.0
+GROUPS = 4
+
+
+def write_top_testbench(design, chains, bursts, settings, out_dir):
+    """Staggered shift clocks from the test clock, with two captures.
+
+    The mode changes follow the clocking plan: every clock is parked low
+    while test_mode and scan_en change. Three shift bursts are given, with a
+    capture pulse on both functional clocks between them. A clock pin at
+    each end of every chain is watched: it must rise once per shift cycle,
+    on the test clock pulse of its group, once at most in a capture, and
+    never while the clocks are parked.
+    """
+    clock_ring, clock_reg = settings["clock_ports"]
+    driven = {clock_ring: "clk_ring", clock_reg: "clk_reg", settings["test_clock"]: "clk_test",
+              settings["test_mode"]: "test_mode", settings["scan_enable"]: "scan_en"}
+    for reset in settings["resets"]:
+        driven[reset] = "1'b1"
+    declarations, connections = port_connections(design, driven, settings)
+    lengths = ", ".join(str(len(chain.flops)) for chain in chains)
+
+    masks = []
+    for group in range(GROUPS):
+        bits = "".join("1" if chain.group == group else "0" for chain in reversed(chains))
+        masks.append(f"{len(chains)}'b{bits}")
+
+    watches = []
+    for chain in chains:
+        for flop in sorted({chain.flops[0], chain.flops[-1]}):
+            watches.append((hierarchical(flop, "CLK"), chain.group, chain.index))
+    watch_groups = ", ".join(str(group) for _, group, _ in watches)
+    watch_chains = ", ".join(str(index) for _, _, index in watches)
+    watch_blocks = "\n".join(f"  always @(posedge {reference}) note_edge({number});"
+                             for number, (reference, _, _) in enumerate(watches))
+
+    # Each burst starts STEP_NS after the capture before it, and the
+    # alternating pattern fills every chain ID_BITS + longest cycles into
+    # the last burst.
+    capture_ns = 3 * STEP_NS
+    starts, time = [], 3 * STEP_NS
+    for cycles in bursts:
+        starts.append(time)
+        time += cycles * GROUPS * TEST_PERIOD_NS + 2 * STEP_NS + capture_ns + STEP_NS
+    longest = max(len(chain.flops) for chain in chains)
+    activity_ns = starts[-1] + (ID_BITS + longest) * GROUPS * TEST_PERIOD_NS
+    firsts = [sum(bursts[:number]) for number in range(len(bursts))]
+
+    text = HEADER + f"""
+module scan_shift_tb;
+
+  localparam int  CHAINS = {len(chains)};
+  localparam int  GROUPS = {GROUPS};
+  localparam int  ROWS = {sum(bursts)};
+  localparam int  BURSTS = {len(bursts)};
+  localparam int  BURST_CYCLES [BURSTS] = '{{{", ".join(map(str, bursts))}}};
+  localparam int  BURST_FIRST [BURSTS] = '{{{", ".join(map(str, firsts))}}};
+  localparam real BURST_START [BURSTS] = '{{{", ".join(f"{start:.3f}" for start in starts)}}};
+  localparam int  LENGTH [CHAINS] = '{{{lengths}}};
+  localparam logic [CHAINS-1:0] GROUP_MASK [GROUPS] = '{{{", ".join(masks)}}};
+  localparam int  WATCHES = {len(watches)};
+  localparam int  WATCH_GROUP [WATCHES] = '{{{watch_groups}}};
+  localparam int  WATCH_CHAIN [WATCHES] = '{{{watch_chains}}};
+  localparam real TEST_PERIOD = {TEST_PERIOD_NS};
+  localparam real RING_HIGH = 0.47;
+  localparam real REG_HIGH = 5.0;
+
+  typedef enum {{PARKED, SHIFT, CAPTURE}} phase_t;
+
+  logic              clk_ring = 1'b0;
+  logic              clk_reg = 1'b0;
+  logic              clk_test = 1'b0;
+  logic              test_mode = 1'b0;
+  logic              scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in_bits = '0;
+  wire  [CHAINS-1:0] scan_out_bits;
+{declarations}
+
+  logic [CHAINS-1:0] stimulus [ROWS];
+  logic [CHAINS-1:0] expected [ROWS];
+  logic [CHAINS-1:0] compared [ROWS];
+  int                mismatches [CHAINS] = '{{default: 0}};
+  int                checked [CHAINS] = '{{default: 0}};
+
+  {design.top.name} dut (
+    {connections}
+  );
+{REPORT}
+  // ==========================================================================
+  // Clock watches
+  // ==========================================================================
+
+  phase_t phase = PARKED;
+  int     pulse = 0;
+  int     shift_edges [WATCHES] = '{{default: 0}};
+  int     capture_edges [WATCHES] = '{{default: 0}};
+  int     clock_faults = 0;
+
+  function automatic void clock_fault(input int watch, input string what);
+    if (clock_faults < 10) begin
+      $display("scan shift: chain %0d clock %0d %s at %0.3f ns",
+               WATCH_CHAIN[watch], watch, what, $realtime);
+    end
+    clock_faults++;
+  endfunction
+
+  function automatic void note_edge(input int watch);
+    case (phase)
+      SHIFT: begin
+        shift_edges[watch]++;
+        if (pulse % GROUPS != WATCH_GROUP[watch]) begin
+          clock_fault(watch, $sformatf("rises on pulse %0d, not in group %0d", pulse, WATCH_GROUP[watch]));
+        end
+      end
+      CAPTURE: begin
+        capture_edges[watch]++;
+        if (capture_edges[watch] > 1) begin
+          clock_fault(watch, "rises twice in one capture");
+        end
+      end
+      default: clock_fault(watch, "rises while the clocks are parked");
+    endcase
+  endfunction
+
+{watch_blocks}
+
+  // ==========================================================================
+  // Shift and capture
+  // ==========================================================================
+
+  // A group's scan inputs change and its outputs are sampled right after
+  // the end of its own pulse, a quarter period before the next group's.
+  task automatic shift_burst(input int burst);
+    int first = BURST_FIRST[burst];
+    int cycles = BURST_CYCLES[burst];
+    shift_edges = '{{default: 0}};
+    scan_in_bits = stimulus[first];
+    phase = SHIFT;
+    for (pulse = 0; pulse < GROUPS * cycles; pulse++) begin
+      int group = pulse % GROUPS;
+      int cycle = pulse / GROUPS;
+      #(TEST_PERIOD / 2) clk_test = 1'b1;
+      #(TEST_PERIOD / 2) clk_test = 1'b0;
+      compare(first + cycle, GROUP_MASK[group]);
+      if (cycle + 1 < cycles) begin
+        scan_in_bits = (scan_in_bits & ~GROUP_MASK[group]) | (stimulus[first + cycle + 1] & GROUP_MASK[group]);
+      end
+    end
+    phase = PARKED;
+    for (int watch = 0; watch < WATCHES; watch++) begin
+      if (shift_edges[watch] != cycles) begin
+        clock_fault(watch, $sformatf("rose %0d times in a burst of %0d cycles", shift_edges[watch], cycles));
+      end
+    end
+  endtask
+
+  task automatic capture();
+    capture_edges = '{{default: 0}};
+    phase = CAPTURE;
+    #({STEP_NS}) clk_ring = 1'b1;
+    #(RING_HIGH) clk_ring = 1'b0;
+    #({STEP_NS} - RING_HIGH) clk_reg = 1'b1;
+    #(REG_HIGH) clk_reg = 1'b0;
+    #({STEP_NS} - REG_HIGH) phase = PARKED;
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    $readmemb("{out_dir}/stimulus.mem", stimulus);
+    $readmemb("{out_dir}/expected.mem", expected);
+    $readmemb("{out_dir}/compared.mem", compared);
+
+    #({STEP_NS}) test_mode = 1'b1;
+    #({STEP_NS}) scan_en = 1'b1;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      #(BURST_START[burst] - $realtime);
+      shift_burst(burst);
+      if (burst + 1 < BURSTS) begin
+        #({STEP_NS}) scan_en = 1'b0;
+        #({STEP_NS}) capture();
+        scan_en = 1'b1;
+      end
+    end
+
+    if (report_chains() != 0 || clock_faults != 0) begin
+      $error("scan shift: FAIL, %0d wrong bits, %0d clock faults", mismatches.sum(), clock_faults);
+      $fatal(1);
+    end
+    $display("scan shift: PASS, %0d chains in %0d groups, %0d bursts", CHAINS, GROUPS, BURSTS);
+    $finish;
+  end
+
+endmodule
+"""
+    (out_dir / "scan_shift_tb.sv").write_text(text)
+    return activity_ns
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", action="append", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--models", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[],
+                        help="clock port of the ring and of the register domain (both)")
+    parser.add_argument("--test-clock",
+                        help="test clock port; the shift clocks are then staggered")
+    parser.add_argument("--shift-gate", default=r"u_shift_gate(\d+)\.u_icg$",
+                        help="instance name of the clock gate of group N")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="reset port held high with a test clock")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--test-mode", default="test_mode")
+    arguments = parser.parse_args()
+
+    out_dir = Path(arguments.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    for stale in ("files.f", "activity_from", "scan_shift_tb.sv"):
+        (out_dir / stale).unlink(missing_ok=True)
+
+    try:
+        if not arguments.clock or (arguments.test_clock and len(arguments.clock) != 2):
+            raise InputError("give --clock for each clock port (two with --test-clock)")
+        macros = read_lef(arguments.lef)
+        design = read_netlist(arguments.netlist, arguments.top, macros)
+        chains, flops, off_chain = trace_chains(design, macros, arguments.scan_in,
+                                                arguments.scan_out)
+        if arguments.test_clock:
+            assign_groups(design, macros, [chain for chain in chains if not chain.error],
+                          re.compile(arguments.shift_gate))
+
+        rows = [f"{'chain':>5}  {'flops':>5}  {'inverting':>9}  {'group':>5}  first / last flop"]
+        for chain in chains:
+            group = "-" if chain.group is None else str(chain.group)
+            if chain.error:
+                rows.append(f"{chain.index:>5}  {'-':>5}  {'-':>9}  {group:>5}  BROKEN: {chain.error}")
+            else:
+                rows.append(f"{chain.index:>5}  {len(chain.flops):>5}  "
+                            f"{'yes' if chain.parity else 'no':>9}  {group:>5}  "
+                            f"{chain.flops[0]} / {chain.flops[-1]}")
+        (out_dir / "chains.txt").write_text("\n".join(rows) + "\n")
+
+        broken = [chain for chain in chains if chain.error]
+        print(f"scan_shift_sim: {len(chains)} chains, {len(flops)} scan flops, "
+              f"{len(flops) - len(off_chain)} on chains")
+        for chain in broken:
+            print(f"scan_shift_sim: FAIL chain {chain.index} {chain.error}")
+        if off_chain:
+            print(f"scan_shift_sim: FAIL {len(off_chain)} scan flops on no chain, "
+                  f"first {off_chain[0]}")
+        if broken or off_chain:
+            return 1
+
+        write_cell_models(design, macros, arguments.models, out_dir)
+        settings = {"clock_ports": arguments.clock, "test_clock": arguments.test_clock,
+                    "resets": arguments.reset, "scan_in": arguments.scan_in,
+                    "scan_out": arguments.scan_out, "scan_enable": arguments.scan_enable,
+                    "test_mode": arguments.test_mode}
+        longest = max(len(chain.flops) for chain in chains)
+        if arguments.test_clock:
+            bursts = [ID_BITS + longest, ID_BITS + longest, ID_BITS + 2 * longest]
+            write_patterns(chains, bursts, out_dir)
+            activity_ns = write_top_testbench(design, chains, bursts, settings, out_dir)
+        else:
+            bursts = [ID_BITS + 2 * longest]
+            write_patterns(chains, bursts, out_dir)
+            activity_ns = write_tile_testbench(design, chains, bursts[0], settings, out_dir) \
+                * SHIFT_PERIOD_NS
+    except InputError as error:
+        print(f"scan_shift_sim: ERROR {error}", file=sys.stderr)
+        return 2
+
+    # The alternating pattern fills every chain from this time on.
+    (out_dir / "activity_from").write_text(f"{round(activity_ns * 1000)}\n")
+    files = [*arguments.models, str(out_dir / "cell_flavours.v"), *arguments.netlist,
+             str(out_dir / "scan_shift_tb.sv")]
+    (out_dir / "files.f").write_text("\n".join(files) + "\n")
+
+    lengths = [len(chain.flops) for chain in chains]
+    print(f"scan_shift_sim: chains of {min(lengths)} to {max(lengths)} flops, "
+          f"{sum(chain.parity for chain in chains)} inverting, "
+          f"bursts of {', '.join(map(str, bursts))} shift cycles")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
