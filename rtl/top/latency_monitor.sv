@@ -160,17 +160,52 @@ module latency_monitor
   end
 
   // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  // The access crosses the spine from the top registers in a cycle of its
+  // own and is registered here before it is decoded.
+  logic        request_valid;
+  logic        request_write;
+  logic [2:0]  request_index;
+  logic [15:0] request_data;
+  logic        selected;
+  logic        request_clk;
+
+  assign selected = access_valid && (access_stop == STOP_WIDTH'(STOP));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end
+    else begin
+      request_valid <= selected;
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (selected),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= access_write;
+    request_index <= access_index;
+    request_data  <= access_data;
+  end
+
+  // ==========================================================================
   // Register writes
   // ==========================================================================
 
-  logic selected;
   logic limit_write;
   logic clear;
 
-  assign selected    = access_valid && (access_stop == STOP_WIDTH'(STOP));
-  assign limit_write = selected && access_write && (access_index == INDEX_LIMIT);
-  assign clear       = selected && access_write && (access_index == INDEX_CLEAR)
-                    && access_data[0];
+  assign limit_write = request_valid && request_write && (request_index == INDEX_LIMIT);
+  assign clear       = request_valid && request_write && (request_index == INDEX_CLEAR)
+                    && request_data[0];
 
   // ==========================================================================
   // Statistics
@@ -178,11 +213,15 @@ module latency_monitor
 
   logic [15:0] minimum;
   logic [15:0] maximum;
-  logic [31:0] sum;
+  logic [15:0] sum_low;
+  logic [15:0] sum_high;
+  logic        sum_carry;
+  logic [16:0] sum_low_next;
   logic [15:0] count;
   logic [15:0] over;
   logic [15:0] limit;
   logic        statistics_clk;
+  logic        sum_high_clk;
   logic        limit_clk;
   logic        count_open;
   logic        over_step;
@@ -195,23 +234,52 @@ module latency_monitor
     .gated_clk   (statistics_clk)
   );
 
-  assign count_open = count != 16'hFFFF;
-  assign over_step  = (latency > limit) && (over != 16'hFFFF);
+  assign count_open   = count != 16'hFFFF;
+  assign over_step    = (latency > limit) && (over != 16'hFFFF);
+  assign sum_low_next = {1'b0, sum_low} + {1'b0, latency};
 
   always_ff @(posedge statistics_clk) begin
     if (!rst_n || clear) begin
       minimum <= 16'hFFFF;
       maximum <= '0;
-      sum     <= '0;
+      sum_low <= '0;
       count   <= '0;
       over    <= '0;
     end
     else begin
       minimum <= (latency < minimum) ? latency : minimum;
       maximum <= (latency > maximum) ? latency : maximum;
-      sum     <= sum + {16'd0, latency};
+      sum_low <= sum_low_next[15:0];
       count   <= count + {15'd0, count_open};
       over    <= over + {15'd0, over_step};
+    end
+  end
+
+  // The sum is split at bit 16 to keep the adder short. The carry out of
+  // the low half reaches the high half one cycle later, and a read adds a
+  // carry still pending, so every read sees the whole sum.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      sum_carry <= 1'b0;
+    end
+    else begin
+      sum_carry <= latency_valid && sum_low_next[16];
+    end
+  end
+
+  clock_gate u_sum_high_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear || sum_carry),
+    .test_enable (scan_en),
+    .gated_clk   (sum_high_clk)
+  );
+
+  always_ff @(posedge sum_high_clk) begin
+    if (!rst_n || clear) begin
+      sum_high <= '0;
+    end
+    else begin
+      sum_high <= sum_high + 16'd1;
     end
   end
 
@@ -227,7 +295,7 @@ module latency_monitor
       limit <= LIMIT_RESET;
     end
     else begin
-      limit <= access_data;
+      limit <= request_data;
     end
   end
 
@@ -236,14 +304,17 @@ module latency_monitor
   // ==========================================================================
 
   // Zero unless this monitor is read, so that the top can OR all eight. The
-  // register here takes the spine crossing in its own cycle.
+  // register here takes the spine crossing back in its own cycle.
   logic [REG_WIDTH-1:0] own_data;
+  logic [15:0]          sum_high_read;
+
+  assign sum_high_read = sum_high + {15'd0, sum_carry};
 
   always_comb begin
-    case (access_index)
+    case (request_index)
       INDEX_MIN:   own_data = {16'd0, minimum};
       INDEX_MAX:   own_data = {16'd0, maximum};
-      INDEX_SUM:   own_data = sum;
+      INDEX_SUM:   own_data = {sum_high_read, sum_low};
       INDEX_COUNT: own_data = {16'd0, count};
       INDEX_OVER:  own_data = {16'd0, over};
       INDEX_LIMIT: own_data = {16'd0, limit};
@@ -252,7 +323,7 @@ module latency_monitor
   end
 
   always_ff @(posedge clk) begin
-    read_data <= own_data & {REG_WIDTH{selected && !access_write}};
+    read_data <= own_data & {REG_WIDTH{request_valid && !request_write}};
   end
 
 endmodule

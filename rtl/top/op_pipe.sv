@@ -5,7 +5,7 @@
 module op_pipe
   import ring_pkg::*;
 #(
-  parameter int STAGES = 2
+  parameter int STAGES = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

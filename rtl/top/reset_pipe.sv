@@ -15,7 +15,10 @@ module reset_pipe #(
   // The stages carry the reset itself, so they have none of their own. The
   // reset inputs must stay asserted for longer than the pipeline is deep.
   always_ff @(posedge clk) begin
-    stage <= {stage[STAGES-2:0], rst_in_n};
+    stage[0] <= rst_in_n;
+    for (int index = 1; index < STAGES; index++) begin
+      stage[index] <= stage[index-1];
+    end
   end
 
   assign rst_out_n = stage[STAGES-1];

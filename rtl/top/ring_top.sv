@@ -67,7 +67,7 @@ module ring_top
   localparam int GROUPS             = N_STOPS / 2;
   localparam int RING_RESET_STAGES  = 3;
   localparam int REG_RESET_STAGES   = 2;
-  localparam int OP_PIPE_STAGES     = 2;
+  localparam int OP_PIPE_STAGES     = 3;
 
   // ==========================================================================
   // Shift clocks
@@ -201,15 +201,37 @@ module ring_top
   );
 
   // Every ring register of the tiles and the spine leaves reset in the same
-  // cycle, so all ring-domain reset pipelines have the same depth.
-  logic rst_ring_op_n;
-  logic rst_reg_master_n;
+  // cycle, so every ring-domain reset path has the same depth: one register
+  // at the north end, one for each group and one beside each load.
+  logic              rst_ring_north_n;
+  logic [GROUPS-1:0] rst_ring_group_n;
+  logic              rst_ring_op_n;
+  logic              rst_reg_master_n;
 
   reset_pipe #(
-    .STAGES (RING_RESET_STAGES)
-  ) u_op_reset (
+    .STAGES (1)
+  ) u_north_ring_reset (
     .clk       (clk_ring_top),
     .rst_in_n  (rst_ring_sync_n),
+    .rst_out_n (rst_ring_north_n)
+  );
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    reset_pipe #(
+      .STAGES (1)
+    ) u_ring_reset (
+      .clk       (clk_ring_top),
+      .rst_in_n  (rst_ring_north_n),
+      .rst_out_n (rst_ring_group_n[group])
+    );
+  end
+
+  // the ordering point and the top registers share the north end
+  reset_pipe #(
+    .STAGES (RING_RESET_STAGES - 1)
+  ) u_op_reset (
+    .clk       (clk_ring_top),
+    .rst_in_n  (rst_ring_north_n),
     .rst_out_n (rst_ring_op_n)
   );
 
@@ -296,15 +318,42 @@ module ring_top
     localparam int PREVIOUS = (stop + N_STOPS - 1) % N_STOPS;
 
     logic rst_ring_tile_n;
+    logic rst_ring_segment_n;
+    logic rst_ring_monitor_n;
+    logic rst_ring_pipe_n;
     logic rst_reg_tile_n;
-    logic rst_ring_spine_n;
 
+    // last ring reset register of each load, placed beside it
     reset_pipe #(
-      .STAGES (RING_RESET_STAGES)
+      .STAGES (RING_RESET_STAGES - 2)
     ) u_tile_ring_reset (
       .clk       (clk_ring_top),
-      .rst_in_n  (rst_ring_sync_n),
+      .rst_in_n  (rst_ring_group_n[GROUP]),
       .rst_out_n (rst_ring_tile_n)
+    );
+
+    reset_pipe #(
+      .STAGES (RING_RESET_STAGES - 2)
+    ) u_segment_reset (
+      .clk       (clk_ring_top),
+      .rst_in_n  (rst_ring_group_n[GROUP]),
+      .rst_out_n (rst_ring_segment_n)
+    );
+
+    reset_pipe #(
+      .STAGES (RING_RESET_STAGES - 2)
+    ) u_monitor_reset (
+      .clk       (clk_ring_top),
+      .rst_in_n  (rst_ring_group_n[GROUP]),
+      .rst_out_n (rst_ring_monitor_n)
+    );
+
+    reset_pipe #(
+      .STAGES (RING_RESET_STAGES - 2)
+    ) u_op_pipe_reset (
+      .clk       (clk_ring_top),
+      .rst_in_n  (rst_ring_group_n[GROUP]),
+      .rst_out_n (rst_ring_pipe_n)
     );
 
     reset_pipe #(
@@ -313,14 +362,6 @@ module ring_top
       .clk       (clk_reg_top),
       .rst_in_n  (rst_reg_sync_n),
       .rst_out_n (rst_reg_tile_n)
-    );
-
-    reset_pipe #(
-      .STAGES (RING_RESET_STAGES)
-    ) u_spine_reset (
-      .clk       (clk_ring_top),
-      .rst_in_n  (rst_ring_sync_n),
-      .rst_out_n (rst_ring_spine_n)
     );
 
     // ring inputs: stop 0 takes the snoop ring from the OP
@@ -427,7 +468,7 @@ module ring_top
       .SEGMENT (stop)
     ) u_segment (
       .clk            (clk_ring_top),
-      .rst_n          (rst_ring_spine_n),
+      .rst_n          (rst_ring_segment_n),
       .snp_in_valid   (tile_snp_valid[stop]),
       .snp_in_frame   (tile_snp_frame[stop]),
       .snp_in_switch  (tile_snp_switch[stop]),
@@ -458,7 +499,7 @@ module ring_top
       .STAGES (OP_PIPE_STAGES)
     ) u_op_pipe (
       .clk             (clk_ring_top),
-      .rst_n           (rst_ring_spine_n),
+      .rst_n           (rst_ring_pipe_n),
       .tile_rsp_valid  (tile_op_rsp_valid[stop]),
       .tile_rsp_data   (tile_op_rsp_data[stop]),
       .tile_snp_credit (tile_op_snp_credit[stop]),
@@ -475,7 +516,7 @@ module ring_top
       .STOP (stop)
     ) u_monitor (
       .clk          (clk_ring_top),
-      .rst_n        (rst_ring_spine_n),
+      .rst_n        (rst_ring_monitor_n),
       .scan_en      (scan_en),
       .req_valid    (agent_req_valid[stop]),
       .req_opcode   (agent_req_data[stop*MSG_WIDTH+REQ_OPCODE_HI:stop*MSG_WIDTH+REQ_OPCODE_LO]),

@@ -68,14 +68,17 @@ module top_registers
 
   // A request still high from before a ring reset is not served but answered
   // with an error, so that the master never waits on a reset that was too
-  // short for its synchronizer. A monitor is read in the cycle after the
-  // access and its register is collected one cycle later.
+  // short for its synchronizer. A monitor access takes one cycle down the
+  // spine, one in the monitor, one back up and one in the merge register,
+  // and every access waits for them.
   typedef enum logic [2:0] {
     STATE_IDLE    = 3'd0,
     STATE_ACCESS  = 3'd1,
-    STATE_LAUNCH  = 3'd2,
-    STATE_COLLECT = 3'd3,
-    STATE_DONE    = 3'd4
+    STATE_REQUEST = 3'd2,
+    STATE_READ    = 3'd3,
+    STATE_MERGE   = 3'd4,
+    STATE_COLLECT = 3'd5,
+    STATE_DONE    = 3'd6
   } state_t;
 
   state_t                  state;
@@ -119,9 +122,15 @@ module top_registers
         end
         STATE_ACCESS: begin
           monitor_valid <= monitor_region;
-          state         <= STATE_LAUNCH;
+          state         <= STATE_REQUEST;
         end
-        STATE_LAUNCH: begin
+        STATE_REQUEST: begin
+          state <= STATE_READ;
+        end
+        STATE_READ: begin
+          state <= STATE_MERGE;
+        end
+        STATE_MERGE: begin
           state <= STATE_COLLECT;
         end
         STATE_COLLECT: begin
@@ -158,12 +167,25 @@ module top_registers
 
   // monitor read data, zero from every monitor that is not read
   logic [REG_WIDTH-1:0] monitor_any;
+  logic [REG_WIDTH-1:0] monitor_merge;
+  logic                 merge_clk;
 
   always_comb begin
     monitor_any = '0;
     for (int stop = 0; stop < N_STOPS; stop++) begin
       monitor_any = monitor_any | monitor_read_data[stop];
     end
+  end
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (state == STATE_MERGE),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    monitor_merge <= monitor_any;
   end
 
   clock_gate u_read_gate (
@@ -178,7 +200,7 @@ module top_registers
       host_read_data <= access_write ? '0 : local_data;
     end
     else begin
-      host_read_data <= host_read_data | monitor_any;
+      host_read_data <= host_read_data | monitor_merge;
     end
   end
 
