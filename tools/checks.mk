@@ -95,7 +95,7 @@ check-scan-top:
 
 XCHECK_DIR   := $(CHECKS_BUILD)/ring_top/xcheck
 XCHECK_FILES := rtl/ring_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
-                $(sort $(wildcard rtl/top/*.sv)) $(ICG_MODEL) scripts/xcheck_reset_tb.sv
+                $(sort $(wildcard rtl/top/*.sv)) $(CELL_MODELS) scripts/xcheck_reset_tb.sv
 
 # $(call reset_x_run,DIR,EXTRA_FILES,EXTRA_TOPS)
 # Runs the bench and keeps its exit status in DIR/sim.status.
