@@ -37,12 +37,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ring", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_reg", "period_ns": 10, "target_ns": 10},
-    {"port": "clk_test", "period_ns": null, "target_ns": 1.25}
+    {
+      "port": "clk_ring",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_test",
+      "period_ns": null,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_ring_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_ring_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ring_top_tb",
     "files": [
@@ -57,8 +79,10 @@
       "tb/ring_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 25,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ring_reset +seed=2",
@@ -73,9 +97,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/reference_model_pkg.sv",
-  "macros": ["ring_tile"],
+  "macros": [
+    "ring_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ring_top/setup.tcl", "sdc": ["constraints/ring_top/func.sdc"]},
-  "goal": {"figure": "bench_hop_payload_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ring_top/setup.tcl",
+    "sdc": [
+      "constraints/ring_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hop_payload_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -20,11 +20,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ring", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_reg", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk_ring",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_ring_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_ring_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ring_top_tb",
     "files": [
@@ -56,8 +74,10 @@
       "tb/ring_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 25,
     "instance": "dut.g_stop[0].u_tile",
     "plusargs": [
       "+test=workload +seed=1",
@@ -75,7 +95,15 @@
   "model": "tb/reference_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/ring_tile/setup.tcl", "sdc": ["constraints/ring_tile/func.sdc"]},
+  "flow": {
+    "config": "flow/ring_tile/setup.tcl",
+    "sdc": [
+      "constraints/ring_tile/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

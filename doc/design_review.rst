@@ -37,7 +37,7 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - blocks function
      - The destination serves bypassed frames in ascending order with a
        reserved entry, which bounds the revolutions of a beat.
-     - ``+test=dr2_bypass``, pipeline model
+     - ``+test=slow_drain``, pipeline model
    * - DR-3
      - A read parked after two retries and the writeback of its line wait
        for each other, whether the writeback arrives after the park or
@@ -46,14 +46,14 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - Writebacks are ordered on arrival ahead of parked reads. A read
        retried after such a writeback is reissued behind it without
        counting a retry.
-     - ``+test=dr3_park``, message model with both timings
+     - ``+test=cases`` (both timings), message model
    * - DR-4
      - Two stops each queue reads that wait on the other's writebacks,
        while their own writebacks sit behind those reads in one queue.
      - blocks function
      - Writebacks leave from the tracker with their own credit, ahead of
        queued reads.
-     - ``+test=dr4_cross``, message model
+     - ``+test=cases``, message model
    * - DR-5
      - A run of ten evictions from one stop fills the tracker while request
        credits keep returning. The ninth writeback gets no entry and a
@@ -61,14 +61,14 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - blocks function
      - A request credit is returned only while the agent holds fewer
        credits than both the free queue and the free tracker entries.
-     - ``+test=dr5_evict`` with a tracker assertion
+     - ``+test=cases`` with a tracker assertion
    * - DR-6
      - SNPs use up every snoop credit of stop 7, and a home agent that
        holds an SNP until its combined response never receives it.
      - blocks function
      - An SNP is issued only with a second stop-7 credit kept for its CR.
        Agents accept snoops and read data without waiting on other messages.
-     - ``+test=dr6_hold``, message model
+     - ``+test=home_hold``, message model
    * - DR-7
      - Snoop answers sent on the ring crowd the hop into the OP and limit the
        ring to about two snoops per frame.
@@ -83,7 +83,7 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - blocks function
      - Each stop drives ``agent_link_up``. Both sides count zero credits while
        it is low, and the tile grants full credits after it rises.
-     - ``+test=reset_ring``, ``+test=reset_reg``
+     - ``+test=ring_reset``, ``+test=register_reset``
    * - DR-9
      - A counter that divides the test clock always holds some phase outputs
        high, so raising ``scan_en`` gives two groups a clock edge that races
@@ -110,7 +110,7 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - Nodes load shadow tables first and switch as a marked slot of frame 0
        passes them. On the data ring a beat inserted before the switch can
        still reach a new owner once.
-     - ``+test=dr11_table``, pipeline model
+     - ``+test=table_switch``, pipeline model
    * - DR-12
      - The top's flops were spread over too few chains, which then held
        about 500 flops each.
@@ -130,7 +130,7 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - blocks function
      - A line is busy from the issue of a read until that read's COMP_ACK,
        and while a read of it is parked. Later reads wait, writebacks pass.
-     - ``+test=r2_busy``, message model
+     - ``+test=cases``, message model
    * - R2-2
      - An SNP waits in the snoop queue when the agent evicts its line. Either
        answer then loses data, because the writeback is ordered after the
@@ -139,4 +139,4 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - A writeback entering the tracker marks every matching SNP in the
        snoop queue, delivered or not, and the agent's answer to it becomes
        RETRY.
-     - ``+test=r2_queued``, message model
+     - ``+test=cases``, message model

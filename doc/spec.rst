@@ -509,30 +509,29 @@ directed cases in this table as ``+test=NAME``.
 
 .. table:: Testbench runs
 
-   ===============  ==========================================================
-   Run              What it checks
-   ===============  ==========================================================
-   ``workload``     saturates both rings with random data, reports the
-                    payload of the least loaded hop and the snoop rate per
-                    hop, and gives the activity for power
-   ``reset_ring``   ring-domain reset alone in mid-traffic, and a transfer in
-                    the first cycle after ``agent_link_up`` rises
-   ``reset_reg``    register-domain reset alone in mid-access, and an access
-                    in the first cycle after ``reg_req_ready`` rises
-   ``dr2_bypass``   a slowly draining agent, with the bound of section 9 on
-                    each bypassed beat
-   ``dr3_park``     both timings of a parked read against its writeback
-   ``dr4_cross``    two stops whose reads and writebacks cross
-   ``dr5_evict``    ten evictions from one stop with a racing read, and an
-                    assertion that no writeback enters without a tracker
-                    entry
-   ``dr6_hold``     a home agent that holds each SNP until its CR
-   ``dr11_table``   a table rewrite under traffic, with the owner checks of
-                    section 10
-   ``r2_busy``      two writers of one line in flight at once
-   ``r2_queued``    a writeback that arrives while an SNP of its line waits
-                    in the snoop queue
-   ===============  ==========================================================
+   ==================  =======================================================
+   Run                 What it checks
+   ==================  =======================================================
+   ``workload``        saturates both rings with random data, reports the
+                       payload of the least loaded hop and the snoop rate per
+                       hop, and gives the activity for power
+   ``ring_reset``      ring-domain reset alone in mid-traffic, and a transfer
+                       in the first cycle after ``agent_link_up`` rises
+   ``register_reset``  register-domain reset alone in mid-access, and an
+                       access in the first cycle after ``reg_req_ready`` rises
+   ``slow_drain``      a slowly draining agent, with the bound of section 9 on
+                       each bypassed beat
+   ``table_switch``    a table rewrite under traffic, with the owner checks
+                       of section 10
+   ``home_hold``       a home agent that holds each SNP until its CR
+   ``coherent``        random coherent traffic on shared lines, two seeds
+   ``cases``           the directed scenarios of the test cases folder: both
+                       timings of a parked read against its writeback, two
+                       stops whose reads and writebacks cross, ten evictions
+                       with a racing read, two writers of one line in flight,
+                       and a writeback that arrives while an SNP of its line
+                       waits in the snoop queue
+   ==================  =======================================================
 
 Two Murphi models run under ``make model``, outside CI. The message model
 holds two CPU agents, the home agent, two addresses, one read credit and one

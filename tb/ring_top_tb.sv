@@ -1,0 +1,970 @@
+// ============================================================================
+// ring_top_tb.sv : self-checking testbench of ring_top
+// ============================================================================
+
+module ring_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ring_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real             period_ns;
+  real             clock_high_ns;
+  real             clock_low_ns;
+  logic            clk_ring;
+  logic            clk_reg;
+  logic            clk_test;
+  logic            rst_ring_n;
+  logic            rst_reg_n;
+  longint unsigned cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    clock_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clock_low_ns = period_ns - clock_high_ns;
+    clk_ring = 1'b0;
+    forever begin
+      #(clock_low_ns) clk_ring = 1'b1;
+      #(clock_high_ns) clk_ring = 1'b0;
+    end
+  end
+
+  // The register clock starts 3.7 ns in, so its edges never fall into a
+  // fixed pattern against the ring clock.
+  initial begin
+    clk_reg = 1'b0;
+    #3.7;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    clk_test = 1'b0;
+    cycle = 0;
+  end
+
+  always @(posedge clk_ring) cycle <= cycle + 1;
+
+  always @(cycle) ring_cycle = cycle;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  wire  [7:0]    agent_req_valid;
+  wire  [767:0]  agent_req_data;
+  wire  [7:0]    agent_req_credit;
+  wire  [7:0]    agent_snp_valid;
+  wire  [767:0]  agent_snp_data;
+  wire  [7:0]    agent_snp_credit;
+  wire  [7:0]    agent_rsp_valid;
+  wire  [127:0]  agent_rsp_data;
+  wire  [7:0]    agent_rsp_credit;
+  wire  [7:0]    agent_wdat_valid;
+  wire  [127:0]  agent_wdat_header;
+  wire  [2303:0] agent_wdat_data;
+  wire  [7:0]    agent_wdat_credit;
+  wire  [7:0]    agent_rdat_valid;
+  wire  [127:0]  agent_rdat_header;
+  wire  [2303:0] agent_rdat_data;
+  wire  [7:0]    agent_rdat_credit;
+  wire  [7:0]    agent_link_up;
+  wire           reg_req_valid;
+  wire           reg_req_ready;
+  wire           reg_req_write;
+  wire  [15:0]   reg_req_addr;
+  wire  [31:0]   reg_req_wdata;
+  wire           reg_rsp_valid;
+  wire           reg_rsp_ready;
+  wire  [31:0]   reg_rsp_rdata;
+  wire           reg_rsp_error;
+  logic          test_mode;
+  logic          scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  ring_top dut (
+    .clk_ring          (clk_ring),
+    .clk_reg           (clk_reg),
+    .clk_test          (clk_test),
+    .rst_ring_n        (rst_ring_n),
+    .rst_reg_n         (rst_reg_n),
+    .agent_req_valid   (agent_req_valid),
+    .agent_req_data    (agent_req_data),
+    .agent_req_credit  (agent_req_credit),
+    .agent_snp_valid   (agent_snp_valid),
+    .agent_snp_data    (agent_snp_data),
+    .agent_snp_credit  (agent_snp_credit),
+    .agent_rsp_valid   (agent_rsp_valid),
+    .agent_rsp_data    (agent_rsp_data),
+    .agent_rsp_credit  (agent_rsp_credit),
+    .agent_wdat_valid  (agent_wdat_valid),
+    .agent_wdat_header (agent_wdat_header),
+    .agent_wdat_data   (agent_wdat_data),
+    .agent_wdat_credit (agent_wdat_credit),
+    .agent_rdat_valid  (agent_rdat_valid),
+    .agent_rdat_header (agent_rdat_header),
+    .agent_rdat_data   (agent_rdat_data),
+    .agent_rdat_credit (agent_rdat_credit),
+    .agent_link_up     (agent_link_up),
+    .reg_req_valid     (reg_req_valid),
+    .reg_req_ready     (reg_req_ready),
+    .reg_req_write     (reg_req_write),
+    .reg_req_addr      (reg_req_addr),
+    .reg_req_wdata     (reg_req_wdata),
+    .reg_rsp_valid     (reg_rsp_valid),
+    .reg_rsp_ready     (reg_rsp_ready),
+    .reg_rsp_rdata     (reg_rsp_rdata),
+    .reg_rsp_error     (reg_rsp_error),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Agents
+  // ==========================================================================
+
+  for (genvar stop = 0; stop < HOME_STOP; stop++) begin : gen_cache_agent
+    cache_agent #(
+      .STOP (stop)
+    ) u_agent (
+      .clk         (clk_ring),
+      .cycle       (cycle),
+      .link_up     (agent_link_up[stop]),
+      .req_valid   (agent_req_valid[stop]),
+      .req_data    (agent_req_data[stop*96 +: 96]),
+      .req_credit  (agent_req_credit[stop]),
+      .snp_valid   (agent_snp_valid[stop]),
+      .snp_data    (agent_snp_data[stop*96 +: 96]),
+      .snp_credit  (agent_snp_credit[stop]),
+      .rsp_valid   (agent_rsp_valid[stop]),
+      .rsp_data    (agent_rsp_data[stop*16 +: 16]),
+      .rsp_credit  (agent_rsp_credit[stop]),
+      .wdat_valid  (agent_wdat_valid[stop]),
+      .wdat_header (agent_wdat_header[stop*16 +: 16]),
+      .wdat_data   (agent_wdat_data[stop*288 +: 288]),
+      .wdat_credit (agent_wdat_credit[stop]),
+      .rdat_valid  (agent_rdat_valid[stop]),
+      .rdat_header (agent_rdat_header[stop*16 +: 16]),
+      .rdat_data   (agent_rdat_data[stop*288 +: 288]),
+      .rdat_credit (agent_rdat_credit[stop])
+    );
+  end
+
+  home_agent u_home (
+    .clk         (clk_ring),
+    .cycle       (cycle),
+    .link_up     (agent_link_up[HOME_STOP]),
+    .req_valid   (agent_req_valid[HOME_STOP]),
+    .req_data    (agent_req_data[HOME_STOP*96 +: 96]),
+    .req_credit  (agent_req_credit[HOME_STOP]),
+    .snp_valid   (agent_snp_valid[HOME_STOP]),
+    .snp_data    (agent_snp_data[HOME_STOP*96 +: 96]),
+    .snp_credit  (agent_snp_credit[HOME_STOP]),
+    .rsp_valid   (agent_rsp_valid[HOME_STOP]),
+    .rsp_data    (agent_rsp_data[HOME_STOP*16 +: 16]),
+    .rsp_credit  (agent_rsp_credit[HOME_STOP]),
+    .wdat_valid  (agent_wdat_valid[HOME_STOP]),
+    .wdat_header (agent_wdat_header[HOME_STOP*16 +: 16]),
+    .wdat_data   (agent_wdat_data[HOME_STOP*288 +: 288]),
+    .wdat_credit (agent_wdat_credit[HOME_STOP]),
+    .rdat_valid  (agent_rdat_valid[HOME_STOP]),
+    .rdat_header (agent_rdat_header[HOME_STOP*16 +: 16]),
+    .rdat_data   (agent_rdat_data[HOME_STOP*288 +: 288]),
+    .rdat_credit (agent_rdat_credit[HOME_STOP])
+  );
+
+  ring_scoreboard u_scoreboard (
+    .clk         (clk_ring),
+    .cycle       (cycle),
+    .link_up     (agent_link_up),
+    .req_valid   (agent_req_valid),
+    .req_data    (agent_req_data),
+    .snp_valid   (agent_snp_valid),
+    .snp_data    (agent_snp_data),
+    .rsp_valid   (agent_rsp_valid),
+    .rsp_data    (agent_rsp_data),
+    .wdat_valid  (agent_wdat_valid),
+    .wdat_header (agent_wdat_header),
+    .wdat_data   (agent_wdat_data),
+    .wdat_credit (agent_wdat_credit),
+    .rdat_valid  (agent_rdat_valid),
+    .rdat_header (agent_rdat_header),
+    .rdat_data   (agent_rdat_data)
+  );
+
+  register_host u_register_host (
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .reg_req_valid (reg_req_valid),
+    .reg_req_ready (reg_req_ready),
+    .reg_req_write (reg_req_write),
+    .reg_req_addr  (reg_req_addr),
+    .reg_req_wdata (reg_req_wdata),
+    .reg_rsp_valid (reg_rsp_valid),
+    .reg_rsp_ready (reg_rsp_ready),
+    .reg_rsp_rdata (reg_rsp_rdata),
+    .reg_rsp_error (reg_rsp_error)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string           test_name;
+  int              seed;
+  bit              trace_cases;
+  longint unsigned watchdog_cycles;
+  longint unsigned random_state;
+  bit              run_over;
+
+  function automatic void finish_run();
+    if (run_over) return;
+    run_over = 1'b1;
+    $display("summary: %0d reads and %0d writebacks combined, %0d snoop copies, %0d reads behind a writeback, %0d register accesses, %0d cycles",
+             u_scoreboard.model.reads_completed, u_scoreboard.model.writebacks_completed, u_scoreboard.model.snoop_copies,
+             u_scoreboard.model.reads_behind_writeback, u_register_host.accesses, cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk_ring) begin
+    if (!run_over && cycle >= watchdog_cycles) begin
+      report_error($sformatf("watchdog: test %s still running after %0d ring cycles", test_name, watchdog_cycles));
+      u_scoreboard.model.report_outstanding();
+      finish_run();
+    end
+    if (!run_over && error_count >= error_limit) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  end
+
+  function automatic longint unsigned top_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(top_random() % longint'(high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Traffic settings
+  // ==========================================================================
+
+  function automatic void apply_defaults();
+    for (int stop = 0; stop < STOPS; stop++) begin
+      traffic_enable[stop] = 1'b0;
+      request_percent[stop] = 20;
+      store_percent[stop] = 35;
+      evict_percent[stop] = 2;
+      cache_capacity[stop] = (stop == IO_STOP) ? 2 : 12;
+      fill_mode[stop] = FILL_NONE;
+      snoop_delay[stop] = 0;
+      snoop_credits[stop] = 4;
+      read_credits[stop] = 8;
+      read_credit_interval[stop] = 1;
+    end
+    line_base = 0;
+    line_count = 16;
+    junk_while_link_down = 1'b0;
+    home_holds_snoops = 1'b0;
+    exactly_one_copy = 1'b0;
+  endfunction
+
+  function automatic void coherent_traffic(input int base, input int count, input int request, input int store, input int evict);
+    line_base = base;
+    line_count = count;
+    for (int stop = 0; stop < HOME_STOP; stop++) begin
+      traffic_enable[stop] = 1'b1;
+      request_percent[stop] = request;
+      store_percent[stop] = store;
+      evict_percent[stop] = evict;
+    end
+  endfunction
+
+  function automatic void fill_all(input int mode);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      fill_mode[stop] = mode;
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int stop = 0; stop < STOPS; stop++) begin
+      traffic_enable[stop] = 1'b0;
+      fill_mode[stop] = FILL_NONE;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_ring);
+  endtask
+
+  task automatic wait_link(input bit level, input int limit, input string what, output int waited);
+    waited = 0;
+    while (agent_link_up !== {8{level}}) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: agent_link_up is %b, not all %0d, after %0d cycles", what, agent_link_up, level, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit bench_idle();
+    for (int stop = 0; stop < STOPS; stop++) begin
+      if (agent_busy[stop] || command_queue[stop].size() != 0) return 1'b0;
+    end
+    return u_scoreboard.model.idle();
+  endfunction
+
+  // Stops new traffic and waits until every message has arrived. A bench
+  // that cannot settle has lost a message or deadlocked, so the run ends.
+  task automatic settle(input string what);
+    int quiet;
+    stop_traffic();
+    quiet = 0;
+    for (int waited = 0; waited < 20000; waited++) begin
+      @(posedge clk_ring);
+      if (bench_idle()) quiet++;
+      else quiet = 0;
+      if (quiet >= 64) return;
+    end
+    report_error($sformatf("%s: traffic did not drain within 20000 cycles", what));
+    for (int stop = 0; stop < STOPS; stop++) begin
+      if (agent_busy[stop]) $display("  agent of stop %0d still busy", stop);
+    end
+    u_scoreboard.model.report_outstanding();
+    finish_run();
+  endtask
+
+  task automatic power_up();
+    int waited;
+    rst_ring_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #40.3;
+    rst_reg_n = 1'b1;
+    #17.9;
+    rst_ring_n = 1'b1;
+    wait_link(1'b1, 200, "power-up", waited);
+    wait_cycles(20);
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic run_steps();
+    register_step step;
+    int           polls;
+    while (pending_steps.size() > 0) begin
+      step = pending_steps.pop_front();
+      polls = 0;
+      forever begin
+        step.done = 1'b0;
+        register_queue.push_back(step);
+        while (!step.done) @(posedge clk_reg);
+        polls++;
+        if (step.kind != STEP_POLL || step.answer_matches() || polls >= 20) break;
+      end
+      step.judge();
+    end
+  endtask
+
+  // ==========================================================================
+  // Reservation tables
+  // ==========================================================================
+
+  // ==========================================================================
+  // Monitors and credits
+  // ==========================================================================
+
+  function automatic void set_monitor_limit(input int stop, input int limit);
+    register_plan::add_write(monitor_address(stop, MON_LIMIT), 32'(limit), $sformatf("MON_LIMIT of stop %0d", stop));
+    register_plan::add_read(monitor_address(stop, MON_LIMIT), 32'(limit), 32'h0000_FFFF, $sformatf("MON_LIMIT of stop %0d", stop));
+    u_scoreboard.model.latency_limit[stop] = limit;
+  endfunction
+
+  function automatic void clear_monitor(input int stop);
+    register_plan::add_write(monitor_address(stop, MON_CLEAR), 32'd1, $sformatf("MON_CLEAR of stop %0d", stop));
+    u_scoreboard.model.clear_latency(stop);
+  endfunction
+
+  // With every queue empty the agent holds the full credit of each port.
+  function automatic void check_credits();
+    for (int stop = 0; stop < STOPS; stop++) begin
+      if (agent_request_credits[stop] != RQ_DEPTH || agent_write_credits[stop] != BEAT_DEPTH ||
+          agent_response_credits[stop] != RSP_DEPTH) begin
+        report_error($sformatf("stop %0d idle with request, write-data and response credits %0d %0d %0d, expected %0d %0d %0d",
+                               stop, agent_request_credits[stop], agent_write_credits[stop], agent_response_credits[stop],
+                               RQ_DEPTH, BEAT_DEPTH, RSP_DEPTH));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Throughput figures
+  // ==========================================================================
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real least;
+    watchdog_cycles = 60000;
+    power_up();
+
+    // coherent warm-up
+    coherent_traffic(0, 24, 25, 35, 2);
+    wait_cycles(2000);
+    settle("coherent warm-up");
+
+    // Data-ring capacity. Every stop sends to the next, the one pattern in
+    // which every slot can be refilled at the stop that empties it, so the
+    // least loaded hop shows what a hop can carry.
+    fill_all(FILL_NEIGHBOUR);
+    wait_cycles(300);
+    u_scoreboard.model.open_window();
+    wait_cycles(4000);
+    u_scoreboard.model.close_window();
+    least = u_scoreboard.model.report_hops("neighbour traffic", period_ns);
+    $display("FIGURE hop_payload_gbps %.2f", least);
+    settle("neighbour traffic");
+
+    // uniform data beats with coherent traffic on the snoop ring
+    fill_all(FILL_UNIFORM);
+    coherent_traffic(24, 32, 60, 35, 3);
+    wait_cycles(300);
+    u_scoreboard.model.open_window();
+    wait_cycles(3000);
+    u_scoreboard.model.close_window();
+    void'(u_scoreboard.model.report_hops("uniform traffic", period_ns));
+    u_scoreboard.model.report_snoop_rates();
+    settle("uniform traffic");
+
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // Test: ring-domain reset alone
+  // ==========================================================================
+
+  task automatic test_ring_reset();
+    int              waited;
+    longint unsigned asserted;
+    logic [31:0]     data;
+    bit              error;
+    watchdog_cycles = 80000;
+    power_up();
+
+    // a table other than the reset table, and a monitor limit, for the
+    // reset to restore
+    register_plan::switch_tables(3, 1);
+    set_monitor_limit(2, 150);
+    run_steps();
+
+    // traffic, with junk on the agent inputs while the link is down
+    coherent_traffic(0, 16, 30, 40, 3);
+    fill_all(FILL_UNIFORM);
+    junk_while_link_down = 1'b1;
+    wait_cycles(1000);
+
+    // reset in mid-traffic
+    #0.29;
+    rst_ring_n = 1'b0;
+    asserted = cycle;
+    wait_link(1'b0, 64, "ring reset entry", waited);
+    $display("ring reset: agent_link_up fell %0d cycles after rst_ring_n", cycle - asserted);
+
+    // register accesses to ring-domain registers fail and change nothing
+    register_plan::add_error(1'b0, node_address(3, TILE_STATUS), "STATUS of stop 3 in ring reset");
+    register_plan::add_error(1'b1, monitor_address(2, MON_LIMIT), "MON_LIMIT of stop 2 in ring reset");
+    register_plan::add_error(1'b0, node_address(NODE_TOP, TOP_OP_STATUS), "OP_STATUS in ring reset");
+    run_steps();
+
+    // requests waiting for the first credit after the reset
+    for (int stop = 0; stop < HOME_STOP; stop++) begin
+      command_queue[stop].push_back('{kind: COMMAND_READ_SHARED, line: 42'(codec::line_of(200 + stop)), value: 32'd0});
+    end
+    #0.61;
+    rst_ring_n = 1'b1;
+    asserted = cycle;
+    wait_link(1'b1, 64, "ring reset exit", waited);
+    $display("ring reset: agent_link_up rose %0d cycles after rst_ring_n", cycle - asserted);
+    register_plan::add_read(node_address(3, TILE_STATUS), 32'h0000_0001, 32'h0000_0001, "STATUS of stop 3 after ring reset");
+    run_steps();
+
+    // each agent sent in the first cycle that it held a credit
+    for (int stop = 0; stop < HOME_STOP; stop++) begin
+      if (agent_first_request_credit[stop] == 0 || agent_first_request[stop] != agent_first_request_credit[stop] + 1) begin
+        report_error($sformatf("stop %0d: first request credit at cycle %0d, first request at %0d, the test expects the next cycle",
+                               stop, agent_first_request_credit[stop], agent_first_request[stop]));
+      end
+      if (agent_first_write_credit[stop] == 0 || agent_first_write[stop] != agent_first_write_credit[stop] + 1) begin
+        report_error($sformatf("stop %0d: first write-data credit at cycle %0d, first beat at %0d, the test expects the next cycle",
+                               stop, agent_first_write_credit[stop], agent_first_write[stop]));
+      end
+      $display("stop %0d after ring reset: link up at cycle %0d, first request credit %0d, first write-data credit %0d",
+               stop, agent_link_rise[stop], agent_first_request_credit[stop], agent_first_write_credit[stop]);
+    end
+
+    wait_cycles(1000);
+    settle("after ring reset");
+    junk_while_link_down = 1'b0;
+
+    // the reset restored the tables, the switch count and the monitors
+    register_plan::add_read(monitor_address(2, MON_LIMIT), 32'd200, 32'h0000_FFFF, "MON_LIMIT of stop 2 after ring reset");
+    register_plan::add_read(node_address(NODE_TOP, TOP_SWITCH_COUNT), 32'd0, 32'h0000_00FF, "SWITCH_COUNT after ring reset");
+    register_plan::check_active_tables(0, 1'b1);
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
+  // Test: register-domain reset alone
+  // ==========================================================================
+
+  task automatic test_register_reset();
+    register_step step;
+    int           accesses;
+    watchdog_cycles = 80000;
+    power_up();
+    register_plan::register_map_checks();
+    register_plan::switch_tables(3, 1);
+    run_steps();
+    coherent_traffic(0, 16, 30, 40, 3);
+    fill_mode[0] = FILL_UNIFORM;
+    fill_mode[5] = FILL_UNIFORM;
+    wait_cycles(500);
+
+    // reset while a tile access is in flight: it is lost without a response
+    accesses = u_register_host.accesses;
+    step = register_plan::make_step(STEP_READ, node_address(5, TILE_ID), 32'd0, 32'd0, 32'd0, "ID of stop 5 across a register reset");
+    register_queue.push_back(step);
+    while (u_register_host.accesses == accesses) @(posedge clk_reg);
+    repeat (3) @(posedge clk_reg);
+    #1.3;
+    rst_reg_n = 1'b0;
+    while (!step.done) @(posedge clk_reg);
+    if (!step.lost) report_error("a register access across a register-domain reset was answered");
+    repeat (10) @(posedge clk_reg);
+
+    // the next access waits through the reset and is taken in the first
+    // cycle that reg_req_ready is high
+    step = register_plan::make_step(STEP_READ, node_address(NODE_TOP, TOP_ID), 32'd0, 32'h5249_4E47, 32'hFFFF_FFFF, "top ID after a register reset");
+    register_queue.push_back(step);
+    repeat (30) @(posedge clk_reg);
+    #2.1;
+    rst_reg_n = 1'b1;
+    while (!step.done) @(posedge clk_reg);
+    step.judge();
+    if (u_register_host.accept_cycle != u_register_host.first_ready_cycle) begin
+      report_error($sformatf("first access after a register reset taken at clk_reg cycle %0d, ready rose at %0d",
+                             u_register_host.accept_cycle, u_register_host.first_ready_cycle));
+    end
+
+    // ring traffic and tables are unaffected
+    wait_cycles(300);
+    register_plan::add_read(node_address(NODE_TOP, TOP_SWITCH_COUNT), 32'd1, 32'h0000_00FF, "SWITCH_COUNT after register reset");
+    register_plan::check_active_tables(3, 1'b0);
+    run_steps();
+
+    // a reset while idle, then a tile access in the first cycle
+    #0.7;
+    rst_reg_n = 1'b0;
+    step = register_plan::make_step(STEP_READ, node_address(4, TILE_STATUS), 32'd0, 32'h0000_0001, 32'h0000_0001, "STATUS of stop 4 after a register reset");
+    register_queue.push_back(step);
+    repeat (12) @(posedge clk_reg);
+    #4.4;
+    rst_reg_n = 1'b1;
+    while (!step.done) @(posedge clk_reg);
+    step.judge();
+    if (u_register_host.accept_cycle != u_register_host.first_ready_cycle) begin
+      report_error($sformatf("first tile access after a register reset taken at clk_reg cycle %0d, ready rose at %0d",
+                             u_register_host.accept_cycle, u_register_host.first_ready_cycle));
+    end
+
+    wait_cycles(200);
+    settle("after register reset");
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
+  // Test: slowly draining home agent
+  // ==========================================================================
+
+  task automatic test_slow_drain();
+    register_step step;
+    int           revolutions;
+    watchdog_cycles = 40000;
+    power_up();
+
+    // The home agent returns one read-data credit every 4 cycles at a fixed
+    // phase, so its frees fall on the same frame phases every revolution.
+    read_credits[HOME_STOP] = 2;
+    read_credit_interval[HOME_STOP] = 4;
+    fill_mode[4] = FILL_TO_HOME;
+    fill_mode[5] = FILL_TO_HOME;
+    fill_mode[6] = FILL_TO_HOME;
+    coherent_traffic(0, 16, 10, 40, 3);
+    for (int stop = 4; stop < HOME_STOP; stop++) traffic_enable[stop] = 1'b0;
+    u_scoreboard.model.clear_ring_times();
+    wait_cycles(5000);
+    settle("slow drain");
+
+    revolutions = u_scoreboard.model.revolutions_peak();
+    $display("slow drain: longest time on the ring %0d cycles, at most %0d revolutions more than the fastest beat on its path",
+             u_scoreboard.model.ring_time_peak(), revolutions);
+    if (revolutions > F_DAT) begin
+      report_error($sformatf("a bypassed beat circled %0d revolutions, more than the %0d that the reservation of ejection entries allows",
+                             revolutions, F_DAT));
+    end
+    step = register_plan::add_step(STEP_RAW, node_address(HOME_STOP, TILE_BYPASS_COUNT), 32'd0, 32'd0, 32'd0, "BYPASS_COUNT of stop 7");
+    run_steps();
+    $display("slow drain: BYPASS_COUNT of stop 7 reads %0d", step.read_data);
+    if (step.lost || step.error || step.read_data == 0) begin
+      report_error("stop 7 bypassed no beat, so the slow drain did not reach its case");
+    end
+    register_plan::add_write(node_address(HOME_STOP, TILE_BYPASS_COUNT), 32'd0, "BYPASS_COUNT of stop 7");
+    register_plan::add_read(node_address(HOME_STOP, TILE_BYPASS_COUNT), 32'd0, 32'hFFFF_FFFF, "BYPASS_COUNT of stop 7 after a write");
+
+    read_credits[HOME_STOP] = 8;
+    read_credit_interval[HOME_STOP] = 1;
+    wait_cycles(100);
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
+  // Test: reservation-table rewrite under traffic
+  // ==========================================================================
+
+  // Every stop always has a beat to send and every agent drains at once, so
+  // each owned data slot reaches its owner empty or with a beat for it, and
+  // the owner inserts. The write-data credit follows each insertion, so the
+  // gap between transfers is bounded by the gap between owned slots, two
+  // cycles of credit latency added. A slot taken by another stop shows as a
+  // gap of 16 cycles or more. Only in the revolution after the switch may
+  // owned slots arrive taken, and the wait then grows by one revolution.
+  //
+  // The lapse window opens when the TABLE_SWITCH write is taken at the
+  // register port. It closes three revolutions after the write is answered:
+  // one until the OP marks frame 0, one for the mark to pass every stop and
+  // the lapse revolution itself. The answer follows the write in the ring
+  // domain by the synchronizers of the return path, which covers the OP's
+  // own pipeline.
+  task automatic judge_switch(input register_step switch_step);
+    longint unsigned lapse_end;
+    if (switch_step.lost || switch_step.error || switch_step.answered_cycle == 0) begin
+      report_error("table switch: the TABLE_SWITCH write was not answered, so the lapse cannot be dated");
+      u_scoreboard.model.gap_check = 1'b0;
+      return;
+    end
+    lapse_end = switch_step.answered_cycle + 3 * F_DAT;
+    u_scoreboard.model.judge_gaps(switch_step.taken_cycle, lapse_end);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      $display("table switch: stop %0d waited at most %0d cycles between write-data transfers (limit %0d), %0d in the lapse (limit %0d)",
+               stop, u_scoreboard.model.gap_peak[stop], u_scoreboard.model.gap_limit[stop],
+               u_scoreboard.model.lapse_gap_peak[stop], u_scoreboard.model.gap_limit[stop] + F_DAT);
+    end
+  endtask
+
+  task automatic test_table_switch();
+    register_step switch_step;
+    watchdog_cycles = 100000;
+    power_up();
+    for (int stop = 0; stop < STOPS; stop++) begin
+      int gap;
+      gap = reservation_table::owned_gap(stop, 0, 3);
+      if (reservation_table::owned_gap(stop, 3, 0) > gap) gap = reservation_table::owned_gap(stop, 3, 0);
+      u_scoreboard.model.gap_limit[stop] = gap + 2;
+    end
+
+    // to the rotated table under saturation
+    register_plan::write_shadow_tables(3);
+    run_steps();
+    fill_all(FILL_UNIFORM);
+    coherent_traffic(0, 16, 10, 40, 2);
+    wait_cycles(300);
+    u_scoreboard.model.start_gap_check();
+    switch_step = register_plan::switch_to_shadow(1);
+    run_steps();
+    wait_cycles(300);
+    judge_switch(switch_step);
+    settle("switch to the rotated table");
+    register_plan::check_active_tables(3, 1'b0);
+    register_plan::write_shadow_tables(0);
+    run_steps();
+
+    // and back to the reset table
+    fill_all(FILL_UNIFORM);
+    coherent_traffic(0, 16, 10, 40, 2);
+    wait_cycles(300);
+    u_scoreboard.model.start_gap_check();
+    switch_step = register_plan::switch_to_shadow(2);
+    run_steps();
+    wait_cycles(300);
+    judge_switch(switch_step);
+    settle("switch to the reset table");
+    register_plan::check_active_tables(0, 1'b0);
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
+  // Test: home agent holding each snoop until its CR
+  // ==========================================================================
+
+  task automatic test_home_hold();
+    watchdog_cycles = 40000;
+    power_up();
+
+    // Reads only, so no writeback and no retry: every read is one SNP per
+    // other stop. The home agent grants eight snoop credits, one more than
+    // the snoops the OP may have waiting for a CR at stop 7.
+    home_holds_snoops = 1'b1;
+    snoop_credits[HOME_STOP] = SQ_DEPTH;
+    exactly_one_copy = 1'b1;
+    coherent_traffic(300, 96, 60, 0, 0);
+    wait_cycles(4000);
+    settle("home agent holding snoops");
+    $display("home hold: at most %0d snoops waited for their CR at the home agent", u_home.model.held_peak);
+    home_holds_snoops = 1'b0;
+    exactly_one_copy = 1'b0;
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
+  // Test: random coherent traffic
+  // ==========================================================================
+
+  task automatic test_coherent();
+    watchdog_cycles = 60000;
+    power_up();
+    for (int stop = 0; stop < HOME_STOP; stop++) begin
+      set_monitor_limit(stop, 40 + 12 * stop);
+      snoop_delay[stop] = random_range(0, 24);
+      snoop_credits[stop] = random_range(2, 6);
+      read_credits[stop] = random_range(1, 8);
+    end
+    run_steps();
+
+    // On even seeds beats contend with filler on the data ring, and two
+    // agents drain slowly enough to make their stops bypass coherent data.
+    if (seed % 2 == 0) begin
+      fill_all(FILL_UNIFORM);
+      read_credits[2] = 1;
+      read_credit_interval[2] = 3;
+      read_credits[5] = 1;
+      read_credit_interval[5] = 5;
+    end
+    coherent_traffic(500, 12, 30, 40, 4);
+    wait_cycles(6000);
+    settle("coherent traffic on 12 lines");
+    u_scoreboard.model.plan_monitor_checks();
+    clear_monitor(2);
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+
+    coherent_traffic(600, 40, 40, 50, 6);
+    wait_cycles(3000);
+    settle("coherent traffic on 40 lines");
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
+  // Test: scenarios from files
+  // ==========================================================================
+
+  // Each listed file holds one scenario. Lines: "STOP read LINE", "STOP write
+  // LINE", "STOP evict LINE", "STOP snoop_delay CYCLES", "STOP snoop_credits
+  // COUNT", "wait CYCLES", "settle" and "expect behind_writeback COUNT".
+  // Commands between two waits start in the same cycle. LINE is a name that
+  // the file chooses.
+  task automatic run_case_file(input string path, input int number);
+    int          file;
+    int          line_number;
+    int          fields;
+    int          stop;
+    int          behind_start;
+    int          reads_start;
+    string       text;
+    string       word0;
+    string       word1;
+    string       word2;
+    int          line_names[string];
+    longint unsigned line;
+    agent_command_t command;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_error($sformatf("case %s cannot be opened", path));
+      return;
+    end
+    behind_start = u_scoreboard.model.reads_behind_writeback;
+    reads_start = u_scoreboard.model.reads_completed;
+    line_number = 0;
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      line_number++;
+      for (int index = 0; index < text.len(); index++) begin
+        if (text[index] == "#") begin
+          text = text.substr(0, index - 1);
+          break;
+        end
+      end
+      word0 = "";
+      word1 = "";
+      word2 = "";
+      void'($sscanf(text, "%s %s %s", word0, word1, word2));
+      fields = int'(word0 != "") + int'(word1 != "") + int'(word2 != "");
+      if (fields == 0) continue;
+      if (trace_cases) $display("case %s line %0d at cycle %0d: %s %s %s", path, line_number, cycle, word0, word1, word2);
+
+      if (word0 == "wait" && fields == 2) begin
+        wait_cycles(word1.atoi());
+      end
+      else if (word0 == "settle" && fields == 1) begin
+        settle($sformatf("%s line %0d", path, line_number));
+      end
+      else if (word0 == "expect" && word1 == "behind_writeback" && fields == 3) begin
+        if (u_scoreboard.model.reads_behind_writeback - behind_start < word2.atoi()) begin
+          report_error($sformatf("%s line %0d: %0d reads issued behind a writeback, expected at least %0d",
+                                 path, line_number, u_scoreboard.model.reads_behind_writeback - behind_start, word2.atoi()));
+        end
+      end
+      else if (word0.len() == 1 && word0[0] >= "0" && word0[0] <= "7" && fields == 3) begin
+        stop = word0.atoi();
+        if (word1 == "snoop_delay") begin
+          snoop_delay[stop] = word2.atoi();
+        end
+        else if (word1 == "snoop_credits") begin
+          snoop_credits[stop] = word2.atoi();
+        end
+        else if (stop != HOME_STOP && (word1 == "read" || word1 == "write" || word1 == "evict")) begin
+          if (!line_names.exists(word2)) line_names[word2] = line_names.size();
+          line = codec::line_of(4096 + 64 * number + line_names[word2]);
+          command.kind = (word1 == "read") ? COMMAND_READ_SHARED : (word1 == "write") ? COMMAND_READ_UNIQUE : COMMAND_EVICT;
+          command.line = 42'(line);
+          command.value = 32'd0;
+          command_queue[stop].push_back(command);
+        end
+        else begin
+          report_error($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
+        end
+      end
+      else begin
+        report_error($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
+      end
+    end
+    $fclose(file);
+    settle(path);
+    for (int other = 0; other < STOPS; other++) begin
+      snoop_delay[other] = 0;
+      snoop_credits[other] = 4;
+    end
+    $display("case %s: %0d reads combined, %0d behind a writeback, cycle %0d", path,
+             u_scoreboard.model.reads_completed - reads_start, u_scoreboard.model.reads_behind_writeback - behind_start, cycle);
+  endtask
+
+  task automatic test_cases();
+    string list_path;
+    string path;
+    int    list;
+    int    number;
+    string text;
+    watchdog_cycles = 150000;
+    if (!$value$plusargs("cases=%s", list_path)) list_path = "tests/cases/cases.list";
+    power_up();
+    list = $fopen(list_path, "r");
+    if (list == 0) begin
+      report_error($sformatf("case list %s cannot be opened", list_path));
+      return;
+    end
+    number = 0;
+    while (!$feof(list)) begin
+      text = "";
+      path = "";
+      void'($fgets(text, list));
+      void'($sscanf(text, "%s", path));
+      if (path == "" || path[0] == "#") continue;
+      run_case_file(path, number);
+      number++;
+    end
+    $fclose(list);
+    if (number == 0) report_error($sformatf("case list %s names no case", list_path));
+    u_scoreboard.model.plan_monitor_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    run_over = 1'b0;
+    watchdog_cycles = 100000;
+    error_count = 0;
+    rst_ring_n = 1'b0;
+    rst_reg_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace_cases = $test$plusargs("trace_cases");
+    if (!$value$plusargs("trace_line=%h", trace_line)) trace_line = 64'hFFFF_FFFF_FFFF_FFFF;
+    random_state = codec::mix64(longint'(seed) + 7);
+    apply_defaults();
+    $display("test %s, seed %0d, ring clock period %.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":       test_workload();
+      "ring_reset":     test_ring_reset();
+      "register_reset": test_register_reset();
+      "slow_drain":     test_slow_drain();
+      "table_switch":   test_table_switch();
+      "home_hold":      test_home_hold();
+      "coherent":       test_coherent();
+      "cases":          test_cases();
+      default:          report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
