@@ -145,11 +145,15 @@ At 45 um the spine has 1,250 vertical tracks on M3, 937 on M5 and 703 on M7,
 2,890 in all. The wires use 38% of them. The rest is left for the vias of the
 horizontal agent wires, the buffers on long wires and the power straps.
 
-The spine also holds the top's cells. The ordering point, register-ring
-master, reset synchronizers and shift clock generator stand at the north
-end, beside rows 0 and 1, next to stops 0 and 7. Each latency monitor is
-placed beside its agent's ports and each segment stage midway along its
-segment. The top's cells, about 4,500 um2, fill about 11% of the spine.
+The spine also holds the top's cells. Each latency monitor is placed beside
+its agent's ports and each segment stage midway along its segment. The
+ordering point, register-ring master, reset synchronizers and shift clock
+generator stand in a block across the full width of the die north of row 0,
+next to stops 0 and 7. The first placement put them in the spine beside rows
+0 and 1, where 28% of the die was over routing capacity and the ordering
+point missed timing by 2.3 ns (run record First placement of the top). In
+the north block global routing has no overflow. The die grows by the block's height of about
+44 um.
 
 6 Block outline
 ===============

@@ -2,9 +2,9 @@
 .. r01_trial_synthesis.rst : trial synthesis and the choice of BEAT_DEPTH
 .. ==========================================================================
 
-=====================================
-R01 Trial synthesis and BEAT_DEPTH
-=====================================
+==============================
+Trial synthesis and BEAT_DEPTH
+==============================
 
 The tile RTL was synthesized alone at the SS corner, 943 ps, with RVT, LVT
 and SLVT cells allowed, once for each legal ``BEAT_DEPTH``. The top was
