@@ -88,7 +88,8 @@
       "+test=home_hold +seed=6",
       "+test=coherent +seed=7",
       "+test=coherent +seed=8",
-      "+test=cases +seed=9"
+      "+test=cases +seed=9",
+      "+test=reservation +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,7 +29,8 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - A message may use X's slot when it is ejected at X or before X, and
        X ejects and inserts in one cycle. The second OP stage is on the snoop
        ring only.
-     - ``+test=workload`` hop payload goal, pipeline model
+     - ``+test=workload`` hop payload goal, ``+test=reservation``,
+       pipeline model
    * - DR-2
      - An agent that frees an ejection entry at a fixed rate refuses the
        beat of one frame phase in every revolution, so that beat can circle

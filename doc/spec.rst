@@ -531,6 +531,10 @@ directed cases in this table as ``+test=NAME``.
                        with a racing read, two writers of one line in flight,
                        and a writeback that arrives while an SNP of its line
                        waits in the snoop queue
+   ``reservation``     the snoop-ring slots that each stop uses, from the
+                       insertion times of reads sent one at a time, and a
+                       slowly answering agent whose snoop queue fills to
+                       seven entries
    ==================  =======================================================
 
 Two Murphi models run under ``make model``, outside CI. The message model

@@ -55,6 +55,15 @@ package reference_model_pkg;
     longint unsigned gap_start        [$];
     longint unsigned gap_end          [$];
 
+    // Insertion of isolated requests. With the snoop ring empty, a request
+    // leaves the request queue in the first slot that the table lets its stop
+    // use, and the credit that the tile then returns dates that slot.
+    bit              insert_probe;
+    longint unsigned probe_sent    [STOPS][$];
+    longint unsigned probe_request [STOPS][$];
+    longint unsigned probe_latency [STOPS][$];
+    int              home_crs;
+
     // Latency, as the monitors define it
     int unsigned     latency_min   [STOPS];
     int unsigned     latency_max   [STOPS];
@@ -82,6 +91,8 @@ package reference_model_pkg;
       reads_behind_writeback = 0;
       snoop_copies = 0;
       flushed = 1'b0;
+      insert_probe = 1'b0;
+      home_crs = 0;
       for (int stop = 0; stop < STOPS; stop++) begin
         write_credit_pulses[stop] = 0;
         last_write_cycle[stop] = 0;
@@ -168,6 +179,70 @@ package reference_model_pkg;
       gap_stop.delete();
       gap_start.delete();
       gap_end.delete();
+    endfunction
+
+    function void start_insert_probe();
+      insert_probe = 1'b1;
+      for (int stop = 0; stop < STOPS; stop++) begin
+        probe_sent[stop].delete();
+        probe_request[stop].delete();
+        probe_latency[stop].delete();
+      end
+    endfunction
+
+    // Cycles from a frame to the next frame that a request of the stop may
+    // use: its own, the OP's, and those of stops that the request reaches
+    // only after the OP has ejected it
+    static function int snoop_wait(input int rotation, input int stop, input int frame);
+      int owner;
+      for (int ahead = 0; ahead < F_SNP; ahead++) begin
+        owner = reservation_table::snoop_owner(rotation, (frame + ahead) % F_SNP);
+        if (owner <= stop || owner == 8) return ahead;
+      end
+      return F_SNP;
+    endfunction
+
+    // The frame index at the decision stage advances by one each cycle, so
+    // for some phase every latency is one constant plus the wait for the
+    // next usable frame. No phase fits when a stop takes a slot that the
+    // table does not give it, or passes one that it gives.
+    function void judge_insert_probe(input int rotation, input int least_samples);
+      int              count;
+      int              fitted;
+      longint unsigned offset;
+      bit              fits;
+      insert_probe = 1'b0;
+      for (int stop = 0; stop < HOME_STOP; stop++) begin
+        count = probe_latency[stop].size();
+        if (count < least_samples) begin
+          report_error($sformatf("stop %0d: %0d isolated requests were dated by their credit, the test needs %0d",
+                                 stop, count, least_samples));
+          continue;
+        end
+        fitted = -1;
+        for (int phase = 0; phase < F_SNP && fitted < 0; phase++) begin
+          fits = 1'b1;
+          offset = probe_latency[stop][0] - longint'(snoop_wait(rotation, stop, int'((probe_request[stop][0] + phase) % F_SNP)));
+          for (int index = 1; index < count && fits; index++) begin
+            if (probe_latency[stop][index] - longint'(snoop_wait(rotation, stop, int'((probe_request[stop][index] + phase) % F_SNP))) != offset) begin
+              fits = 1'b0;
+            end
+          end
+          if (fits) fitted = phase;
+        end
+        if (fitted < 0) begin
+          report_error($sformatf("stop %0d: the insertion times of %0d isolated requests fit no frame phase of snoop-ring table %0d",
+                                 stop, count, rotation));
+          for (int index = 0; index < count; index++) begin
+            $display("  request at cycle %0d (%0d mod %0d) left the request queue %0d cycles later, by its credit",
+                     probe_request[stop][index], probe_request[stop][index] % F_SNP, F_SNP, probe_latency[stop][index]);
+          end
+        end
+        else begin
+          $display("insertion: stop %0d, %0d isolated requests fit snoop-ring table %0d at frame phase %0d with %0d cycles of pipeline",
+                   stop, count, rotation, fitted, offset);
+        end
+      end
     endfunction
 
     function void clear_ring_times();
@@ -261,6 +336,9 @@ package reference_model_pkg;
         for (int txn = 0; txn < 16; txn++) begin
           writeback_txn_busy[stop][txn] = 1'b0;
         end
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        probe_sent[stop].delete();
       end
       expected_beats.delete();
       expected_since.delete();
@@ -453,6 +531,7 @@ package reference_model_pkg;
           report_error($sformatf("CR delivered at stop %0d (%s)", stop, codec::request_text(message)));
           return;
         end
+        home_crs++;
         take_combined_response(message);
         return;
       end
@@ -689,7 +768,7 @@ package reference_model_pkg;
     // Each stop is taken in turn. Within one cycle no message at one stop
     // depends on a message at another.
     function void step(input longint unsigned now, input logic [7:0] link_up,
-                       input logic [7:0] req_valid, input logic [767:0] req_data,
+                       input logic [7:0] req_valid, input logic [767:0] req_data, input logic [7:0] req_credit,
                        input logic [7:0] snp_valid, input logic [767:0] snp_data,
                        input logic [7:0] rsp_valid, input logic [127:0] rsp_data,
                        input logic [7:0] wdat_valid, input logic [127:0] wdat_header,
@@ -706,6 +785,11 @@ package reference_model_pkg;
       end
       for (int stop = 0; stop < STOPS; stop++) begin
         if (link_up[stop] === 1'b1) begin
+          if (insert_probe && req_credit[stop] === 1'b1 && probe_sent[stop].size() > 0) begin
+            probe_request[stop].push_back(probe_sent[stop][0]);
+            probe_latency[stop].push_back(cycle - probe_sent[stop].pop_front());
+          end
+          if (insert_probe && req_valid[stop] === 1'b1) probe_sent[stop].push_back(cycle);
           if (req_valid[stop] === 1'b1) take_request(stop, request_message_t'(req_data[stop*96 +: 96]));
           if (snp_valid[stop] === 1'b1) take_snoop(stop, request_message_t'(snp_data[stop*96 +: 96]));
           if (rsp_valid[stop] === 1'b1) take_response(stop, response_message_t'(rsp_data[stop*16 +: 16]));

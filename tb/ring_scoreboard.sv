@@ -12,6 +12,7 @@ module ring_scoreboard
 
   input  logic [7:0]      req_valid,
   input  logic [767:0]    req_data,
+  input  logic [7:0]      req_credit,
   input  logic [7:0]      snp_valid,
   input  logic [767:0]    snp_data,
   input  logic [7:0]      rsp_valid,
@@ -33,7 +34,7 @@ module ring_scoreboard
   initial model = new();
 
   always @(posedge clk) begin
-    model.step(cycle, link_up, req_valid, req_data, snp_valid, snp_data, rsp_valid, rsp_data,
+    model.step(cycle, link_up, req_valid, req_data, req_credit, snp_valid, snp_data, rsp_valid, rsp_data,
                wdat_valid, wdat_header, wdat_data, wdat_credit, rdat_valid, rdat_header, rdat_data);
   end
 

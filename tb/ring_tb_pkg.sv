@@ -635,6 +635,14 @@ package ring_tb_pkg;
       add_read(node_address(0, TILE_DAT_SHADOW + 16'h8), 32'h0123_4567, DATA_WORD_MASK, "DAT_SHADOW2 of stop 0 after broadcast");
       add_read(node_address(7, TILE_DAT_SHADOW + 16'h8), 32'h0123_4567, DATA_WORD_MASK, "DAT_SHADOW2 of stop 7 after broadcast");
 
+      // the active tables change only at a table switch
+      add_read(node_address(5, TILE_DAT_ACTIVE + 16'h4), reservation_table::data_word(0, 1), DATA_WORD_MASK,
+               "DAT_ACTIVE1 of stop 5 after a shadow write");
+      add_read(node_address(0, TILE_DAT_ACTIVE + 16'h8), reservation_table::data_word(0, 2), DATA_WORD_MASK,
+               "DAT_ACTIVE2 of stop 0 after a shadow write");
+      add_read(node_address(5, TILE_SNP_ACTIVE + 16'hC), reservation_table::snoop_word(0, 3), reservation_table::snoop_mask(3),
+               "SNP_ACTIVE3 of stop 5 after a shadow write");
+
       // missing nodes answer with an error
       add_error(1'b0, node_address(9, 16'h000), "node 9");
       add_error(1'b0, node_address(14, 16'h004), "node 14");

@@ -185,6 +185,7 @@ module ring_top_tb;
     .link_up     (agent_link_up),
     .req_valid   (agent_req_valid),
     .req_data    (agent_req_data),
+    .req_credit  (agent_req_credit),
     .snp_valid   (agent_snp_valid),
     .snp_data    (agent_snp_data),
     .rsp_valid   (agent_rsp_valid),
@@ -805,6 +806,75 @@ module ring_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: slot reservation of the snoop ring
+  // ==========================================================================
+
+  // One read at a time crosses the snoop ring. Each starts a random number of
+  // cycles after the CR of the one before reached stop 7, so it finds the
+  // ring empty at a random frame phase. Every line is new, so every agent
+  // answers INV and nothing is retried.
+  task automatic isolated_reads(input int rounds, input int first_line);
+    int crs;
+    int waited;
+    int line;
+    line = first_line;
+    u_scoreboard.model.start_insert_probe();
+    for (int round = 0; round < rounds; round++) begin
+      for (int stop = 0; stop < HOME_STOP; stop++) begin
+        wait_cycles(random_range(0, F_SNP - 1));
+        crs = u_scoreboard.model.home_crs;
+        command_queue[stop].push_back('{kind: COMMAND_READ_SHARED, line: 42'(codec::line_of(line)), value: 32'd0});
+        line++;
+        waited = 0;
+        while (u_scoreboard.model.home_crs == crs) begin
+          @(posedge clk_ring);
+          waited++;
+          if (waited > 2000) begin
+            report_error($sformatf("isolated read of stop %0d: no CR at stop 7 within 2000 cycles", stop));
+            u_scoreboard.model.report_outstanding();
+            finish_run();
+          end
+        end
+      end
+    end
+  endtask
+
+  // The agent of one stop answers each SNP 300 cycles late and grants two
+  // snoop credits, while the other CPU stops read lines of their own. The OP
+  // keeps a credit of stop 7 for the CR of each snoop, so seven snoops at
+  // most are incomplete at a time, and the stop's snoop queue must fill to
+  // seven entries and turn over many times. A snoop-queue credit that the
+  // stop fails to return shows as a queue that no longer fills. Reads only,
+  // so no SNP is retried and each is delivered exactly once.
+  task automatic full_snoop_queue(input int stop, input int first_line);
+    snoop_delay[stop] = 300;
+    snoop_credits[stop] = 2;
+    exactly_one_copy = 1'b1;
+    coherent_traffic(first_line, 64, 50, 0, 0);
+    traffic_enable[stop] = 1'b0;
+    wait_cycles(1500);
+    void'(register_plan::add_step(STEP_POLL, node_address(stop, TILE_STATUS), 32'd0, 32'(SQ_DEPTH - 1) << 12, 32'h0000_F000,
+                                  $sformatf("STATUS of stop %0d with a full snoop queue", stop)));
+    run_steps();
+    snoop_delay[stop] = 0;
+    settle($sformatf("full snoop queue at stop %0d", stop));
+    snoop_credits[stop] = 4;
+    exactly_one_copy = 1'b0;
+  endtask
+
+  task automatic test_reservation();
+    watchdog_cycles = 60000;
+    power_up();
+
+    isolated_reads(12, 20000);
+    u_scoreboard.model.judge_insert_probe(0, 12);
+    settle("isolated reads");
+
+    full_snoop_queue(3, 30000);
+    check_credits();
+  endtask
+
+  // ==========================================================================
   // Test: scenarios from files
   // ==========================================================================
 
@@ -962,6 +1032,7 @@ module ring_top_tb;
       "home_hold":      test_home_hold();
       "coherent":       test_coherent();
       "cases":          test_cases();
+      "reservation":    test_reservation();
       default:          report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -46,7 +46,8 @@ TB_RUNS := \
   test=home_hold,seed=6 \
   test=coherent,seed=7 \
   test=coherent,seed=8 \
-  test=cases,seed=9
+  test=cases,seed=9 \
+  test=reservation,seed=10
 
 tb_plusargs = +$(subst $(comma), +,$(1))
 tb_seed     = $(patsubst seed=%,%,$(filter seed=%,$(subst $(comma), ,$(1))))
