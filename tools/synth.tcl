@@ -25,6 +25,17 @@ foreach vt $vt_tags {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
 
+# Hardened blocks are black boxes timed by their own slow Liberty, read
+# after the cells, whose first file sets the units. SYNTH_MACROS holds
+# module and Liberty pairs.
+set blackbox_options {}
+if {[info exists ::env(SYNTH_MACROS)]} {
+  foreach {module liberty} $::env(SYNTH_MACROS) {
+    read_liberty $liberty
+    lappend blackbox_options -blackbox $module
+  }
+}
+
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_tags {
   read_lef -library $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -55,7 +66,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$rtl_files
+read_rtl -top $top {*}$blackbox_options {*}$rtl_files
 
 set thread_count 8
 if {[info exists ::env(SYNTH_THREADS)]} {
