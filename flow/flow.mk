@@ -58,9 +58,13 @@ endef
 # ============================================================================
 
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_LIB)/,platform.tcl scan.tcl stage.tcl floorplan.tcl \
-                       scan_swap.tcl tapcell.tcl pdn.tcl pins.tcl)
+                       scan_swap.tcl tapcell.tcl pdn.tcl pins.tcl) $(LAYOUT_TOOL_FILES)
 PLACE_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl scan.tcl stage.tcl place.tcl \
-                       scan_stitch.tcl)
+                       scan_stitch.tcl) $(LAYOUT_TOOL_FILES)
+CTS_SCRIPTS       := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl cts.tcl) $(LAYOUT_TOOL_FILES)
+GROUTE_SCRIPTS    := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl global_route.tcl) $(LAYOUT_TOOL_FILES)
+ROUTE_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl route.tcl) $(LAYOUT_TOOL_FILES)
+FINAL_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl final.tcl) $(LAYOUT_TOOL_FILES)
 
 # $(1) level
 define layout_rules
@@ -86,10 +90,138 @@ $(BUILD)/$(1)/2_place.md5: $$($(1)_PLACE_INPUTS) FORCE
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/2_place.md5
 	$$(call run_layout,$(FLOW_LIB)/place.tcl,$(BUILD)/$(1)/logs/2_place.log)
 	@cat $(BUILD)/$(1)/2_place.rpt | head -6
+
+$(1)_CTS_INPUTS := $(BUILD)/$(1)/2_place.odb $$($(1)_CONSTRAINTS) $(CTS_SCRIPTS) \
+                   flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+
+$(BUILD)/$(1)/3_cts.md5: $$($(1)_CTS_INPUTS) FORCE
+	$$(call stamp,$$($(1)_CTS_INPUTS),$$(PNR_VERSION) $$(VT_TAGS))
+
+$(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/3_cts.md5
+	$$(call run_layout,$(FLOW_LIB)/cts.tcl,$(BUILD)/$(1)/logs/3_cts.log)
+	@sed -n '1,26p' $(BUILD)/$(1)/3_cts.rpt
+
+$(1)_GROUTE_INPUTS := $(BUILD)/$(1)/3_cts.odb $$($(1)_CONSTRAINTS) $(GROUTE_SCRIPTS) \
+                      flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+
+$(BUILD)/$(1)/4_global_route.md5: $$($(1)_GROUTE_INPUTS) FORCE
+	$$(call stamp,$$($(1)_GROUTE_INPUTS),$$(PNR_VERSION) $$(VT_TAGS))
+
+$(BUILD)/$(1)/4_global_route.odb: $(BUILD)/$(1)/4_global_route.md5
+	$$(call run_layout,$(FLOW_LIB)/global_route.tcl,$(BUILD)/$(1)/logs/4_global_route.log)
+	@sed -n '1,26p' $(BUILD)/$(1)/4_global_route.rpt
+
+$(1)_ROUTE_INPUTS := $(BUILD)/$(1)/4_global_route.odb $$($(1)_CONSTRAINTS) $(ROUTE_SCRIPTS) \
+                     flow/$(1)/setup.tcl
+
+$(BUILD)/$(1)/5_route.md5: $$($(1)_ROUTE_INPUTS) FORCE
+	$$(call stamp,$$($(1)_ROUTE_INPUTS),$$(PNR_VERSION) $$(VT_TAGS) $$(PNR_THREADS))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.md5
+	$$(call run_layout,$(FLOW_LIB)/route.tcl,$(BUILD)/$(1)/logs/5_route.log)
+	@sed -n '1,26p' $(BUILD)/$(1)/5_route.rpt
+
+$(1)_FINAL_INPUTS := $(BUILD)/$(1)/5_route.odb $$($(1)_CONSTRAINTS) $(FINAL_SCRIPTS) \
+                     flow/$(1)/setup.tcl
+
+$(BUILD)/$(1)/final.md5: $$($(1)_FINAL_INPUTS) FORCE
+	$$(call stamp,$$($(1)_FINAL_INPUTS),$$(PNR_VERSION) $$(VT_TAGS))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.md5
+	$$(call run_layout,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/logs/final.log)
+	@sed -n '1,26p' $(BUILD)/$(1)/final.rpt
+endef
+
+# ============================================================================
+# Stream and picture
+# ============================================================================
+
+# The GDS merge needs Python with the klayout module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_GDS   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PICTURE_WIDTH  ?= 300
+
+# $(1) level
+define stream_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/gds_merge.py
+	$$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/$(1)/final.def \
+	  --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt $$(addprefix --lef ,$$(PLATFORM_LEF)) \
+	  $$(addprefix --cells ,$$(PLATFORM_GDS)) --out $$@
+
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/final.odb $(FLOW_LIB)/picture.tcl
+	RESULTS_DIR=$(BUILD)/$(1) PICTURE=$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+endef
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEW_SCRIPTS := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl views.tcl) $(LAYOUT_TOOL_FILES)
+
+# Timing views come from copies of the level's SDC without set_driving_cell,
+# which write_timing_model would count into every arc from the clock port.
+# Each corner is written in a session of its own.
+# $(1) level
+define view_rules
+$(BUILD)/$(1)/views/sdc/%: constraints/$(1)/%
+	@mkdir -p $$(@D)
+	sed '/^ *set_driving_cell/d' $$< > $$@
+
+$(1)_VIEW_SDC    := $$(patsubst constraints/$(1)/%,$(BUILD)/$(1)/views/sdc/%,$$($(1)_CONSTRAINTS))
+$(1)_VIEW_INPUTS := $(BUILD)/$(1)/final.odb $$($(1)_VIEW_SDC) $(VIEW_SCRIPTS) flow/$(1)/setup.tcl
+
+# The corner goes to the view's run alone: a target-specific variable would
+# also reach the stages that make rebuilds on the way.
+$(1)_VIEW_RUN    := VIEWS_DIR=$(BUILD)/$(1)/views VIEW_SDC=$(BUILD)/$(1)/views/sdc/func.sdc
+
+$(BUILD)/$(1)/views/$(1)_SS.lib: $$($(1)_VIEW_INPUTS)
+	$$(call run_layout,$(FLOW_LIB)/views.tcl,$(BUILD)/$(1)/logs/views_slow.log,$$($(1)_VIEW_RUN) CORNERS=slow)
+
+$(BUILD)/$(1)/views/$(1)_FF.lib: $$($(1)_VIEW_INPUTS)
+	$$(call run_layout,$(FLOW_LIB)/views.tcl,$(BUILD)/$(1)/logs/views_fast.log,$$($(1)_VIEW_RUN) CORNERS=fast)
+
+$(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/final.odb
+	cp $(BUILD)/$(1)/final.sdc $$@
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+	cp $$< $$@
+
+$(1)_VIEWS := $(addprefix $(BUILD)/$(1)/views/$(1),_SS.lib _FF.lib .sdc .gds)
 endef
 
 $(eval $(call synthesis_rules,ring_tile))
 $(eval $(call layout_rules,ring_tile))
+$(eval $(call stream_rules,ring_tile))
+$(eval $(call view_rules,ring_tile))
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# Slow-corner Liberty of the cell flavours in use
+vt_flavour     = $(if $(filter R,$(1)),RVT,$(if $(filter L,$(1)),LVT,SLVT))
+SLOW_LIBERTY  := $(foreach vt,$(VT_TAGS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+                   SIMPLE_$(call vt_flavour,$(vt))_SS_nldm_211120.lib.gz \
+                   INVBUF_$(call vt_flavour,$(vt))_SS_nldm_220122.lib.gz \
+                   AO_$(call vt_flavour,$(vt))_SS_nldm_211120.lib.gz \
+                   OA_$(call vt_flavour,$(vt))_SS_nldm_211120.lib.gz \
+                   SEQ_$(call vt_flavour,$(vt))_SS_nldm_220123.lib))
+
+# The placed netlist, after the scan swap and stitch, against the RTL in
+# functional mode. The scan outputs exist only in the netlist.
+EQUIV_TILE_INPUTS := $(BUILD)/ring_tile/2_place.odb $(ring_tile_RTL) tools/tools.mk \
+                     scripts/drop_ports.py
+
+$(BUILD)/equiv/ring_tile/equivalent: $(EQUIV_TILE_INPUTS)
+	$(call run_equivalence,ring_tile,$(ring_tile_RTL),$(BUILD)/ring_tile/2_place.v, \
+	  $(BUILD)/synth/ring_tile/stages,$(BUILD)/equiv/ring_tile,clk_ring clk_reg, \
+	  scan_en=0 test_mode=0,scan_out,$(SLOW_LIBERTY))
+	@touch $@
+
+.PHONY: equiv-tile
+equiv-tile: $(BUILD)/equiv/ring_tile/equivalent
 
 # ============================================================================
 # Checks
@@ -124,15 +256,19 @@ pin-order:
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile final-tile gds-tile \
+        views-tile
 synth-tile:     $(BUILD)/synth/ring_tile/synth.v
 floorplan-tile: $(BUILD)/ring_tile/1_floorplan.odb
 place-tile:     $(BUILD)/ring_tile/2_place.odb
+cts-tile:       $(BUILD)/ring_tile/3_cts.odb
+groute-tile:    $(BUILD)/ring_tile/4_global_route.odb
+route-tile:     $(BUILD)/ring_tile/5_route.odb
+final-tile:     $(BUILD)/ring_tile/final.odb
+gds-tile:       $(BUILD)/ring_tile/final.gds $(BUILD)/ring_tile/ring_tile.png
+views-tile:     $(ring_tile_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top
-cts-tile route-tile finish-tile synth-top floorplan-top place-top cts-top route-top finish-top:
-	@echo "$@: this stage is not in the flow yet" >&2
-	@exit 1
+# The top's stages are in flow/top.mk.
 
 # CI: the tile through global placement and its checks
 .PHONY: ci-flow

@@ -105,3 +105,41 @@ reason = "held answer, read only after the synchronized acknowledge"
 scheme = "static"
 from   = ["stop_id"]
 reason = "tied to the stop number at the top"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Request fields that the ordering point fills in: source, tag, stamp and
+# result are zero in a request, and the tile writes its own stop number.
+[[allow]]
+what   = "unread_input"
+names  = ["agent_req_data[60]", "agent_req_data[61]", "agent_req_data[62]",
+          "agent_req_data[63]", "agent_req_data[64]", "agent_req_data[65]",
+          "agent_req_data[66]", "agent_req_data[67]", "agent_req_data[68]",
+          "agent_req_data[69]", "agent_req_data[70]", "agent_req_data[71]",
+          "agent_req_data[72]", "agent_req_data[73]", "agent_req_data[74]",
+          "agent_req_data[75]", "agent_req_data[76]", "agent_req_data[77]",
+          "agent_req_data[78]", "agent_req_data[79]", "agent_req_data[80]",
+          "agent_req_data[81]", "agent_req_data[82]", "agent_req_data[83]",
+          "agent_req_data[84]", "agent_req_data[85]", "agent_req_data[86]",
+          "agent_req_data[87]"]
+reason = "the tile writes the source and the ordering point the tag, stamp and result"
+
+[[allow]]
+what   = "unread_input"
+names  = ["agent_rsp_data[5]", "agent_rsp_data[6]", "agent_rsp_data[7]",
+          "agent_rsp_data[8]", "agent_rsp_data[9]", "agent_rsp_data[10]",
+          "agent_rsp_data[11]"]
+reason = "reserved response bits are zero and are not passed to the ordering point"
+
+[[allow]]
+what   = "unread_input"
+names  = ["agent_wdat_header[10]", "agent_wdat_header[11]",
+          "agent_wdat_header[12]"]
+reason = "the tile writes its own stop number into the beat header's source field"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no test bypass; the port keeps one interface for every level"

@@ -29,8 +29,23 @@ source $flow_lib/scan_stitch.tcl
 # Repair and detailed placement
 # ============================================================================
 
+# Every switching port gets a buffer of its own. The scan enable is held by
+# case analysis in every mode, and design repair still has to give it a
+# buffer tree.
+# A level that placed its port buffers at the floorplan
+# (port_buffers_placed) is not buffered again.
+if {![info exists port_buffers_placed] || !$port_buffers_placed} {
+  buffer_ports -inputs  -buffer_cell $input_buffer_cell
+  buffer_ports -outputs -buffer_cell $output_buffer_cell
+}
+
 estimate_parasitics -placement
-repair_design
+repair_design {*}[design_repair_options]
+
+# A level with long spine wires repairs setup here too (place_setup_margin).
+if {[info exists place_setup_margin]} {
+  repair_timing -setup -setup_margin $place_setup_margin
+}
 global_connect
 detailed_placement
 check_placement -verbose

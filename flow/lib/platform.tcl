@@ -20,8 +20,18 @@ foreach vt $vt_tags {
 # ============================================================================
 
 # slow: SS 0.63 V 100 C, setup; fast: FF 0.77 V 25 C, hold
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# A timing view is written in a session that loads its own corner alone.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+set corner_process {slow SS fast FF}
+define_corners {*}$corners
+foreach {corner process} $corner_process {
+  if {$corner ni $corners} {
+    continue
+  }
+  set corner_libraries($corner) *_${process}_*
   foreach vt $vt_tags {
     set flavour [dict get $vt_names $vt]
     set lib_dir $platform_dir/lib/NLDM
@@ -41,10 +51,30 @@ foreach {corner process} {slow SS fast FF} {
 # ============================================================================
 
 # DFFHQx4 has no scan twin. Clock gates are placed only where the RTL has
-# them, and scan flops only by the scan swap.
+# them, and scan flops only by the scan swap. Of the fractional-drive cells
+# only the hold buffers are freed: per area they give hold repair two to
+# three times the delay of BUFx2.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFASRHQN* DFFLQ* DHL* DLL* SDF* ICG*
+}
+unset_dont_use {HB*xp67_ASAP7*}
+
+# ============================================================================
+# Options of the layout tool
+# ============================================================================
+
+# Options that a layout tool takes beyond OpenROAD's commands come from the
+# file in LAYOUT_OPTIONS, which redefines these procs. OpenROAD alone takes
+# the commands as they are.
+proc tree_options {} {
+  return {}
+}
+proc design_repair_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
 }
 
 # ============================================================================

@@ -20,10 +20,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level whose scan ports also carry its macros' chains stitches only its
+# own, scan_first_chain to scan_last_chain.
+set first_chain 0
 set chain_count 0
-foreach port [$block getBTerms] {
-  if {[regexp "^${scan_in_port}\\\[(\\d+)\\\]$" [$port getName] -> chain]} {
-    set chain_count [expr {max($chain_count, $chain + 1)}]
+if {[info exists scan_first_chain]} {
+  set first_chain $scan_first_chain
+  set chain_count [expr {$scan_last_chain - $scan_first_chain + 1}]
+} else {
+  foreach port [$block getBTerms] {
+    if {[regexp "^${scan_in_port}\\\[(\\d+)\\\]$" [$port getName] -> chain]} {
+      set chain_count [expr {max($chain_count, $chain + 1)}]
+    }
   }
 }
 
@@ -90,16 +98,63 @@ proc free_scan_output {port} {
   }
 }
 
+# Where the floorplan placed the port buffers (port_buffers_placed), the
+# scan output keeps its buffer and the chain ends at the buffer's input.
+proc end_chain_at_port_buffer {port net} {
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  set input  [$buffer findITerm A]
+  set tie_net [$input getNet]
+  $input disconnect
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  $input connect $net
+}
+
+# There a scan input that the RTL left unread gets its buffer here, placed
+# at the pin for detailed placement to legalize.
+proc start_chain_at_port_buffer {port_name} {
+  set block [ord::get_db_block]
+  set net   [port_net $port_name]
+  if {[llength [$net getITerms]] > 0} {
+    return [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "${port_name}_buffer"]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "${port_name}_buffered"]
+  [$buffer findITerm Y] connect $output
+  set pin  [[$block findBTerm $port_name] getBBox]
+  set core [$block getCoreArea]
+  set height [[$buffer getMaster] getHeight]
+  set y [expr {[$pin yMin] > [$core yMax] ? [$core yMax] - $height : [$core yMin]}]
+  $buffer setLocation [$pin xMin] $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous [port_net "${scan_in_port}\[$chain\]"]
+  set port_chain [expr {$first_chain + $chain}]
+  if {[info exists port_buffers_placed] && $port_buffers_placed} {
+    set previous [start_chain_at_port_buffer "${scan_in_port}\[$port_chain\]"]
+  } else {
+    set previous [port_net "${scan_in_port}\[$port_chain\]"]
+  }
   foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $previous
     set previous [pin_net $inst QN]
   }
 
-  set out_port [$block findBTerm "${scan_out_port}\[$chain\]"]
-  free_scan_output $out_port
-  $out_port connect $previous
+  set out_port [$block findBTerm "${scan_out_port}\[$port_chain\]"]
+  if {[info exists port_buffers_placed] && $port_buffers_placed} {
+    end_chain_at_port_buffer $out_port $previous
+  } else {
+    free_scan_output $out_port
+    $out_port connect $previous
+  }
 }
 
 puts "scan stitch: $flop_count flops on $chain_count chains of [llength [lindex $chains end]] to [llength [lindex $chains 0]]"

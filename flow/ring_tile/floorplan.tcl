@@ -10,7 +10,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# Cell area as it will be placed: each flop at the size of its scan twin.
+# Cell area as it will be placed: each flop at the size of its scan twin,
+# and a buffer on each signal port.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [scan_replacement $inst]
@@ -18,6 +19,11 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+foreach {ports buffer_cell} [list [all_inputs -no_clocks] $input_buffer_cell [all_outputs] $output_buffer_cell] {
+  set master    [$db findMaster $buffer_cell]
+  set cell_area [expr {$cell_area + [llength $ports] * double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
 set site       [[lindex [$db getLibs] 0] findSite $site_name]

@@ -15,6 +15,13 @@ set pin_layers       {M4 M6}
 set pin_edge_margin  1.0
 set pin_length       0.3
 
+# Every signal port gets a buffer of its own, counted into the core size.
+# Inputs are timed from the mean clock arrival with no minimum delay, so
+# each input register needs about 35 ps of hold at the fast corner. A delay
+# cell as the input buffer gives most of it in one cell.
+set input_buffer_cell  HB4xp67_ASAP7_75t_R
+set output_buffer_cell BUFx2_ASAP7_75t_R
+
 # ============================================================================
 # Taps
 # ============================================================================
@@ -28,13 +35,16 @@ set tap_distance     25
 
 set supply_pin_layer M6
 
+# M5 straps stand every 5.4 um (100 sites). At 10.8 um the workload dropped
+# 0.74% of the supply in the tile, over its 0.6% share, mostly in the rails
+# and via stacks between straps.
 # layer width spacing pitch offset
 set rail_straps {
   M1 0.018
   M2 0.018
 }
 set grid_straps {
-  M5 0.120 0.072 10.8 0.300
+  M5 0.120 0.072  5.4 0.300
   M6 0.288 0.096 10.8 0.513
 }
 set grid_connects {
@@ -51,6 +61,12 @@ set signal_layers    M2-M6
 set clock_layers     M4-M6
 set top_layer        M6
 
+# Share of each layer's tracks that global routing leaves to the detailed
+# router, by layer range.
+set route_layer_adjustments {
+  M2-M6 0.25
+}
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -63,6 +79,22 @@ set scan_start_edge  south
 
 # The synchronizers' first stages stay off the chains.
 set scan_exclude     {*first_stage*}
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Each threshold flavour is filled with its own cells, since the gaps take
+# the implant of their neighbours.
+set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ============================================================================
+# Timing modes
+# ============================================================================
+
+# Modes that the stages from the clock tree on time together, the main one
+# first. Capture times as func, since test_mode reaches no cell of the tile.
+set timing_modes     {func shift}
 
 # ============================================================================
 # Placement

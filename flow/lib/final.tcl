@@ -1,0 +1,39 @@
+# ============================================================================
+# final.tcl : fill, final database and extracted timing
+# ============================================================================
+
+set flow_lib [file dirname [file normalize [info script]]]
+source $flow_lib/platform.tcl
+source $flow_lib/stage.tcl
+source $::env(LEVEL_DIR)/setup.tcl
+
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_mode_constraints
+set results $::env(RESULTS_DIR)
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires over them.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage final
+set_mode [lindex $timing_modes 0]
+write_sdc $results/final.sdc
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+
+report_stage final
