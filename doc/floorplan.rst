@@ -41,6 +41,8 @@ size of the scan flop (1.35 by 0.27 um), and the other cells at an average of
 
 With an aspect ratio of 1.6 the core is 65.4 by 104.7 um, rounded to 65 um
 wide and 104 um tall (385 rows). The long side faces west toward the spine.
+The routed tile has a core of 65.45 by 104.49 um, sized by the flow from the
+synthesized area with the port buffers counted.
 The tile routes on M1 to M6.
 
 3 Tile pins
@@ -178,7 +180,7 @@ supply pins. The layers are used as this table shows.
    =====  =====  ==========  ==================================================
    M1     both   horizontal  cell rails
    M2     both   horizontal  rails over the M1 rails
-   M5     tile   vertical    straps every 10.8 um (200 sites)
+   M5     tile   vertical    straps every 5.4 um (100 sites)
    M6     tile   horizontal  straps every 10.8 um (40 rows), the tile's supply
                              pins
    M5     top    vertical    sparse straps in the spine, every 21.6 um

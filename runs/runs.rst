@@ -1,0 +1,22 @@
+.. ==========================================================================
+.. runs.rst : table of the implementation runs
+.. ==========================================================================
+
+==========
+Run table
+==========
+
+Each row is one run that decided something; its record is in this folder.
+Slacks are at SS for setup and at FF for hold, in ps; overflow is global
+routing's; area is standard-cell area.
+
+.. table:: Runs
+
+   ========================================  =====  =============  ======  ========  ====  ========  ===  ==========
+   Record                                    Level  Stage reached  WNS     TNS       Hold  Overflow  DRC  Area (um2)
+   ========================================  =====  =============  ======  ========  ====  ========  ===  ==========
+   Trial synthesis and BEAT_DEPTH            tile   synthesis      met     0         n/a   n/a       n/a  3,037
+   Trial synthesis and BEAT_DEPTH            top    synthesis      met     0         n/a   n/a       n/a  4,961
+   First placement of the top                top    placement      -1,173  -208,000  n/a   0         n/a  n/a
+   Routed tile and its first whole sign-off  tile   sign-off       +55.8   0         +5.6  0         0    4,029
+   ========================================  =====  =============  ======  ========  ====  ========  ===  ==========
