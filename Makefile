@@ -60,3 +60,31 @@ check-floorplan-negative: $(BUILD)/ring_tile/2_place.odb
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(BUILD)/ring_tile $(BUILD)/synth/ring_tile $(BUILD)/equiv/ring_tile
+
+# ============================================================================
+# Hand-off and sign-off
+# ============================================================================
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+.PHONY: views
+views: views-tile views-top
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks. One whole sign-off runs at a time, the tile first,
+# since the top's check of its levels reads the tile's verdict.
+.PHONY: signoff
+signoff:
+	bash scripts/run_ci.sh \
+	  layout-tile    "$(MAKE) gds-tile views-tile" \
+	  signoff-tile   "$(SIGNOFF) run signoff/ring_tile.toml" \
+	  layout-top     "$(MAKE) gds-top views-top" \
+	  signoff-top    "$(SIGNOFF) run signoff/ring_top.toml" \
+	  scan-top       "$(MAKE) check-scan-top" \
+	  reset-x        "$(MAKE) check-reset-x" \
+	  cell-mix-tile  "$(MAKE) check-cell-mix-tile" \
+	  negative       "$(MAKE) check-negative check-floorplan-negative"
+
+# The README's picture: the routed top turned so that north is at the left
+.PHONY: readme-picture
+readme-picture: $(BUILD)/ring_top/ring_top.png
+	convert $< -rotate -90 -resize 900x doc/ring_top.png

@@ -76,6 +76,62 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Follows the logic from a register's outputs forward, or from its inputs
+# backward, and tells whether it meets a register of the unit first.
+proc logic_reaches {start owner direction} {
+  set seen  [dict create [$start getName] 1]
+  set queue [list $start]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {($direction eq "forward") ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::pipeline_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {($direction eq "forward") ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+          continue
+        }
+        set cell [$other getInst]
+        set name [$cell getName]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        if {[dict exists $::unit_of_cell $name] && [dict get $::unit_of_cell $name] eq $owner} {
+          return 1
+        }
+        set master [$cell getMaster]
+        if {[$master getType] eq "CORE" && ![$master isSequential]} {
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The register of each pipeline between a tile and the north end that lies
+# nearest the north end joins it, found as the one whose logic reaches a
+# north-end register without passing another register. The other stages
+# spread along the spine between it and the tile.
+set pipeline_ends {}
+foreach inst [$block getInsts] {
+  if {[regexp $pipeline_instance [plain_name $inst]] && [[$inst getMaster] isSequential] &&
+      ([logic_reaches $inst north forward] || [logic_reaches $inst north backward])} {
+    lappend pipeline_ends $inst
+  }
+}
+foreach inst $pipeline_ends {
+  dict set unit_of_cell [$inst getName] north
+  dict lappend frontier north $inst
+}
+set pipeline_end_names [lmap inst $pipeline_ends {$inst getName}]
+puts "units: [llength $pipeline_ends] pipeline registers at the north end"
+
 set contested [dict create]
 for {set step 0} {$step < $claim_depth && [dict size $frontier] > 0} {incr step} {
   set claims [dict create]
@@ -207,7 +263,7 @@ lappend planned {*}$north_scan_pins {*}$north_ctrl_pins {*}$south_scan_pins
 
 set ports {}
 foreach port [$block getBTerms] {
-  if {[[$port getNet] getSigType] ni {POWER GROUND}} {
+  if {[$port getSigType] ni {POWER GROUND}} {
     lappend ports [$port getName]
   }
 }
@@ -319,12 +375,12 @@ place_edge_span $south_scan_pins south $pin_layers_north $south_scan_span
 
 # Every port gets its buffer, and each buffer stands in the row nearest its
 # pin, so that the agent wires cross the spine straight from the west edge
-# to the tile. The buffers stay where they are put.
-buffer_ports
+# to the tile. The buffers stay where they are put, and later stages must
+# not buffer the ports again.
+buffer_ports -buffer_cell $port_buffer
 
 set core       [$block getCoreArea]
-set row_pitch  [[lindex [$block getRows] 0] getSite]
-set row_pitch  [$row_pitch getHeight]
+set row_pitch  [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_origin [$core yMin]
 
 # Free stretches of each row, less taps and end caps.
@@ -382,7 +438,7 @@ foreach port [$block getBTerms] {
     continue
   }
   set buffer [[lindex [$net getITerms] 0] getInst]
-  if {[$buffer getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$buffer getMaster] getType] ne "CORE"} {
+  if {[[$buffer getMaster] getName] ne $port_buffer || [$buffer getPlacementStatus] in {FIRM LOCKED FIXED}} {
     continue
   }
   set pin    [$port getBBox]
@@ -482,6 +538,152 @@ for {set stop 0} {$stop < $stop_count} {incr stop} {
   }
   set low [dict get $tile_y $stop]
   add_region monitor_$stop [list [list $spine_left $low $unit_left [expr {$low + $tile_height}]]] $insts
+}
+
+# Pipeline stages between each tile and the north end. A stage's distance
+# in registers from the north end sets its height, so that every stage of a
+# pipeline covers an equal share of the way from the north block to the
+# tile's ordering-point pins. Each stop takes its own slice of the spine's
+# width, and a band that would meet a segment stage's band moves beside it.
+# Stages are followed over nets of low fanout only, so that the shared
+# reset does not join them.
+set stage_fanout 4
+proc registers_reached {start} {
+  set found {}
+  set seen  [dict create [$start getName] 1]
+  set queue [list $start]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::stage_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        set name [$cell getName]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set master [$cell getMaster]
+        if {[$master isSequential]} {
+          lappend found $cell
+        } elseif {[$master getType] eq "CORE"} {
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set stage_level [dict create]
+set frontier {}
+foreach name $pipeline_end_names {
+  set inst [$block findInst $name]
+  if {[regexp $pipeline_stage_instance [plain_name $inst]]} {
+    dict set stage_level [$inst getName] 0
+    lappend frontier $inst
+  }
+}
+for {set level 1} {[llength $frontier] > 0} {incr level} {
+  set next {}
+  foreach inst $frontier {
+    regexp $pipeline_stage_instance [plain_name $inst] -> stop
+    foreach other [registers_reached $inst] {
+      if {[dict exists $stage_level [$other getName]] ||
+          ![regexp $pipeline_stage_instance [plain_name $other] -> other_stop] || $other_stop != $stop} {
+        continue
+      }
+      dict set stage_level [$other getName] $level
+      lappend next $other
+    }
+  }
+  set frontier $next
+}
+set stage_count [expr {max(1, [tcl::mathfunc::max {*}[dict values $stage_level]] + 1)}]
+
+set segment_bands {}
+for {set segment 0} {$segment < $stop_count} {incr segment} {
+  set region [$block findRegion segment_$segment]
+  foreach box [$region getBoundaries] {
+    lappend segment_bands [list [microns [$box yMin]] [microns [$box yMax]]]
+  }
+}
+
+set op_pin_y   [microns [lindex [tile_pin_shape $tile $pipeline_pin] 1]]
+set north_y    [expr {$column_top + $tile_channel}]
+set slice      [expr {$unit_width / $stop_count}]
+for {set stop 0} {$stop < $stop_count} {incr stop} {
+  set tile_pin_y [expr {[dict get $tile_y $stop] + $op_pin_y}]
+
+  # A tile beside the north block needs no spread stages.
+  if {abs($north_y - $tile_pin_y) < $stage_count * $pipeline_spread_least} {
+    continue
+  }
+  for {set level 1} {$level < $stage_count} {incr level} {
+    set insts {}
+    dict for {name value} $stage_level {
+      set inst [$block findInst $name]
+      regexp $pipeline_stage_instance [plain_name $inst] -> inst_stop
+      if {$value == $level && $inst_stop == $stop} {
+        lappend insts $inst
+      }
+    }
+    if {[llength $insts] == 0} {
+      continue
+    }
+    set y      [expr {$north_y + double($level) / $stage_count * ($tile_pin_y - $north_y)}]
+    set height [expr {max($pipeline_least_height, [cell_area $insts] / $region_density / $slice)}]
+    set low    [expr {$y - $height / 2}]
+    foreach band $segment_bands {
+      lassign $band band_low band_high
+      if {$low < $band_high && $low + $height > $band_low} {
+        set low [expr {$y > ($band_low + $band_high) / 2 ? $band_high : $band_low - $height}]
+      }
+    }
+    # The gate at each stage's data input, which holds the stage in reset,
+    # goes with it. The north block claims it over the shared reset net
+    # otherwise.
+    foreach inst $insts {
+      set net [[$inst findITerm D] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > $stage_fanout} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$driver getMaster] isSequential] &&
+            [[$driver getMaster] getType] eq "CORE" && [$driver getGroup] eq "NULL"} {
+          lappend insts $driver
+          dict unset unit_of_cell [$driver getName]
+        }
+      }
+    }
+
+    # The pipeline's reset register and its inverter stand with the middle
+    # stage, so that the reset reaches both ends of the pipeline in a cycle.
+    if {$level == $stage_count / 2} {
+      foreach inst [$block getInsts] {
+        if {![regexp $pipeline_reset_instance [plain_name $inst] -> reset_stop] || $reset_stop != $stop} {
+          continue
+        }
+        lappend insts $inst
+        dict unset unit_of_cell [$inst getName]
+        set net [[$inst findITerm QN] getNet]
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]] && [$load getGroup] eq "NULL"} {
+            lappend insts $load
+            dict unset unit_of_cell [$load getName]
+          }
+        }
+      }
+    }
+
+    set left [expr {$unit_left + $stop * $slice}]
+    add_region pipe_${stop}_$level [list [list $left $low [expr {$left + $slice}] [expr {$low + $height}]]] $insts
+  }
 }
 
 # North end

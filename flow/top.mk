@@ -1,0 +1,164 @@
+# ============================================================================
+# top.mk : stage rules of the ring_top layout flow
+# ============================================================================
+
+# The tile's own RTL file gives the ports of its black box.
+TOP_RTL_DIR  ?= rtl
+ring_top_RTL := $(TOP_RTL_DIR)/ring_pkg.sv $(sort $(wildcard $(TOP_RTL_DIR)/lib/*.sv)) \
+                $(sort $(wildcard $(TOP_RTL_DIR)/top/*.sv)) $(TOP_RTL_DIR)/tile/ring_tile.sv
+ring_top_SDC := constraints/ring_top/func.sdc
+ring_top_CONSTRAINTS := $(sort $(ring_top_SDC) $(wildcard constraints/ring_top/*.sdc constraints/ring_top/*.tcl))
+
+# ============================================================================
+# Tile views
+# ============================================================================
+
+# The tile is a hardened macro at this level, built by views-tile. Its views
+# enter the top's stamps by content only, so that a top stage never starts
+# the tile's own flow.
+TILE_VIEWS     ?= $(BUILD)/ring_tile/views
+TILE_LEF       := $(TILE_VIEWS)/ring_tile.lef
+TILE_LIB_SLOW  := $(TILE_VIEWS)/ring_tile_SS.lib
+TILE_LIB_FAST  := $(TILE_VIEWS)/ring_tile_FF.lib
+TILE_GDS       := $(TILE_VIEWS)/ring_tile.gds
+TILE_FILES     := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+
+$(BUILD)/synth/ring_top/% $(BUILD)/ring_top/%: export TILE_LEF      := $(TILE_LEF)
+$(BUILD)/synth/ring_top/% $(BUILD)/ring_top/%: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
+$(BUILD)/synth/ring_top/% $(BUILD)/ring_top/%: export TILE_LIB_FAST := $(TILE_LIB_FAST)
+
+.PHONY: check-tile-views
+check-tile-views:
+	@for view in $(TILE_FILES) $(TILE_GDS); do \
+	  test -s $$view || { echo "ring_top: no tile view $$view (make views-tile)" >&2; exit 1; }; \
+	done
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(BUILD)/synth/ring_top/%: export SYNTH_MACROS := ring_tile $(TILE_LIB_SLOW)
+
+$(BUILD)/synth/ring_top/inputs.md5: $(ring_top_RTL) $(ring_top_CONSTRAINTS) tools/synth.tcl FORCE | check-tile-views
+	$(call stamp,$(ring_top_RTL) $(ring_top_CONSTRAINTS) tools/synth.tcl $(TILE_LIB_SLOW),$(SYNTH_VERSION) $(VT_TAGS))
+
+$(BUILD)/synth/ring_top/synth.v: $(BUILD)/synth/ring_top/inputs.md5
+	$(call run_synthesis,ring_top,$(BUILD)/synth/ring_top,$(ring_top_SDC),$(ring_top_RTL))
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+$(BUILD)/ring_top/%: export LEVEL       := ring_top
+$(BUILD)/ring_top/%: export LEVEL_DIR   := flow/ring_top
+$(BUILD)/ring_top/%: export RESULTS_DIR := $(BUILD)/ring_top
+$(BUILD)/ring_top/%: export NETLIST     := $(BUILD)/synth/ring_top/synth.v
+$(BUILD)/ring_top/%: export SDC         := $(ring_top_SDC)
+
+TOP_SETUP := flow/ring_top/setup.tcl
+
+# $(1) stage, $(2) stage script, $(3) inputs
+define top_stage
+$(BUILD)/ring_top/$(1).md5: $(3) FORCE | check-tile-views
+	$$(call stamp,$(3) $$(TILE_FILES),$$(PNR_VERSION) $$(VT_TAGS))
+
+$(BUILD)/ring_top/$(1).odb: $(BUILD)/ring_top/$(1).md5
+	$$(call run_layout,$(2),$(BUILD)/ring_top/logs/$(1).log)
+	@sed -n '1,28p' $(BUILD)/ring_top/$(1).rpt
+endef
+
+TOP_FLOORPLAN_INPUTS := $(BUILD)/synth/ring_top/synth.v $(ring_top_CONSTRAINTS) $(FLOORPLAN_SCRIPTS) \
+                        $(TOP_SETUP) flow/ring_top/floorplan.tcl flow/ring_top/pdn.tcl \
+                        flow/ring_top/pin_order.tcl
+TOP_PLACE_INPUTS     := $(BUILD)/ring_top/1_floorplan.odb $(ring_top_CONSTRAINTS) $(PLACE_SCRIPTS) $(TOP_SETUP)
+TOP_CTS_INPUTS       := $(BUILD)/ring_top/2_place.odb $(ring_top_CONSTRAINTS) $(CTS_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl
+TOP_GROUTE_INPUTS    := $(BUILD)/ring_top/3_cts.odb $(ring_top_CONSTRAINTS) $(GROUTE_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl
+TOP_ROUTE_INPUTS     := $(BUILD)/ring_top/4_global_route.odb $(ring_top_CONSTRAINTS) $(ROUTE_SCRIPTS) $(TOP_SETUP)
+TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_route.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
+
+# The floorplan stage writes no report of its own.
+$(BUILD)/ring_top/1_floorplan.md5: $(TOP_FLOORPLAN_INPUTS) FORCE | check-tile-views
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
+
+$(BUILD)/ring_top/1_floorplan.odb: $(BUILD)/ring_top/1_floorplan.md5
+	$(call run_layout,$(FLOW_LIB)/floorplan.tcl,$(BUILD)/ring_top/logs/1_floorplan.log)
+
+$(eval $(call top_stage,2_place,$(FLOW_LIB)/place.tcl,$(TOP_PLACE_INPUTS)))
+$(eval $(call top_stage,3_cts,$(FLOW_LIB)/cts.tcl,$(TOP_CTS_INPUTS)))
+$(eval $(call top_stage,4_global_route,$(FLOW_LIB)/global_route.tcl,$(TOP_GROUTE_INPUTS)))
+$(eval $(call top_stage,5_route,$(FLOW_LIB)/route.tcl,$(TOP_ROUTE_INPUTS)))
+
+$(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
+	$(call stamp,$(TOP_FINAL_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
+
+$(BUILD)/ring_top/final.odb: $(BUILD)/ring_top/final.md5
+	$(call run_layout,$(FLOW_LIB)/final.tcl,$(BUILD)/ring_top/logs/final.log)
+	@sed -n '1,28p' $(BUILD)/ring_top/final.rpt
+
+# ============================================================================
+# Stream and picture
+# ============================================================================
+
+# The tiles' cells come from the tile's own GDS.
+$(BUILD)/ring_top/final.gds: $(BUILD)/ring_top/final.odb scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/ring_top/final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PLATFORM_LEF) $(TILE_LEF)) \
+	  $(addprefix --cells ,$(PLATFORM_GDS) $(TILE_GDS)) --out $@
+
+$(BUILD)/ring_top/ring_top.png: $(BUILD)/ring_top/final.odb $(FLOW_LIB)/picture.tcl
+	RESULTS_DIR=$(BUILD)/ring_top PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS='$(TILE_LEF)' \
+	  openroad -no_splash -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/ring_top/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/ring_top/logs/picture.log; exit 1; }
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+$(eval $(call view_rules,ring_top))
+
+# ============================================================================
+# Pins and bumps
+# ============================================================================
+
+# The committed pin order and bump map must be what their generators write.
+.PHONY: pin-order-top check-pin-order-top bumps-top
+pin-order-top:
+	$(PYTHON) scripts/gen_top_pins.py flow/ring_top/pin_order.tcl
+
+check-pin-order-top:
+	@mkdir -p $(BUILD)/ring_top
+	@$(PYTHON) scripts/gen_top_pins.py $(BUILD)/ring_top/pin_order.tcl > /dev/null
+	@diff -q flow/ring_top/pin_order.tcl $(BUILD)/ring_top/pin_order.tcl \
+	  && echo "check-pin-order-top: flow/ring_top/pin_order.tcl is current"
+
+bumps-top: $(BUILD)/ring_top/1_floorplan.odb
+	$(PYTHON) scripts/gen_bumps.py --def $(BUILD)/ring_top/1_floorplan.def --setup flow/ring_top/setup.tcl \
+	  --output signoff/ring_top.bumps.toml
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check-floorplan-top
+check-floorplan-top: $(BUILD)/ring_top/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/ring_top/2_place.def \
+	  --setup flow/ring_top/setup.tcl --pin-order flow/ring_top/pin_order.tcl \
+	  $(addprefix --lef ,$(PLATFORM_LEF) $(TILE_LEF))
+
+# ============================================================================
+# Stage targets
+# ============================================================================
+
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top views-top
+synth-top:     $(BUILD)/synth/ring_top/synth.v
+floorplan-top: $(BUILD)/ring_top/1_floorplan.odb
+place-top:     $(BUILD)/ring_top/2_place.odb
+cts-top:       $(BUILD)/ring_top/3_cts.odb
+groute-top:    $(BUILD)/ring_top/4_global_route.odb
+route-top:     $(BUILD)/ring_top/5_route.odb
+final-top:     $(BUILD)/ring_top/final.odb
+gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png
+views-top:     $(ring_top_VIEWS)
