@@ -29,7 +29,7 @@ ci:
 	  flow-tile       "$(MAKE) ci-flow" \
 	  equiv-tile      "$(MAKE) equiv-tile" \
 	  early-tile      "$(SIGNOFF) run signoff/ring_tile.toml --early $(BUILD)/ring_tile/2_place.def --out $(BUILD)/signoff/ci_tile_early" \
-	  early-top       "$(MAKE) synth-top && $(SIGNOFF) run signoff/ring_top.toml --early $(BUILD)/synth/ring_top/synth.v --out $(BUILD)/signoff/ci_top_early" \
+	  early-top       "$(MAKE) views-tile synth-top && $(SIGNOFF) run signoff/ring_top.toml --early $(BUILD)/synth/ring_top/synth.v --out $(BUILD)/signoff/ci_top_early" \
 	  reset-x         "$(MAKE) check-reset-x" \
 	  scan-tile       "$(MAKE) check-scan-tile" \
 	  cell-mix-tile   "$(MAKE) check-cell-mix-tile" \

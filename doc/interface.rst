@@ -41,7 +41,7 @@ The parameters below are fixed for the design.
    ``OP_WB_CREDITS``  1        OP writeback entries per stop
    ``OP_ENTRIES``     24       OP entries (16 read, 8 writeback)
    ``TILE_CHAINS``    19       scan chains per tile
-   ``TOP_CHAINS``     27       scan chains of the top's own logic
+   ``TOP_CHAINS``     28       scan chains of the top's own logic
    =================  =======  ==============================================
 
 2 Top-level ports (``ring_top``)
@@ -89,8 +89,8 @@ occupies bits ``[s*W +: W]`` of a vector of width ``8*W``.
    ``reg_rsp_error``       out    1      ``clk_reg``   access failed (section 5.3)
    ``test_mode``           in     1      static        1 in capture and shift
    ``scan_en``             in     1      static        1 in shift
-   ``scan_in``             in     179    shift         chains 0 to 151 tiles, 152 to 178 top
-   ``scan_out``            out    179    shift         chain outputs
+   ``scan_in``             in     180    shift         chains 0 to 151 tiles, 152 to 179 top
+   ``scan_out``            out    180    shift         chain outputs
    ======================  =====  =====  ============  =====================================
 
 Tile ``s`` owns scan chains ``19*s`` to ``19*s+18``.
@@ -425,7 +425,8 @@ matches is marked, and the agent's answer to it is replaced by RETRY.
 A stop inserts a request into an empty slot by the rule of section 7.1. A
 writeback waiting in the tracker goes first, while the stop holds a
 writeback credit. A read from the request queue goes next, while it holds a
-read credit.
+read credit. A read whose line matches a writeback waiting in the tracker is
+not sent until that writeback has been sent.
 
 7.3 Data ring at a stop
 -----------------------
@@ -433,9 +434,11 @@ read credit.
 A beat for stop ``s`` is ejected when the ejection buffer has a free entry and
 no bypassed beat is waiting. Otherwise the beat is passed (bypassed) and its
 frame index is recorded. While any frame index is recorded, the stop keeps one
-free entry for the recorded frame next in ascending order after the last one
-served, and ejects only that slot. A bypassed beat is therefore ejected within
-``F_DAT`` revolutions. An empty slot takes the head of the injection buffer by
+free entry for a target frame and ejects only that slot. The target is the
+recorded frame next in ascending order after the last one served, and it is
+held until its beat is ejected. With an agent that frees an ejection entry at
+least once per revolution, a bypassed beat is therefore ejected within
+``F_DAT + 1`` revolutions. An empty slot takes the head of the injection buffer by
 the rule of section 7.1. A beat with ``dest = s`` travels one whole
 revolution.
 
@@ -449,15 +452,18 @@ credit of stop 7. Issue order is: a writeback, then a read that a writeback
 releases (below), then a retried read due for reissue, then the oldest stored
 read whose line is not busy.
 
-A line is busy from the issue of a read of it until that read's COMP_ACK, and
-while a read of it is parked. A writeback is never held for a busy line. The
+A line is busy from the issue of a read of it until that read's entry is
+freed, and while a read of it is parked. A writeback is never held for a busy line. The
 OP completes snoops in the order in which it issued them. A snoop is complete
 when its SNP has returned and all eight responses of its stops are in. A
 complete snoop without RETRY sends its CR to stop 7 in the next owned slot,
 and the OP frees its credit of stop 7 when that CR is delivered. CRs
 therefore reach stop 7 in issue order, so a read issued behind a writeback
-of its line finds that writeback's CR ahead of its own. A read entry is freed at COMP_ACK, and a writeback entry
-when its CR is sent. Each freed entry returns its credit to the stop.
+of its line finds that writeback's CR ahead of its own. A read entry is freed
+when its CR has been sent and its COMP_ACK has arrived, in either order, and a
+writeback entry when its CR is sent. Each freed entry returns its credit to
+the stop. A retried SNP frees its kept credit of stop 7, and a reissue keeps
+a new one.
 
 An SNP is retried when any stop answered RETRY. A retried read is reissued at
 once, without counting, if a writeback of its line was issued after the read's

@@ -495,8 +495,9 @@ padded nor cut to meet the estimate.
 The trial synthesis replaced these estimates (run record Trial synthesis
 and BEAT_DEPTH). The tile came to between 13,187 cells at ``BEAT_DEPTH`` = 2
 and 15,921 at 5, all below the estimate, so ``BEAT_DEPTH`` is set to 5, the
-legal depth nearest to it. The tile then holds 7,218 flops and the top's own
-logic 10,734, which need 19 and 27 chains of at most 400 flops. The scan
+legal depth nearest to it. The tile then holds 7,218 flops, which need 19
+chains of at most 400 flops. The top's own logic holds 11,198 flops on
+chains once its spine paths are pipelined, which need 28 chains. The scan
 ports of the Interface datasheet follow these counts.
 
 17 Verification

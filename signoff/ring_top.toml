@@ -2,12 +2,12 @@
 # ring_top.toml : ring interconnect top, sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = "signoff/ring_top.limits.toml"
+include = ["signoff/ring_top.limits.toml", "signoff/ring_top.bumps.toml"]
 design  = "design.json"
 
 # Folder of the tile's views; another build can be named with -D.
 [vars]
-tile_views = "build/ring_tile"
+tile_views = "build/ring_tile/views"
 
 [files]
 synth = "build/synth/ring_top/synth.v"
@@ -21,7 +21,7 @@ gds   = "build/ring_top/final.gds"
 [[macro]]
 name = "ring_tile"
 lef  = "$tile_views/ring_tile.lef"
-gds  = "$tile_views/final.gds"
+gds  = "$tile_views/ring_tile.gds"
 lib  = { slow = "$tile_views/ring_tile_SS.lib", typical = "$tile_views/ring_tile_TT.lib", fast = "$tile_views/ring_tile_FF.lib" }
 
 # ============================================================================
