@@ -69,7 +69,7 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - blocks function
      - An SNP is issued only with a second stop-7 credit kept for its CR.
        Agents accept snoops and read data without waiting on other messages.
-     - ``+test=home_hold``, message model
+     - ``+test=home_hold``
    * - DR-7
      - Snoop answers sent on the ring crowd the hop into the OP and limit the
        ring to about two snoops per frame.

@@ -17,3 +17,6 @@ ring and a data ring. These documents specify it and its implementation.
    floorplan
    clocking
    design_review
+   constraints
+   models
+   checks
