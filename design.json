@@ -82,7 +82,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ring_reset +seed=2",

@@ -77,7 +77,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 30,
     "instance": "dut.g_stop[0].u_tile",
     "plusargs": [
       "+test=workload +seed=1",

@@ -31,10 +31,17 @@ module register_host
   // at that edge, and ready must not be sampled again after it.
   localparam realtime SAMPLE_DELAY = 1.0ns;
 
+  // The register side starts unknown and leaves its state behind only once
+  // rst_reg_n has been low for this many clk_reg cycles, beyond the depth
+  // of its synchronizer and reset pipeline. The port is neither driven nor
+  // judged before.
+  localparam int RESET_CYCLES = 16;
+
   int              outstanding;
   int              acceptances;
   int              accesses;
   longint unsigned reset_cycles;
+  bit              reset_acted;
   longint unsigned reg_cycle;
   longint unsigned accept_cycle;
   longint unsigned taken_ring_cycle;
@@ -54,6 +61,7 @@ module register_host
     acceptances   = 0;
     accesses      = 0;
     reset_cycles  = 0;
+    reset_acted   = 1'b0;
     reg_cycle     = 0;
     accept_cycle  = 0;
     first_ready_cycle = 0;
@@ -92,14 +100,17 @@ module register_host
     #(SAMPLE_DELAY);
     if (rst_reg_n === 1'b0) begin
       reset_cycles = reset_cycles + 1;
+      if (reset_cycles >= RESET_CYCLES) reset_acted = 1'b1;
       outstanding = 0;
       ready_awaited = 1'b1;
-      if (reset_cycles >= 6 && reg_req_ready === 1'b1) begin
+      if (reset_acted && reset_cycles >= 6 && reg_req_ready === 1'b1) begin
         report_error("register port: reg_req_ready is high while rst_reg_n is low");
       end
     end
     else begin
       reset_cycles = 0;
+    end
+    if (reset_acted && rst_reg_n === 1'b1) begin
       if (ready_awaited && reg_req_ready === 1'b1) begin
         first_ready_cycle = reg_cycle;
         ready_awaited = 1'b0;
@@ -151,9 +162,9 @@ module register_host
     waited = 0;
     forever begin
       #(SAMPLE_DELAY);
-      if (reg_req_ready === 1'b1 && rst_reg_n === 1'b1) break;
+      if (reset_acted && reg_req_ready === 1'b1 && rst_reg_n === 1'b1) break;
       @(negedge clk_reg);
-      if (rst_reg_n === 1'b1) waited++;
+      if (reset_acted && rst_reg_n === 1'b1) waited++;
       if (waited > TIMEOUT_CYCLES) begin
         report_error($sformatf("register port: request to %h not taken within %0d cycles", address, TIMEOUT_CYCLES));
         reg_req_valid = 1'b0;

@@ -172,7 +172,7 @@ package ring_tb_pkg;
   // Error reporting
   // ==========================================================================
 
-  int error_count;
+  int error_count = 0;
   int error_limit = 40;
 
   // Ring-clock cycle count, for dating register accesses

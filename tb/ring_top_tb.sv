@@ -126,6 +126,54 @@ module ring_top_tb;
   );
 
   // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+
+  // The design's registers start unknown, and the ring reset reaches them
+  // through a synchronizer and a register pipeline. Its outputs are judged
+  // only once rst_ring_n has been low for RESET_CYCLES ring cycles, well
+  // beyond that pipeline. Until then the agents and the scoreboard see
+  // every stop down and silent. From then on agent_link_up must be low
+  // while the reset input stays low.
+  localparam int RESET_CYCLES = 16;
+
+  int         ring_reset_cycles;
+  bit         ring_reset_acted;
+  wire  [7:0] seen_link_up;
+  wire  [7:0] seen_req_credit;
+  wire  [7:0] seen_snp_valid;
+  wire  [7:0] seen_rsp_credit;
+  wire  [7:0] seen_wdat_credit;
+  wire  [7:0] seen_rdat_valid;
+
+  initial begin
+    ring_reset_cycles = 0;
+    ring_reset_acted = 1'b0;
+  end
+
+  always @(posedge clk_ring) begin
+    if (rst_ring_n === 1'b1) begin
+      ring_reset_cycles <= 0;
+    end
+    else if (ring_reset_cycles < RESET_CYCLES) begin
+      ring_reset_cycles <= ring_reset_cycles + 1;
+    end
+    else begin
+      ring_reset_acted <= 1'b1;
+      if (agent_link_up !== 8'h00) begin
+        report_error($sformatf("agent_link_up is %b after %0d ring cycles with rst_ring_n low", agent_link_up, RESET_CYCLES));
+      end
+    end
+  end
+
+  assign seen_link_up     = ring_reset_acted ? agent_link_up : 8'h00;
+  assign seen_req_credit  = ring_reset_acted ? agent_req_credit : 8'h00;
+  assign seen_snp_valid   = ring_reset_acted ? agent_snp_valid : 8'h00;
+  assign seen_rsp_credit  = ring_reset_acted ? agent_rsp_credit : 8'h00;
+  assign seen_wdat_credit = ring_reset_acted ? agent_wdat_credit : 8'h00;
+  assign seen_rdat_valid  = ring_reset_acted ? agent_rdat_valid : 8'h00;
+
+  // ==========================================================================
   // Agents
   // ==========================================================================
 
@@ -135,21 +183,21 @@ module ring_top_tb;
     ) u_agent (
       .clk         (clk_ring),
       .cycle       (cycle),
-      .link_up     (agent_link_up[stop]),
+      .link_up     (seen_link_up[stop]),
       .req_valid   (agent_req_valid[stop]),
       .req_data    (agent_req_data[stop*96 +: 96]),
-      .req_credit  (agent_req_credit[stop]),
-      .snp_valid   (agent_snp_valid[stop]),
+      .req_credit  (seen_req_credit[stop]),
+      .snp_valid   (seen_snp_valid[stop]),
       .snp_data    (agent_snp_data[stop*96 +: 96]),
       .snp_credit  (agent_snp_credit[stop]),
       .rsp_valid   (agent_rsp_valid[stop]),
       .rsp_data    (agent_rsp_data[stop*16 +: 16]),
-      .rsp_credit  (agent_rsp_credit[stop]),
+      .rsp_credit  (seen_rsp_credit[stop]),
       .wdat_valid  (agent_wdat_valid[stop]),
       .wdat_header (agent_wdat_header[stop*16 +: 16]),
       .wdat_data   (agent_wdat_data[stop*288 +: 288]),
-      .wdat_credit (agent_wdat_credit[stop]),
-      .rdat_valid  (agent_rdat_valid[stop]),
+      .wdat_credit (seen_wdat_credit[stop]),
+      .rdat_valid  (seen_rdat_valid[stop]),
       .rdat_header (agent_rdat_header[stop*16 +: 16]),
       .rdat_data   (agent_rdat_data[stop*288 +: 288]),
       .rdat_credit (agent_rdat_credit[stop])
@@ -159,21 +207,21 @@ module ring_top_tb;
   home_agent u_home (
     .clk         (clk_ring),
     .cycle       (cycle),
-    .link_up     (agent_link_up[HOME_STOP]),
+    .link_up     (seen_link_up[HOME_STOP]),
     .req_valid   (agent_req_valid[HOME_STOP]),
     .req_data    (agent_req_data[HOME_STOP*96 +: 96]),
-    .req_credit  (agent_req_credit[HOME_STOP]),
-    .snp_valid   (agent_snp_valid[HOME_STOP]),
+    .req_credit  (seen_req_credit[HOME_STOP]),
+    .snp_valid   (seen_snp_valid[HOME_STOP]),
     .snp_data    (agent_snp_data[HOME_STOP*96 +: 96]),
     .snp_credit  (agent_snp_credit[HOME_STOP]),
     .rsp_valid   (agent_rsp_valid[HOME_STOP]),
     .rsp_data    (agent_rsp_data[HOME_STOP*16 +: 16]),
-    .rsp_credit  (agent_rsp_credit[HOME_STOP]),
+    .rsp_credit  (seen_rsp_credit[HOME_STOP]),
     .wdat_valid  (agent_wdat_valid[HOME_STOP]),
     .wdat_header (agent_wdat_header[HOME_STOP*16 +: 16]),
     .wdat_data   (agent_wdat_data[HOME_STOP*288 +: 288]),
-    .wdat_credit (agent_wdat_credit[HOME_STOP]),
-    .rdat_valid  (agent_rdat_valid[HOME_STOP]),
+    .wdat_credit (seen_wdat_credit[HOME_STOP]),
+    .rdat_valid  (seen_rdat_valid[HOME_STOP]),
     .rdat_header (agent_rdat_header[HOME_STOP*16 +: 16]),
     .rdat_data   (agent_rdat_data[HOME_STOP*288 +: 288]),
     .rdat_credit (agent_rdat_credit[HOME_STOP])
@@ -182,19 +230,19 @@ module ring_top_tb;
   ring_scoreboard u_scoreboard (
     .clk         (clk_ring),
     .cycle       (cycle),
-    .link_up     (agent_link_up),
+    .link_up     (seen_link_up),
     .req_valid   (agent_req_valid),
     .req_data    (agent_req_data),
-    .req_credit  (agent_req_credit),
-    .snp_valid   (agent_snp_valid),
+    .req_credit  (seen_req_credit),
+    .snp_valid   (seen_snp_valid),
     .snp_data    (agent_snp_data),
     .rsp_valid   (agent_rsp_valid),
     .rsp_data    (agent_rsp_data),
     .wdat_valid  (agent_wdat_valid),
     .wdat_header (agent_wdat_header),
     .wdat_data   (agent_wdat_data),
-    .wdat_credit (agent_wdat_credit),
-    .rdat_valid  (agent_rdat_valid),
+    .wdat_credit (seen_wdat_credit),
+    .rdat_valid  (seen_rdat_valid),
     .rdat_header (agent_rdat_header),
     .rdat_data   (agent_rdat_data)
   );
@@ -321,11 +369,11 @@ module ring_top_tb;
 
   task automatic wait_link(input bit level, input int limit, input string what, output int waited);
     waited = 0;
-    while (agent_link_up !== {8{level}}) begin
+    while (seen_link_up !== {8{level}}) begin
       @(posedge clk_ring);
       waited++;
       if (waited > limit) begin
-        report_error($sformatf("%s: agent_link_up is %b, not all %0d, after %0d cycles", what, agent_link_up, level, limit));
+        report_error($sformatf("%s: agent_link_up is %b, not all %0d, after %0d cycles", what, seen_link_up, level, limit));
         finish_run();
       end
     end
@@ -358,11 +406,13 @@ module ring_top_tb;
     finish_run();
   endtask
 
+  // Both resets are held for 20 register cycles, longer than the register
+  // host needs to see before it judges the register port.
   task automatic power_up();
     int waited;
     rst_ring_n = 1'b0;
     rst_reg_n = 1'b0;
-    #40.3;
+    #200.3;
     rst_reg_n = 1'b1;
     #17.9;
     rst_ring_n = 1'b1;
@@ -878,22 +928,75 @@ module ring_top_tb;
   // Test: scenarios from files
   // ==========================================================================
 
-  // Each listed file holds one scenario. Lines: "STOP read LINE", "STOP write
-  // LINE", "STOP evict LINE", "STOP snoop_delay CYCLES", "STOP snoop_credits
-  // COUNT", "wait CYCLES", "settle" and "expect behind_writeback COUNT".
-  // Commands between two waits start in the same cycle. LINE is a name that
-  // the file chooses.
+  // Each listed file holds one scenario, one command per line:
+  //   STOP read LINE, STOP write LINE, STOP evict LINE
+  //   STOP snoop_delay CYCLES, STOP snoop_credits COUNT
+  //   STOP read_credits COUNT, STOP read_credit_interval CYCLES
+  //   wait CYCLES, settle
+  //   shadow_tables ROTATION   shadow tables of every node, no switch
+  //   switch_tables            TABLE_SWITCH, then SWITCH_COUNT polled
+  //   expect behind_writeback COUNT
+  //   expect bypassed STOP     BYPASS_COUNT of STOP is not zero, and no beat
+  //                            circled more than F_DAT extra revolutions
+  // Commands between two waits start in the same cycle, and a register
+  // command holds the file until its accesses are answered. LINE is a name
+  // that the file chooses. Agent settings return to their defaults after
+  // each file, and the tables before the next.
+  int case_switches;
+  int case_shadow_rotation;
+  int case_active_rotation;
+
+  function automatic bit case_number(input string word, input int low, input int high, output int value);
+    value = word.atoi();
+    if (word.len() == 0 || word.len() > 6) return 1'b0;
+    for (int index = 0; index < word.len(); index++) begin
+      if (word[index] < "0" || word[index] > "9") return 1'b0;
+    end
+    return value >= low && value <= high;
+  endfunction
+
+  task automatic case_switch_tables();
+    register_step switch_step;
+    case_switches++;
+    switch_step = register_plan::switch_to_shadow(case_switches);
+    run_steps();
+    case_active_rotation = case_shadow_rotation;
+  endtask
+
+  task automatic case_expect_bypassed(input string where, input int stop);
+    register_step step;
+    int           revolutions;
+    step = register_plan::add_step(STEP_RAW, node_address(stop, TILE_BYPASS_COUNT), 32'd0, 32'd0, 32'd0,
+                                   $sformatf("BYPASS_COUNT of stop %0d", stop));
+    run_steps();
+    if (step.lost || step.error || step.read_data == 0) begin
+      report_error($sformatf("%s: stop %0d bypassed no beat, so the case did not reach its state", where, stop));
+    end
+    revolutions = u_scoreboard.model.revolutions_peak();
+    $display("%s: BYPASS_COUNT of stop %0d reads %0d, at most %0d extra revolutions", where, stop, step.read_data, revolutions);
+    if (revolutions > F_DAT) begin
+      report_error($sformatf("%s: a bypassed beat circled %0d revolutions, more than the %0d that the reservation of ejection entries allows",
+                             where, revolutions, F_DAT));
+    end
+    register_plan::add_write(node_address(stop, TILE_BYPASS_COUNT), 32'd0, $sformatf("BYPASS_COUNT of stop %0d", stop));
+    run_steps();
+  endtask
+
   task automatic run_case_file(input string path, input int number);
     int          file;
     int          line_number;
     int          fields;
     int          stop;
+    int          value;
     int          behind_start;
     int          reads_start;
+    bit          understood;
     string       text;
+    string       where;
     string       word0;
     string       word1;
     string       word2;
+    string       word3;
     int          line_names[string];
     longint unsigned line;
     agent_command_t command;
@@ -903,15 +1006,25 @@ module ring_top_tb;
       report_error($sformatf("case %s cannot be opened", path));
       return;
     end
+
+    // the reset table, unless the file before left another
+    if (case_shadow_rotation != 0 || case_active_rotation != 0) begin
+      register_plan::write_shadow_tables(0);
+      run_steps();
+      case_shadow_rotation = 0;
+    end
+    if (case_active_rotation != 0) case_switch_tables();
+
     behind_start = u_scoreboard.model.reads_behind_writeback;
     reads_start = u_scoreboard.model.reads_completed;
+    u_scoreboard.model.clear_ring_times();
     line_number = 0;
     while (!$feof(file)) begin
       text = "";
       void'($fgets(text, file));
       line_number++;
       for (int index = 0; index < text.len(); index++) begin
-        if (text[index] == "#") begin
+        if (text[index] == "#" || text[index] == "\n" || text[index] == "\r") begin
           text = text.substr(0, index - 1);
           break;
         end
@@ -919,30 +1032,49 @@ module ring_top_tb;
       word0 = "";
       word1 = "";
       word2 = "";
-      void'($sscanf(text, "%s %s %s", word0, word1, word2));
-      fields = int'(word0 != "") + int'(word1 != "") + int'(word2 != "");
+      word3 = "";
+      void'($sscanf(text, "%s %s %s %s", word0, word1, word2, word3));
+      fields = int'(word0 != "") + int'(word1 != "") + int'(word2 != "") + int'(word3 != "");
       if (fields == 0) continue;
-      if (trace_cases) $display("case %s line %0d at cycle %0d: %s %s %s", path, line_number, cycle, word0, word1, word2);
+      where = $sformatf("%s line %0d", path, line_number);
+      if (trace_cases) $display("case %s at cycle %0d: %s %s %s", where, cycle, word0, word1, word2);
 
-      if (word0 == "wait" && fields == 2) begin
-        wait_cycles(word1.atoi());
+      understood = 1'b1;
+      if (word0 == "wait" && fields == 2 && case_number(word1, 0, 100000, value)) begin
+        wait_cycles(value);
       end
       else if (word0 == "settle" && fields == 1) begin
-        settle($sformatf("%s line %0d", path, line_number));
+        settle(where);
       end
-      else if (word0 == "expect" && word1 == "behind_writeback" && fields == 3) begin
-        if (u_scoreboard.model.reads_behind_writeback - behind_start < word2.atoi()) begin
-          report_error($sformatf("%s line %0d: %0d reads issued behind a writeback, expected at least %0d",
-                                 path, line_number, u_scoreboard.model.reads_behind_writeback - behind_start, word2.atoi()));
+      else if (word0 == "shadow_tables" && fields == 2 && case_number(word1, 0, STOPS - 1, value)) begin
+        register_plan::write_shadow_tables(value);
+        run_steps();
+        case_shadow_rotation = value;
+      end
+      else if (word0 == "switch_tables" && fields == 1) begin
+        case_switch_tables();
+      end
+      else if (word0 == "expect" && word1 == "behind_writeback" && fields == 3 && case_number(word2, 0, 1000, value)) begin
+        if (u_scoreboard.model.reads_behind_writeback - behind_start < value) begin
+          report_error($sformatf("%s: %0d reads issued behind a writeback, expected at least %0d",
+                                 where, u_scoreboard.model.reads_behind_writeback - behind_start, value));
         end
       end
-      else if (word0.len() == 1 && word0[0] >= "0" && word0[0] <= "7" && fields == 3) begin
-        stop = word0.atoi();
-        if (word1 == "snoop_delay") begin
-          snoop_delay[stop] = word2.atoi();
+      else if (word0 == "expect" && word1 == "bypassed" && fields == 3 && case_number(word2, 0, STOPS - 1, value)) begin
+        case_expect_bypassed(where, value);
+      end
+      else if (fields == 3 && case_number(word0, 0, STOPS - 1, stop)) begin
+        if (word1 == "snoop_delay" && case_number(word2, 0, 10000, value)) begin
+          snoop_delay[stop] = value;
         end
-        else if (word1 == "snoop_credits") begin
-          snoop_credits[stop] = word2.atoi();
+        else if (word1 == "snoop_credits" && case_number(word2, 2, SQ_DEPTH, value)) begin
+          snoop_credits[stop] = value;
+        end
+        else if (word1 == "read_credits" && case_number(word2, 1, 8, value)) begin
+          read_credits[stop] = value;
+        end
+        else if (word1 == "read_credit_interval" && case_number(word2, 1, 1000, value)) begin
+          read_credit_interval[stop] = value;
         end
         else if (stop != HOME_STOP && (word1 == "read" || word1 == "write" || word1 == "evict")) begin
           if (!line_names.exists(word2)) line_names[word2] = line_names.size();
@@ -953,18 +1085,21 @@ module ring_top_tb;
           command_queue[stop].push_back(command);
         end
         else begin
-          report_error($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
+          understood = 1'b0;
         end
       end
       else begin
-        report_error($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
+        understood = 1'b0;
       end
+      if (!understood) report_error($sformatf("%s: cannot read '%s'", where, text));
     end
     $fclose(file);
     settle(path);
     for (int other = 0; other < STOPS; other++) begin
       snoop_delay[other] = 0;
       snoop_credits[other] = 4;
+      read_credits[other] = 8;
+      read_credit_interval[other] = 1;
     end
     $display("case %s: %0d reads combined, %0d behind a writeback, cycle %0d", path,
              u_scoreboard.model.reads_completed - reads_start, u_scoreboard.model.reads_behind_writeback - behind_start, cycle);
@@ -977,6 +1112,9 @@ module ring_top_tb;
     int    number;
     string text;
     watchdog_cycles = 150000;
+    case_switches = 0;
+    case_shadow_rotation = 0;
+    case_active_rotation = 0;
     if (!$value$plusargs("cases=%s", list_path)) list_path = "tests/cases/cases.list";
     power_up();
     list = $fopen(list_path, "r");

@@ -10,6 +10,10 @@ VERILATOR    ?= verilator
 PYTHON       ?= python3
 TB_JOBS      ?= 8
 
+# Extra build options and run plusargs, for a random start for example
+TB_VERILATOR_FLAGS ?=
+TB_RUN_FLAGS       ?=
+
 TB_BUILD     := build/tb
 TB_LOGS      := $(TB_BUILD)/logs
 TB_BINARY    := $(TB_BUILD)/verilator/ring_top_tb
@@ -95,7 +99,7 @@ TB_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 $(TB_BINARY): $(TB_FILE_LIST) $(TB_FILES) $(TB_RTL_FILES)
 	@mkdir -p $(TB_BUILD)/verilator
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) $(TB_VERILATOR_FLAGS) \
 	  --Mdir $(TB_BUILD)/verilator/obj_dir --top-module ring_top_tb -f $(TB_FILE_LIST) -o ../ring_top_tb \
 	  > $(TB_BUILD)/verilator/build.log 2>&1 || { tail -20 $(TB_BUILD)/verilator/build.log; exit 1; }
 
@@ -116,7 +120,7 @@ bench-one: bench-cases-listed $(TB_BINARY)
 	@test ! -f $(TB_LOGS)/failed
 
 define tb_run_two_state
-	@$(TB_BINARY) $(call tb_plusargs,$(1)) > $(TB_LOGS)/$(1).log 2>&1 || echo "- exit status $$?" >> $(TB_LOGS)/$(1).log
+	@$(TB_BINARY) $(TB_RUN_FLAGS) $(call tb_plusargs,$(1)) > $(TB_LOGS)/$(1).log 2>&1 || echo "- exit status $$?" >> $(TB_LOGS)/$(1).log
 	$(call tb_judge,$(1),$(TB_LOGS)/$(1).log)
 
 endef
