@@ -127,9 +127,8 @@ module tile_dat_stop
   // Bypass record
   // ==========================================================================
 
-  // recorded frames, last frame served and the frame now served next
+  // recorded frames and the frame served next
   logic [F_DAT-1:0]       recorded;
-  logic [FRAME_WIDTH-1:0] last_served;
   logic [FRAME_WIDTH-1:0] target;
   logic                   recorded_any;
 
@@ -161,24 +160,13 @@ module tile_dat_stop
     end
   end
 
-  // target after recording the present frame, by distance from last_served
-  logic [FRAME_WIDTH-1:0] frame_order;
-  logic [FRAME_WIDTH-1:0] target_order;
+  // target after recording the present frame
+  // The target is held until its beat is ejected. Choosing again on every
+  // record lets later bypasses take the kept entry, and a beat can then
+  // circle without bound.
   logic [FRAME_WIDTH-1:0] target_after_record;
 
-  function automatic logic [FRAME_WIDTH-1:0] order_after(
-      input logic [FRAME_WIDTH-1:0] frame,
-      input logic [FRAME_WIDTH-1:0] last);
-    if (frame > last) begin
-      return frame - last - 5'd1;
-    end
-    return frame + 5'(F_DAT - 1) - last;
-  endfunction
-
-  assign frame_order  = order_after(in_frame, last_served);
-  assign target_order = order_after(target, last_served);
-
-  assign target_after_record = (!recorded_any || (frame_order < target_order)) ? in_frame : target;
+  assign target_after_record = recorded_any ? target : in_frame;
 
   // ==========================================================================
   // Decision
@@ -202,13 +190,11 @@ module tile_dat_stop
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recorded    <= '0;
-      last_served <= 5'(F_DAT - 1);
-      target      <= '0;
+      recorded <= '0;
+      target   <= '0;
     end
     else if (serve) begin
       recorded[in_frame] <= 1'b0;
-      last_served        <= in_frame;
       target             <= target_after_serve;
     end
     else if (bypass) begin

@@ -96,7 +96,7 @@ module op_read_entry
   assign parked         = phase == PHASE_PARKED;
   assign combined_ready = phase == PHASE_COMBINED;
 
-  assign busy = (valid && !waiting && !acknowledged) || parked;
+  assign busy = (valid && !waiting) || parked;
 
   assign complete_request = (phase == PHASE_SNOOP) && returned && (&responded);
   assign retried          = any_retry;

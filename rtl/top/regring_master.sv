@@ -230,10 +230,6 @@ module regring_master
   // Every node answers with done set, so a packet back without it is an
   // error, as are an error flag from a node, a missing node, a broadcast
   // read and a top access while the ring domain is in reset.
-  logic [1:0] byte_index;
-
-  assign byte_index = 2'(flit_count - 3'd2);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rsp_error <= 1'b0;
@@ -246,8 +242,16 @@ module regring_master
       if (flit_count == 3'd0) begin
         reg_rsp_error <= regring_in_data[FLIT_ERROR_BIT] || !regring_in_data[FLIT_DONE_BIT];
       end
-      else if ((flit_count >= 3'd2) && !top_write) begin
-        reg_rsp_rdata[8*byte_index +: 8] <= regring_in_data;
+      else if (!top_write) begin
+        // one byte lane per data flit, written out so that every reader of
+        // the RTL sees the same lanes
+        case (flit_count)
+          3'd2:    reg_rsp_rdata[7:0]   <= regring_in_data;
+          3'd3:    reg_rsp_rdata[15:8]  <= regring_in_data;
+          3'd4:    reg_rsp_rdata[23:16] <= regring_in_data;
+          3'd5:    reg_rsp_rdata[31:24] <= regring_in_data;
+          default: ;
+        endcase
       end
     end
     else if ((state == STATE_TOP_REQUEST) && acknowledge_sync) begin
