@@ -182,13 +182,16 @@ $(BUILD)/$(1)/views/$(1)_SS.lib: $$($(1)_VIEW_INPUTS)
 $(BUILD)/$(1)/views/$(1)_FF.lib: $$($(1)_VIEW_INPUTS)
 	$$(call run_layout,$(FLOW_LIB)/views.tcl,$(BUILD)/$(1)/logs/views_fast.log,$$($(1)_VIEW_RUN) CORNERS=fast)
 
+$(BUILD)/$(1)/views/$(1)_TT.lib: $$($(1)_VIEW_INPUTS)
+	$$(call run_layout,$(FLOW_LIB)/views.tcl,$(BUILD)/$(1)/logs/views_typical.log,$$($(1)_VIEW_RUN) CORNERS=typical)
+
 $(BUILD)/$(1)/views/$(1).sdc: $(BUILD)/$(1)/final.odb
 	cp $(BUILD)/$(1)/final.sdc $$@
 
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
 	cp $$< $$@
 
-$(1)_VIEWS := $(addprefix $(BUILD)/$(1)/views/$(1),_SS.lib _FF.lib .sdc .gds)
+$(1)_VIEWS := $(addprefix $(BUILD)/$(1)/views/$(1),_SS.lib _FF.lib _TT.lib .sdc .gds)
 endef
 
 $(eval $(call synthesis_rules,ring_tile))

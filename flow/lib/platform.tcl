@@ -19,13 +19,14 @@ foreach vt $vt_tags {
 # Corners
 # ============================================================================
 
-# slow: SS 0.63 V 100 C, setup; fast: FF 0.77 V 25 C, hold
+# slow: SS 0.63 V 100 C, setup; fast: FF 0.77 V 25 C, hold; typical: TT,
+# only for the typical timing view that the top's sign-off reads
 # A timing view is written in a session that loads its own corner alone.
 set corners {slow fast}
 if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
   set corners $::env(CORNERS)
 }
-set corner_process {slow SS fast FF}
+set corner_process {slow SS fast FF typical TT}
 define_corners {*}$corners
 foreach {corner process} $corner_process {
   if {$corner ni $corners} {
