@@ -208,4 +208,17 @@ package ring_pkg;
     return FRAME_WIDTH'(frames - position);
   endfunction
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A random power-up fills the reset path (two synchronizer stages and three
+  // pipeline registers) with random values, which can release a module over
+  // random state. Checks therefore skip the first RESET_FLUSH_CYCLES cycles,
+  // after which rst_n follows the port. Until then $past has no sample to
+  // return and gives a value that is not true.
+  localparam int RESET_FLUSH_CYCLES = 8;
+
+  let power_up_done(reset_n) = $past(reset_n inside {1'b0, 1'b1}, RESET_FLUSH_CYCLES);
+
 endpackage

@@ -242,9 +242,9 @@ module tile_dat_stop
   // ==========================================================================
 
   serve_is_target: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !serve || (in_frame == target));
+    power_up_done(rst_n) |-> !serve || (in_frame == target));
 
   frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    in_frame < FRAME_WIDTH'(F_DAT));
+    power_up_done(rst_n) |-> in_frame < FRAME_WIDTH'(F_DAT));
 
 endmodule

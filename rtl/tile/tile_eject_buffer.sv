@@ -160,9 +160,9 @@ module tile_eject_buffer
   // ==========================================================================
 
   push_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !eject_push || eject_has_free);
+    power_up_done(rst_n) |-> !eject_push || eject_has_free);
 
   push_was_captured: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !eject_push || eject_capture);
+    power_up_done(rst_n) |-> !eject_push || eject_capture);
 
 endmodule

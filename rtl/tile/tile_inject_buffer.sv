@@ -195,9 +195,9 @@ module tile_inject_buffer
   // ==========================================================================
 
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !write || (count != COUNT_WIDTH'(DEPTH)) || buffer_pop);
+    power_up_done(rst_n) |-> !write || (count != COUNT_WIDTH'(DEPTH)) || buffer_pop);
 
   pop_has_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !candidate_pop || candidate_valid);
+    power_up_done(rst_n) |-> !candidate_pop || candidate_valid);
 
 endmodule

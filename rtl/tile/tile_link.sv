@@ -116,9 +116,10 @@ module tile_link
 
   // every request was covered by a credit
   request_covered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !request_entered || (request_credits != '0));
+    power_up_done(rst_n) |-> !request_entered || (request_credits != '0));
 
   request_credit_rule: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (request_credits <= request_free) && (request_credits <= tracker_free));
+    power_up_done(rst_n) |->
+      (request_credits <= request_free) && (request_credits <= tracker_free));
 
 endmodule

@@ -137,9 +137,9 @@ module tile_request_queue
   // ==========================================================================
 
   read_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !write || (queue_count != 4'(RQ_DEPTH)));
+    power_up_done(rst_n) |-> !write || (queue_count != 4'(RQ_DEPTH)));
 
   send_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !read_sent || (queue_count != '0));
+    power_up_done(rst_n) |-> !read_sent || (queue_count != '0));
 
 endmodule

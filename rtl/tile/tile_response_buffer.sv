@@ -166,9 +166,10 @@ module tile_response_buffer
   // ==========================================================================
 
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !write || (count != (INDEX_WIDTH + 1)'(RSP_DEPTH)) || pop);
+    power_up_done(rst_n) |-> !write || (count != (INDEX_WIDTH + 1)'(RSP_DEPTH)) || pop);
 
   agent_codes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !response_valid || ((response_code != RSP_SKIP) && (response_code != RSP_RETRY)));
+    power_up_done(rst_n) |->
+      !response_valid || ((response_code != RSP_SKIP) && (response_code != RSP_RETRY)));
 
 endmodule

@@ -270,12 +270,13 @@ module tile_snoop_queue
 
   // the ordering point never sends beyond its credits
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !allocate || !queue_full);
+    power_up_done(rst_n) |-> !allocate || !queue_full);
 
   answer_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !answer_valid || ((answer_match != '0) && ((answer_match & (answer_match - 1'b1)) == '0)));
+    power_up_done(rst_n) |->
+      !answer_valid || ((answer_match != '0) && ((answer_match & (answer_match - 1'b1)) == '0)));
 
   credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    credits_due <= 4'(SQ_DEPTH));
+    power_up_done(rst_n) |-> credits_due <= 4'(SQ_DEPTH));
 
 endmodule

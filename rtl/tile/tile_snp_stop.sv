@@ -266,12 +266,12 @@ module tile_snp_stop
   // ==========================================================================
 
   read_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(rd_credit_in && (rd_credits == 2'(OP_RD_CREDITS)) && !read_sent));
+    power_up_done(rst_n) |-> !(rd_credit_in && (rd_credits == 2'(OP_RD_CREDITS)) && !read_sent));
 
   writeback_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(wb_credit_in && wb_credits && !writeback_sent));
+    power_up_done(rst_n) |-> !(wb_credit_in && wb_credits && !writeback_sent));
 
   frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    in_frame < FRAME_WIDTH'(F_SNP));
+    power_up_done(rst_n) |-> in_frame < FRAME_WIDTH'(F_SNP));
 
 endmodule

@@ -152,12 +152,13 @@ module tile_wb_tracker
 
   // a writeback never arrives without a free entry
   writeback_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !write || !entry_valid[tail]);
+    power_up_done(rst_n) |-> !write || !entry_valid[tail]);
 
   free_only_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !tracker_free || (head_sent && (entry[head][REQ_LINE_HI:REQ_LINE_LO] == snoop_line)));
+    power_up_done(rst_n) |->
+      !tracker_free || (head_sent && (entry[head][REQ_LINE_HI:REQ_LINE_LO] == snoop_line)));
 
   one_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !writeback_sent || !head_sent || tracker_free);
+    power_up_done(rst_n) |-> !writeback_sent || !head_sent || tracker_free);
 
 endmodule

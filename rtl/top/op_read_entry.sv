@@ -273,12 +273,12 @@ module op_read_entry
   // ==========================================================================
 
   allocate_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    allocate |-> !valid);
+    (power_up_done(rst_n) && allocate) |-> !valid);
 
   one_response_per_stop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(|(responded & response_hit)));
+    power_up_done(rst_n) |-> !(|(responded & response_hit)));
 
   issue_when_eligible: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    issue |-> (waiting || due || released));
+    (power_up_done(rst_n) && issue) |-> (waiting || due || released));
 
 endmodule

@@ -339,15 +339,15 @@ module op_scheduler
   // ==========================================================================
 
   snoop_select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(snoop_select));
+    power_up_done(rst_n) |-> $onehot0(snoop_select));
 
   combined_select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(combined_select));
+    power_up_done(rst_n) |-> $onehot0(combined_select));
 
   order_head_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(order_head) && ((order_head == '0) == (order_count == '0)));
+    power_up_done(rst_n) |-> $onehot0(order_head) && ((order_head == '0) == (order_count == '0)));
 
   order_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (order_count < COUNT_WIDTH'(ENTRIES)) || !order_push || order_pop);
+    power_up_done(rst_n) |-> (order_count < COUNT_WIDTH'(ENTRIES)) || !order_push || order_pop);
 
 endmodule

@@ -167,6 +167,6 @@ module op_table
   // ==========================================================================
 
   ahead_frame_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    snp_ahead_frame < FRAME_WIDTH'(F_SNP));
+    power_up_done(rst_n) |-> snp_ahead_frame < FRAME_WIDTH'(F_SNP));
 
 endmodule

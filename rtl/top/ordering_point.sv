@@ -448,20 +448,22 @@ module ordering_point
   // ==========================================================================
 
   no_combined_at_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(snp_in_valid && (snp_in_class == CLASS_CR)));
+    power_up_done(rst_n) |-> !(snp_in_valid && (snp_in_class == CLASS_CR)));
 
   request_for_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (snp_in_valid && (snp_in_class != CLASS_CR)) |-> (snp_in_dest == OP_NODE));
+    (power_up_done(rst_n) && snp_in_valid && (snp_in_class != CLASS_CR)) |->
+      (snp_in_dest == OP_NODE));
 
   combined_from_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    combined_select_valid |-> |(combined_select & combined_ready));
+    (power_up_done(rst_n) && combined_select_valid) |-> |(combined_select & combined_ready));
 
   for (genvar stop = 0; stop < N_STOPS; stop++) begin : g_check
     answer_tag_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      snoop_answer[stop] |-> (answer_tag[stop] < TAG_WIDTH'(ENTRIES)));
+      (power_up_done(rst_n) && snoop_answer[stop]) |-> (answer_tag[stop] < TAG_WIDTH'(ENTRIES)));
 
     writeback_never_retried: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (snoop_answer[stop] && answer_retry[stop]) |-> (answer_tag[stop] < TAG_WIDTH'(READS)));
+      (power_up_done(rst_n) && snoop_answer[stop] && answer_retry[stop]) |->
+        (answer_tag[stop] < TAG_WIDTH'(READS)));
   end
 
 endmodule
