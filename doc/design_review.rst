@@ -129,8 +129,9 @@ Testbench runs are named by their ``+test=NAME`` argument.
        answers the second SNP before its data has arrived, both CRs report
        no owner, and both agents get the line writable.
      - blocks function
-     - A line is busy from the issue of a read until that read's COMP_ACK,
-       and while a read of it is parked. Later reads wait, writebacks pass.
+     - A line is busy from the issue of a read until that read's entry is
+       freed (CR sent and COMP_ACK in), and while a read of it is parked.
+       Later reads wait, writebacks pass.
      - ``+test=cases``, message model
    * - R2-2
      - An SNP waits in the snoop queue when the agent evicts its line. Either
@@ -141,3 +142,35 @@ Testbench runs are named by their ``+test=NAME`` argument.
        snoop queue, delivered or not, and the agent's answer to it becomes
        RETRY.
      - ``+test=cases``, message model
+   * - M-1
+     - Forwarded data reaches the requester before the SNP has reached stop
+       7, so COMP_ACK can free a read entry and its credit while answers for
+       the snoop are still due.
+     - blocks function
+     - A read entry and its busy line are freed only when both its CR has
+       been sent and its COMP_ACK has arrived.
+     - message model (early COMP_ACK run), ``+test=cases``
+   * - M-2
+     - A retried SNP sends no CR, so each retry lost the stop-7 credit kept
+       for the CR. After seven retries the OP could issue nothing.
+     - blocks function
+     - A retried SNP frees its kept credit of stop 7; a reissue keeps a new
+       one.
+     - message model (retry credit run), ``+test=cases``
+   * - M-3
+     - While an earlier writeback holds the stop's writeback credit, a read
+       of a waiting writeback's line goes ahead of it, skips its own stop's
+       tracker and is served old data.
+     - blocks function
+     - A read whose line matches a writeback waiting in the tracker is held
+       until that writeback is sent. Not yet in the tile RTL; listed open.
+     - message model (read past writeback run); no bench agent reads a
+       line with its own writeback open
+   * - M-4
+     - A bypass target chosen again on every record lets later bypasses
+       take the kept ejection entry; a beat was bypassed seven times in a
+       frame of four.
+     - blocks function
+     - The target is held until its beat is ejected; the bound becomes
+       ``F_DAT + 1`` revolutions.
+     - pipeline model (bypass target run), ``+test=slow_drain``

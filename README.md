@@ -21,7 +21,7 @@ Not signed off. The tile's figures come from its whole sign-off run on
 the routed tile of commit 36bfef7 (run record Routed tile and its first
 whole sign-off); the top's come from the flow's own reports of commit
 be4bddd, as no sign-off run of the top has finished yet. The testbench and
-mutant figures are from CI's function checks at commit a8d186c.
+mutant figures are from CI's function checks at commit 2c25324.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -50,7 +50,8 @@ hand-off views, the top's flow through routing, and CI.
 
 Open, each with its figure in `signoff/pending`: the top's timing, clock
 trees and hold-buffer share; the top's mutants; gate-level simulation from
-random starts (RTL assertions before reset); one protocol rule of the
+random starts, whose fix (RTL checks wait for the reset path to flush) no
+sign-off run has confirmed yet; one protocol rule of the
 interface datasheet (a read held behind a waiting writeback of its line) not
 yet in the tile RTL; the top's shift simulation, IR drop of the shift load
 and flat timing across the hierarchy. The RTL is not frozen and coverage is
