@@ -20,6 +20,7 @@
     "rtl/tile/tile_wb_tracker.sv",
     "rtl/tile/ring_tile.sv",
     "rtl/top/latency_monitor.sv",
+    "rtl/top/monitor_pipe.sv",
     "rtl/top/op_credits.sv",
     "rtl/top/op_line_match.sv",
     "rtl/top/op_pipe.sv",

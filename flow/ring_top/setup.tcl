@@ -74,11 +74,11 @@ set south_scan_span      {2.0 43.0}
 # north end and each tile: the ordering-point wires and the resets.
 set segment_instance     {^g_stop\[(\d)\]\.u_segment\.}
 set monitor_instance     {^g_stop\[(\d)\]\.u_monitor\.}
-set pipeline_instance    {^g_stop\[(\d)\]\.(u_op_pipe|u_\w+_reset)\.}
+set pipeline_instance    {^g_stop\[(\d)\]\.(u_op_pipe|u_monitor_pipe|u_\w+_reset)\.}
 
 # Stages of the ordering-point pipelines, spread evenly between the north
 # block and the tile pin named here
-set pipeline_stage_instance {^g_stop\[(\d)\]\.u_op_pipe\.}
+set pipeline_stage_instance {^g_stop\[(\d)\]\.(u_op_pipe|u_monitor_pipe)\.}
 set pipeline_pin         op_rsp_valid
 set pipeline_reset_instance {^g_stop\[(\d)\]\.u_op_pipe_reset\.}
 set pipeline_least_height 6.0

@@ -103,6 +103,7 @@ module ring_tile #(
   logic [WRITEBACK_WIDTH-1:0]  writeback_entry;
   logic                        read_pending;
   logic [MSG_WIDTH-1:0]        read_message;
+  logic                        read_held;
   logic                        read_sent;
   logic [3:0]                  request_count;
 
@@ -203,6 +204,7 @@ module ring_tile #(
     .writeback_sent      (writeback_sent),
     .read_pending        (read_pending),
     .read_message        (read_message),
+    .read_held           (read_held),
     .read_sent           (read_sent),
     .queue_capture       (queue_capture),
     .queue_data          (queue_data),
@@ -244,6 +246,8 @@ module ring_tile #(
     .writeback_pending (writeback_pending),
     .writeback_message (writeback_message),
     .writeback_sent    (writeback_sent),
+    .read_line         (read_message[REQ_LINE_HI:REQ_LINE_LO]),
+    .read_held         (read_held),
     .tracker_count     (tracker_count)
   );
 

@@ -47,6 +47,7 @@ module tile_snp_stop
   // request queue
   input  logic                          read_pending,
   input  logic [MSG_WIDTH-1:0]          read_message,
+  input  logic                          read_held,
   output logic                          read_sent,
 
   // snoop queue
@@ -224,7 +225,7 @@ module tile_snp_stop
   logic                 insert;
 
   assign writeback_ready   = writeback_pending && wb_credits;
-  assign read_ready        = read_pending && (rd_credits != '0);
+  assign read_ready        = read_pending && (rd_credits != '0) && !read_held;
   assign candidate_valid   = writeback_ready || read_ready;
   assign candidate_message = writeback_ready ? writeback_message : read_message;
 

@@ -23,6 +23,8 @@ module tile_wb_tracker
   output logic                   writeback_pending,
   output logic [MSG_WIDTH-1:0]   writeback_message,
   input  logic                   writeback_sent,
+  input  logic [LINE_WIDTH-1:0]  read_line,
+  output logic                   read_held,
 
   output logic [3:0]             tracker_count
 );
@@ -121,6 +123,20 @@ module tile_wb_tracker
   end
 
   assign tracker_hit = |line_match;
+
+  // A read of a line whose writeback has not been sent yet would be served
+  // the data that the writeback replaces, so it waits behind it.
+  logic [WBT_DEPTH-1:0] read_match;
+
+  always_comb begin
+    for (int index = 0; index < WBT_DEPTH; index++) begin
+      read_match[index] = entry_valid[index]
+                          && !(head_sent && (head == INDEX_WIDTH'(index)))
+                          && (entry[index][REQ_LINE_HI:REQ_LINE_LO] == read_line);
+    end
+  end
+
+  assign read_held = |read_match;
 
   // ==========================================================================
   // Send

@@ -68,6 +68,7 @@ module ring_top
   localparam int RING_RESET_STAGES  = 3;
   localparam int REG_RESET_STAGES   = 2;
   localparam int OP_PIPE_STAGES     = 3;
+  localparam int MONITOR_STAGES     = 3;
 
   // ==========================================================================
   // Shift clocks
@@ -512,6 +513,31 @@ module ring_top
       .op_wb_credit    (op_wb_credit[stop])
     );
 
+    logic                 pipe_valid;
+    logic                 pipe_write;
+    logic [2:0]           pipe_index;
+    logic [15:0]          pipe_data;
+    logic [REG_WIDTH-1:0] pipe_read;
+
+    monitor_pipe #(
+      .STAGES (MONITOR_STAGES),
+      .STOP   (stop)
+    ) u_monitor_pipe (
+      .clk               (clk_ring_top),
+      .rst_n             (rst_ring_pipe_n),
+      .access_valid      (monitor_valid),
+      .access_write      (monitor_write),
+      .access_stop       (monitor_stop),
+      .access_index      (monitor_index),
+      .access_data       (monitor_data),
+      .read_data         (monitor_read[stop]),
+      .monitor_valid     (pipe_valid),
+      .monitor_write     (pipe_write),
+      .monitor_index     (pipe_index),
+      .monitor_data      (pipe_data),
+      .monitor_read_data (pipe_read)
+    );
+
     latency_monitor #(
       .STOP (stop)
     ) u_monitor (
@@ -524,12 +550,12 @@ module ring_top
       .rdat_valid   (agent_rdat_valid[stop]),
       .rdat_txn     (agent_rdat_header[stop*HEADER_WIDTH+HDR_TXN_HI:stop*HEADER_WIDTH+HDR_TXN_LO]),
       .rdat_kind    (agent_rdat_header[stop*HEADER_WIDTH+HDR_KIND_HI:stop*HEADER_WIDTH+HDR_KIND_LO]),
-      .access_valid (monitor_valid),
-      .access_write (monitor_write),
-      .access_stop  (monitor_stop),
-      .access_index (monitor_index),
-      .access_data  (monitor_data),
-      .read_data    (monitor_read[stop])
+      .access_valid (pipe_valid),
+      .access_write (pipe_write),
+      .access_stop  (STOP_WIDTH'(stop)),
+      .access_index (pipe_index),
+      .access_data  (pipe_data),
+      .read_data    (pipe_read)
     );
   end
 
@@ -623,7 +649,9 @@ module ring_top
     .ring_active       (ring_active)
   );
 
-  top_registers u_top_registers (
+  top_registers #(
+    .MONITOR_STAGES (MONITOR_STAGES)
+  ) u_top_registers (
     .clk               (clk_ring_top),
     .rst_n             (rst_ring_op_n),
     .scan_en           (scan_en),

@@ -4,7 +4,9 @@
 
 module top_registers
   import ring_pkg::*;
-(
+#(
+  parameter int MONITOR_STAGES = 3
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
@@ -68,9 +70,9 @@ module top_registers
 
   // A request still high from before a ring reset is not served but answered
   // with an error, so that the master never waits on a reset that was too
-  // short for its synchronizer. A monitor access takes one cycle down the
-  // spine, one in the monitor, one back up and one in the merge register,
-  // and every access waits for them.
+  // short for its synchronizer. A monitor access passes the spine pipeline
+  // down, takes one cycle in the monitor, passes the pipeline back up and
+  // takes one cycle in the merge register. Every access waits for them.
   typedef enum logic [2:0] {
     STATE_IDLE    = 3'd0,
     STATE_ACCESS  = 3'd1,
@@ -90,6 +92,7 @@ module top_registers
   logic                    monitor_region;
   logic                    start;
   logic                    refuse;
+  logic [3:0]              wait_count;
 
   assign monitor_region = access_offset[7:6] == 2'b01;
   assign start          = (state == STATE_IDLE) && request_sync && armed;
@@ -102,6 +105,7 @@ module top_registers
       host_acknowledge <= 1'b0;
       host_error       <= 1'b0;
       monitor_valid    <= 1'b0;
+      wait_count       <= '0;
     end
     else begin
       monitor_valid <= 1'b0;
@@ -122,10 +126,14 @@ module top_registers
         end
         STATE_ACCESS: begin
           monitor_valid <= monitor_region;
+          wait_count    <= 4'(2 * MONITOR_STAGES);
           state         <= STATE_REQUEST;
         end
         STATE_REQUEST: begin
-          state <= STATE_READ;
+          wait_count <= wait_count - 4'd1;
+          if (wait_count == '0) begin
+            state <= STATE_READ;
+          end
         end
         STATE_READ: begin
           state <= STATE_MERGE;
