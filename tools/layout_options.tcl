@@ -17,3 +17,13 @@ proc tree_options {} {
 proc design_repair_options {} {
   list -case_ports
 }
+
+# Repairs also buffer nets that switching neighbours could disturb: inputs
+# of hardened blocks, resets and wires over blocks. No limit asks for that,
+# and at the top it added 36,525 buffers at global route. A level turns it
+# off with noise_repair 0.
+proc repair_settings {} {
+  if {[info exists ::noise_repair] && !$::noise_repair} {
+    set_signoff_parts -noise_cures 0
+  }
+}
