@@ -74,6 +74,8 @@ proc tree_options {} {
 proc design_repair_options {} {
   return {}
 }
+proc repair_settings {} {
+}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }

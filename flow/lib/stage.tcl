@@ -49,6 +49,7 @@ proc read_mode_constraints {} {
   }
   set_mode $main_mode
   set ::unmatched_constraints $unmatched
+  repair_settings
 }
 
 # The router's .odb is for its own later stages. Sign-off and OpenROAD read

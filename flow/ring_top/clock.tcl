@@ -17,7 +17,10 @@ set clock_root_cell  BUFx12f_ASAP7_75t_L
 # M5 rather than by the platform's average.
 set clock_wire_layer M5
 
-set clock_max_skew   20
+# The tree builder keeps about 80 ps of a skew limit back for what cells,
+# legalizing and routing add on a tree this tall, and with a limit below
+# that it gave up balancing (registers 262 ps apart with a limit of 20).
+set clock_max_skew   100
 set clock_max_slew   70
 
 # The trees start at the ring and register clock ports and reach through

@@ -130,6 +130,10 @@ set route_layer_adjustments {
   M2-M7 0.25
 }
 
+# Buffers against switching neighbours are left out: no limit asks for
+# them, and they cost the spine its tracks.
+set noise_repair         0
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -157,9 +161,9 @@ foreach name {N_STOPS TILE_CHAINS TOP_CHAINS} {
 set scan_first_chain     [expr {$package(N_STOPS) * $package(TILE_CHAINS)}]
 set scan_last_chain      [expr {$scan_first_chain + $package(TOP_CHAINS) - 1}]
 
-# The synchronizers' first stages and the shift clock counter stay off the
-# chains.
-set scan_exclude         {*first_stage* u_shift*}
+# The synchronizers' first stages, the shift clock counter and the scan
+# input stages of groups 1 to 3 stay off the chains.
+set scan_exclude         {*first_stage* u_shift* *scan_stage*}
 
 # ============================================================================
 # Placement

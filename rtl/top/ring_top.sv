@@ -324,6 +324,25 @@ module ring_top
     logic rst_ring_pipe_n;
     logic rst_reg_tile_n;
 
+    // Scan inputs of groups 1 to 3 are registered on the group's own clock
+    // beside the tile. Their shift clocks reach no other register of the
+    // top, so without this stage the ports would be timed against the ideal
+    // edge while the tile's registers see the whole tree.
+    logic [TILE_CHAINS-1:0] tile_scan_in;
+
+    if (GROUP == 0) begin : g_scan_direct
+      assign tile_scan_in = scan_in[stop*TILE_CHAINS +: TILE_CHAINS];
+    end
+    else begin : g_scan_stage
+      logic [TILE_CHAINS-1:0] scan_stage;
+
+      always_ff @(posedge clk_ring_group[GROUP]) begin
+        scan_stage <= scan_in[stop*TILE_CHAINS +: TILE_CHAINS];
+      end
+
+      assign tile_scan_in = scan_stage;
+    end
+
     // last ring reset register of each load, placed beside it
     reset_pipe #(
       .STAGES (RING_RESET_STAGES - 2)
@@ -461,7 +480,7 @@ module ring_top
       .regring_out_data    (regring_data[stop+1]),
       .test_mode           (test_mode),
       .scan_en             (scan_en),
-      .scan_in             (scan_in[stop*TILE_CHAINS +: TILE_CHAINS]),
+      .scan_in             (tile_scan_in),
       .scan_out            (scan_out[stop*TILE_CHAINS +: TILE_CHAINS])
     );
 
