@@ -174,3 +174,28 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - The target is held until its beat is ejected; the bound becomes
        ``F_DAT + 1`` revolutions.
      - pipeline model (bypass target run), ``+test=slow_drain``
+   * - L-1
+     - A latency monitor's register access crossed the spine from the top
+       registers to the monitors of stops 3 and 4 in one cycle, over 700 to
+       800 um. The routed top missed setup by 505.6 ps on these paths.
+     - blocks sign-off
+     - Each monitor's access and read data pass a three-stage spine
+       pipeline placed like the ordering-point pipelines, and the top
+       registers wait for it.
+     - ``+test=register_reset``, ``+test=workload`` monitor reads; top
+       layout runs
+   * - L-2
+     - The shift clocks of groups 1 to 3 reach no register of the top, so
+       their scan inputs were timed against the ideal edge while the tiles'
+       registers saw the whole tree: -459 ps of hold in shift.
+     - blocks sign-off
+     - Each scan input of groups 1 to 3 passes one register on its group's
+       clock beside the tile, which gives the port budget a mean arrival.
+       These registers stay off the chains.
+     - top sign-off in shift, top scan shift simulation
+   * - L-3
+     - With the monitor pipelines the top holds 12,474 scan flops, more than
+       28 chains of 400 can take.
+     - blocks sign-off
+     - The top has 34 chains of about 367 flops.
+     - top floorplan and scan check, top scan shift simulation

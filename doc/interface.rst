@@ -41,7 +41,7 @@ The parameters below are fixed for the design.
    ``OP_WB_CREDITS``  1        OP writeback entries per stop
    ``OP_ENTRIES``     24       OP entries (16 read, 8 writeback)
    ``TILE_CHAINS``    19       scan chains per tile
-   ``TOP_CHAINS``     28       scan chains of the top's own logic
+   ``TOP_CHAINS``     34       scan chains of the top's own logic
    =================  =======  ==============================================
 
 2 Top-level ports (``ring_top``)
@@ -89,8 +89,8 @@ occupies bits ``[s*W +: W]`` of a vector of width ``8*W``.
    ``reg_rsp_error``       out    1      ``clk_reg``   access failed (section 5.3)
    ``test_mode``           in     1      static        1 in capture and shift
    ``scan_en``             in     1      static        1 in shift
-   ``scan_in``             in     180    shift         chains 0 to 151 tiles, 152 to 179 top
-   ``scan_out``            out    180    shift         chain outputs
+   ``scan_in``             in     186    shift         chains 0 to 151 tiles, 152 to 185 top
+   ``scan_out``            out    186    shift         chain outputs
    ======================  =====  =====  ============  =====================================
 
 Tile ``s`` owns scan chains ``19*s`` to ``19*s+18``.

@@ -497,8 +497,11 @@ and BEAT_DEPTH). The tile came to between 13,187 cells at ``BEAT_DEPTH`` = 2
 and 15,921 at 5, all below the estimate, so ``BEAT_DEPTH`` is set to 5, the
 legal depth nearest to it. The tile then holds 7,218 flops, which need 19
 chains of at most 400 flops. The top's own logic holds 11,198 flops on
-chains once its spine paths are pipelined, which need 28 chains. The scan
-ports of the Interface datasheet follow these counts.
+chains once its spine paths are pipelined, which needed 28 chains. The
+pipelines of the latency monitors' register accesses (run record The top
+routed to GDS) raised the count to 12,474 flops, so the top now has 34
+chains of about 367 flops. The scan ports of the Interface datasheet follow
+these counts.
 
 17 Verification
 ===============

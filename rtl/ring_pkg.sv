@@ -20,7 +20,7 @@ package ring_pkg;
   localparam int OP_WB_CREDITS = 1;
   localparam int OP_ENTRIES    = 24;
   localparam int TILE_CHAINS   = 19;
-  localparam int TOP_CHAINS    = 28;
+  localparam int TOP_CHAINS    = 34;
 
   // ==========================================================================
   // Widths

@@ -22,7 +22,7 @@ package ring_tb_pkg;
   localparam int BEAT_BYTES = 32;
 
   localparam int TILE_CHAINS = 19;
-  localparam int TOP_CHAINS  = 28;
+  localparam int TOP_CHAINS  = 34;
   localparam int SCAN_CHAINS = STOPS * TILE_CHAINS + TOP_CHAINS;
 
   // ==========================================================================

@@ -38,10 +38,10 @@ proc stop_bits {names stop} {
   return [get_ports $bits]
 }
 
-# scan port bits of one group, 19 chains a tile and the top's own 152 to 179
+# scan port bits of one group, 19 chains a tile and the top's own 152 to 185
 # in group 0
 set ::tile_chains 19
-set ::top_chains  28
+set ::top_chains  34
 
 proc group_bits {name group stops} {
   set chains {}

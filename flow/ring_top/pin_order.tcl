@@ -14,7 +14,7 @@
 # west_pins(5): 827 pins
 # west_pins(6): 827 pins
 # west_pins(7): 827 pins
-# north_scan_pins: 208 pins
+# north_scan_pins: 220 pins
 # north_ctrl_pins: 93 pins
 # south_scan_pins: 152 pins
 
@@ -1156,7 +1156,9 @@ set north_scan_pins {
   {scan_in[170]} {scan_out[170]} {scan_in[171]} {scan_out[171]} {scan_in[172]} {scan_out[172]}
   {scan_in[173]} {scan_out[173]} {scan_in[174]} {scan_out[174]} {scan_in[175]} {scan_out[175]}
   {scan_in[176]} {scan_out[176]} {scan_in[177]} {scan_out[177]} {scan_in[178]} {scan_out[178]}
-  {scan_in[179]} {scan_out[179]} {scan_in[0]} {scan_out[0]} {scan_in[1]} {scan_out[1]}
+  {scan_in[179]} {scan_out[179]} {scan_in[180]} {scan_out[180]} {scan_in[181]} {scan_out[181]}
+  {scan_in[182]} {scan_out[182]} {scan_in[183]} {scan_out[183]} {scan_in[184]} {scan_out[184]}
+  {scan_in[185]} {scan_out[185]} {scan_in[0]} {scan_out[0]} {scan_in[1]} {scan_out[1]}
   {scan_in[2]} {scan_out[2]} {scan_in[3]} {scan_out[3]} {scan_in[4]} {scan_out[4]}
   {scan_in[5]} {scan_out[5]} {scan_in[6]} {scan_out[6]} {scan_in[7]} {scan_out[7]}
   {scan_in[8]} {scan_out[8]} {scan_in[9]} {scan_out[9]} {scan_in[10]} {scan_out[10]}
