@@ -183,3 +183,20 @@ if {$top_mode ne "shift"} {
   set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_ring]
   set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_reg]
 }
+
+# ============================================================================
+# Paths between shift groups
+# ============================================================================
+
+if {$top_mode eq "shift"} {
+  # Every chain stays within its group, and in shift every scan flop takes
+  # its scan input, so no path between two groups carries data. Such paths
+  # keep the stagger of the shift clocks as a bound and no hold check. The
+  # top's registers (group 0) meet every tile, and the register ring runs
+  # between the groups of neighbouring rows.
+  set stagger [expr {$shift_period / 4}]
+  foreach {from to} {0 1  1 0  0 2  2 0  0 3  3 0  1 2  2 1  2 3  3 2} {
+    set_max_delay $stagger -ignore_clock_latency -from [get_clocks clk_shift$from] -to [get_clocks clk_shift$to]
+    set_false_path -hold -from [get_clocks clk_shift$from] -to [get_clocks clk_shift$to]
+  }
+}

@@ -41,6 +41,54 @@ if {$chain_count == 0 || $flop_count > $chain_count * $scan_chain_limit} {
 }
 
 # ============================================================================
+# Clock domains
+# ============================================================================
+
+# A level that lists scan_domain_clocks keeps each clock's flops on chains
+# of their own. At the top the groups' ring and register trees reach a tile
+# at different times in shift, and the tile's timing view cannot show a
+# hop between its two domains. The smaller domains take the fewest chains
+# that hold them, and the largest the rest.
+set domain_flops [dict create]
+if {[info exists scan_domain_clocks]} {
+  set domain_of [dict create]
+  foreach clock $scan_domain_clocks {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      dict lappend domain_of [string map {\\ {}} [get_full_name $cell]] $clock
+    }
+  }
+  foreach flop $flops {
+    set name [string map {\\ {}} [[lindex $flop 0] getName]]
+    if {![dict exists $domain_of $name]} {
+      error "scan: $name is clocked by none of $scan_domain_clocks"
+    }
+    set clocks [lsort -unique [dict get $domain_of $name]]
+    if {[llength $clocks] != 1} {
+      error "scan: $name is clocked by $clocks"
+    }
+    dict lappend domain_flops [lindex $clocks 0] $flop
+  }
+} else {
+  dict set domain_flops all $flops
+}
+
+set domains [lmap entry [lsort -integer -index 0 [lmap domain [dict keys $domain_flops] {
+  list [llength [dict get $domain_flops $domain]] $domain
+}]] {lindex $entry 1}]
+set domain_chains [dict create]
+set chains_left $chain_count
+foreach domain [lrange $domains 0 end-1] {
+  set count [expr {([llength [dict get $domain_flops $domain]] + $scan_chain_limit - 1) / $scan_chain_limit}]
+  dict set domain_chains $domain $count
+  incr chains_left -$count
+}
+set largest [lindex $domains end]
+if {$chains_left < 1 || [llength [dict get $domain_flops $largest]] > $chains_left * $scan_chain_limit} {
+  error "scan: the $largest flops do not fit the $chains_left chains left to them"
+}
+dict set domain_chains $largest $chains_left
+
+# ============================================================================
 # Chain order
 # ============================================================================
 
@@ -53,22 +101,30 @@ switch $scan_start_edge {
   east  { set across 2; set along 1; set across_sign -1; set along_sign -1 }
   default { error "scan: no start edge $scan_start_edge" }
 }
-set flops [lmap flop $flops {
-  list [lindex $flop 0] [expr {$across_sign * [lindex $flop $across]}] [expr {$along_sign * [lindex $flop $along]}]
-}]
 
-set flops [lsort -integer -increasing -index 1 $flops]
-set chains {}
-set first 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
-  set strip  [lrange $flops $first [expr {$first + $length - 1}]]
-  set half   [expr {($length + 1) / 2}]
-  set out    [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set back   [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  lappend chains [lmap flop [concat $out $back] {lindex $flop 0}]
-  incr first $length
+# Strips of each domain, then all chains in the order of their strips
+set strips {}
+dict for {domain members} $domain_flops {
+  set members [lmap flop $members {
+    list [lindex $flop 0] [expr {$across_sign * [lindex $flop $across]}] [expr {$along_sign * [lindex $flop $along]}]
+  }]
+  set members [lsort -integer -increasing -index 1 $members]
+  set count   [llength $members]
+  set domain_count [dict get $domain_chains $domain]
+  set first 0
+  for {set chain 0} {$chain < $domain_count} {incr chain} {
+    set length [expr {$count / $domain_count + ($chain < $count % $domain_count ? 1 : 0)}]
+    set strip  [lrange $members $first [expr {$first + $length - 1}]]
+    set half   [expr {($length + 1) / 2}]
+    set out    [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set back   [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set middle [lindex $strip [expr {$length / 2}] 1]
+    lappend strips [list $middle [lmap flop [concat $out $back] {lindex $flop 0}]]
+    incr first $length
+  }
+  puts "scan: $domain $count flops on $domain_count chains"
 }
+set chains [lmap strip [lsort -integer -increasing -index 0 $strips] {lindex $strip 1}]
 
 # ============================================================================
 # Stitching
@@ -157,4 +213,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
-puts "scan stitch: $flop_count flops on $chain_count chains of [llength [lindex $chains end]] to [llength [lindex $chains 0]]"
+set lengths [lmap chain $chains {llength $chain}]
+puts "scan stitch: $flop_count flops on $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"

@@ -80,6 +80,10 @@ set scan_start_edge  south
 # The synchronizers' first stages stay off the chains.
 set scan_exclude     {*first_stage*}
 
+# The ring and register clocks' flops stand on chains of their own, so that
+# no chain crosses between the two trees.
+set scan_domain_clocks {clk_ring clk_reg}
+
 # ============================================================================
 # Fill
 # ============================================================================

@@ -165,6 +165,10 @@ set scan_last_chain      [expr {$scan_first_chain + $package(TOP_CHAINS) - 1}]
 # input stages of groups 1 to 3 stay off the chains.
 set scan_exclude         {*first_stage* u_shift* *scan_stage*}
 
+# The ring and register clocks' flops stand on chains of their own, so that
+# no chain crosses between the two trees.
+set scan_domain_clocks     {clk_ring clk_reg}
+
 # ============================================================================
 # Placement
 # ============================================================================
