@@ -7,12 +7,14 @@
 Usage: scan_shift_sim.py --netlist FILE [--netlist FILE ...] --top MODULE
                          --lef FILE [...] --models FILE [...] --out DIR
                          --clock PORT [--clock PORT] [--test-clock PORT]
+                         [--chains N]
 
 With one shift clock on the clock ports the testbench shifts one burst.
-With --test-clock it gives the four staggered shift clocks of the top,
-captures twice and shifts three bursts. Exit status 0 when the files are
-written, 1 when a chain is broken or leaves its group, 2 when an input
-cannot be read.
+With --test-clock it gives the four staggered shift clocks of the top and
+shifts four bursts: scan enable is dropped and raised with no clock pulse
+after the first, and around a capture after the second and third. Exit
+status 0 when the files are written, 1 when a chain is broken or leaves
+its group, 2 when an input cannot be read.
 """
 
 import argparse
@@ -22,11 +24,12 @@ import sys
 from collections import deque
 from pathlib import Path
 
-from gate_netlist import InputError, read_lef, read_netlist
+from gate_netlist import InputError, plain, read_lef, read_netlist
 
 INVERTER = re.compile(r"^(CK)?INV")
 BUFFER = re.compile(r"^(BUF|HB)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLAIN_FLOP = re.compile(r"^DFFHQN?x")
 
 SHIFT_PERIOD_NS = 5.0
 ID_BITS = 64
@@ -43,6 +46,13 @@ class Chain:
         self.inversions = 0
         self.error = None
         self.group = None
+        self.plain = []
+
+    @property
+    def staged(self):
+        """The chain starts on a plain flop, which loads its scan input in
+        a capture too."""
+        return bool(self.plain) and self.plain[0] == 0
 
     @property
     def parity(self):
@@ -59,13 +69,34 @@ def scan_flops(design, macros):
     return flops
 
 
-def reach(design, net, flops, port_pattern):
-    """Scan targets that a net reaches through buffers and inverters.
+def plain_flops(design, macros):
+    """Sequential cells without scan, by the kind that the trace gives them.
 
-    Returns (target, inversions) pairs, a target being a flop instance or a
-    scan output port.
+    A plain rising-edge flop may stand on a chain, as the register that the
+    top places in front of a tile's scan input. Other sequential cells
+    (negative-edge flops, latches, flops with set or clear) stop the trace.
     """
-    found = []
+    stages, others = {}, {}
+    for instance, master in design.cells.items():
+        pins = macros[master].signal_pins()
+        if "D" not in pins or "CLK" not in pins or "SI" in pins:
+            continue
+        if PLAIN_FLOP.match(master) and set(pins) <= {"D", "CLK", "Q", "QN"}:
+            stages[instance] = "QN" if "QN" in pins else "Q"
+        else:
+            others[instance] = master
+    return stages, others
+
+
+def reach(design, net, flops, stages, others, port_pattern):
+    """Chain elements that a net reaches through buffers and inverters.
+
+    Returns a list of (target, inversions) pairs for each kind: "scan" for
+    the scan input of a scan flop or a scan output port, "stage" for the
+    data input of a plain flop and "other" for that of any other
+    sequential cell.
+    """
+    found = {"scan": [], "stage": [], "other": []}
     seen = {net}
     queue = deque([(net, 0)])
     while queue:
@@ -73,10 +104,16 @@ def reach(design, net, flops, port_pattern):
         for instance, pin in design.net_pins[current]:
             if instance == "PORT":
                 if port_pattern.fullmatch(pin) and design.ports[pin] == "output":
-                    found.append((pin, inversions))
+                    found["scan"].append((pin, inversions))
                 continue
             if pin == "SI" and instance in flops:
-                found.append((instance, inversions))
+                found["scan"].append((instance, inversions))
+                continue
+            if pin == "D" and instance in stages:
+                found["stage"].append((instance, inversions))
+                continue
+            if pin == "D" and instance in others:
+                found["other"].append((instance, inversions))
                 continue
             master = design.cells[instance]
             if pin == "A" and (INVERTER.match(master) or BUFFER.match(master)):
@@ -89,6 +126,7 @@ def reach(design, net, flops, port_pattern):
 
 def trace_chains(design, macros, scan_in, scan_out):
     flops = scan_flops(design, macros)
+    stages, others = plain_flops(design, macros)
     in_pattern = re.compile(rf"{re.escape(scan_in)}\[(\d+)\]")
     out_pattern = re.compile(rf"{re.escape(scan_out)}\[(\d+)\]")
     indices = sorted(int(match.group(1)) for port in design.ports
@@ -105,30 +143,42 @@ def trace_chains(design, macros, scan_in, scan_out):
         chains.append(chain)
         net = design.pin_net.get(("PORT", f"{scan_in}[{index}]"))
         while chain.error is None:
-            targets = reach(design, net, flops, out_pattern) if net is not None else []
+            where = f"after {chain.flops[-1]}" if chain.flops else f"at {scan_in}[{index}]"
+            found = reach(design, net, flops, stages, others, out_pattern) if net is not None \
+                else {"scan": [], "stage": [], "other": []}
+
+            # A scan flop's output can also feed the data input of a plain
+            # flop in the logic, so a scan target is taken first.
+            targets = found["scan"] or found["stage"]
+            if not targets and found["other"]:
+                target = found["other"][0][0]
+                chain.error = f"stops {where} at {target} ({design.cells[target]})"
+                break
             if len(targets) != 1:
-                where = f"after {chain.flops[-1]}" if chain.flops else f"at {scan_in}[{index}]"
                 kinds = ", ".join(target for target, _ in targets[:3])
                 chain.error = (f"open {where}" if not targets
                                else f"forks {where} to {kinds}")
                 break
             target, inversions = targets[0]
             chain.inversions += inversions
-            if target in flops:
+            if target in flops or target in stages:
                 if target in owner:
                     chain.error = f"meets {target} of chain {owner[target]}"
                     break
                 owner[target] = index
+                if target in stages:
+                    chain.plain.append(len(chain.flops))
                 chain.flops.append(target)
-                if flops[target] == "QN":
+                output = flops.get(target) or stages[target]
+                if output == "QN":
                     chain.inversions += 1
-                net = design.pin_net.get((target, flops[target]))
+                net = design.pin_net.get((target, output))
             elif target != f"{scan_out}[{index}]":
                 chain.error = f"ends on {target}"
             else:
                 break
-        if chain.error is None and not chain.flops:
-            chain.error = "holds no flop"
+        if chain.error is None and len(chain.flops) == len(chain.plain):
+            chain.error = "holds no scan flop"
 
     off_chain = sorted(set(flops) - set(owner))
     return chains, flops, off_chain
@@ -154,31 +204,60 @@ def chain_stream(index, burst, cycles):
     return bits
 
 
-def write_patterns(chains, bursts, out_dir):
+def write_patterns(chains, bursts, out_dir, transitions=None):
     """Pattern files of all bursts, one after the other, one row a cycle.
 
-    Chain 0 is the least significant bit of each row. Before a burst the
-    chains hold unknown or captured data, so each output is compared from
-    the cycle in which the burst's first bit reaches it.
+    Chain 0 is the least significant bit of each row. transitions names,
+    for every burst after the first, what happens between it and the burst
+    before: "capture", or "hold" for a change of scan enable with every
+    clock parked. A hold keeps the chains, so the stream runs on across it.
+    A capture, like the start, leaves unknown or captured data, so each
+    output is compared from the cycle in which the next burst's first bit
+    reaches it. A chain that starts on a plain flop is the exception: that
+    flop loads the scan input in the capture, so the bit just before the
+    new burst's first one is known as well.
+
+    Returns the scan input word of each capture, the opposite of the last
+    bit shifted in, so that a capture without a clock edge on the plain
+    flop is seen.
     """
+    transitions = transitions or ["capture"] * (len(bursts) - 1)
     stimulus, expected, compared = [], [], []
+    captures = []
+    history = [[] for _ in chains]
+    captured = [None for _ in chains]
     for burst, cycles in enumerate(bursts):
+        if burst > 0 and transitions[burst - 1] == "capture":
+            word = [1 - bits[-1] for bits in history]
+            captures.append(word)
+            history = [[] for _ in chains]
+            captured = [bit if chain.staged else None for chain, bit in zip(chains, word)]
         streams = [chain_stream(chain.index, burst, cycles) for chain in chains]
         for cycle in range(cycles):
             stimulus_word, expected_word, compared_word = [], [], []
-            for chain, stream in zip(chains, streams):
+            for number, (chain, stream) in enumerate(zip(chains, streams)):
+                bits = history[number]
+                bits.append(stream[cycle])
                 stimulus_word.append(stream[cycle])
-                # After the clock of cycle k the output holds the bit shifted
-                # in at cycle k - length + 1.
-                source = cycle - len(chain.flops) + 1
-                expected_word.append(stream[source] ^ chain.parity if source >= 0 else 0)
-                compared_word.append(1 if source >= 0 else 0)
+                # After n shifts since the last capture the output holds the
+                # bit shifted in at n - length, or before that the captured
+                # content of flop length - n.
+                source = len(bits) - len(chain.flops)
+                if source >= 0:
+                    value = bits[source]
+                elif source == -1 and captured[number] is not None:
+                    value = captured[number]
+                else:
+                    value = None
+                expected_word.append(0 if value is None else value ^ chain.parity)
+                compared_word.append(0 if value is None else 1)
             stimulus.append("".join(map(str, reversed(stimulus_word))))
             expected.append("".join(map(str, reversed(expected_word))))
             compared.append("".join(map(str, reversed(compared_word))))
 
     for name, rows in (("stimulus", stimulus), ("expected", expected), ("compared", compared)):
         (out_dir / f"{name}.mem").write_text("\n".join(rows) + "\n")
+    return captures
 
 
 # ============================================================================
@@ -440,16 +519,39 @@ TEST_PERIOD_NS = 1.25
 STEP_NS = 10.0
 GROUPS = 4
 
+# What happens before each burst after the first: a change of scan enable
+# with every clock parked and no pulse, then two captures.
+TOP_TRANSITIONS = ["hold", "capture", "capture"]
 
-def write_top_testbench(design, chains, bursts, settings, out_dir):
-    """Staggered shift clocks from the test clock, with two captures.
+
+def top_bursts(longest):
+    """Shift cycles of each burst. The last one is long enough to hold
+    every chain in the alternating pattern for as long as it takes to fill
+    the longest chain, which is the window of the shift activity."""
+    fill = ID_BITS + longest
+    return [fill] * len(TOP_TRANSITIONS) + [ID_BITS + 2 * longest]
+
+
+def sv_bits(bits):
+    """Verilog constant of a word, the first bit least significant."""
+    return f"{len(bits)}'b" + "".join(str(bit) for bit in reversed(bits))
+
+
+def sv_list(items):
+    return "'{" + ", ".join(items) + "}"
+
+
+def write_top_testbench(design, chains, bursts, transitions, captures, settings, out_dir):
+    """Staggered shift clocks from the test clock, with mode changes.
 
     The mode changes follow the clocking plan: every clock is parked low
-    while test_mode and scan_en change. Three shift bursts are given, with a
-    capture pulse on both functional clocks between them. A clock pin at
-    each end of every chain is watched: it must rise once per shift cycle,
-    on the test clock pulse of its group, once at most in a capture, and
-    never while the clocks are parked.
+    while test_mode and scan_en change, which the testbench also checks at
+    the shift clock gates. Between the bursts scan_en falls and rises again,
+    first with no clock pulse at all and then around a capture pulse on both
+    functional clocks. A clock pin at each end of every chain and the output
+    of every shift clock gate are watched: each must rise once per shift
+    cycle on the test clock pulse of its group, a flop's clock at most once
+    in a capture, and none while the clocks are parked.
     """
     clock_ring, clock_reg = settings["clock_ports"]
     driven = {clock_ring: "clk_ring", clock_reg: "clk_reg", settings["test_clock"]: "clk_test",
@@ -459,31 +561,38 @@ def write_top_testbench(design, chains, bursts, settings, out_dir):
     declarations, connections = port_connections(design, driven, settings)
     lengths = ", ".join(str(len(chain.flops)) for chain in chains)
 
-    masks = []
-    for group in range(GROUPS):
-        bits = "".join("1" if chain.group == group else "0" for chain in reversed(chains))
-        masks.append(f"{len(chains)}'b{bits}")
+    masks = [sv_bits([1 if chain.group == group else 0 for chain in chains])
+             for group in range(GROUPS)]
 
+    # clock watches: (pin reference, group, name, is a shift clock gate)
     watches = []
     for chain in chains:
-        for flop in sorted({chain.flops[0], chain.flops[-1]}):
-            watches.append((hierarchical(flop, "CLK"), chain.group, chain.index))
-    watch_groups = ", ".join(str(group) for _, group, _ in watches)
-    watch_chains = ", ".join(str(index) for _, _, index in watches)
+        watches.append((hierarchical(chain.flops[0], "CLK"), chain.group,
+                         f"chain {chain.index} first flop", 0))
+        if len(chain.flops) > 1:
+            watches.append((hierarchical(chain.flops[-1], "CLK"), chain.group,
+                             f"chain {chain.index} last flop", 0))
+    for group, gate in settings["shift_gates"]:
+        watches.append((hierarchical(gate, "GCLK"), group, f"shift clock gate {group}", 1))
+    gate_outputs = ", ".join(hierarchical(gate, "GCLK") for _, gate in reversed(settings["shift_gates"]))
     watch_blocks = "\n".join(f"  always @(posedge {reference}) note_edge({number});"
-                             for number, (reference, _, _) in enumerate(watches))
+                             for number, (reference, _, _, _) in enumerate(watches))
+    watch_names = "\n".join(f'      {number}: return "{name}";'
+                            for number, (_, _, name, _) in enumerate(watches))
 
-    # Each burst starts STEP_NS after the capture before it, and the
+    # Each burst starts 6 steps after the one before ends, and the
     # alternating pattern fills every chain ID_BITS + longest cycles into
     # the last burst.
-    capture_ns = 3 * STEP_NS
     starts, time = [], 3 * STEP_NS
     for cycles in bursts:
         starts.append(time)
-        time += cycles * GROUPS * TEST_PERIOD_NS + 2 * STEP_NS + capture_ns + STEP_NS
+        time += cycles * GROUPS * TEST_PERIOD_NS + 6 * STEP_NS
     longest = max(len(chain.flops) for chain in chains)
     activity_ns = starts[-1] + (ID_BITS + longest) * GROUPS * TEST_PERIOD_NS
+    time_limit_ns = time + 100 * STEP_NS
     firsts = [sum(bursts[:number]) for number in range(len(bursts))]
+    capture_before = [0] + [1 if kind == "capture" else 0 for kind in transitions]
+    capture_number = [sum(capture_before[:number + 1]) - 1 for number in range(len(bursts))]
 
     text = HEADER + f"""
 module scan_shift_tb;
@@ -492,17 +601,23 @@ module scan_shift_tb;
   localparam int  GROUPS = {GROUPS};
   localparam int  ROWS = {sum(bursts)};
   localparam int  BURSTS = {len(bursts)};
-  localparam int  BURST_CYCLES [BURSTS] = '{{{", ".join(map(str, bursts))}}};
-  localparam int  BURST_FIRST [BURSTS] = '{{{", ".join(map(str, firsts))}}};
-  localparam real BURST_START [BURSTS] = '{{{", ".join(f"{start:.3f}" for start in starts)}}};
+  localparam int  BURST_CYCLES [BURSTS] = {sv_list(map(str, bursts))};
+  localparam int  BURST_FIRST [BURSTS] = {sv_list(map(str, firsts))};
+  localparam real BURST_START [BURSTS] = {sv_list(f"{start:.3f}" for start in starts)};
+  localparam bit  CAPTURE_BEFORE [BURSTS] = {sv_list(map(str, capture_before))};
+  localparam int  CAPTURE_NUMBER [BURSTS] = {sv_list(map(str, capture_number))};
+  localparam int  CAPTURES = {len(captures)};
+  localparam logic [CHAINS-1:0] CAPTURE_IN [CAPTURES] = {sv_list(sv_bits(word) for word in captures)};
   localparam int  LENGTH [CHAINS] = '{{{lengths}}};
-  localparam logic [CHAINS-1:0] GROUP_MASK [GROUPS] = '{{{", ".join(masks)}}};
+  localparam logic [CHAINS-1:0] GROUP_MASK [GROUPS] = {sv_list(masks)};
   localparam int  WATCHES = {len(watches)};
-  localparam int  WATCH_GROUP [WATCHES] = '{{{watch_groups}}};
-  localparam int  WATCH_CHAIN [WATCHES] = '{{{watch_chains}}};
+  localparam int  WATCH_GROUP [WATCHES] = {sv_list(str(group) for _, group, _, _ in watches)};
+  localparam bit  WATCH_GATE [WATCHES] = {sv_list(str(gate) for _, _, _, gate in watches)};
   localparam real TEST_PERIOD = {TEST_PERIOD_NS};
+  localparam real STEP = {STEP_NS};
   localparam real RING_HIGH = 0.47;
   localparam real REG_HIGH = 5.0;
+  localparam real TIME_LIMIT = {time_limit_ns:.3f};
 
   typedef enum {{PARKED, SHIFT, CAPTURE}} phase_t;
 
@@ -520,11 +635,30 @@ module scan_shift_tb;
   logic [CHAINS-1:0] compared [ROWS];
   int                mismatches [CHAINS] = '{{default: 0}};
   int                checked [CHAINS] = '{{default: 0}};
+  int                failed_chains;
+  int                failed_groups;
 
   {design.top.name} dut (
     {connections}
   );
 {REPORT}
+  function automatic int report_groups();
+    int failed = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      int members = 0;
+      int bad = 0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (GROUP_MASK[group][chain]) begin
+          members++;
+          bad += (mismatches[chain] != 0 || checked[chain] == 0);
+        end
+      end
+      $display("scan shift: group %0d, %0d chains, %0d failed", group, members, bad);
+      failed += bad;
+    end
+    return failed;
+  endfunction
+
   // ==========================================================================
   // Clock watches
   // ==========================================================================
@@ -535,10 +669,16 @@ module scan_shift_tb;
   int     capture_edges [WATCHES] = '{{default: 0}};
   int     clock_faults = 0;
 
+  function automatic string watch_name(input int watch);
+    case (watch)
+{watch_names}
+      default: return "?";
+    endcase
+  endfunction
+
   function automatic void clock_fault(input int watch, input string what);
-    if (clock_faults < 10) begin
-      $display("scan shift: chain %0d clock %0d %s at %0.3f ns",
-               WATCH_CHAIN[watch], watch, what, $realtime);
+    if (clock_faults < 20) begin
+      $display("scan shift: %s clock %s at %0.3f ns", watch_name(watch), what, $realtime);
     end
     clock_faults++;
   endfunction
@@ -553,7 +693,10 @@ module scan_shift_tb;
       end
       CAPTURE: begin
         capture_edges[watch]++;
-        if (capture_edges[watch] > 1) begin
+        if (WATCH_GATE[watch]) begin
+          clock_fault(watch, "rises in a capture");
+        end
+        else if (capture_edges[watch] > 1) begin
           clock_fault(watch, "rises twice in one capture");
         end
       end
@@ -562,6 +705,19 @@ module scan_shift_tb;
   endfunction
 
 {watch_blocks}
+
+  // Every clock, the shift clocks included, must be low while test_mode or
+  // scan_en changes.
+  wire [GROUPS-1:0] shift_clocks = {{{gate_outputs}}};
+  int               mode_faults = 0;
+
+  always @(test_mode or scan_en) begin
+    if ({{clk_ring, clk_reg, clk_test}} !== 3'b000 || shift_clocks !== '0) begin
+      $display("scan shift: mode change at %0.3f ns with clocks %b and shift clocks %b",
+               $realtime, {{clk_ring, clk_reg, clk_test}}, shift_clocks);
+      mode_faults++;
+    end
+  end
 
   // ==========================================================================
   // Shift and capture
@@ -596,11 +752,11 @@ module scan_shift_tb;
   task automatic capture();
     capture_edges = '{{default: 0}};
     phase = CAPTURE;
-    #({STEP_NS}) clk_ring = 1'b1;
+    #(STEP) clk_ring = 1'b1;
     #(RING_HIGH) clk_ring = 1'b0;
-    #({STEP_NS} - RING_HIGH) clk_reg = 1'b1;
+    #(STEP - RING_HIGH) clk_reg = 1'b1;
     #(REG_HIGH) clk_reg = 1'b0;
-    #({STEP_NS} - REG_HIGH) phase = PARKED;
+    #(STEP - REG_HIGH) phase = PARKED;
   endtask
 
   // ==========================================================================
@@ -608,24 +764,42 @@ module scan_shift_tb;
   // ==========================================================================
 
   initial begin
+    #(TIME_LIMIT);
+    $error("scan shift: FAIL, time-out at %0.3f ns", $realtime);
+    $fatal(1);
+  end
+
+  initial begin
     $readmemb("{out_dir}/stimulus.mem", stimulus);
     $readmemb("{out_dir}/expected.mem", expected);
     $readmemb("{out_dir}/compared.mem", compared);
 
-    #({STEP_NS}) test_mode = 1'b1;
-    #({STEP_NS}) scan_en = 1'b1;
+    #(STEP) test_mode = 1'b1;
+    #(STEP) scan_en = 1'b1;
     for (int burst = 0; burst < BURSTS; burst++) begin
       #(BURST_START[burst] - $realtime);
       shift_burst(burst);
       if (burst + 1 < BURSTS) begin
-        #({STEP_NS}) scan_en = 1'b0;
-        #({STEP_NS}) capture();
+        if (CAPTURE_BEFORE[burst + 1]) begin
+          scan_in_bits = CAPTURE_IN[CAPTURE_NUMBER[burst + 1]];
+        end
+        #(STEP) scan_en = 1'b0;
+        #(STEP);
+        if (CAPTURE_BEFORE[burst + 1]) begin
+          capture();
+        end
+        else begin
+          #(3 * STEP);
+        end
         scan_en = 1'b1;
       end
     end
 
-    if (report_chains() != 0 || clock_faults != 0) begin
-      $error("scan shift: FAIL, %0d wrong bits, %0d clock faults", mismatches.sum(), clock_faults);
+    failed_chains = report_chains();
+    failed_groups = report_groups();
+    if (failed_chains != 0 || failed_groups != 0 || clock_faults != 0 || mode_faults != 0) begin
+      $error("scan shift: FAIL, %0d wrong bits, %0d clock faults, %0d mode changes with a clock high",
+             mismatches.sum(), clock_faults, mode_faults);
       $fatal(1);
     end
     $display("scan shift: PASS, %0d chains in %0d groups, %0d bursts", CHAINS, GROUPS, BURSTS);
@@ -636,6 +810,36 @@ endmodule
 """
     (out_dir / "scan_shift_tb.sv").write_text(text)
     return activity_ns
+
+
+# ============================================================================
+# Activity scopes
+# ============================================================================
+
+ACTIVITY_SCOPE = "scan_shift_tb/dut"
+
+
+def write_activity_scopes(design, macros, out_dir):
+    """SAIF instance path of the design and of each block instance in it.
+
+    A block instance keeps its flattened name as one SAIF instance, and the
+    cells of the block sit below it under the names of the block's own
+    netlist. The file escapes every character of a name other than a
+    letter, digit or underscore, and a SAIF reader's scope must be given in
+    that form, so each path is listed both plain and as written.
+    """
+    def escaped(name):
+        return re.sub(r"(\W)", r"\\\1", name)
+
+    rows = [f"{'instance':<20}  {'module':<12}  {'SAIF path':<36}  SAIF path as written",
+            f"{'-':<20}  {design.top.name:<12}  {ACTIVITY_SCOPE:<36}  {ACTIVITY_SCOPE}"]
+    for master, name, _ in design.top.instances:
+        if master not in macros:
+            instance = plain(name)
+            path = f"{ACTIVITY_SCOPE}/{instance}"
+            rows.append(f"{instance:<20}  {master:<12}  {path:<36}  "
+                        f"{ACTIVITY_SCOPE}/{escaped(instance)}")
+    (out_dir / "activity_scopes.txt").write_text("\n".join(rows) + "\n")
 
 
 # ============================================================================
@@ -661,11 +865,13 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="test_mode")
+    parser.add_argument("--chains", type=int,
+                        help="number of chains that the design must have")
     arguments = parser.parse_args()
 
     out_dir = Path(arguments.out)
     out_dir.mkdir(parents=True, exist_ok=True)
-    for stale in ("files.f", "activity_from", "scan_shift_tb.sv"):
+    for stale in ("files.f", "activity_from", "activity_scopes.txt", "scan_shift_tb.sv"):
         (out_dir / stale).unlink(missing_ok=True)
 
     try:
@@ -675,20 +881,37 @@ def main():
         design = read_netlist(arguments.netlist, arguments.top, macros)
         chains, flops, off_chain = trace_chains(design, macros, arguments.scan_in,
                                                 arguments.scan_out)
+        if arguments.chains is not None and len(chains) != arguments.chains:
+            raise InputError(f"{len(chains)} {arguments.scan_in} ports, "
+                             f"{arguments.chains} chains expected")
+        shift_gates = []
         if arguments.test_clock:
+            gate_pattern = re.compile(arguments.shift_gate)
             assign_groups(design, macros, [chain for chain in chains if not chain.error],
-                          re.compile(arguments.shift_gate))
+                          gate_pattern)
+            shift_gates = sorted((int(match.group(1)), instance) for instance in design.cells
+                                 for match in [gate_pattern.search(instance)] if match)
+            if [group for group, _ in shift_gates] != list(range(GROUPS)):
+                raise InputError(f"shift clock gates of groups {[group for group, _ in shift_gates]}, "
+                                 f"one for each of {GROUPS} groups expected")
 
-        rows = [f"{'chain':>5}  {'flops':>5}  {'inverting':>9}  {'group':>5}  first / last flop"]
+        rows = [f"{'chain':>5}  {'flops':>5}  {'plain':>5}  {'inverting':>9}  {'group':>5}  "
+                "first / last flop"]
         for chain in chains:
             group = "-" if chain.group is None else str(chain.group)
             if chain.error:
-                rows.append(f"{chain.index:>5}  {'-':>5}  {'-':>9}  {group:>5}  BROKEN: {chain.error}")
+                rows.append(f"{chain.index:>5}  {'-':>5}  {'-':>5}  {'-':>9}  {group:>5}  "
+                            f"BROKEN: {chain.error}")
             else:
-                rows.append(f"{chain.index:>5}  {len(chain.flops):>5}  "
+                rows.append(f"{chain.index:>5}  {len(chain.flops):>5}  {len(chain.plain):>5}  "
                             f"{'yes' if chain.parity else 'no':>9}  {group:>5}  "
                             f"{chain.flops[0]} / {chain.flops[-1]}")
         (out_dir / "chains.txt").write_text("\n".join(rows) + "\n")
+
+        # every flop by chain and position, the first next to the scan input
+        rows = [f"{chain.index} {position} {flop}" for chain in chains
+                for position, flop in enumerate(chain.flops)]
+        (out_dir / "chain_flops.txt").write_text("\n".join(rows) + "\n")
 
         broken = [chain for chain in chains if chain.error]
         print(f"scan_shift_sim: {len(chains)} chains, {len(flops)} scan flops, "
@@ -705,12 +928,20 @@ def main():
         settings = {"clock_ports": arguments.clock, "test_clock": arguments.test_clock,
                     "resets": arguments.reset, "scan_in": arguments.scan_in,
                     "scan_out": arguments.scan_out, "scan_enable": arguments.scan_enable,
-                    "test_mode": arguments.test_mode}
+                    "test_mode": arguments.test_mode, "shift_gates": shift_gates}
         longest = max(len(chain.flops) for chain in chains)
         if arguments.test_clock:
-            bursts = [ID_BITS + longest, ID_BITS + longest, ID_BITS + 2 * longest]
-            write_patterns(chains, bursts, out_dir)
-            activity_ns = write_top_testbench(design, chains, bursts, settings, out_dir)
+            bursts = top_bursts(longest)
+            captures = write_patterns(chains, bursts, out_dir, TOP_TRANSITIONS)
+            activity_ns = write_top_testbench(design, chains, bursts, TOP_TRANSITIONS, captures,
+                                              settings, out_dir)
+            for group in range(GROUPS):
+                members = [chain for chain in chains if chain.group == group]
+                lengths = [len(chain.flops) for chain in members] or [0]
+                print(f"scan_shift_sim: group {group}, {len(members)} chains of "
+                      f"{min(lengths)} to {max(lengths)} flops, "
+                      f"{sum(chain.staged for chain in members)} start on a plain flop, "
+                      f"{sum(chain.parity for chain in members)} inverting")
         else:
             bursts = [ID_BITS + 2 * longest]
             write_patterns(chains, bursts, out_dir)
@@ -722,6 +953,7 @@ def main():
 
     # The alternating pattern fills every chain from this time on.
     (out_dir / "activity_from").write_text(f"{round(activity_ns * 1000)}\n")
+    write_activity_scopes(design, macros, out_dir)
     files = [*arguments.models, str(out_dir / "cell_flavours.v"), *arguments.netlist,
              str(out_dir / "scan_shift_tb.sv")]
     (out_dir / "files.f").write_text("\n".join(files) + "\n")
