@@ -72,22 +72,132 @@ check-scan-tile: $(BUILD)/ring_tile/2_place.odb
 
 # The top's netlist is read with the tile's, whose module it instantiates.
 # The group of each chain comes from the shift clock gate that reaches its
-# flops, and the test clock gives the four staggered shift clocks.
+# flops, and the test clock gives the four staggered shift clocks. The
+# number of chains comes from the package, so that a netlist older than
+# the RTL fails.
 TOP_SCAN_NETLISTS ?= $(BUILD)/ring_top/2_place.v $(BUILD)/ring_tile/2_place.v
 TOP_SCAN_DIR      := $(CHECKS_BUILD)/ring_top/scan
+TOP_SCAN_CHAINS    = $(shell awk '/localparam int (N_STOPS|TILE_CHAINS|TOP_CHAINS) /{v[$$3]=$$5+0} \
+                       END{if (v["N_STOPS"] && v["TILE_CHAINS"] && v["TOP_CHAINS"]) \
+                       print v["N_STOPS"] * v["TILE_CHAINS"] + v["TOP_CHAINS"]}' rtl/ring_pkg.sv)
+TOP_SCAN_TIMEOUT  := 3600
+TOP_SCAN_SIM      := --threads 4 --activity-scope scan_shift_tb.dut
+
+# $(call scan_top_run,NETLISTS,DIR)
+# Traces the chains, runs the testbench and writes DIR/result, which holds
+# PASS or the reason for a failure. The activity of the alternating
+# pattern goes to DIR/shift_activity.saif, scoped to the design instance,
+# and DIR/activity_scopes.txt gives the path of each tile instance in it.
+define scan_top_run
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@start=$$(date +%s); \
+	for netlist in $(1); do \
+	  test -s $$netlist || { echo "FAIL, no netlist $$netlist" > $(2)/result; break; }; \
+	done; \
+	if test -z "$(TOP_SCAN_CHAINS)"; then echo "FAIL, no chain count in rtl/ring_pkg.sv" > $(2)/result; fi; \
+	if ! test -s $(2)/result; then \
+	  $(PYTHON) scripts/scan_shift_sim.py $(addprefix --netlist ,$(1)) --top ring_top --out $(2) \
+	    --chains $(TOP_SCAN_CHAINS) --clock clk_ring --clock clk_reg --test-clock clk_test \
+	    --reset rst_ring_n --reset rst_reg_n \
+	    $(addprefix --lef ,$(CELL_LEF)) $(addprefix --models ,$(CELL_MODELS)) > $(2)/trace.log 2>&1; \
+	  status=$$?; cat $(2)/trace.log; \
+	  test $$status = 0 || echo "FAIL, chain trace exit status $$status" > $(2)/result; \
+	fi; \
+	if ! test -s $(2)/result; then \
+	  timeout $(TOP_SCAN_TIMEOUT) $(CHECK_SIM) -f $(2)/files.f --top scan_shift_tb $(CHECK_SIM_GATE) \
+	    $(CHECK_SIM_SEED) $(TOP_SCAN_SIM) \
+	    $(call check_activity,$(2)/shift_activity.saif,$$(cat $(2)/activity_from)) > $(2)/sim.log 2>&1; \
+	  status=$$?; \
+	  grep "^scan shift:" $(2)/sim.log | grep -v ": PASS$$" | head -60; \
+	  if test $$status = 124; then echo "FAIL, time-out after $(TOP_SCAN_TIMEOUT) s" > $(2)/result; \
+	  elif test $$status != 0; then echo "FAIL, simulator exit status $$status" > $(2)/result; \
+	  elif ! grep -q "^scan shift: PASS" $(2)/sim.log; then echo "FAIL, no PASS line" > $(2)/result; \
+	  elif ! test -s $(2)/shift_activity.saif; then echo "FAIL, no shift activity" > $(2)/result; \
+	  else echo PASS > $(2)/result; fi; \
+	fi; \
+	echo "scan shift: $$(cat $(2)/result), $(2), $$(( $$(date +%s) - start )) s"
+endef
 
 .PHONY: check-scan-top
 check-scan-top:
-	@for netlist in $(TOP_SCAN_NETLISTS); do test -s $$netlist \
-	  || { echo "check-scan-top: no netlist $$netlist" >&2; exit 1; }; done
-	@rm -rf $(TOP_SCAN_DIR)
-	@mkdir -p $(TOP_SCAN_DIR)
-	$(PYTHON) scripts/scan_shift_sim.py $(addprefix --netlist ,$(TOP_SCAN_NETLISTS)) --top ring_top \
-	  --out $(TOP_SCAN_DIR) --clock clk_ring --clock clk_reg --test-clock clk_test \
-	  --reset rst_ring_n --reset rst_reg_n \
-	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --models ,$(CELL_MODELS))
-	$(call scan_run,$(TOP_SCAN_DIR))
-	$(call scan_judge,$(TOP_SCAN_DIR))
+	$(call scan_top_run,$(TOP_SCAN_NETLISTS),$(TOP_SCAN_DIR))
+	@test "$$(cat $(TOP_SCAN_DIR)/result)" = PASS
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# The top with each tile read as its routed netlist and parasitics. Sign-off
+# times the tile as a Liberty macro, so only this run sees the paths inside
+# and across the tiles at the top. Each mode runs at each corner in a session
+# of its own, since a generated clock's latency mixes the corners loaded.
+# The extraction rules have one corner, so the top's final SPEF serves both.
+FLAT_DIR            ?= $(CHECKS_BUILD)/ring_top/flat_timing
+FLAT_MODES          := func capture shift
+FLAT_CORNERS        := slow fast
+FLAT_THREADS        ?= 4
+FLAT_SDC_DIR        ?= constraints/ring_top
+FLAT_TOP_NETLIST    ?= $(BUILD)/ring_top/final.v
+FLAT_TOP_SPEF_slow  ?= $(BUILD)/ring_top/final.spef
+FLAT_TOP_SPEF_fast  ?= $(BUILD)/ring_top/final.spef
+FLAT_TILE_NETLIST   ?= $(BUILD)/ring_tile/views/ring_tile.v
+FLAT_TILE_SPEF_slow ?= $(BUILD)/ring_tile/views/ring_tile_SS.spef
+FLAT_TILE_SPEF_fast ?= $(BUILD)/ring_tile/views/ring_tile_FF.spef
+FLAT_SCRIPTS        := scripts/flat_timing.tcl scripts/flat_timing_summary.py flow/lib/stage.tcl
+
+# $(call flat_timing_run,DIR,MODES,TILE_SPEF_SLOW,TILE_SPEF_FAST)
+# Runs each mode at both corners and writes DIR/summary.txt, whose last
+# line is the verdict, and the summary's exit status to DIR/status. A run
+# that stops leaves no result, which fails.
+define flat_timing_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	for mode in $(2); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    if [ $$corner = slow ]; then top_spef=$(FLAT_TOP_SPEF_slow); tile_spef=$(3); \
+	    else top_spef=$(FLAT_TOP_SPEF_fast); tile_spef=$(4); fi; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(1) SDC_DIR=$(FLAT_SDC_DIR) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$$top_spef \
+	    TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$$tile_spef \
+	      laypnr -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(1)/$${mode}_$${corner}.log 2>&1 \
+	      || grep -h "^flat timing: FAIL" $(1)/$${mode}_$${corner}.log; \
+	  done; \
+	done; \
+	echo "flat timing: $(1), $$(( $$(date +%s) - start )) s"
+	@$(PYTHON) scripts/flat_timing_summary.py --dir $(1) --modes $(2) --corners $(FLAT_CORNERS) \
+	  --out $(1)/summary.txt; echo $$? > $(1)/status
+endef
+
+.PHONY: check-flat-timing check-flat-timing-negative
+check-flat-timing: $(FLAT_SCRIPTS)
+	$(call flat_timing_run,$(FLAT_DIR),$(FLAT_MODES),$(FLAT_TILE_SPEF_slow),$(FLAT_TILE_SPEF_fast))
+	@test "$$(cat $(FLAT_DIR)/status)" = 0 && test "$$(tail -1 $(FLAT_DIR)/summary.txt)" = "flat timing: PASS"
+
+# A copy of the tile's slow parasitics without one leaf net of the ring
+# clock tree must stop the slow run at the annotation check, with the
+# net's driver named in every tile.
+FLAT_NEGATIVE_DIR := $(CHECKS_NEGATIVE)/flat_timing
+FLAT_NEGATIVE_NET := clknet_leaf_0_clk_ring
+
+check-flat-timing-negative: $(FLAT_SCRIPTS)
+	@mkdir -p $(FLAT_NEGATIVE_DIR)
+	@awk -v net=$(FLAT_NEGATIVE_NET) '/^\*[0-9]+ / && $$2 == net { id = $$1 } \
+	      /^\*D_NET / && $$2 == id { skip = 1; cut = 1 } \
+	      !skip { print } /^\*END/ { skip = 0 } END { exit !cut }' \
+	      $(FLAT_TILE_SPEF_slow) > $(FLAT_NEGATIVE_DIR)/ring_tile_SS.spef \
+	  || { echo "check-flat-timing-negative: $(FLAT_NEGATIVE_NET) is not in $(FLAT_TILE_SPEF_slow)" >&2; exit 1; }
+	$(call flat_timing_run,$(FLAT_NEGATIVE_DIR)/run,func,$(FLAT_NEGATIVE_DIR)/ring_tile_SS.spef,$(FLAT_TILE_SPEF_fast))
+	@log=$(FLAT_NEGATIVE_DIR)/run/func_slow.log; \
+	tiles=$$(sed -n 's/^flat timing: \([0-9]*\) copies of ring_tile$$/\1/p' $$log); \
+	test "$$(cat $(FLAT_NEGATIVE_DIR)/run/status)" != 0 \
+	  && test "$$(tail -1 $(FLAT_NEGATIVE_DIR)/run/summary.txt)" = "flat timing: FAIL" \
+	  && grep -q "^flat timing: FAIL parasitics missing on $$tiles loaded drivers and in part on 0$$" $$log \
+	  && test "$$(grep -c '^  unannotated g_stop\[[0-9]*\]\.u_tile/' $$log)" -eq "$$tiles" \
+	  && test -s $(FLAT_NEGATIVE_DIR)/run/func_fast.result \
+	  && echo "check-flat-timing-negative: the slow run stopped on the clock net in all $$tiles tiles, as expected" \
+	  || { echo "check-flat-timing-negative: the run did not fail on the missing clock net" >&2; exit 1; }
 
 # ============================================================================
 # Reset X check
@@ -170,6 +280,23 @@ check-scan-negative: $(BUILD)/ring_tile/2_place.odb
 	  && test "$$(grep -c 'length [0-9]*: .*: FAIL$$' $(CHECKS_NEGATIVE)/scan_enable/sim.log)" -eq 1 \
 	  && echo "check-scan-negative: one chain fails in simulation, as expected" \
 	  || { echo "check-scan-negative: expected exactly one failing chain" >&2; exit 1; }
+
+# One flop of the top's own chains loses its scan enable in a copy of the
+# top's netlist. The chain stays whole, so the trace passes, and the
+# simulation alone must fail that chain and no other.
+.PHONY: check-scan-top-negative
+check-scan-top-negative: NEGATIVE_FLOP := u_top_registers\.monitor_valid\\\$$_DFF_P_
+check-scan-top-negative:
+	$(call damage_pin,SE,$(BUILD)/ring_top/2_place.v,$(CHECKS_NEGATIVE)/scan_top_enable.v)
+	$(call scan_top_run,$(CHECKS_NEGATIVE)/scan_top_enable.v $(BUILD)/ring_tile/2_place.v,$(CHECKS_NEGATIVE)/scan_top_enable)
+	@chain=$$(grep " $(NEGATIVE_FLOP)$$" $(CHECKS_NEGATIVE)/scan_top_enable/chain_flops.txt | cut -d' ' -f1); \
+	failed=$$(grep '^scan shift: chain [0-9]* length [0-9]*: .*: FAIL$$' $(CHECKS_NEGATIVE)/scan_top_enable/sim.log \
+	  | cut -d' ' -f4); \
+	grep -q "^FAIL, simulator exit status" $(CHECKS_NEGATIVE)/scan_top_enable/result \
+	  && test -n "$$chain" && test "$$failed" = "$$chain" \
+	  && echo "check-scan-top-negative: chain $$chain alone fails in simulation, as expected" \
+	  || { echo "check-scan-top-negative: expected chain $${chain:-?} alone to fail, failed: $${failed:-none}" >&2; \
+	       exit 1; }
 
 # An output forced unknown inside the checked window must be reported.
 check-reset-x-negative:
