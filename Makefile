@@ -53,6 +53,64 @@ check-floorplan-negative: $(BUILD)/ring_tile/2_place.odb
 	  echo "check-floorplan-negative: the floorplan check failed as it should"; \
 	fi
 
+# $(call swap_scan_flops,DEF,COPY,FIRST,SECOND)
+# Writes a copy of DEF in which two scan flops trade places on their
+# chains. Each takes the other's scan input and output nets, so both chains
+# stay whole and keep their lengths.
+define swap_scan_flops
+	@awk -v first='$(3)' -v second='$(4)' ' \
+	  function swap(pin,   ours, theirs, at) { \
+	    ours = "( " first " " pin " )"; theirs = "( " second " " pin " )"; \
+	    if ((at = index($$0, ours))) { $$0 = substr($$0, 1, at - 1) "@@" substr($$0, at + length(ours)); done++ } \
+	    if ((at = index($$0, theirs))) { $$0 = substr($$0, 1, at - 1) ours substr($$0, at + length(theirs)); done++ } \
+	    if ((at = index($$0, "@@"))) { $$0 = substr($$0, 1, at - 1) theirs substr($$0, at + 2) } } \
+	  /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	  nets { swap("SI"); swap("QN") } { print } END { exit done != 4 }' $(1) > $(2) \
+	  || { echo "$@: $(3) and $(4) have no SI and QN nets in $(1)" >&2; exit 1; }
+endef
+
+# $(call tie_register_clock,DEF,COPY)
+# Writes a copy of DEF whose register clock tree hangs on the ring clock
+# port, so that the register clock's chains count among the ring clock's.
+define tie_register_clock
+	@awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	      nets && sub(/\( PIN clk_reg \)/, "( PIN clk_ring )") { tied++ } \
+	      { print } END { exit tied != 1 }' $(1) > $(2) \
+	  || { echo "$@: no single net on the port clk_reg in $(1)" >&2; exit 1; }
+endef
+
+TILE_NEGATIVE := $(BUILD)/checks/negative/ring_tile
+
+# $(call floorplan_tile_fails,NAME,CHECK): the check on the damaged copy
+# NAME.def must exit 1 and fail CHECK alone.
+define floorplan_tile_fails
+	@$(PYTHON) scripts/check_floorplan.py --def $(TILE_NEGATIVE)/$(1).def \
+	  --setup flow/ring_tile/setup.tcl --pin-order flow/ring_tile/pin_order.tcl \
+	  $(addprefix --lef ,$(PLATFORM_LEF)) > $(TILE_NEGATIVE)/$(1).log 2>&1; \
+	status=$$?; grep "^FAIL" $(TILE_NEGATIVE)/$(1).log; \
+	test $$status -eq 1 && test "$$(grep -c '^FAIL  ' $(TILE_NEGATIVE)/$(1).log)" \
+	  = "$$(grep -c '^FAIL  $(2) ' $(TILE_NEGATIVE)/$(1).log)" \
+	  && grep -q "^FAIL  $(2) " $(TILE_NEGATIVE)/$(1).log \
+	  && echo "check-floorplan-negative: $(1) fails $(2) alone, as expected" \
+	  || { echo "check-floorplan-negative: $(1) did not fail $(2) alone" >&2; exit 1; }
+endef
+
+# A register clock flop and a ring clock flop trade places, so that two
+# chains mix the clocks, and the register clock tree hung on the ring clock
+# port puts the register chain among the ring chains, whose lengths then
+# differ by over 300 flops.
+TILE_REGISTER_FLOP := u_regring_node.holding$$_SDFFE_PP0P_
+TILE_RING_FLOP     := u_link.agent_link_up$$_DFF_P_
+
+check-floorplan-negative: check-floorplan-domain-negative
+.PHONY: check-floorplan-domain-negative
+check-floorplan-domain-negative: $(BUILD)/ring_tile/2_place.odb
+	@mkdir -p $(TILE_NEGATIVE)
+	$(call swap_scan_flops,$(BUILD)/ring_tile/2_place.def,$(TILE_NEGATIVE)/mixed_chains.def,$(TILE_REGISTER_FLOP),$(TILE_RING_FLOP))
+	$(call floorplan_tile_fails,mixed_chains,scan chain domains)
+	$(call tie_register_clock,$(BUILD)/ring_tile/2_place.def,$(TILE_NEGATIVE)/tied_clocks.def)
+	$(call floorplan_tile_fails,tied_clocks,chain balance)
+
 # ============================================================================
 # Cleaning
 # ============================================================================

@@ -117,18 +117,29 @@ Each group is two tiles in neighbouring rows, and group 0 also holds the
 top's own chains. The scan ports of groups 0 and 1 are on the north edge and
 those of groups 2 and 3 on the south edge. The groups are those in this
 table, with chain numbers as in the Interface datasheet, section 2, and flop
-counts from the estimates of the Specification, section 16.
+counts from the placed netlists (run record Top layout with pipelined
+monitor accesses).
 
 .. table:: Scan groups
 
-   =====  =====  ====  ========================  ======  ======
-   Group  Stops  Rows  Chains                    Edge    Flops
-   =====  =====  ====  ========================  ======  ======
-   0      0, 7   0, 1  0 to 15, 112 to 151       north   23,500
-   1      1, 6   2, 3  16 to 31, 96 to 111       north   13,300
-   2      2, 5   4, 5  32 to 47, 80 to 95        south   13,300
-   3      3, 4   6, 7  48 to 63, 64 to 79        south   13,300
-   =====  =====  ====  ========================  ======  ======
+   =====  =====  ====  ===================================  ======  ======
+   Group  Stops  Rows  Chains                               Edge    Flops
+   =====  =====  ====  ===================================  ======  ======
+   0      0, 7   0, 1  0 to 18, 133 to 151, top 152 to 185  north   26,910
+   1      1, 6   2, 3  19 to 37, 114 to 132                 north   14,474
+   2      2, 5   4, 5  38 to 56, 95 to 113                  south   14,474
+   3      3, 4   6, 7  57 to 75, 76 to 94                   south   14,474
+   =====  =====  ====  ===================================  ======  ======
+
+Each scan input of groups 1 to 3 passes one register on its group's clock
+beside the tile, off the chains, so that the port is timed against a mean
+arrival of that clock. These registers add one flop to each such chain.
+
+The flops of the ring clock and of the register clock stand on chains of
+their own, because in shift the top's ring and register trees reach a tile
+at different times and the tile's timing view cannot show a hop between
+them. In each tile the last chain (19 s + 18 for stop s) holds the 67
+register-clock flops, and the top's last chain (185) holds its own.
 
 Group 0 holds the most flops, so its shift edge draws the highest peak
 current. Scan input and output ports are timed against the clock of their

@@ -430,7 +430,9 @@ Scan is full scan with clock gating. The test enable of each functional
 clock gate is ``scan_en``, so gated clocks run in shift.
 
 Chains hold at most 400 flops, are balanced and placement ordered, and stay in
-their scan group. The least chain count of a level is its flop count
+their scan group. The ring clock's and the register clock's flops stand on
+chains of their own, and a level's last chain holds its register-clock
+flops. The least chain count of a level is its flop count
 over 400, rounded up (Design review, DR-12). The shift clock counter and the
 first stages of the synchronizers are not on chains. The four groups shift on
 clocks staggered by a quarter of the shift period, because the test current

@@ -142,11 +142,81 @@ bumps-top: $(BUILD)/ring_top/1_floorplan.odb
 # Checks
 # ============================================================================
 
-.PHONY: check-floorplan-top
+# Limits of the specification that the top's settings do not hold: channels
+# of at most 10 um, a tile aspect of at most 1.6 and balanced chains. The
+# top's own chains shift with group 0.
+TOP_FLOORPLAN_LIMITS := --channel-max 10 --aspect-max 1.6 --chain-balance 2 --scan-group 0
+TOP_NEGATIVE         := $(BUILD)/checks/negative/ring_top
+
+# The setup names the tile's views through the environment, as in the
+# stages, and the check takes the tile's LEF from it.
+# $(call check_floorplan_top,DEF)
+check_floorplan_top = $(PYTHON) scripts/check_floorplan.py --def $(1) \
+  --setup flow/ring_top/setup.tcl --pin-order flow/ring_top/pin_order.tcl \
+  --floorplan flow/ring_top/floorplan.tcl $(addprefix --lef ,$(PLATFORM_LEF)) $(TOP_FLOORPLAN_LIMITS)
+
+.PHONY: check-floorplan-top check-floorplan-top-negative
+check-floorplan-top check-floorplan-top-negative: export TILE_LEF      := $(TILE_LEF)
+check-floorplan-top check-floorplan-top-negative: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
+check-floorplan-top check-floorplan-top-negative: export TILE_LIB_FAST := $(TILE_LIB_FAST)
+
 check-floorplan-top: $(BUILD)/ring_top/2_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/ring_top/2_place.def \
-	  --setup flow/ring_top/setup.tcl --pin-order flow/ring_top/pin_order.tcl \
-	  $(addprefix --lef ,$(PLATFORM_LEF) $(TILE_LEF))
+	$(call check_floorplan_top,$(BUILD)/ring_top/2_place.def)
+
+# $(call floorplan_top_fails,NAME,CHECK): the check on the damaged copy
+# NAME.def must exit 1 and fail CHECK.
+define floorplan_top_fails
+	@$(call check_floorplan_top,$(TOP_NEGATIVE)/$(1).def) > $(TOP_NEGATIVE)/$(1).log 2>&1; \
+	status=$$?; grep "^FAIL" $(TOP_NEGATIVE)/$(1).log; \
+	test $$status -eq 1 && grep -q "^FAIL  $(2) " $(TOP_NEGATIVE)/$(1).log \
+	  && echo "check-floorplan-top-negative: $(1) fails $(2), as expected" \
+	  || { echo "check-floorplan-top-negative: $(1) did not fail $(2)" >&2; exit 1; }
+endef
+
+# Three copies of the placed top: the northern tile moved 15 um north, which
+# leaves a channel of 20 um below it; the first agent pin of stop 0 moved
+# 150 um south, beside the tile of the next row; and one scan flop of the
+# ordering point cut from its chain.
+check-floorplan-top-negative: $(BUILD)/ring_top/2_place.odb
+	@mkdir -p $(TOP_NEGATIVE)
+	@awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+	      index($$0, "- g_stop\\[0\\].u_tile ") == 5 && $$5 == "FIXED" { \
+	        $$8 = $$8 + 15 * dbu; moved = 1; $$0 = "    " $$0 } \
+	      { print } END { exit !moved }' \
+	  $(BUILD)/ring_top/2_place.def > $(TOP_NEGATIVE)/wide_channel.def \
+	  || { echo "check-floorplan-top-negative: the tile was not moved" >&2; exit 1; }
+	$(call floorplan_top_fails,wide_channel,channels)
+	@awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+	      !moved && $$1 == "-" && $$2 == "agent_req_valid[0]" { pin = 1 } \
+	      pin && $$2 == "FIXED" { $$5 = $$5 - 150 * dbu; pin = 0; moved = 1; $$0 = "        " $$0 } \
+	      { print } END { exit !moved }' \
+	  $(BUILD)/ring_top/2_place.def > $(TOP_NEGATIVE)/moved_pin.def \
+	  || { echo "check-floorplan-top-negative: the pin was not moved" >&2; exit 1; }
+	$(call floorplan_top_fails,moved_pin,agent pin side)
+	@awk '/^NETS / { nets = 1 } \
+	      nets && !cut && sub(/ \( u_ordering_point[^ ]* SI \)/, "") { cut = 1 } \
+	      { print } END { exit !cut }' \
+	  $(BUILD)/ring_top/2_place.def > $(TOP_NEGATIVE)/open_chain.def \
+	  || { echo "check-floorplan-top-negative: no scan input was cut" >&2; exit 1; }
+	$(call floorplan_top_fails,open_chain,scan chains)
+
+# Two more copies of the placed top: a register clock flop of the register
+# ring master and a ring clock flop of the registers trade places on their
+# chains, and the register clock tree is hung on the ring clock port.
+TOP_REGISTER_FLOP := u_regring_master.top_request$$_DFFE_PP_
+TOP_RING_FLOP     := u_top_registers.monitor_valid$$_DFF_P_
+
+check-floorplan-top-negative: check-floorplan-top-domain-negative
+.PHONY: check-floorplan-top-domain-negative
+check-floorplan-top-domain-negative: export TILE_LEF      := $(TILE_LEF)
+check-floorplan-top-domain-negative: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
+check-floorplan-top-domain-negative: export TILE_LIB_FAST := $(TILE_LIB_FAST)
+check-floorplan-top-domain-negative: $(BUILD)/ring_top/2_place.odb
+	@mkdir -p $(TOP_NEGATIVE)
+	$(call swap_scan_flops,$(BUILD)/ring_top/2_place.def,$(TOP_NEGATIVE)/mixed_chains.def,$(TOP_REGISTER_FLOP),$(TOP_RING_FLOP))
+	$(call floorplan_top_fails,mixed_chains,scan chain domains)
+	$(call tie_register_clock,$(BUILD)/ring_top/2_place.def,$(TOP_NEGATIVE)/tied_clocks.def)
+	$(call floorplan_top_fails,tied_clocks,chain balance)
 
 # ============================================================================
 # Stage targets

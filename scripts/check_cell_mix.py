@@ -5,17 +5,23 @@
 """Hold a placed or routed design to its SLVT and hold-buffer limits.
 
 Usage: check_cell_mix.py (--def FILE | --netlist FILE --top MODULE)
-                         --lef FILE [--lef FILE ...]
+                         --lef FILE [--lef FILE ...] [--macro NAME ...]
                          --slvt-max-pct N --hold-max-pct N [--repair-log FILE ...]
 
 Cells are the instances whose master has a signal pin, so taps, fillers and
-decaps are left out. A cell is SLVT when its master ends in _SL. A hold
+decaps are left out. Instances of a --macro master (the tiles at the top)
+are left out as well, since each macro is held to the limits by its own
+level's check, and neither share of the whole can then exceed the larger
+of the two levels' shares. A cell is SLVT when its master ends in _SL. A hold
 buffer is a cell named hold<N> with a buffer or delay master (BUF*, HB*),
 the name that the timing repair gives the buffers that it inserts for hold.
-Repair logs, when given, must account for every such cell: their lines
-"Inserted N hold buffers" must add up to at least the count found. Exit
-status 0 when both limits are met, 1 when one is missed, 2 when an input
-cannot be read or the method does not hold.
+A port buffer named input<N> with a delay master (HB*) counts as a hold
+buffer too, since a delay cell is chosen there to give the inputs their
+hold margin. Repair logs, when given, must account for every such cell:
+their lines "Inserted N hold buffers" and "Inserted N CELL input buffers"
+must add up to at least the counts found. Exit status 0 when both limits
+are met, 1 when one is missed, 2 when an input cannot be read or the
+method does not hold.
 """
 
 import argparse
@@ -30,38 +36,62 @@ SLVT = re.compile(r"_ASAP7_75t_SL$")
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 LOGGED_HOLD = re.compile(r"Inserted (\d+) hold buffers")
+INPUT_NAME = re.compile(r"^input\d+$")
+DELAY_MASTER = re.compile(r"^HB")
+LOGGED_INPUT = re.compile(r"Inserted (\d+) \S+ input buffers")
 
 
 def def_components(path):
+    """Master of every component. The DEF is read line by line, since a
+    routed one runs to hundreds of megabytes."""
+    components, declared, closed, whole = {}, None, False, False
+    statement = ""
+
+    def add(text):
+        words = text.split()
+        if len(words) < 2:
+            raise InputError(f"{path}: cannot read component '{text.strip()[:60]}'")
+        components[plain(words[0]).replace("\\", "")] = words[1]
+
     try:
-        text = Path(path).read_text()
+        with open(path) as lines:
+            for line in lines:
+                if declared is None:
+                    match = re.match(r"COMPONENTS (\d+) ;", line)
+                    if match:
+                        declared = int(match.group(1))
+                    continue
+                if line.startswith("END COMPONENTS"):
+                    if statement:
+                        add(statement)
+                    closed = True
+                    break
+                if line.lstrip().startswith("- "):
+                    if statement:
+                        add(statement)
+                    statement = line.lstrip()[2:]
+                else:
+                    statement += line
+            whole = any(line.startswith("END DESIGN") for line in lines)
     except OSError as error:
         raise InputError(f"cannot read DEF {path}: {error}")
-    if not re.search(r"^END DESIGN\s*$", text, re.M):
+    if declared is None or not closed:
+        raise InputError(f"{path} has no whole COMPONENTS section")
+    if not whole:
         raise InputError(f"{path} has no END DESIGN, so it is not whole")
-    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not section:
-        raise InputError(f"{path} has no COMPONENTS section")
-    components = {}
-    for statement in re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]:
-        words = statement.split()
-        if len(words) < 2:
-            raise InputError(f"{path}: cannot read component '{statement.strip()[:60]}'")
-        components[plain(words[0]).replace("\\", "")] = words[1]
-    if len(components) != int(section.group(1)):
-        raise InputError(f"{path}: {len(components)} components read, "
-                         f"{section.group(1)} declared")
+    if len(components) != declared:
+        raise InputError(f"{path}: {len(components)} components read, {declared} declared")
     return components
 
 
-def logged_hold_buffers(paths):
+def logged_buffers(paths, pattern):
     total = 0
     for path in paths:
         try:
             text = Path(path).read_text()
         except OSError as error:
             raise InputError(f"cannot read repair log {path}: {error}")
-        total += sum(int(count) for count in LOGGED_HOLD.findall(text))
+        total += sum(int(count) for count in pattern.findall(text))
     return total
 
 
@@ -72,6 +102,8 @@ def main():
     source.add_argument("--netlist")
     parser.add_argument("--top")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--macro", action="append", default=[],
+                        help="master of a macro that its own level checks")
     parser.add_argument("--slvt-max-pct", type=float, required=True)
     parser.add_argument("--hold-max-pct", type=float, required=True)
     parser.add_argument("--repair-log", action="append", default=[])
@@ -87,6 +119,13 @@ def main():
                 raise InputError("--netlist needs --top")
             source = arguments.netlist
             instances = read_netlist([source], arguments.top, macros).cells
+        counted = Counter(instances.values())
+        absent = [macro for macro in arguments.macro if not counted[macro]]
+        if absent:
+            raise InputError(f"{source} holds no instance of the macro {', '.join(absent)}")
+        left_out = {macro: counted[macro] for macro in arguments.macro}
+        instances = {name: master for name, master in instances.items()
+                     if master not in left_out}
         unknown = sorted({master for master in instances.values() if master not in macros})
         if unknown:
             raise InputError(f"no LEF macro for {', '.join(unknown[:5])}")
@@ -103,17 +142,24 @@ def main():
                      if not HOLD_MASTER.match(master))
         if odd:
             raise InputError(f"cells named as hold buffers that are no buffers: {', '.join(odd[:3])}")
-        hold_area = sum(macros[master].area for master in named_hold.values())
+        port_hold = {name: master for name, master in cells.items()
+                     if INPUT_NAME.match(name.rsplit("/", 1)[-1]) and DELAY_MASTER.match(master)}
+        hold_area = sum(macros[master].area
+                        for master in list(named_hold.values()) + list(port_hold.values()))
 
-        logged = None
+        logged = logged_inputs = None
         if arguments.repair_log:
-            logged = logged_hold_buffers(arguments.repair_log)
+            logged = logged_buffers(arguments.repair_log, LOGGED_HOLD)
+            logged_inputs = logged_buffers(arguments.repair_log, LOGGED_INPUT)
             if len(named_hold) > logged:
                 raise InputError(f"{len(named_hold)} cells named as hold buffers, "
                                  f"the repair logs insert {logged}")
             if logged > 0 and not named_hold:
                 raise InputError(f"the repair logs insert {logged} hold buffers, "
                                  "none is found by name")
+            if len(port_hold) > logged_inputs:
+                raise InputError(f"{len(port_hold)} delay cells named as input buffers, "
+                                 f"the repair logs insert {logged_inputs} input buffers")
     except InputError as error:
         print(f"check_cell_mix: ERROR {error}", file=sys.stderr)
         return 2
@@ -124,8 +170,16 @@ def main():
     print(f"check_cell_mix: {source}")
     print(f"  cells {len(cells)}, area {area:.1f} um2, by flavour "
           + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items())))
+    if left_out:
+        print("  macros left out, each checked at its own level: "
+              + ", ".join(f"{count} {macro}" for macro, count in left_out.items()))
     if logged is not None:
-        print(f"  repair logs: {logged} hold buffers inserted, {len(named_hold)} in the design")
+        print(f"  repair logs: {logged} hold buffers inserted, {len(named_hold)} in the design, "
+              f"{logged_inputs} input buffers inserted")
+    if port_hold:
+        print(f"  {len(port_hold)} input port buffers are delay cells ("
+              + ", ".join(f"{count} {master}" for master, count in sorted(Counter(port_hold.values()).items()))
+              + "), counted as hold buffers since they are placed for hold")
 
     failures = 0
     # SLVT may reach its limit; hold buffers must stay under theirs.
@@ -135,7 +189,8 @@ def main():
              f"{len(slvt)} of {len(cells)} cells"),
             ("hold buffer area", hold_pct, arguments.hold_max_pct,
              hold_pct < arguments.hold_max_pct, "under",
-             f"{len(named_hold)} buffers, {hold_area:.1f} of {area:.1f} um2")):
+             f"{len(named_hold)} from hold repair and {len(port_hold)} at input ports, "
+             f"{hold_area:.1f} of {area:.1f} um2")):
         failures += not passed
         print(f"  {'PASS' if passed else 'FAIL'}  {label:<17} {value:6.2f}%  "
               f"({bound} {limit:g}%)  {detail}")

@@ -44,6 +44,15 @@ set_load 20 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# scan port bits of chains first to last
+proc chain_ports {name first last} {
+  set bits {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend bits "$name\[$chain\]"
+  }
+  return [get_ports $bits]
+}
+
 # ============================================================================
 # Port budgets
 # ============================================================================
@@ -76,19 +85,25 @@ if {$tile_mode eq "shift"} {
   set_output_delay {*}$outside -min 0                            $ring_outputs
 
   # Outside shift the scan wires still cross the spine within one ring
-  # period, so the top keeps the larger share.
-  set_input_delay  {*}$outside -max [expr {0.65 * $ring_period}] [get_ports scan_in]
-  set_input_delay  {*}$outside -min 0                            [get_ports scan_in]
-  set_output_delay {*}$outside -max [expr {0.65 * $ring_period}] [get_ports scan_out]
-  set_output_delay {*}$outside -min 0                            [get_ports scan_out]
+  # period, so the top keeps the larger share. The last chain holds the
+  # register clock's flops and is timed against that clock.
+  set reg_chain [expr {[llength [get_ports scan_in*]] - 1}]
+  set_input_delay  {*}$outside -max [expr {0.65 * $ring_period}] [chain_ports scan_in 0 [expr {$reg_chain - 1}]]
+  set_input_delay  {*}$outside -min 0                            [chain_ports scan_in 0 [expr {$reg_chain - 1}]]
+  set_output_delay {*}$outside -max [expr {0.65 * $ring_period}] [chain_ports scan_out 0 [expr {$reg_chain - 1}]]
+  set_output_delay {*}$outside -min 0                            [chain_ports scan_out 0 [expr {$reg_chain - 1}]]
 
   # The reset comes from the top's reset pipeline beside the tile and fans
   # out to most flops inside, so the tile keeps the larger share.
   set_input_delay  {*}$outside -max [expr {0.25 * $ring_period}] [get_ports rst_ring_n]
   set_input_delay  {*}$outside -min 0                            [get_ports rst_ring_n]
 
-  # register ring
+  # register ring and the register clock's chain
   set outside [at_mean_arrival clk_reg]
+  set_input_delay  {*}$outside -max [expr {0.65 * $reg_period}] [chain_ports scan_in $reg_chain $reg_chain]
+  set_input_delay  {*}$outside -min 0                           [chain_ports scan_in $reg_chain $reg_chain]
+  set_output_delay {*}$outside -max [expr {0.65 * $reg_period}] [chain_ports scan_out $reg_chain $reg_chain]
+  set_output_delay {*}$outside -min 0                           [chain_ports scan_out $reg_chain $reg_chain]
   set_input_delay  {*}$outside -max [expr {0.55 * $reg_period}] [get_ports regring_in_*]
   set_input_delay  {*}$outside -min 0                           [get_ports regring_in_*]
   set_output_delay {*}$outside -max [expr {0.55 * $reg_period}] [get_ports regring_out_*]

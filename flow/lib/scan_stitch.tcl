@@ -102,10 +102,12 @@ switch $scan_start_edge {
   default { error "scan: no start edge $scan_start_edge" }
 }
 
-# Strips of each domain, then all chains in the order of their strips
-set strips {}
-dict for {domain members} $domain_flops {
-  set members [lmap flop $members {
+# Strips of each domain. The largest domain's chains come first in the
+# order of their strips, and the smaller domains take the last chains, so
+# that the constraints can name their ports.
+set chains {}
+foreach domain [lreverse $domains] {
+  set members [lmap flop [dict get $domain_flops $domain] {
     list [lindex $flop 0] [expr {$across_sign * [lindex $flop $across]}] [expr {$along_sign * [lindex $flop $along]}]
   }]
   set members [lsort -integer -increasing -index 1 $members]
@@ -118,13 +120,11 @@ dict for {domain members} $domain_flops {
     set half   [expr {($length + 1) / 2}]
     set out    [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set back   [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set middle [lindex $strip [expr {$length / 2}] 1]
-    lappend strips [list $middle [lmap flop [concat $out $back] {lindex $flop 0}]]
+    lappend chains [lmap flop [concat $out $back] {lindex $flop 0}]
     incr first $length
   }
   puts "scan: $domain $count flops on $domain_count chains"
 }
-set chains [lmap strip [lsort -integer -increasing -index 0 $strips] {lindex $strip 1}]
 
 # ============================================================================
 # Stitching
