@@ -232,11 +232,23 @@ check-reset-x:
 # under 8% of cell area.
 CELL_MIX_LIMITS := --slvt-max-pct 35 --hold-max-pct 8
 
+# The routed tile, after its last hold repair. Its input port buffers are
+# delay cells placed for hold, and count as hold buffers.
+TILE_REPAIR_LOGS := $(addprefix $(BUILD)/ring_tile/logs/,2_place.log 3_cts.log 4_global_route.log 5_route.log)
+
 .PHONY: check-cell-mix-tile
-check-cell-mix-tile: $(BUILD)/ring_tile/2_place.odb
-	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_tile/2_place.def \
-	  --repair-log $(BUILD)/ring_tile/logs/2_place.log \
-	  $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS)
+check-cell-mix-tile: $(BUILD)/ring_tile/5_route.odb
+	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_tile/5_route.def \
+	  $(addprefix --repair-log ,$(TILE_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS)
+
+# The top's own cells after its last hold repair. The tiles are left out,
+# since check-cell-mix-tile holds them to the same limits.
+TOP_REPAIR_LOGS := $(addprefix $(BUILD)/ring_top/logs/,2_place.log 3_cts.log 4_global_route.log 5_route.log)
+
+.PHONY: check-cell-mix-top check-cell-mix-top-negative
+check-cell-mix-top: $(BUILD)/ring_top/5_route.odb
+	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_top/5_route.def --macro ring_tile \
+	  $(addprefix --repair-log ,$(TOP_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS)
 
 # ============================================================================
 # Negative checks
@@ -317,3 +329,55 @@ check-cell-mix-negative: $(BUILD)/ring_tile/2_place.odb
 	test $$status -eq 1 && grep -q "FAIL  SLVT share" $(CHECKS_NEGATIVE)/cell_mix/check.log \
 	  && echo "check-cell-mix-negative: SLVT share over the limit, as expected" \
 	  || { echo "check-cell-mix-negative: the SLVT share was not failed" >&2; exit 1; }
+
+# A copy of the routed tile whose buffers are all made input port delay
+# cells must fail the hold buffer area, and must not pass the repair logs,
+# which insert fewer input buffers.
+check-cell-mix-negative: check-cell-mix-port-negative
+.PHONY: check-cell-mix-port-negative
+check-cell-mix-port-negative: $(BUILD)/ring_tile/5_route.odb
+	@mkdir -p $(CHECKS_NEGATIVE)/cell_mix
+	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
+	      cells && $$1 == "-" && $$3 ~ /^BUF/ { \
+	        $$2 = "input" (1000000 + NR); $$3 = "HB4xp67_ASAP7_75t_R"; $$0 = "    " $$0; changed++ } \
+	      { print } END { exit !changed }' \
+	  $(BUILD)/ring_tile/5_route.def > $(CHECKS_NEGATIVE)/cell_mix/port_delay.def \
+	  || { echo "check-cell-mix-port-negative: no buffer in the routed tile" >&2; exit 1; }
+	@$(PYTHON) scripts/check_cell_mix.py --def $(CHECKS_NEGATIVE)/cell_mix/port_delay.def \
+	  $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS) > $(CHECKS_NEGATIVE)/cell_mix/port_delay.log 2>&1; \
+	status=$$?; cat $(CHECKS_NEGATIVE)/cell_mix/port_delay.log; \
+	test $$status -eq 1 && grep -q "FAIL  hold buffer area" $(CHECKS_NEGATIVE)/cell_mix/port_delay.log \
+	  && echo "check-cell-mix-port-negative: hold buffer area over the limit, as expected" \
+	  || { echo "check-cell-mix-port-negative: the hold buffer area was not failed" >&2; exit 1; }
+	@$(PYTHON) scripts/check_cell_mix.py --def $(CHECKS_NEGATIVE)/cell_mix/port_delay.def \
+	  $(addprefix --repair-log ,$(TILE_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS) \
+	  > $(CHECKS_NEGATIVE)/cell_mix/port_delay_logs.log 2>&1; \
+	status=$$?; cat $(CHECKS_NEGATIVE)/cell_mix/port_delay_logs.log; \
+	test $$status -eq 2 && grep -q "delay cells named as input buffers" $(CHECKS_NEGATIVE)/cell_mix/port_delay_logs.log \
+	  && echo "check-cell-mix-port-negative: the repair logs do not account for them, as expected" \
+	  || { echo "check-cell-mix-port-negative: the repair logs were not held to the count" >&2; exit 1; }
+
+# $(call cell_mix_top_fails,NAME,CHECK)
+define cell_mix_top_fails
+	@$(PYTHON) scripts/check_cell_mix.py --def $(CHECKS_NEGATIVE)/cell_mix_top/$(1).def --macro ring_tile \
+	  $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS) > $(CHECKS_NEGATIVE)/cell_mix_top/$(1).log 2>&1; \
+	status=$$?; cat $(CHECKS_NEGATIVE)/cell_mix_top/$(1).log; \
+	test $$status -eq 1 && grep -q "FAIL  $(2) " $(CHECKS_NEGATIVE)/cell_mix_top/$(1).log \
+	  && echo "check-cell-mix-top-negative: $(1) fails $(2), as expected" \
+	  || { echo "check-cell-mix-top-negative: $(1) did not fail $(2)" >&2; exit 1; }
+endef
+
+# Two copies of the placed top: every regular cell made SLVT, and every
+# buffer and delay cell named as a hold buffer.
+check-cell-mix-top-negative: $(BUILD)/ring_top/2_place.odb
+	@mkdir -p $(CHECKS_NEGATIVE)/cell_mix_top
+	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
+	      cells && $$3 !~ /^TAPCELL/ && sub(/_ASAP7_75t_[RL] /, "_ASAP7_75t_SL ") { changed++ } \
+	      { print } END { exit !changed }' \
+	  $(BUILD)/ring_top/2_place.def > $(CHECKS_NEGATIVE)/cell_mix_top/slvt.def
+	$(call cell_mix_top_fails,slvt,SLVT share)
+	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
+	      cells && $$1 == "-" && $$3 ~ /^(BUF|HB)/ { $$2 = "hold" NR; $$0 = "    " $$0; changed++ } \
+	      { print } END { exit !changed }' \
+	  $(BUILD)/ring_top/2_place.def > $(CHECKS_NEGATIVE)/cell_mix_top/hold.def
+	$(call cell_mix_top_fails,hold,hold buffer area)
