@@ -112,6 +112,79 @@ check-floorplan-domain-negative: $(BUILD)/ring_tile/2_place.odb
 	$(call floorplan_tile_fails,tied_clocks,chain balance)
 
 # ============================================================================
+# IR drop of the shift load
+# ============================================================================
+
+# Sign-off measures the workload's drop at the typical corner, so the shift
+# load is measured there too, and both are held to one budget: 1.25 times
+# the heavier load of each level, tile plus top, at most 3% per rail.
+IR_CORNER       := typical
+IR_FACTOR       := 1.25
+IR_LIMIT_PCT    := 3.0
+IR_SAIF_SCOPE   := scan_shift_tb/dut
+IR_TILE_DIR     := $(CHECKS_BUILD)/ring_tile/ir
+IR_TOP_DIR      := $(CHECKS_BUILD)/ring_top/ir
+IR_NEGATIVE_DIR := $(CHECKS_NEGATIVE)/ir_shift
+TILE_SHIFT_SAIF := $(CHECKS_BUILD)/ring_tile/scan/shift_activity.saif
+TOP_SHIFT_SAIF  := $(CHECKS_BUILD)/ring_top/scan/shift_activity.saif
+TILE_SIGNOFF    ?= $(BUILD)/signoff/ring_tile/report.json
+TOP_SIGNOFF     ?= $(BUILD)/signoff/ring_top/report.json
+
+# $(call ir_shift_run,LEVEL,SAIF,DIR[,ENVIRONMENT])
+# Measures the level's final layout under the shift activity into DIR and
+# keeps the hash of the layout's DEF, which the budget compares with the
+# sign-off run's.
+define ir_shift_run
+	@test -s $(2) || { echo "ir-shift: no shift activity $(2)" >&2; exit 1; }
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@sha256sum $(BUILD)/$(1)/final.def > $(3)/layout.sha256
+	$(call run_layout,scripts/ir_shift_load.tcl,$(3)/ir.log,LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) \
+	  IR_DIR=$(3) SHIFT_SAIF=$(2) SHIFT_SAIF_SCOPE=$(IR_SAIF_SCOPE) CORNERS=$(IR_CORNER) $(4))
+	@sed -n '/^net /,$$p' $(3)/shift_drop.rpt
+endef
+
+.PHONY: ir-shift-tile ir-shift-top ir-budget
+ir-shift-tile: LEVEL       := ring_tile
+ir-shift-tile: RESULTS_DIR := $(BUILD)/ring_tile
+ir-shift-tile: $(BUILD)/ring_tile/final.odb check-scan-tile
+	$(call ir_shift_run,ring_tile,$(TILE_SHIFT_SAIF),$(IR_TILE_DIR))
+
+# Each tile macro draws the tile's own shift power. The top is fed at the
+# bump map's points alone. Its shift activity comes from check-scan-top.
+ir-shift-top: LEVEL       := ring_top
+ir-shift-top: RESULTS_DIR := $(BUILD)/ring_top
+ir-shift-top: $(BUILD)/ring_top/final.odb ir-shift-tile
+	$(call ir_shift_run,ring_top,$(TOP_SHIFT_SAIF),$(IR_TOP_DIR),TILE_VIEWS=$(TILE_VIEWS) \
+	  TILE_SHIFT_REPORT=$(IR_TILE_DIR)/shift_drop.rpt BUMP_SOURCES=signoff/ring_top.bumps.toml)
+
+# Reads the sign-off reports of both levels, which a whole sign-off run of
+# each level writes first.
+ir-budget:
+	$(PYTHON) scripts/ir_budget.py --tile-workload $(TILE_SIGNOFF) --top-workload $(TOP_SIGNOFF) \
+	  --tile-shift $(IR_TILE_DIR)/shift_drop.rpt --top-shift $(IR_TOP_DIR)/shift_drop.rpt \
+	  --factor $(IR_FACTOR) --limit-pct $(IR_LIMIT_PCT)
+
+# The tile's shift activity with every toggle count times 100 must put the
+# tile alone over the budget.
+.PHONY: check-ir-negative
+check-ir-negative: LEVEL       := ring_tile
+check-ir-negative: RESULTS_DIR := $(BUILD)/ring_tile
+check-ir-negative: $(BUILD)/ring_tile/final.odb check-scan-tile
+	@mkdir -p $(IR_NEGATIVE_DIR)
+	@sed -E 's/\(TC ([0-9]+)\)/(TC \100)/' $(TILE_SHIFT_SAIF) > $(IR_NEGATIVE_DIR)/scaled.saif
+	@! cmp -s $(TILE_SHIFT_SAIF) $(IR_NEGATIVE_DIR)/scaled.saif \
+	  || { echo "check-ir-negative: the scaling did not apply" >&2; exit 1; }
+	$(call ir_shift_run,ring_tile,$(IR_NEGATIVE_DIR)/scaled.saif,$(IR_NEGATIVE_DIR)/ring_tile)
+	@$(PYTHON) scripts/ir_budget.py --tile-workload $(TILE_SIGNOFF) --top-workload $(TOP_SIGNOFF) \
+	  --tile-shift $(IR_NEGATIVE_DIR)/ring_tile/shift_drop.rpt --top-shift $(IR_TOP_DIR)/shift_drop.rpt \
+	  --factor $(IR_FACTOR) --limit-pct $(IR_LIMIT_PCT) > $(IR_NEGATIVE_DIR)/budget.log 2>&1; \
+	status=$$?; cat $(IR_NEGATIVE_DIR)/budget.log; \
+	test $$status -eq 1 && grep -q "^ir budget: FAIL, over the budget on VDD, VSS$$" $(IR_NEGATIVE_DIR)/budget.log \
+	  && echo "check-ir-negative: both rails over the budget, as expected" \
+	  || { echo "check-ir-negative: the scaled shift load was not failed" >&2; exit 1; }
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
@@ -133,14 +206,19 @@ views: views-tile views-top
 .PHONY: signoff
 signoff:
 	bash scripts/run_ci.sh \
-	  layout-tile    "$(MAKE) gds-tile views-tile" \
-	  signoff-tile   "$(SIGNOFF) run signoff/ring_tile.toml" \
-	  layout-top     "$(MAKE) gds-top views-top" \
-	  signoff-top    "$(SIGNOFF) run signoff/ring_top.toml" \
-	  scan-top       "$(MAKE) check-scan-top" \
-	  reset-x        "$(MAKE) check-reset-x" \
-	  cell-mix-tile  "$(MAKE) check-cell-mix-tile" \
-	  negative       "$(MAKE) check-negative check-floorplan-negative"
+	  layout-tile      "$(MAKE) gds-tile views-tile" \
+	  signoff-tile     "$(SIGNOFF) run signoff/ring_tile.toml" \
+	  layout-top       "$(MAKE) gds-top views-top" \
+	  signoff-top      "$(SIGNOFF) run signoff/ring_top.toml" \
+	  floorplan-top    "$(MAKE) check-floorplan-top" \
+	  cell-mix         "$(MAKE) check-cell-mix-tile check-cell-mix-top" \
+	  scan-top         "$(MAKE) check-scan-top" \
+	  flat-timing      "$(MAKE) check-flat-timing" \
+	  ir-shift         "$(MAKE) ir-shift-top ir-budget" \
+	  reset-x          "$(MAKE) check-reset-x" \
+	  negative         "$(MAKE) check-negative check-floorplan-negative check-floorplan-top-negative \
+	                    check-scan-top-negative check-cell-mix-top-negative check-flat-timing-negative \
+	                    check-ir-negative"
 
 # The README's picture: the routed top turned so that north is at the left
 .PHONY: readme-picture
