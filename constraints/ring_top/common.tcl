@@ -121,20 +121,21 @@ if {$top_mode eq "shift"} {
     set_output_delay {*}$outside -min 0                             [group_bits scan_out $group $stops]
 
     # The tester holds the agent ports steady through shift, so they get a
-    # nominal 10% against their own tile's shift clock.
+    # nominal 2% against their own tile's shift clock. The latency monitors
+    # of group 0 read them too, across the groups' bound of one ring period.
     foreach stop $stops {
-      set_input_delay  {*}$outside -max [expr {0.10 * $shift_period}] [stop_bits $agent_inputs $stop]
+      set_input_delay  {*}$outside -max [expr {0.02 * $shift_period}] [stop_bits $agent_inputs $stop]
       set_input_delay  {*}$outside -min 0                             [stop_bits $agent_inputs $stop]
-      set_output_delay {*}$outside -max [expr {0.10 * $shift_period}] [stop_bits $agent_outputs $stop]
+      set_output_delay {*}$outside -max [expr {0.02 * $shift_period}] [stop_bits $agent_outputs $stop]
       set_output_delay {*}$outside -min 0                             [stop_bits $agent_outputs $stop]
     }
   }
 
   # register host, held steady like the agent ports
   set outside [at_mean_arrival clk_shift0]
-  set_input_delay  {*}$outside -max [expr {0.10 * $shift_period}] [get_ports -filter "direction == input"  reg_*]
+  set_input_delay  {*}$outside -max [expr {0.02 * $shift_period}] [get_ports -filter "direction == input"  reg_*]
   set_input_delay  {*}$outside -min 0                             [get_ports -filter "direction == input"  reg_*]
-  set_output_delay {*}$outside -max [expr {0.10 * $shift_period}] [get_ports -filter "direction == output" reg_*]
+  set_output_delay {*}$outside -max [expr {0.02 * $shift_period}] [get_ports -filter "direction == output" reg_*]
   set_output_delay {*}$outside -min 0                             [get_ports -filter "direction == output" reg_*]
 } else {
   # agent ports
@@ -145,14 +146,37 @@ if {$top_mode eq "shift"} {
   set_output_delay {*}$outside -min 0                            [get_ports $agent_outputs]
 
   # The tester holds the scan ports steady outside shift, so they get a
-  # nominal 10% against the ring clock.
-  set_input_delay  {*}$outside -max [expr {0.10 * $ring_period}] [get_ports scan_in]
-  set_input_delay  {*}$outside -min 0                            [get_ports scan_in]
-  set_output_delay {*}$outside -max [expr {0.10 * $ring_period}] [get_ports scan_out]
-  set_output_delay {*}$outside -min 0                            [get_ports scan_out]
+  # nominal 10% against the clock of their chain. The last chain of each
+  # tile and of the top holds the register clock's flops.
+  set reg_chains {}
+  for {set stop 0} {$stop < 8} {incr stop} {
+    lappend reg_chains [expr {$::tile_chains * ($stop + 1) - 1}]
+  }
+  lappend reg_chains [expr {8 * $::tile_chains + $::top_chains - 1}]
+  set ring_scan_in  {}
+  set ring_scan_out {}
+  set reg_scan_in   {}
+  set reg_scan_out  {}
+  for {set chain 0} {$chain < 8 * $::tile_chains + $::top_chains} {incr chain} {
+    if {$chain in $reg_chains} {
+      lappend reg_scan_in  "scan_in\[$chain\]"
+      lappend reg_scan_out "scan_out\[$chain\]"
+    } else {
+      lappend ring_scan_in  "scan_in\[$chain\]"
+      lappend ring_scan_out "scan_out\[$chain\]"
+    }
+  }
+  set_input_delay  {*}$outside -max [expr {0.10 * $ring_period}] [get_ports $ring_scan_in]
+  set_input_delay  {*}$outside -min 0                            [get_ports $ring_scan_in]
+  set_output_delay {*}$outside -max [expr {0.10 * $ring_period}] [get_ports $ring_scan_out]
+  set_output_delay {*}$outside -min 0                            [get_ports $ring_scan_out]
 
-  # register host
+  # register host and the register clock's chains
   set outside [at_mean_arrival clk_reg]
+  set_input_delay  {*}$outside -max [expr {0.10 * $reg_period}] [get_ports $reg_scan_in]
+  set_input_delay  {*}$outside -min 0                           [get_ports $reg_scan_in]
+  set_output_delay {*}$outside -max [expr {0.10 * $reg_period}] [get_ports $reg_scan_out]
+  set_output_delay {*}$outside -min 0                           [get_ports $reg_scan_out]
   set_input_delay  {*}$outside -max [expr {0.50 * $reg_period}] [get_ports -filter "direction == input"  reg_*]
   set_input_delay  {*}$outside -min 0                           [get_ports -filter "direction == input"  reg_*]
   set_output_delay {*}$outside -max [expr {0.50 * $reg_period}] [get_ports -filter "direction == output" reg_*]
@@ -191,12 +215,11 @@ if {$top_mode ne "shift"} {
 if {$top_mode eq "shift"} {
   # Every chain stays within its group, and in shift every scan flop takes
   # its scan input, so no path between two groups carries data. Such paths
-  # keep the stagger of the shift clocks as a bound and no hold check. The
-  # top's registers (group 0) meet every tile, and the register ring runs
-  # between the groups of neighbouring rows.
-  set stagger [expr {$shift_period / 4}]
+  # keep one ring period as a bound, as the crossings do, and no hold check.
+  # The top's registers (group 0) meet every tile, and the register ring
+  # runs between the groups of neighbouring rows.
   foreach {from to} {0 1  1 0  0 2  2 0  0 3  3 0  1 2  2 1  2 3  3 2} {
-    set_max_delay $stagger -ignore_clock_latency -from [get_clocks clk_shift$from] -to [get_clocks clk_shift$to]
+    set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk_shift$from] -to [get_clocks clk_shift$to]
     set_false_path -hold -from [get_clocks clk_shift$from] -to [get_clocks clk_shift$to]
   }
 }
