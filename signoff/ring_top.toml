@@ -53,18 +53,18 @@ input_pct  = [0, 10]
 output_pct = [0, 10]
 
 # In shift the tester holds the agent and register host ports steady: a
-# nominal 2% of the shift clock.
+# nominal 10% of the shift clock.
 [[timing.port]]
 name       = "agent_*"
 modes      = ["shift"]
-input_pct  = [0, 2]
-output_pct = [0, 2]
+input_pct  = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name       = "reg_*"
 modes      = ["shift"]
-input_pct  = [0, 2]
-output_pct = [0, 2]
+input_pct  = [0, 10]
+output_pct = [0, 10]
 
 # ============================================================================
 # Test

@@ -69,6 +69,12 @@ foreach {clock reference} $clock_balance {
     $clock [mean_clock_arrival $clock slow] $delay_count $reference $target]
 }
 
+# A level whose clock groups reach its blocks at different depths evens
+# them out (balance_clock_groups).
+if {[llength [info procs balance_clock_groups]] > 0} {
+  balance_clock_groups
+}
+
 # The port delays follow the new arrivals.
 read_mode_constraints
 estimate_parasitics -placement
@@ -83,7 +89,7 @@ repair_timing -hold -hold_margin $tree_hold_margin
 # Hold buffers that landed on output ports drive the port load with a weak
 # cell. Design repair sizes them, and a second hold pass takes up what the
 # larger cells gave back.
-repair_design
+repair_design -slew_margin $slew_margin
 repair_hold $tree_hold_margin
 
 detailed_placement

@@ -48,3 +48,8 @@ set setup_margin       20
 set route_setup_margin 10
 set tree_hold_margin   0
 set hold_margin        8
+
+# Sign-off extracts afresh and read slews up to 22 ps over the 320 ps limit
+# where the flow's own extraction read none, so design repair keeps 10% of
+# each limit in hand.
+set slew_margin        10

@@ -58,6 +58,83 @@ proc after_clock_trees {} {
 # ring and register trees of a group are not balanced to each other here.
 set clock_balance {}
 
+# The tree builder left the tiles of groups 2 and 3, whose trunks run 600 to
+# 800 um south, with their registers 60 to 80 ps after the top's own, and
+# the agent inputs of those tiles then took four hold buffers a bit. After
+# the tree, each group's ring clock is delayed at its mux output until its
+# tiles' registers, pin arrival and the view's insertion delay, reach the
+# latest group. Group 0 is held to the mean of the top's own registers.
+set group_mux           {u_ring_mux%d.u_select_gate}
+set group_mux_pin       Y
+set group_stops         {0 {0 7} 1 {1 6} 2 {2 5} 3 {3 4}}
+set group_tile_pin      clk_ring
+set group_delay_buffer  BUFx2_ASAP7_75t_L
+set group_tolerance     8
+set group_delay_limit   12
+
+# Insertion delay of the tile's ring clock in its slow view, at the second
+# input slew of the table
+proc tile_insertion_delay {} {
+  set file [open $::env(TILE_LIB_SLOW)]
+  set text [read $file]
+  close $file
+  set pin  [string first "pin(\"$::group_tile_pin\")" $text]
+  set arc  [string first "max_clock_tree_path" $text $pin]
+  if {$pin < 0 || $arc < 0 ||
+      ![regexp -start $arc {cell_rise\([^)]*\) \{\s*values\("([^"]*)"\)} $text -> values]} {
+    error "clock: no insertion delay of $::group_tile_pin in $::env(TILE_LIB_SLOW)"
+  }
+  return [lindex [split $values ,] 1]
+}
+
+# Late arrival of a pin's rising clock edge at the slow corner of func
+proc pin_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "clock: no arrival at $pin"
+  }
+  return $late
+}
+
+# Mean register arrival of each group
+proc group_arrivals {insertion} {
+  set arrivals [dict create 0 [mean_clock_arrival clk_ring slow]]
+  dict for {group stops} $::group_stops {
+    if {$group == 0} {
+      continue
+    }
+    set sum 0.0
+    foreach stop $stops {
+      set sum [expr {$sum + [pin_arrival "g_stop\\\[$stop\\\].u_tile/$::group_tile_pin"] + $insertion}]
+    }
+    dict set arrivals $group [expr {$sum / [llength $stops]}]
+  }
+  return $arrivals
+}
+
+proc balance_clock_groups {} {
+  set insertion [tile_insertion_delay]
+  set arrivals  [group_arrivals $insertion]
+  set target    [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "group balance: tile insertion %.1f ps, target %.1f ps" $insertion $target]
+  dict for {group arrival} $arrivals {
+    set count 0
+    while {$arrival < $target - $::group_tolerance} {
+      if {[incr count] > $::group_delay_limit} {
+        error "group balance: group $group stays early after $::group_delay_limit buffers"
+      }
+      set mux [get_cells [format $::group_mux $group]]
+      set net [get_nets -of_objects [get_pins [get_full_name $mux]/$::group_mux_pin]]
+      set buffer [insert_buffer -buffer_cell $::group_delay_buffer -net [get_full_name $net] \
+                    -buffer_name group${group}_delay -net_name group${group}_delay]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      set arrival [dict get [group_arrivals $insertion] $group]
+    }
+    puts [format "group balance: group %d at %.1f ps after %d buffers" $group $arrival $count]
+  }
+}
+
 # ============================================================================
 # Timing repair
 # ============================================================================
@@ -66,3 +143,8 @@ set setup_margin       20
 set route_setup_margin 10
 set tree_hold_margin   0
 set hold_margin        8
+
+# Sign-off extracts afresh and read slews up to 22 ps over the 320 ps limit
+# where the flow's own extraction read none, so design repair keeps 10% of
+# each limit in hand.
+set slew_margin        10

@@ -324,23 +324,29 @@ module ring_top
     logic rst_ring_pipe_n;
     logic rst_reg_tile_n;
 
-    // Scan inputs of groups 1 to 3 are registered on the group's own clock
+    // Scan inputs of groups 1 to 3 are registered on the group's own clocks
     // beside the tile. Their shift clocks reach no other register of the
     // top, so without this stage the ports would be timed against the ideal
-    // edge while the tile's registers see the whole tree.
+    // edge while the tile's registers see the whole tree. The tile's last
+    // chain holds its register-clock flops, so its stage is on that clock.
     logic [TILE_CHAINS-1:0] tile_scan_in;
 
     if (GROUP == 0) begin : g_scan_direct
       assign tile_scan_in = scan_in[stop*TILE_CHAINS +: TILE_CHAINS];
     end
     else begin : g_scan_stage
-      logic [TILE_CHAINS-1:0] scan_stage;
+      logic [TILE_CHAINS-2:0] scan_stage;
+      logic                   reg_scan_stage;
 
       always_ff @(posedge clk_ring_group[GROUP]) begin
-        scan_stage <= scan_in[stop*TILE_CHAINS +: TILE_CHAINS];
+        scan_stage <= scan_in[stop*TILE_CHAINS +: TILE_CHAINS-1];
       end
 
-      assign tile_scan_in = scan_stage;
+      always_ff @(posedge clk_reg_group[GROUP]) begin
+        reg_scan_stage <= scan_in[stop*TILE_CHAINS+TILE_CHAINS-1];
+      end
+
+      assign tile_scan_in = {reg_scan_stage, scan_stage};
     end
 
     // last ring reset register of each load, placed beside it
