@@ -89,7 +89,7 @@ repair_timing -hold -hold_margin $tree_hold_margin
 # Hold buffers that landed on output ports drive the port load with a weak
 # cell. Design repair sizes them, and a second hold pass takes up what the
 # larger cells gave back.
-repair_design -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
 repair_hold $tree_hold_margin
 
 detailed_placement

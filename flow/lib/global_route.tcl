@@ -34,10 +34,10 @@ global_route \
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

@@ -192,3 +192,17 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
   }
 }
+
+# Design repair with the scan enable switching. Every mode holds it by case
+# analysis, so the timer gives its buffer tree no slew, while sign-off's
+# electrical checks see it switch between shift and capture.
+proc repair_design_all {args} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::scan_enable_port]
+  }
+  set_mode [lindex $::timing_modes 0]
+  repair_design {*}$args
+  read_mode_constraints
+}
+
