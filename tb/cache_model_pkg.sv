@@ -37,6 +37,10 @@ package cache_model_pkg;
     request_message_t  snoop_buffer  [$];
     longint unsigned   snoop_arrival [$];
 
+    // COMP_ACKs held back by comp_ack_delay; their txns stay in use
+    longint unsigned   ack_due [$];
+    int                ack_txn [$];
+
     // Credits held for the tile's ports and granted to the tile
     int              request_credits;
     int              write_credits;
@@ -134,6 +138,7 @@ package cache_model_pkg;
       for (int txn = 0; txn < READ_TXNS; txn++) begin
         if (read_open[txn] && read_line[txn] == line) return 1'b1;
       end
+      if (!wait_writeback[stop]) return 1'b0;
       key = codec::line_key(line, stop);
       if (writeback_pending.exists(key)) begin
         if (writeback_pending[key] > 0) return 1'b1;
@@ -143,9 +148,10 @@ package cache_model_pkg;
 
     function int free_read_txn();
       int txn;
+      if (open_reads() >= OPEN_READS) return -1;
       for (int step = 0; step < READ_TXNS; step++) begin
         txn = (next_read_txn + step) % READ_TXNS;
-        if (!read_open[txn]) return txn;
+        if (!read_open[txn] && !(txn inside {ack_txn})) return txn;
       end
       return -1;
     endfunction
@@ -169,7 +175,8 @@ package cache_model_pkg;
 
     function bit busy();
       return open_reads() > 0 || request_queue.size() > 0 || response_queue.size() > 0 ||
-             beat_queue.size() > 0 || snoop_buffer.size() > 0 || command_queue[stop].size() > 0;
+             beat_queue.size() > 0 || snoop_buffer.size() > 0 || command_queue[stop].size() > 0 ||
+             ack_due.size() > 0;
     endfunction
 
     // ========================================================================
@@ -440,7 +447,13 @@ package cache_model_pkg;
       codec::set_holder(line, stop, new_state);
       if (read_store[txn]) store_line(line);
       read_open[txn] = 1'b0;
-      response_queue.push_back('{code: RESPONSE_COMP_ACK, reserved: 7'd0, tag: 5'(txn)});
+      if (comp_ack_delay[stop] == 0) begin
+        response_queue.push_back('{code: RESPONSE_COMP_ACK, reserved: 7'd0, tag: 5'(txn)});
+      end
+      else begin
+        ack_due.push_back(cycle + longint'(comp_ack_delay[stop]));
+        ack_txn.push_back(txn);
+      end
     endfunction
 
     function void take_read_beat(input beat_header_t header, input logic [287:0] payload);
@@ -519,6 +532,8 @@ package cache_model_pkg;
       beat_queue.delete();
       snoop_buffer.delete();
       snoop_arrival.delete();
+      ack_due.delete();
+      ack_txn.delete();
       request_credits = 0;
       write_credits = 0;
       response_credits = 0;
@@ -618,6 +633,10 @@ package cache_model_pkg;
       if (rdat_valid_in === 1'b1) take_read_beat(beat_header_t'(rdat_header_in), rdat_data_in);
 
       answer_snoop();
+      while (ack_due.size() > 0 && cycle >= ack_due[0]) begin
+        response_queue.push_back('{code: RESPONSE_COMP_ACK, reserved: 7'd0, tag: 5'(ack_txn.pop_front())});
+        void'(ack_due.pop_front());
+      end
       generate_operation();
 
       // request port

@@ -40,6 +40,8 @@ module home_agent
 
   // Port registers
   logic            link_seen_q;
+  logic            req_valid_q;
+  logic [95:0]     req_data_q;
   logic            rsp_valid_q;
   logic [15:0]     rsp_data_q;
   logic            wdat_valid_q;
@@ -53,6 +55,8 @@ module home_agent
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     model = new(seed);
     link_seen_q = 1'b0;
+    req_valid_q = 1'b0;
+    req_data_q = '0;
     rsp_valid_q = 1'b0;
     rsp_data_q = '0;
     wdat_valid_q = 1'b0;
@@ -66,11 +70,10 @@ module home_agent
   // Port drive
   // ==========================================================================
 
-  assign req_valid = 1'b0;
-  assign req_data  = '0;
-
   always_comb begin
     if (link_up === 1'b1) begin
+      req_valid   = req_valid_q;
+      req_data    = req_data_q;
       rsp_valid   = rsp_valid_q;
       rsp_data    = rsp_data_q;
       wdat_valid  = wdat_valid_q;
@@ -80,6 +83,8 @@ module home_agent
       rdat_credit = rdat_credit_q | ~link_seen_q;
     end
     else begin
+      req_valid   = 1'b0;
+      req_data    = '0;
       rsp_valid   = 1'b0;
       rsp_data    = '0;
       wdat_valid  = 1'b0;
@@ -98,6 +103,8 @@ module home_agent
     model.step(cycle, link_up, req_credit, snp_valid, snp_data, rsp_credit, wdat_credit,
                rdat_valid, rdat_header, rdat_data);
     link_seen_q   <= model.link_seen;
+    req_valid_q   <= model.req_valid;
+    req_data_q    <= model.req_data;
     rsp_valid_q   <= model.rsp_valid;
     rsp_data_q    <= model.rsp_data;
     wdat_valid_q  <= model.wdat_valid;

@@ -32,6 +32,17 @@ package home_model_pkg;
     response_message_t response_queue[$];
     beat_t             beat_queue    [$];
 
+    // Reads of the home agent's own, which recall a line from the caches,
+    // and lines recalled by one that the home agent may write back
+    bit              read_open    [OPEN_READS];
+    longint unsigned read_line    [OPEN_READS];
+    bit [1:0]        read_beats   [OPEN_READS];
+    int unsigned     read_version [OPEN_READS];
+    logic [3:0]      read_kind    [OPEN_READS];
+    bit              recalled     [longint unsigned];
+    int              next_writeback_txn;
+    request_message_t request_queue [$];
+
     int              request_credits;
     int              write_credits;
     int              response_credits;
@@ -45,6 +56,8 @@ package home_model_pkg;
     longint unsigned random_state;
 
     // Port values for the next cycle
+    logic            req_valid;
+    logic [95:0]     req_data;
     logic            rsp_valid;
     logic [15:0]     rsp_data;
     logic            wdat_valid;
@@ -59,7 +72,10 @@ package home_model_pkg;
       held_peak = 0;
       reads_served = 0;
       reads_behind_writeback = 0;
+      next_writeback_txn = 0;
       forget_everything();
+      req_valid = 1'b0;
+      req_data = '0;
       rsp_valid = 1'b0;
       rsp_data = '0;
       wdat_valid = 1'b0;
@@ -197,6 +213,7 @@ package home_model_pkg;
         release_held(message.tag);
         snoop_buffer.push_back(message);
         snoop_arrival.push_back(cycle);
+        if (recalled.exists(longint'(message.address[47:6]))) recalled.delete(longint'(message.address[47:6]));
       end
     endfunction
 
@@ -220,6 +237,151 @@ package home_model_pkg;
     endfunction
 
     // ========================================================================
+    // Requests of the home agent's own
+    // ========================================================================
+
+    function bit own_reads_open();
+      for (int txn = 0; txn < OPEN_READS; txn++) begin
+        if (read_open[txn]) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit line_open(input longint unsigned line);
+      longint unsigned key;
+      for (int txn = 0; txn < OPEN_READS; txn++) begin
+        if (read_open[txn] && read_line[txn] == line) return 1'b1;
+      end
+      key = codec::line_key(line, STOP);
+      if (writeback_pending.exists(key)) begin
+        if (writeback_pending[key] > 0) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // A read recalls the line: an owner forwards it and gives it up, and the
+    // home agent keeps the data in memory. Otherwise the home agent serves
+    // the read itself, with beats that travel once around the ring.
+    function bit try_read(input longint unsigned line);
+      request_message_t request;
+      if (line_open(line)) return 1'b0;
+      for (int txn = 0; txn < OPEN_READS; txn++) begin
+        if (!read_open[txn]) begin
+          read_open[txn]  = 1'b1;
+          read_line[txn]  = line;
+          read_beats[txn] = 2'b00;
+          request         = '0;
+          request.opcode  = OPCODE_RD_SHARED;
+          request.txn     = 4'(txn);
+          request.address = {line[41:0], 6'(next_random())};
+          request_queue.push_back(request);
+          trace(line, $sformatf("home reads the line with txn %0d", txn));
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Only a line that a read of its own recalled is written back, with the
+    // data that memory now holds.
+    function bit try_writeback(input longint unsigned line);
+      request_message_t request;
+      beat_t            beat;
+      int               txn;
+      longint unsigned  key;
+      if (!recalled.exists(line)) return 1'b1;
+      if (line_open(line)) return 1'b0;
+      txn = -1;
+      for (int step = 0; step < WRITEBACK_TXNS && txn < 0; step++) begin
+        if (!writeback_txn_busy[STOP][(next_writeback_txn + step) % WRITEBACK_TXNS]) begin
+          txn = (next_writeback_txn + step) % WRITEBACK_TXNS;
+        end
+      end
+      if (txn < 0) return 1'b0;
+      next_writeback_txn = (txn + 1) % WRITEBACK_TXNS;
+      writeback_txn_busy[STOP][txn] = 1'b1;
+      key = codec::line_key(line, STOP);
+      writeback_pending[key] = writeback_pending.exists(key) ? writeback_pending[key] + 1 : 1;
+      recalled.delete(line);
+      request         = '0;
+      request.opcode  = OPCODE_WB;
+      request.txn     = 4'(txn);
+      request.address = {line[41:0], 6'(next_random())};
+      request_queue.push_back(request);
+      for (int index = 0; index < 2; index++) begin
+        beat             = '0;
+        beat.header.dest = 3'(STOP);
+        beat.header.txn  = 4'(txn);
+        beat.header.beat = 2'(index);
+        beat.header.kind = KIND_WRITEBACK;
+        beat.payload     = codec::line_payload(line, codec::memory_of(line), index);
+        beat_queue.push_back(beat);
+      end
+      trace(line, $sformatf("home writes back version %0d with txn %0d", codec::memory_of(line), txn));
+      return 1'b1;
+    endfunction
+
+    function void run_command();
+      agent_command_t command;
+      bit             done;
+      if (command_queue[STOP].size() == 0) return;
+      command = command_queue[STOP][0];
+      case (command.kind)
+        COMMAND_READ_SHARED: done = try_read(longint'(command.line));
+        COMMAND_EVICT:       done = try_writeback(longint'(command.line));
+        default: begin
+          report_error($sformatf("home: command %s is not one that the home agent makes", command.kind.name()));
+          done = 1'b1;
+        end
+      endcase
+      if (done) void'(command_queue[STOP].pop_front());
+    endfunction
+
+    function void take_own_read_beat(input beat_header_t header, input logic [287:0] payload);
+      int              txn;
+      int              index;
+      longint unsigned line;
+      txn = int'(header.txn);
+      if (txn >= OPEN_READS || !read_open[txn]) begin
+        report_error($sformatf("home: read data for txn %0d, which is not open", txn));
+        return;
+      end
+      index = int'(header.beat);
+      line = read_line[txn];
+      if (index > 1 || read_beats[txn][index]) begin
+        report_error($sformatf("home: beat %0d of read txn %0d delivered twice or out of range", index, txn));
+        return;
+      end
+      if (payload != codec::line_payload(line, codec::payload_version(payload), index)) begin
+        report_error($sformatf("home: read txn %0d of line %h got beat %0d of line %h", txn, line, index, codec::payload_line(payload)));
+        return;
+      end
+      if (read_beats[txn] != 2'b00 && (read_version[txn] != codec::payload_version(payload) || read_kind[txn] != header.kind)) begin
+        report_error($sformatf("home: the two beats of read txn %0d differ in version or kind", txn));
+      end
+      read_beats[txn][index] = 1'b1;
+      read_version[txn] = codec::payload_version(payload);
+      read_kind[txn] = header.kind;
+      if (read_beats[txn] != 2'b11) return;
+
+      if (read_version[txn] != codec::truth_of(line)) begin
+        report_error($sformatf("home: read txn %0d of line %h returned version %0d, the last store made version %0d",
+                               txn, line, read_version[txn], codec::truth_of(line)));
+      end
+      for (int other = 0; other < STOPS; other++) begin
+        if (codec::holder_of(line, other) == STATE_MODIFIED) begin
+          report_error($sformatf("home: read of line %h complete while stop %0d still holds it modified", line, other));
+        end
+      end
+      if (read_kind[txn] == KIND_FORWARD) begin
+        memory_version[line] = read_version[txn];
+        recalled[line] = 1'b1;
+      end
+      read_open[txn] = 1'b0;
+      response_queue.push_back('{code: RESPONSE_COMP_ACK, reserved: 7'd0, tag: 5'(txn)});
+    endfunction
+
+    // ========================================================================
     // Read-data port
     // ========================================================================
 
@@ -239,9 +401,12 @@ package home_model_pkg;
         report_error($sformatf("home: beat from stop %0d txn %0d fails its check field", header.source, header.txn));
         return;
       end
+      if (header.kind == KIND_READ || header.kind == KIND_FORWARD) begin
+        take_own_read_beat(header, payload);
+        return;
+      end
       if (header.kind != KIND_WRITEBACK) begin
-        report_error($sformatf("home: beat of kind %0d from stop %0d txn %0d; the home agent never reads",
-                               header.kind, header.source, header.txn));
+        report_error($sformatf("home: beat of kind %0d from stop %0d txn %0d", header.kind, header.source, header.txn));
         return;
       end
       if (header.txn == FILL_TXN) return;
@@ -271,6 +436,11 @@ package home_model_pkg;
       held_tags.delete();
       response_queue.delete();
       beat_queue.delete();
+      request_queue.delete();
+      recalled.delete();
+      for (int txn = 0; txn < OPEN_READS; txn++) begin
+        read_open[txn] = 1'b0;
+      end
       request_credits = 0;
       write_credits = 0;
       response_credits = 0;
@@ -315,6 +485,7 @@ package home_model_pkg;
         end
         if (link_seen) forget_everything();
         link_seen = 1'b0;
+        req_valid = 1'b0;
         rsp_valid = 1'b0;
         wdat_valid = 1'b0;
         snp_credit = 1'b0;
@@ -354,6 +525,15 @@ package home_model_pkg;
 
       answer_snoop();
       serve_reads();
+      run_command();
+
+      // request port
+      req_valid = 1'b0;
+      if (request_credits > 0 && request_queue.size() > 0) begin
+        req_data = request_queue.pop_front();
+        request_credits--;
+        req_valid = 1'b1;
+      end
 
       // response port
       rsp_valid = 1'b0;
@@ -395,7 +575,8 @@ package home_model_pkg;
       end
 
       agent_busy[STOP] = service_line.size() > 0 || response_queue.size() > 0 || beat_queue.size() > 0 ||
-                         snoop_buffer.size() > 0;
+                         snoop_buffer.size() > 0 || request_queue.size() > 0 || command_queue[STOP].size() > 0 ||
+                         own_reads_open();
       agent_request_credits[STOP] = request_credits;
       agent_write_credits[STOP] = write_credits;
       agent_response_credits[STOP] = response_credits;

@@ -62,6 +62,7 @@ package reference_model_pkg;
     longint unsigned probe_sent    [STOPS][$];
     longint unsigned probe_request [STOPS][$];
     longint unsigned probe_latency [STOPS][$];
+    longint unsigned probe_snoop   [$];
     int              home_crs;
 
     // Latency, as the monitors define it
@@ -76,6 +77,7 @@ package reference_model_pkg;
     int              reads_completed;
     int              writebacks_completed;
     int              reads_behind_writeback;
+    int              reads_after_writeback;
     int              snoop_copies;
     bit              flushed;
 
@@ -89,6 +91,7 @@ package reference_model_pkg;
       reads_completed = 0;
       writebacks_completed = 0;
       reads_behind_writeback = 0;
+      reads_after_writeback = 0;
       snoop_copies = 0;
       flushed = 1'b0;
       insert_probe = 1'b0;
@@ -148,9 +151,10 @@ package reference_model_pkg;
     // The guarantee that an owned slot reaches its owner usable lapses for
     // the revolution after a table switch, and the owner then waits at most
     // one revolution more. A gap that overlaps the lapse window may
-    // therefore exceed the table's own bound by F_DAT cycles, and no other
-    // gap may exceed it at all.
-    function void judge_gaps(input longint unsigned lapse_start, input longint unsigned lapse_end);
+    // therefore exceed the table's own bound by the allowance, F_DAT cycles,
+    // and no other gap may exceed it at all.
+    function void judge_gaps(input longint unsigned lapse_start, input longint unsigned lapse_end,
+                             input int allowance);
       int              stop;
       longint unsigned gap;
       longint unsigned limit;
@@ -167,7 +171,7 @@ package reference_model_pkg;
         stop = gap_stop[index];
         gap = gap_end[index] - gap_start[index];
         in_lapse = gap_end[index] >= lapse_start && gap_start[index] <= lapse_end;
-        limit = longint'(gap_limit[stop]) + (in_lapse ? longint'(F_DAT) : 0);
+        limit = longint'(gap_limit[stop]) + (in_lapse ? longint'(allowance) : 0);
         if (in_lapse && gap > lapse_gap_peak[stop]) lapse_gap_peak[stop] = gap;
         if (!in_lapse && gap > gap_peak[stop]) gap_peak[stop] = gap;
         if (gap > limit) begin
@@ -188,6 +192,7 @@ package reference_model_pkg;
         probe_request[stop].delete();
         probe_latency[stop].delete();
       end
+      probe_snoop.delete();
     endfunction
 
     // Cycles from a frame to the next frame that a request of the stop may
@@ -242,6 +247,60 @@ package reference_model_pkg;
           $display("insertion: stop %0d, %0d isolated requests fit snoop-ring table %0d at frame phase %0d with %0d cycles of pipeline",
                    stop, count, rotation, fitted, offset);
         end
+      end
+    endfunction
+
+    // Cycles from a frame to the next frame that the OP owns
+    static function int op_wait(input int rotation, input int frame);
+      for (int ahead = 0; ahead < F_SNP; ahead++) begin
+        if (reservation_table::snoop_owner(rotation, (frame + ahead) % F_SNP) == 8) return ahead;
+      end
+      return F_SNP;
+    endfunction
+
+    // Reads of stop 7 may use any empty slot, so each leaves at once and its
+    // request credit dates the frame of its REQ. The OP ejects the REQ and
+    // issues the SNP a fixed pipeline later into the next slot that it owns,
+    // and the SNP reaches stop 0 a fixed time after. For some phase every
+    // delay from the credit to the SNP at stop 0 is therefore one constant
+    // plus the wait for an OP slot, and a slot that the OP passes or takes
+    // against its table fits no phase.
+    function void judge_op_probe(input int rotation, input int least_samples);
+      int              count;
+      int              fitted;
+      longint unsigned offset;
+      longint unsigned inserted;
+      bit              fits;
+      count = probe_snoop.size();
+      if (probe_latency[HOME_STOP].size() < count) count = probe_latency[HOME_STOP].size();
+      if (count < least_samples) begin
+        report_error($sformatf("OP issue: %0d isolated reads of stop 7 were dated at both ends, the test needs %0d", count, least_samples));
+        return;
+      end
+      fitted = -1;
+      for (int phase = 0; phase < F_SNP && fitted < 0; phase++) begin
+        fits = 1'b1;
+        for (int index = 0; index < count && fits; index++) begin
+          longint unsigned delay;
+          inserted = probe_request[HOME_STOP][index] + probe_latency[HOME_STOP][index];
+          delay = probe_snoop[index] - inserted - longint'(op_wait(rotation, int'((inserted + phase) % F_SNP)));
+          if (index == 0) offset = delay;
+          else if (delay != offset) fits = 1'b0;
+        end
+        if (fits) fitted = phase;
+      end
+      if (fitted < 0) begin
+        report_error($sformatf("OP issue: the SNPs of %0d isolated reads of stop 7 fit no frame phase of snoop-ring table %0d",
+                               count, rotation));
+        for (int index = 0; index < count; index++) begin
+          inserted = probe_request[HOME_STOP][index] + probe_latency[HOME_STOP][index];
+          $display("  REQ dated at cycle %0d (%0d mod %0d), SNP at stop 0 %0d cycles later",
+                   inserted, inserted % F_SNP, F_SNP, probe_snoop[index] - inserted);
+        end
+      end
+      else begin
+        $display("OP issue: %0d isolated reads of stop 7 fit snoop-ring table %0d at frame phase %0d with %0d cycles of pipeline",
+                 count, rotation, fitted, offset);
       end
     endfunction
 
@@ -412,6 +471,14 @@ package reference_model_pkg;
         record.acknowledged = 1'b0;
         record.home_order = 0;
         record.writebacks_before = writeback_crs.exists(record.line) ? writeback_crs[record.line] : 0;
+
+        // writebacks of the line that the stop sent before this read
+        for (int index = 0; index < open_writebacks[stop].size(); index++) begin
+          if (open_writebacks[stop][index].request.address[47:6] == message.address[47:6]) begin
+            record.own_writebacks.push_back(open_writebacks[stop][index]);
+          end
+        end
+        if (record.own_writebacks.size() != 0) reads_after_writeback++;
         for (int other = 0; other < STOPS; other++) begin
           record.copies[other] = 0;
           record.answers[other] = 0;
@@ -431,6 +498,7 @@ package reference_model_pkg;
       bit              shared;
       bit              forwarded;
       int              issues_allowed;
+      int              previous;
       longint unsigned line;
       requester = int'(message.source);
       line = longint'(message.address[47:6]);
@@ -445,6 +513,7 @@ package reference_model_pkg;
             if (message.result != 4'b1000) begin
               report_error($sformatf("CR of a writeback has result %b, expected 1000 (%s)", message.result, codec::request_text(message)));
             end
+            writeback.combined = 1'b1;
             open_writebacks[requester].delete(index);
             writebacks_completed++;
             last_cr_writeback[line] = 1'b1;
@@ -465,6 +534,29 @@ package reference_model_pkg;
                                codec::request_text(message)));
         return;
       end
+      // A read sent while its stop's writeback of the line is open leaves
+      // the stop after that writeback, so the OP orders it behind it.
+      foreach (record.own_writebacks[index]) begin
+        if (!record.own_writebacks[index].combined) begin
+          report_error($sformatf("CR of a read of stop %0d reaches stop 7 ahead of the CR of the stop's own earlier writeback of the line (%s)",
+                                 requester, codec::request_text(message)));
+        end
+      end
+
+      // In each pass of the snoop the stops that take a copy are either all
+      // of them or those ahead of the first stop that marks it for retry, so
+      // the copies never grow along the ring.
+      previous = -1;
+      for (int stop = 0; stop < STOPS; stop++) begin
+        if (stop != requester) begin
+          if (previous >= 0 && record.copies[stop] > record.copies[previous]) begin
+            report_error($sformatf("stop %0d received %0d copies of the SNP of one read, stop %0d before it only %0d, so a copy passed a retry mark (%s)",
+                                   stop, record.copies[stop], previous, record.copies[previous], codec::request_text(message)));
+          end
+          previous = stop;
+        end
+      end
+
       shared = 1'b0;
       forwarded = 1'b0;
       for (int stop = 0; stop < STOPS; stop++) begin
@@ -537,6 +629,7 @@ package reference_model_pkg;
       end
       snoop_copies++;
       if (window_open) window_copies[stop]++;
+      if (insert_probe && stop == 0 && int'(message.source) == HOME_STOP) probe_snoop.push_back(cycle);
       if (message.result != 4'd0) begin
         report_error($sformatf("SNP at stop %0d with result %b (%s)", stop, message.result, codec::request_text(message)));
       end

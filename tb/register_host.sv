@@ -143,8 +143,11 @@ module register_host
   // nothing is returned.
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit error, output bit lost);
-    int waited;
-    int acceptances_before;
+    int          waited;
+    int          acceptances_before;
+    bit          stall;
+    logic [31:0] held_data;
+    logic        held_error;
     read_data = '0;
     error = 1'b0;
     lost = 1'b0;
@@ -183,12 +186,37 @@ module register_host
       report_error($sformatf("register port: request to %h accepted %0d times", address, acceptances - acceptances_before));
     end
 
-    // response
+    // response, with reg_rsp_ready held low for two cycles on every third
+    // access, while the response must wait unchanged
+    stall = accesses % 3 == 0;
+    if (stall) reg_rsp_ready = 1'b0;
     waited = 0;
     forever begin
       if (rst_reg_n !== 1'b1) begin
+        reg_rsp_ready = 1'b1;
         lost = 1'b1;
         return;
+      end
+      if (reg_rsp_valid === 1'b1 && stall) begin
+        held_data = reg_rsp_rdata;
+        held_error = reg_rsp_error;
+        repeat (2) begin
+          @(negedge clk_reg);
+          #(SAMPLE_DELAY);
+          if (rst_reg_n !== 1'b1) begin
+            reg_rsp_ready = 1'b1;
+            lost = 1'b1;
+            return;
+          end
+          if (reg_rsp_valid !== 1'b1 || reg_rsp_rdata !== held_data || reg_rsp_error !== held_error) begin
+            report_error($sformatf("register port: the response to %h changed while reg_rsp_ready was low", address));
+          end
+        end
+        @(negedge clk_reg);
+        reg_rsp_ready = 1'b1;
+        stall = 1'b0;
+        #(SAMPLE_DELAY);
+        continue;
       end
       if (reg_rsp_valid === 1'b1) begin
         answered_ring_cycle = ring_cycle;

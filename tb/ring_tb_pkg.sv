@@ -50,11 +50,12 @@ package ring_tb_pkg;
   localparam int RESULT_BEHIND_WB = 2;
   localparam int RESULT_CR        = 3;
 
-  // Transaction identifiers: reads use 0 to 7 and writebacks 0 to 14, since
-  // writeback data goes to the home agent only. Filler beats carry kind 1
-  // with identifier 15, which no writeback uses, so the home agent can tell
-  // them from writeback data.
-  localparam int READ_TXNS       = 8;
+  // Transaction identifiers: reads take 0 to 15 in turn, at most eight open
+  // at a time, and writebacks 0 to 14, since writeback data goes to the home
+  // agent only. Filler beats carry kind 1 with identifier 15, which no
+  // writeback uses, so the home agent can tell them from writeback data.
+  localparam int READ_TXNS       = 16;
+  localparam int OPEN_READS      = 8;
   localparam int WRITEBACK_TXNS  = 15;
   localparam logic [3:0] FILL_TXN = 4'd15;
 
@@ -132,6 +133,8 @@ package ring_tb_pkg;
   int snoop_credits        [STOPS];
   int read_credits         [STOPS];
   int read_credit_interval [STOPS];
+  bit wait_writeback       [STOPS];
+  int comp_ack_delay       [STOPS];
   int line_base;
   int line_count;
   bit junk_while_link_down;
@@ -150,9 +153,10 @@ package ring_tb_pkg;
   int unsigned memory_version [longint unsigned];
   logic [1:0]  holder_state   [longint unsigned];
 
-  // The port has no writeback completion. An agent therefore neither reads a
-  // line nor reuses a writeback identifier until the home agent has applied
-  // that writeback, which the home agent records here.
+  // The port has no writeback completion. An agent therefore reuses no
+  // writeback identifier until the home agent has applied that writeback,
+  // which the home agent records here. While wait_writeback is set for its
+  // stop, it does not read the line until then either.
   int writeback_pending [longint unsigned];
   bit writeback_txn_busy [STOPS][16];
 
@@ -194,6 +198,8 @@ package ring_tb_pkg;
   // Scoreboard records
   // ==========================================================================
 
+  typedef class writeback_record;
+
   class read_record;
     request_message_t request;
     int               stop;
@@ -209,6 +215,7 @@ package ring_tb_pkg;
     bit               acknowledged;
     longint unsigned  home_order;
     int               writebacks_before;
+    writeback_record  own_writebacks [$];
   endclass
 
   class writeback_record;
@@ -610,6 +617,15 @@ package ring_tb_pkg;
         add_read(monitor_address(stop, MON_LIMIT), 32'd200, 32'h0000_FFFF, "MON_LIMIT at reset");
       end
 
+      // every bit of each monitor limit both ways, through its spine pipeline
+      for (int stop = 0; stop < STOPS; stop++) begin
+        add_write(monitor_address(stop, MON_LIMIT), 32'h0000_FFFF, $sformatf("MON_LIMIT of stop %0d", stop));
+        add_read(monitor_address(stop, MON_LIMIT), 32'h0000_FFFF, 32'hFFFF_FFFF, $sformatf("MON_LIMIT of stop %0d, all ones", stop));
+        add_write(monitor_address(stop, MON_LIMIT), 32'h0000_0000, $sformatf("MON_LIMIT of stop %0d", stop));
+        add_read(monitor_address(stop, MON_LIMIT), 32'h0000_0000, 32'hFFFF_FFFF, $sformatf("MON_LIMIT of stop %0d, all zeros", stop));
+        add_write(monitor_address(stop, MON_LIMIT), 32'd200, $sformatf("MON_LIMIT of stop %0d", stop));
+      end
+
       // undefined offsets read zero, offsets above 0x0FF of a tile too
       add_read(node_address(2, 16'h00C), 32'd0, 32'hFFFF_FFFF, "tile offset 00C");
       add_read(node_address(2, 16'h100), 32'd0, 32'hFFFF_FFFF, "tile offset 100");
@@ -624,6 +640,10 @@ package ring_tb_pkg;
       add_write(node_address(NODE_TOP, TOP_ID), 32'd0, "top ID");
       add_read(node_address(NODE_TOP, TOP_ID), 32'h5249_4E47, 32'hFFFF_FFFF, "top ID after a write");
 
+      // shadow tables hold the reset table until written
+      add_read(node_address(7, TILE_SNP_SHADOW + 16'h8), reservation_table::snoop_word(0, 2), 32'hFFFF_FFFF,
+               "SNP_SHADOW2 of stop 7 at reset");
+
       // shadow tables are read-write, a broadcast reaches every tile
       add_write(node_address(5, TILE_DAT_SHADOW + 16'h4), 32'h1234_5670, "DAT_SHADOW1 of stop 5");
       add_read(node_address(5, TILE_DAT_SHADOW + 16'h4), 32'h1234_5670, DATA_WORD_MASK, "DAT_SHADOW1 of stop 5");
@@ -631,6 +651,12 @@ package ring_tb_pkg;
       add_read(node_address(5, TILE_SNP_SHADOW + 16'hC), 32'h0000_000A, 32'h0000_000F, "SNP_SHADOW3 of stop 5");
       add_write(node_address(NODE_TOP, TOP_SNP_SHADOW + 16'h8), 32'h8765_4321, "OP SNP_SHADOW2");
       add_read(node_address(NODE_TOP, TOP_SNP_SHADOW + 16'h8), 32'h8765_4321, 32'hFFFF_FFFF, "OP SNP_SHADOW2");
+      for (int word = 0; word < 4; word++) begin
+        if (word != 2) begin
+          add_read(node_address(NODE_TOP, TOP_SNP_SHADOW + 16'(4*word)), reservation_table::snoop_word(0, word),
+                   reservation_table::snoop_mask(word), $sformatf("OP SNP_SHADOW%0d after a write of word 2", word));
+        end
+      end
       add_write(node_address(NODE_BROADCAST, TILE_DAT_SHADOW + 16'h8), 32'h0123_4567, "DAT_SHADOW2 broadcast");
       add_read(node_address(0, TILE_DAT_SHADOW + 16'h8), 32'h0123_4567, DATA_WORD_MASK, "DAT_SHADOW2 of stop 0 after broadcast");
       add_read(node_address(7, TILE_DAT_SHADOW + 16'h8), 32'h0123_4567, DATA_WORD_MASK, "DAT_SHADOW2 of stop 7 after broadcast");

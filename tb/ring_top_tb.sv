@@ -327,6 +327,8 @@ module ring_top_tb;
       snoop_credits[stop] = 4;
       read_credits[stop] = 8;
       read_credit_interval[stop] = 1;
+      wait_writeback[stop] = 1'b1;
+      comp_ack_delay[stop] = 0;
     end
     line_base = 0;
     line_count = 16;
@@ -460,6 +462,16 @@ module ring_top_tb;
     u_scoreboard.model.clear_latency(stop);
   endfunction
 
+  // With every queue empty each tile reports its link and nothing else, and
+  // the OP holds no entry.
+  function automatic void plan_idle_checks();
+    for (int stop = 0; stop < STOPS; stop++) begin
+      register_plan::add_read(node_address(stop, TILE_STATUS), 32'h0000_0001, 32'h0000_FFFF,
+                              $sformatf("STATUS of stop %0d when idle", stop));
+    end
+    register_plan::add_read(node_address(NODE_TOP, TOP_OP_STATUS), 32'd0, 32'h0000_1F1F, "OP_STATUS when idle");
+  endfunction
+
   // With every queue empty the agent holds the full credit of each port.
   function automatic void check_credits();
     for (int stop = 0; stop < STOPS; stop++) begin
@@ -525,6 +537,7 @@ module ring_top_tb;
 
   task automatic test_ring_reset();
     int              waited;
+    longint unsigned fall_cycles;
     longint unsigned asserted;
     logic [31:0]     data;
     bit              error;
@@ -549,10 +562,14 @@ module ring_top_tb;
     asserted = cycle;
     wait_link(1'b0, 64, "ring reset entry", waited);
     $display("ring reset: agent_link_up fell %0d cycles after rst_ring_n", cycle - asserted);
+    fall_cycles = cycle - asserted;
 
     // register accesses to ring-domain registers fail and change nothing
-    register_plan::add_error(1'b0, node_address(3, TILE_STATUS), "STATUS of stop 3 in ring reset");
+    for (int stop = 0; stop < STOPS; stop++) begin
+      register_plan::add_error(1'b0, node_address(stop, TILE_STATUS), $sformatf("STATUS of stop %0d in ring reset", stop));
+    end
     register_plan::add_error(1'b1, monitor_address(2, MON_LIMIT), "MON_LIMIT of stop 2 in ring reset");
+    register_plan::add_error(1'b1, node_address(2, TILE_DAT_SHADOW), "DAT_SHADOW0 of stop 2 in ring reset");
     register_plan::add_error(1'b0, node_address(NODE_TOP, TOP_OP_STATUS), "OP_STATUS in ring reset");
     run_steps();
 
@@ -592,7 +609,60 @@ module ring_top_tb;
     register_plan::check_active_tables(0, 1'b1);
     u_scoreboard.model.plan_monitor_checks();
     run_steps();
+
+    short_ring_reset(6.3, 4.8);
+    short_ring_reset(6.9, 4.8);
+    short_ring_reset(2.0, 40.0);
+
+    // In test mode the port drives the ring reset past the synchronizer,
+    // so the link falls sooner than through it.
+    test_mode = 1'b1;
+    wait_cycles(4);
+    #0.29;
+    rst_ring_n = 1'b0;
+    asserted = cycle;
+    wait_link(1'b0, 64, "ring reset in test mode", waited);
+    $display("ring reset in test mode: agent_link_up fell %0d cycles after rst_ring_n", cycle - asserted);
+    if (cycle - asserted >= fall_cycles) begin
+      report_error($sformatf("ring reset in test mode: agent_link_up fell %0d cycles after rst_ring_n, no sooner than through the synchronizer",
+                             cycle - asserted));
+    end
+    wait_cycles(8);
+    #0.29;
+    rst_ring_n = 1'b1;
+    wait_link(1'b1, 64, "ring reset release in test mode", waited);
+    test_mode = 1'b0;
+    register_plan::add_read(node_address(3, TILE_STATUS), 32'h0000_0001, 32'h0000_FFFF, "STATUS of stop 3 after a ring reset in test mode");
+    run_steps();
+    settle("after short ring resets");
     check_credits();
+  endtask
+
+  // A ring reset during a write to a top register, which must end with an
+  // error and change nothing. A reset of five cycles that starts a few ns
+  // after the master takes the access ends before the next clk_reg edge can
+  // see the ring domain down, so the master keeps its request raised across
+  // it, and the top registers must refuse the request they find raised. A
+  // longer one is seen by the master, which ends the access itself.
+  task automatic short_ring_reset(input real delay_ns, input real length_ns);
+    register_step step;
+    int           accesses;
+    int           waited;
+    accesses = u_register_host.accesses;
+    step = register_plan::make_step(STEP_WRITE_ERROR, monitor_address(4, MON_LIMIT), 32'd77, 32'd0, 32'd0,
+                                    $sformatf("MON_LIMIT of stop 4 across a ring reset of %.1f ns, %.1f ns after it was taken",
+                                              length_ns, delay_ns));
+    register_queue.push_back(step);
+    while (u_register_host.accesses == accesses) @(posedge clk_reg);
+    #(delay_ns);
+    rst_ring_n = 1'b0;
+    #(length_ns);
+    rst_ring_n = 1'b1;
+    while (!step.done) @(posedge clk_reg);
+    step.judge();
+    wait_link(1'b1, 64, "short ring reset", waited);
+    register_plan::add_read(monitor_address(4, MON_LIMIT), 32'd200, 32'h0000_FFFF, "MON_LIMIT of stop 4 after a refused write");
+    run_steps();
   endtask
 
   // ==========================================================================
@@ -731,7 +801,7 @@ module ring_top_tb;
   // the lapse revolution itself. The answer follows the write in the ring
   // domain by the synchronizers of the return path, which covers the OP's
   // own pipeline.
-  task automatic judge_switch(input register_step switch_step);
+  task automatic judge_switch(input register_step switch_step, input int allowance);
     longint unsigned lapse_end;
     if (switch_step.lost || switch_step.error || switch_step.answered_cycle == 0) begin
       report_error("table switch: the TABLE_SWITCH write was not answered, so the lapse cannot be dated");
@@ -739,26 +809,27 @@ module ring_top_tb;
       return;
     end
     lapse_end = switch_step.answered_cycle + 3 * F_DAT;
-    u_scoreboard.model.judge_gaps(switch_step.taken_cycle, lapse_end);
+    u_scoreboard.model.judge_gaps(switch_step.taken_cycle, lapse_end, allowance);
     for (int stop = 0; stop < STOPS; stop++) begin
       $display("table switch: stop %0d waited at most %0d cycles between write-data transfers (limit %0d), %0d in the lapse (limit %0d)",
                stop, u_scoreboard.model.gap_peak[stop], u_scoreboard.model.gap_limit[stop],
-               u_scoreboard.model.lapse_gap_peak[stop], u_scoreboard.model.gap_limit[stop] + F_DAT);
+               u_scoreboard.model.lapse_gap_peak[stop], u_scoreboard.model.gap_limit[stop] + allowance);
     end
   endtask
+
+  function automatic void set_gap_limits(input int rotation_before, input int rotation_after);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      u_scoreboard.model.gap_limit[stop] = reservation_table::owned_gap(stop, rotation_before, rotation_after) + 2;
+    end
+  endfunction
 
   task automatic test_table_switch();
     register_step switch_step;
     watchdog_cycles = 100000;
     power_up();
-    for (int stop = 0; stop < STOPS; stop++) begin
-      int gap;
-      gap = reservation_table::owned_gap(stop, 0, 3);
-      if (reservation_table::owned_gap(stop, 3, 0) > gap) gap = reservation_table::owned_gap(stop, 3, 0);
-      u_scoreboard.model.gap_limit[stop] = gap + 2;
-    end
 
     // to the rotated table under saturation
+    set_gap_limits(0, 3);
     register_plan::write_shadow_tables(3);
     run_steps();
     fill_all(FILL_UNIFORM);
@@ -768,21 +839,40 @@ module ring_top_tb;
     switch_step = register_plan::switch_to_shadow(1);
     run_steps();
     wait_cycles(300);
-    judge_switch(switch_step);
+    judge_switch(switch_step, F_DAT);
     settle("switch to the rotated table");
     register_plan::check_active_tables(3, 1'b0);
-    register_plan::write_shadow_tables(0);
-    run_steps();
 
-    // and back to the reset table
-    fill_all(FILL_UNIFORM);
-    coherent_traffic(0, 16, 10, 40, 2);
+    // To a table that gives frame 0 to stop 6, while every stop but 7 sends
+    // to stop 7. No beat then crosses the segment where the OP marks frame
+    // 0, so none inserted under the old table can run behind the marked
+    // slot, and every owned slot must reach its owner usable in the lapse
+    // revolution too. The marked slot itself is handled with the new table
+    // at every stop.
+    set_gap_limits(3, 6);
+    register_plan::write_shadow_tables(6);
+    run_steps();
+    for (int stop = 0; stop < HOME_STOP; stop++) fill_mode[stop] = FILL_TO_HOME;
     wait_cycles(300);
     u_scoreboard.model.start_gap_check();
     switch_step = register_plan::switch_to_shadow(2);
     run_steps();
     wait_cycles(300);
-    judge_switch(switch_step);
+    judge_switch(switch_step, 0);
+    settle("switch with no beat across the marked segment");
+    register_plan::write_shadow_tables(0);
+    run_steps();
+
+    // and back to the reset table
+    set_gap_limits(6, 0);
+    fill_all(FILL_UNIFORM);
+    coherent_traffic(0, 16, 10, 40, 2);
+    wait_cycles(300);
+    u_scoreboard.model.start_gap_check();
+    switch_step = register_plan::switch_to_shadow(3);
+    run_steps();
+    wait_cycles(300);
+    judge_switch(switch_step, F_DAT);
     settle("switch to the reset table");
     register_plan::check_active_tables(0, 1'b0);
     u_scoreboard.model.plan_monitor_checks();
@@ -811,6 +901,7 @@ module ring_top_tb;
     home_holds_snoops = 1'b0;
     exactly_one_copy = 1'b0;
     u_scoreboard.model.plan_monitor_checks();
+    plan_idle_checks();
     run_steps();
     check_credits();
   endtask
@@ -851,6 +942,7 @@ module ring_top_tb;
     wait_cycles(3000);
     settle("coherent traffic on 40 lines");
     u_scoreboard.model.plan_monitor_checks();
+    plan_idle_checks();
     run_steps();
     check_credits();
   endtask
@@ -859,10 +951,11 @@ module ring_top_tb;
   // Test: slot reservation of the snoop ring
   // ==========================================================================
 
-  // One read at a time crosses the snoop ring. Each starts a random number of
-  // cycles after the CR of the one before reached stop 7, so it finds the
-  // ring empty at a random frame phase. Every line is new, so every agent
-  // answers INV and nothing is retried.
+  // One read at a time crosses the snoop ring. Each read of stops 0 to 6
+  // starts a random number of cycles after the CR of the one before reached
+  // stop 7, so it finds the ring empty at a random frame phase. The reads of
+  // stop 7 that follow start at every phase in turn. Every line is new, so
+  // every agent answers INV and nothing is retried.
   task automatic isolated_reads(input int rounds, input int first_line);
     int crs;
     int waited;
@@ -887,28 +980,53 @@ module ring_top_tb;
         end
       end
     end
+
+    // Reads of the home agent, one sent at each frame phase, date the OP's
+    // own slots.
+    for (int phase = 0; phase < F_SNP; phase++) begin
+      while (cycle % F_SNP != longint'(phase)) @(posedge clk_ring);
+      crs = u_scoreboard.model.home_crs;
+      command_queue[HOME_STOP].push_back('{kind: COMMAND_READ_SHARED, line: 42'(codec::line_of(line)), value: 32'd0});
+      line++;
+      waited = 0;
+      while (u_scoreboard.model.home_crs == crs) begin
+        @(posedge clk_ring);
+        waited++;
+        if (waited > 2000) begin
+          report_error("isolated read of stop 7: no CR at stop 7 within 2000 cycles");
+          u_scoreboard.model.report_outstanding();
+          finish_run();
+        end
+      end
+    end
   endtask
 
-  // The agent of one stop answers each SNP 300 cycles late and grants two
+  // The agents of three stops answer each SNP 300 cycles late and grant two
   // snoop credits, while the other CPU stops read lines of their own. The OP
   // keeps a credit of stop 7 for the CR of each snoop, so seven snoops at
-  // most are incomplete at a time, and the stop's snoop queue must fill to
-  // seven entries and turn over many times. A snoop-queue credit that the
-  // stop fails to return shows as a queue that no longer fills. Reads only,
-  // so no SNP is retried and each is delivered exactly once.
-  task automatic full_snoop_queue(input int stop, input int first_line);
-    snoop_delay[stop] = 300;
-    snoop_credits[stop] = 2;
+  // most are incomplete at a time, and each slow stop's snoop queue must
+  // fill to seven entries and turn over many times. A snoop-queue credit that a stop fails
+  // to return shows as a queue that no longer fills, and an entry that is
+  // never freed as a count left when idle. Reads only, so no SNP is retried
+  // and each is delivered exactly once.
+  task automatic full_snoop_queues(input int first_line);
+    int slow[3] = '{0, 3, 5};
     exactly_one_copy = 1'b1;
     coherent_traffic(first_line, 64, 50, 0, 0);
-    traffic_enable[stop] = 1'b0;
+    foreach (slow[index]) begin
+      snoop_delay[slow[index]] = 300;
+      snoop_credits[slow[index]] = 2;
+      traffic_enable[slow[index]] = 1'b0;
+    end
     wait_cycles(1500);
-    void'(register_plan::add_step(STEP_POLL, node_address(stop, TILE_STATUS), 32'd0, 32'(SQ_DEPTH - 1) << 12, 32'h0000_F000,
-                                  $sformatf("STATUS of stop %0d with a full snoop queue", stop)));
+    foreach (slow[index]) begin
+      void'(register_plan::add_step(STEP_POLL, node_address(slow[index], TILE_STATUS), 32'd0, 32'(SQ_DEPTH - 1) << 12, 32'h0000_F000,
+                                    $sformatf("STATUS of stop %0d with a full snoop queue", slow[index])));
+    end
     run_steps();
-    snoop_delay[stop] = 0;
-    settle($sformatf("full snoop queue at stop %0d", stop));
-    snoop_credits[stop] = 4;
+    foreach (slow[index]) snoop_delay[slow[index]] = 0;
+    settle("full snoop queues");
+    foreach (slow[index]) snoop_credits[slow[index]] = 4;
     exactly_one_copy = 1'b0;
   endtask
 
@@ -918,9 +1036,12 @@ module ring_top_tb;
 
     isolated_reads(12, 20000);
     u_scoreboard.model.judge_insert_probe(0, 12);
+    u_scoreboard.model.judge_op_probe(0, F_SNP);
     settle("isolated reads");
 
-    full_snoop_queue(3, 30000);
+    full_snoop_queues(30000);
+    plan_idle_checks();
+    run_steps();
     check_credits();
   endtask
 
@@ -929,19 +1050,33 @@ module ring_top_tb;
   // ==========================================================================
 
   // Each listed file holds one scenario, one command per line:
-  //   STOP read LINE, STOP write LINE, STOP evict LINE
+  //   STOP read LINE, STOP write LINE, STOP evict LINE   stop 7 reads to
+  //                            recall a line and writes back one it recalled
   //   STOP snoop_delay CYCLES, STOP snoop_credits COUNT
   //   STOP read_credits COUNT, STOP read_credit_interval CYCLES
+  //   STOP wait_writeback 0|1  0: the agent reads a line while its own
+  //                            writeback of it is still open
+  //   STOP comp_ack_delay CYCLES   COMP_ACK that long after the read's data
   //   wait CYCLES, settle
   //   shadow_tables ROTATION   shadow tables of every node, no switch
   //   switch_tables            TABLE_SWITCH, then SWITCH_COUNT polled
   //   expect behind_writeback COUNT
+  //   expect read_after_writeback COUNT   reads sent while a writeback of
+  //                            their line from their own stop was open
+  //   expect combined COUNT    CRs delivered at stop 7 since the file began
   //   expect bypassed STOP     BYPASS_COUNT of STOP is not zero, and no beat
   //                            circled more than F_DAT extra revolutions
   // Commands between two waits start in the same cycle, and a register
   // command holds the file until its accesses are answered. LINE is a name
   // that the file chooses. Agent settings return to their defaults after
   // each file, and the tables before the next.
+
+  // Line ends are compared by their codes, since not every simulator
+  // reads the escape "\r" in a literal as a carriage return.
+  localparam byte COMMENT_MARK    = 8'h23;
+  localparam byte LINE_FEED       = 8'h0A;
+  localparam byte CARRIAGE_RETURN = 8'h0D;
+
   int case_switches;
   int case_shadow_rotation;
   int case_active_rotation;
@@ -989,6 +1124,8 @@ module ring_top_tb;
     int          stop;
     int          value;
     int          behind_start;
+    int          after_start;
+    int          combined_start;
     int          reads_start;
     bit          understood;
     string       text;
@@ -1016,6 +1153,8 @@ module ring_top_tb;
     if (case_active_rotation != 0) case_switch_tables();
 
     behind_start = u_scoreboard.model.reads_behind_writeback;
+    after_start = u_scoreboard.model.reads_after_writeback;
+    combined_start = u_scoreboard.model.home_crs;
     reads_start = u_scoreboard.model.reads_completed;
     u_scoreboard.model.clear_ring_times();
     line_number = 0;
@@ -1024,7 +1163,7 @@ module ring_top_tb;
       void'($fgets(text, file));
       line_number++;
       for (int index = 0; index < text.len(); index++) begin
-        if (text[index] == "#" || text[index] == "\n" || text[index] == "\r") begin
+        if (text[index] == COMMENT_MARK || text[index] == LINE_FEED || text[index] == CARRIAGE_RETURN) begin
           text = text.substr(0, index - 1);
           break;
         end
@@ -1060,6 +1199,18 @@ module ring_top_tb;
                                  where, u_scoreboard.model.reads_behind_writeback - behind_start, value));
         end
       end
+      else if (word0 == "expect" && word1 == "read_after_writeback" && fields == 3 && case_number(word2, 0, 1000, value)) begin
+        if (u_scoreboard.model.reads_after_writeback - after_start < value) begin
+          report_error($sformatf("%s: %0d reads sent while their stop's writeback of the line was open, expected at least %0d",
+                                 where, u_scoreboard.model.reads_after_writeback - after_start, value));
+        end
+      end
+      else if (word0 == "expect" && word1 == "combined" && fields == 3 && case_number(word2, 0, 1000, value)) begin
+        if (u_scoreboard.model.home_crs - combined_start < value) begin
+          report_error($sformatf("%s: %0d CRs delivered at stop 7, expected at least %0d",
+                                 where, u_scoreboard.model.home_crs - combined_start, value));
+        end
+      end
       else if (word0 == "expect" && word1 == "bypassed" && fields == 3 && case_number(word2, 0, STOPS - 1, value)) begin
         case_expect_bypassed(where, value);
       end
@@ -1076,7 +1227,13 @@ module ring_top_tb;
         else if (word1 == "read_credit_interval" && case_number(word2, 1, 1000, value)) begin
           read_credit_interval[stop] = value;
         end
-        else if (stop != HOME_STOP && (word1 == "read" || word1 == "write" || word1 == "evict")) begin
+        else if (word1 == "wait_writeback" && case_number(word2, 0, 1, value)) begin
+          wait_writeback[stop] = value != 0;
+        end
+        else if (word1 == "comp_ack_delay" && stop != HOME_STOP && case_number(word2, 0, 10000, value)) begin
+          comp_ack_delay[stop] = value;
+        end
+        else if (word1 == "read" || word1 == "evict" || (stop != HOME_STOP && word1 == "write")) begin
           if (!line_names.exists(word2)) line_names[word2] = line_names.size();
           line = codec::line_of(4096 + 64 * number + line_names[word2]);
           command.kind = (word1 == "read") ? COMMAND_READ_SHARED : (word1 == "write") ? COMMAND_READ_UNIQUE : COMMAND_EVICT;
@@ -1100,6 +1257,8 @@ module ring_top_tb;
       snoop_credits[other] = 4;
       read_credits[other] = 8;
       read_credit_interval[other] = 1;
+      wait_writeback[other] = 1'b1;
+      comp_ack_delay[other] = 0;
     end
     $display("case %s: %0d reads combined, %0d behind a writeback, cycle %0d", path,
              u_scoreboard.model.reads_completed - reads_start, u_scoreboard.model.reads_behind_writeback - behind_start, cycle);
@@ -1135,6 +1294,7 @@ module ring_top_tb;
     $fclose(list);
     if (number == 0) report_error($sformatf("case list %s names no case", list_path));
     u_scoreboard.model.plan_monitor_checks();
+    plan_idle_checks();
     run_steps();
     check_credits();
   endtask
