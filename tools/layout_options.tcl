@@ -27,3 +27,11 @@ proc repair_settings {} {
     set_signoff_parts -noise_cures 0
   }
 }
+
+# Repair on extracted parasitics after detailed routing: the router's own
+# command repairs, routes and extracts again in rounds, and undoes a round
+# that loses.
+proc repair_routed {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}
