@@ -20,12 +20,14 @@ TILE_VIEWS     ?= $(BUILD)/ring_tile/views
 TILE_LEF       := $(TILE_VIEWS)/ring_tile.lef
 TILE_LIB_SLOW  := $(TILE_VIEWS)/ring_tile_SS.lib
 TILE_LIB_FAST  := $(TILE_VIEWS)/ring_tile_FF.lib
+TILE_LIB_TYPICAL := $(TILE_VIEWS)/ring_tile_TT.lib
 TILE_GDS       := $(TILE_VIEWS)/ring_tile.gds
 TILE_FILES     := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 
 $(BUILD)/synth/ring_top/% $(BUILD)/ring_top/%: export TILE_LEF      := $(TILE_LEF)
 $(BUILD)/synth/ring_top/% $(BUILD)/ring_top/%: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
 $(BUILD)/synth/ring_top/% $(BUILD)/ring_top/%: export TILE_LIB_FAST := $(TILE_LIB_FAST)
+$(BUILD)/synth/ring_top/% $(BUILD)/ring_top/%: export TILE_LIB_TYPICAL := $(TILE_LIB_TYPICAL)
 
 .PHONY: check-tile-views
 check-tile-views:
@@ -76,7 +78,9 @@ TOP_CTS_INPUTS       := $(BUILD)/ring_top/2_place.odb $(ring_top_CONSTRAINTS) $(
 TOP_GROUTE_INPUTS    := $(BUILD)/ring_top/3_cts.odb $(ring_top_CONSTRAINTS) $(GROUTE_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl
 TOP_ROUTE_INPUTS     := $(BUILD)/ring_top/4_global_route.odb $(ring_top_CONSTRAINTS) $(ROUTE_SCRIPTS) $(TOP_SETUP)
-TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_route.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
+TOP_ECO_INPUTS       := $(BUILD)/ring_top/5_route.odb $(ring_top_CONSTRAINTS) $(ECO_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl flow/ring_top/eco.tcl
+TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_1_eco.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
 # The floorplan stage writes no report of its own.
 $(BUILD)/ring_top/1_floorplan.md5: $(TOP_FLOORPLAN_INPUTS) FORCE | check-tile-views
@@ -89,6 +93,7 @@ $(eval $(call top_stage,2_place,$(FLOW_LIB)/place.tcl,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stage,3_cts,$(FLOW_LIB)/cts.tcl,$(TOP_CTS_INPUTS)))
 $(eval $(call top_stage,4_global_route,$(FLOW_LIB)/global_route.tcl,$(TOP_GROUTE_INPUTS)))
 $(eval $(call top_stage,5_route,$(FLOW_LIB)/route.tcl,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stage,5_1_eco,$(FLOW_LIB)/eco.tcl,$(TOP_ECO_INPUTS)))
 
 $(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
 	$(call stamp,$(TOP_FINAL_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
@@ -222,13 +227,14 @@ check-floorplan-top-domain-negative: $(BUILD)/ring_top/2_place.odb
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top views-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top views-top
 synth-top:     $(BUILD)/synth/ring_top/synth.v
 floorplan-top: $(BUILD)/ring_top/1_floorplan.odb
 place-top:     $(BUILD)/ring_top/2_place.odb
 cts-top:       $(BUILD)/ring_top/3_cts.odb
 groute-top:    $(BUILD)/ring_top/4_global_route.odb
 route-top:     $(BUILD)/ring_top/5_route.odb
+eco-top:       $(BUILD)/ring_top/5_1_eco.odb
 final-top:     $(BUILD)/ring_top/final.odb
 gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png
 views-top:     $(ring_top_VIEWS)

@@ -10,12 +10,16 @@
 # come from the tile's own run.
 set tile_master          ring_tile
 set tile_lef             $::env(TILE_LEF)
-set tile_lib_slow        $::env(TILE_LIB_SLOW)
-set tile_lib_fast        $::env(TILE_LIB_FAST)
+set tile_libs            [dict create slow $::env(TILE_LIB_SLOW) fast $::env(TILE_LIB_FAST)]
+if {[info exists ::env(TILE_LIB_TYPICAL)]} {
+  dict set tile_libs typical $::env(TILE_LIB_TYPICAL)
+}
 
+# Each corner of this run takes the tile's view of that corner.
 read_lef $tile_lef
-read_liberty -corner slow $tile_lib_slow
-read_liberty -corner fast $tile_lib_fast
+foreach corner $corners {
+  read_liberty -corner $corner [dict get $tile_libs $corner]
+}
 
 # ============================================================================
 # Floorplan
