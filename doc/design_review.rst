@@ -163,9 +163,9 @@ Testbench runs are named by their ``+test=NAME`` argument.
        tracker and is served old data.
      - blocks function
      - A read whose line matches a writeback waiting in the tracker is held
-       until that writeback is sent. Not yet in the tile RTL; listed open.
-     - message model (read past writeback run); no bench agent reads a
-       line with its own writeback open
+       until that writeback is sent.
+     - message model (read past writeback run), ``+test=cases``
+       (``model_read_passes_wb``, fails with the hold removed)
    * - M-4
      - A bypass target chosen again on every record lets later bypasses
        take the kept ejection entry; a beat was bypassed seven times in a

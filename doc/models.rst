@@ -427,7 +427,8 @@ Three files need steps that the case format lacks: register writes for the
 table switch (``model_switch_lapse.txt``) and a slow read-data credit return
 at stop 7 (``model_bypass_order.txt``, ``model_bypass_target.txt``). They run
 the traffic of their race and list the missing steps in comments. The
-testbench's ``table_switch`` and ``slow_drain`` runs drive those steps. The
-testbench's cache agent does not read a line while its own writeback of it is
-open, so ``model_read_passes_wb.txt`` shows the race of section 5.3 only with
-an agent that does.
+testbench's ``table_switch`` and ``slow_drain`` runs drive those steps. In
+``model_read_passes_wb.txt`` the cache agent reads a line while its own
+writeback of it is still in the tracker (``wait_writeback 0``), which gives
+the race of section 5.3 and two variants of it. The read must return the
+written-back data and its CR must reach stop 7 after the writeback's.

@@ -535,8 +535,11 @@ directed cases in this table as ``+test=NAME``.
                        timings of a parked read against its writeback, two
                        stops whose reads and writebacks cross, ten evictions
                        with a racing read, two writers of one line in flight,
-                       and a writeback that arrives while an SNP of its line
-                       waits in the snoop queue
+                       a writeback that arrives while an SNP of its line
+                       waits in the snoop queue, a read behind its own
+                       waiting writeback, read credits returned behind a
+                       delayed COMP_ACK, home-agent recalls, and every model
+                       counterexample
    ``reservation``     the snoop-ring slots that each stop uses, from the
                        insertion times of reads sent one at a time, and a
                        slowly answering agent whose snoop queue fills to
