@@ -16,8 +16,12 @@ if {[info exists ::env(TILE_LIB_TYPICAL)]} {
 }
 
 # Each corner of this run takes the tile's view of that corner.
+set tile_corners {slow fast}
+if {[info exists corners]} {
+  set tile_corners $corners
+}
 read_lef $tile_lef
-foreach corner $corners {
+foreach corner $tile_corners {
   read_liberty -corner $corner [dict get $tile_libs $corner]
 }
 
