@@ -14,12 +14,12 @@ include flow/flow.mk
 # ============================================================================
 
 # Every step runs and is counted, so one landing shows every miss. The
-# sign-off command judges function (lock, design, bench, mutants) at both
-# levels and the early constraint checks; the flow takes the tile through
-# global placement; the project's own checks follow, each with a run on a
-# damaged input that must fail.
+# sign-off command judges function (lock, design, bench, mutants and, from
+# the RTL freeze on, coverage) at both levels and the early constraint
+# checks; the flow takes the tile through global placement; the project's
+# own checks follow, each with a run on a damaged input that must fail.
 SIGNOFF      ?= signoff
-CI_FUNCTION  := lock,design,bench,mutants
+CI_FUNCTION  := lock,design,bench,mutants,coverage
 
 .PHONY: ci
 ci:

@@ -571,3 +571,12 @@ section 15. The project's scripts cover what sign-off does not measure:
 * the share of SLVT cells and the area of hold buffers
 * static IR drop for the shift load, and the sum of both levels at 1.25 times
   the heavier load
+
+18 RTL freeze
+=============
+
+The RTL is frozen at commit 481ee36. At that commit both levels reach the
+coverage bar (lines and branches at least 90%, measured by the sign-off
+command) and the mutant bars, and coverage runs in CI from then on. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and that reason is recorded in the run records.
