@@ -167,6 +167,21 @@ if {[llength [all_clocks]] == 0} {
   fail "$sdc_file defines no clock"
 }
 
+# In shift every scan flop takes its scan input, so the checks of its data
+# input carry nothing that is used, and neither do the synchronizers' first
+# stages, which sit off the chains on a crossing. The tile's own shift mode
+# hides these checks behind one clock, while flat they meet the top's two
+# trees. The scan inputs and the scan input registers stay timed.
+set scan_flop_cells   [get_lib_cells -quiet */SDFH*]
+set first_stage_cells [get_cells -quiet -hierarchical *first_stage*]
+if {$mode eq "shift"} {
+  if {[llength $scan_flop_cells] == 0 || [llength $first_stage_cells] == 0} {
+    fail "no scan flop cell or synchronizer first stage to set apart in shift"
+  }
+  set_disable_timing -from CLK -to D $scan_flop_cells
+  set_disable_timing -from CLK -to D $first_stage_cells
+}
+
 # ============================================================================
 # Slack
 # ============================================================================
@@ -203,12 +218,20 @@ foreach check [dict get $corner_checks $corner] {
 # ============================================================================
 
 # Pins held constant (a scan enable under case analysis, a tied data bit)
-# are left out, as in the flow's own count.
+# are left out, as in the flow's own count, and in shift the scan flops'
+# data inputs.
 set unconstrained {}
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {
   set value_pin $pin
   if {[sta::object_type $pin] eq "Port"} {
     set value_pin [sta::get_port_pin $pin]
+  }
+  if {$mode eq "shift" && [sta::object_type $pin] ne "Port" && [get_name $pin] eq "D"} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_name [get_lib_cells -of_objects $cell]]] ||
+        [string match *first_stage* [get_full_name $cell]]} {
+      continue
+    }
   }
   if {[get_property $pin slack_max] eq "INF" && [sta::pin_sim_logic_value $value_pin] ni {0 1}} {
     lappend unconstrained [get_full_name $pin]
