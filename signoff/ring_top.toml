@@ -120,3 +120,12 @@ reason = "access fields held by the master, read only while the synchronized req
 scheme = "qualified"
 from   = ["u_top_registers.host_read_data"]
 reason = "read data held by the top registers, read only after the synchronized acknowledge"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_req_addr[0]", "reg_req_addr[1]"]
+reason = "registers are 32-bit words addressed by bits 15 to 2; the two byte-offset bits select nothing"
