@@ -5,6 +5,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/test_mux.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/tile/tile_dat_stop.sv",
     "rtl/tile/tile_eject_buffer.sv",

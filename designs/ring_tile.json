@@ -48,7 +48,9 @@
     "files": [
       "rtl/lib/clock_mux.sv",
       "rtl/lib/reset_sync.sv",
+      "rtl/lib/test_mux.sv",
       "rtl/top/latency_monitor.sv",
+      "rtl/top/monitor_pipe.sv",
       "rtl/top/op_credits.sv",
       "rtl/top/op_line_match.sv",
       "rtl/top/op_pipe.sv",

@@ -118,8 +118,8 @@ reason = "access fields held by the master, read only while the synchronized req
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_top_registers.host_read_data"]
-reason = "read data held by the top registers, read only after the synchronized acknowledge"
+from   = ["u_top_registers.host_read_data", "u_top_registers.host_error"]
+reason = "read data and error held by the top registers, read only after the synchronized acknowledge"
 
 # ============================================================================
 # Structure

@@ -20,6 +20,11 @@ module reset_sync (
   end
 
   // port drives the reset in test mode
-  assign rst_sync_n = test_mode ? rst_async_n : second_stage;
+  test_mux u_bypass (
+    .data0    (second_stage),
+    .data1    (rst_async_n),
+    .select   (test_mode),
+    .data_out (rst_sync_n)
+  );
 
 endmodule
