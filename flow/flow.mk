@@ -3,7 +3,7 @@
 # ============================================================================
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD        := build
+BUILD        ?= build
 PYTHON       ?= python3
 VT_TAGS      := R L
 export PLATFORM_DIR VT_TAGS

@@ -140,7 +140,9 @@ proc balance_clock_groups {} {
 # ============================================================================
 
 set setup_margin       20
-set route_setup_margin 10
+# Flat timing read the top's agent outputs 14 ps worse than the tile's
+# timing view lets the top see, so the routed repair keeps 25 ps in hand.
+set route_setup_margin 25
 set tree_hold_margin   0
 set hold_margin        8
 
