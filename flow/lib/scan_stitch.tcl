@@ -192,12 +192,34 @@ proc start_chain_at_port_buffer {port_name} {
   return $output
 }
 
+# A level may put delay cells behind each scan input of its own chains
+# (scan_in_delay_cells of scan_in_delay_cell), placed at the pin and kept
+# from repair.
+proc delay_scan_input {port_name net} {
+  set block [ord::get_db_block]
+  set pin   [[$block findBTerm $port_name] getBBox]
+  for {set index 0} {$index < $::scan_in_delay_cells} {incr index} {
+    set name  "${port_name}_delay$index"
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_in_delay_cell] $name]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    [$delay findITerm Y] connect $net
+    $delay setLocation [$pin xMin] [expr {min([$pin yMin], [[$block getCoreArea] yMax] - [[$delay getMaster] getHeight])}]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+  }
+  return $net
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port_chain [expr {$first_chain + $chain}]
   if {[info exists port_buffers_placed] && $port_buffers_placed} {
     set previous [start_chain_at_port_buffer "${scan_in_port}\[$port_chain\]"]
   } else {
     set previous [port_net "${scan_in_port}\[$port_chain\]"]
+  }
+  if {[info exists scan_in_delay_cells]} {
+    set previous [delay_scan_input "${scan_in_port}\[$port_chain\]" $previous]
   }
   foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $previous

@@ -177,6 +177,14 @@ set scan_exclude         {*first_stage* u_shift* *scan_stage*}
 # no chain crosses between the two trees.
 set scan_domain_clocks     {clk_ring clk_reg}
 
+# The top's own chains start within a few microns of their pins, and
+# sign-off, which took another register as the ports' mean arrival than the
+# flow's timer, read up to 22 ps of hold miss at four of their first flops
+# outside shift. Two delay cells behind each of these scan inputs give them
+# margin.
+set scan_in_delay_cells    2
+set scan_in_delay_cell     HB2xp67_ASAP7_75t_R
+
 # ============================================================================
 # Placement
 # ============================================================================
