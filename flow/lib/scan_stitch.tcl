@@ -171,6 +171,12 @@ proc end_chain_at_port_buffer {port net} {
   $input connect $net
 }
 
+# Names of new cells and nets carry the port's bit without brackets, which
+# some readers of parasitics take for a bus index.
+proc plain_port_name {port_name} {
+  return [string map {[ _ ] {}} $port_name]
+}
+
 # There a scan input that the RTL left unread gets its buffer here, placed
 # at the pin for detailed placement to legalize.
 proc start_chain_at_port_buffer {port_name} {
@@ -179,9 +185,10 @@ proc start_chain_at_port_buffer {port_name} {
   if {[llength [$net getITerms]] > 0} {
     return [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "${port_name}_buffer"]
+  set base   [plain_port_name $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "${base}_buffer"]
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block "${port_name}_buffered"]
+  set output [odb::dbNet_create $block "${base}_buffered"]
   [$buffer findITerm Y] connect $output
   set pin  [[$block findBTerm $port_name] getBBox]
   set core [$block getCoreArea]
@@ -199,7 +206,7 @@ proc delay_scan_input {port_name net} {
   set block [ord::get_db_block]
   set pin   [[$block findBTerm $port_name] getBBox]
   for {set index 0} {$index < $::scan_in_delay_cells} {incr index} {
-    set name  "${port_name}_delay$index"
+    set name  "[plain_port_name $port_name]_delay$index"
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_in_delay_cell] $name]
     [$delay findITerm A] connect $net
     set net [odb::dbNet_create $block $name]
