@@ -1,214 +1,266 @@
 .. ==========================================================================
-.. checks.rst : scan shift, reset X and cell mix checks
+.. checks.rst : project checks beyond the sign-off command
 .. ==========================================================================
 
 =============================================
 Coherent ring interconnect: project checks
 =============================================
 
-These checks cover what the sign-off command does not measure: the shift
-through every scan chain, unknown control outputs after reset, and the SLVT
-and hold-buffer shares of the cells. Each exits non-zero when a figure misses
-its limit and when an input is missing or cannot be read. Each has a negative
-target that damages its input and must see the check fail for that reason.
-Everything is built in ``build/checks``.
+The sign-off command measures each level on its own. These checks cover the
+rest, and each exits non-zero when a figure misses its limit, an input is
+missing or unreadable, a line cannot be parsed, or a run stops or times out.
+Products go to ``build/checks``. CI runs the tile's checks, the reset X
+check, ``check-negative`` and ``check-floorplan-negative``, and
+``make signoff`` runs every check but the tile's floorplan check.
 
 1 Scan shift simulation
 =======================
 
-1.1 Chain trace
----------------
-
-``scripts/scan_shift_sim.py`` reads the gate-level netlist, flattened through
-any module hierarchy, with the cell pins of the kit's LEF. From each
-``scan_in[n]`` port it follows the net through buffers and inverters to the
-``SI`` pin of the next scan flop, then from that flop's output, until it
-reaches ``scan_out[n]``. A net that reaches no scan input, or more than one,
-breaks the chain. Every scan flop must be found on exactly one chain.
-
-The trace gives each chain its length and its inversion parity. The kit's
-scan flop (``SDFHx*``) has only ``QN``, so each flop inverts, and so does
-each inverter on the chain. A chain with an odd count of inversions delivers
-the complement of its input. Chain lengths and parities are written to
-``chains.txt`` and are not taken from the layout flow's reports.
-
-1.2 Patterns
-------------
-
-Every chain gets its own bit stream. It begins with 64 bits that identify
-the chain: its index in eight bits, the same inverted, then a pseudo-random
-tail seeded by the index. The rest alternates 0 and 1, so that every flop
-toggles in every cycle once the chain is full. Each burst shifts 64 cycles
-plus the longest chain, and the last burst 64 cycles plus twice the longest
-chain. From the cycle in which the first bit of a burst reaches
-``scan_out[n]``, every output bit is compared with the bit shifted in
-``length - 1`` cycles before, complemented for an inverting chain. An
-unknown output counts as wrong.
-
-1.3 Tile
---------
-
-Both clock ports carry one 200 MHz shift clock (5 ns), since a tile receives
-its group's shift clock on ``clk_ring`` and ``clk_reg``. ``test_mode`` and
-``scan_en`` are held at 1 and every other input at 0. The scan inputs change
-2.5 ns before each rising edge and the outputs are sampled 2 ns after it.
-The simulation starts with every flop unknown.
-
-1.4 Top
--------
-
-The top is simulated from its own netlist with the tile's netlist, whose
-module it instantiates. The group of each chain is the shift clock gate
-(``u_shift_gate<g>``) that reaches the clock pins of its flops, found by
-tracing back through buffers, logic and clock gates. All flops of a chain
-must reach the same gate, which holds chains within their group.
-
-The testbench follows the mode change sequence of the clocking plan
-(Clocks, resets and test modes, section 3). The steps are these.
-
-.. table:: Top shift sequence
-
-   ====  ====================================================================
-   Step  Action
-   ====  ====================================================================
-   1     every clock parked low, ``test_mode`` and ``scan_en`` low
-   2     ``test_mode`` raised, then ``scan_en``
-   3     first burst on ``clk_test`` (1.25 ns), four pulses a shift cycle
-   4     ``clk_test`` parked, ``scan_en`` lowered
-   5     capture: one pulse on ``clk_ring``, then one on ``clk_reg``
-   6     ``scan_en`` raised, second burst, which unloads the capture
-   7     steps 4 and 5 again, then the last burst
-   ====  ====================================================================
-
-A group's scan inputs change, and its outputs are sampled, just after the end
-of its own ``clk_test`` pulse, a quarter of the shift period before the next
-group's pulse. The clock pins of the first and last flop of each chain are
-watched. In a burst each must rise once per shift cycle and only on the
-``clk_test`` pulse of its group (pulse 4k + g). It may rise once at most in a
-capture, and never while the clocks are parked, which is where a clock
-multiplexer would glitch if ``scan_en`` changed under a running clock
-(Design review, DR-9).
-
-1.5 Cell models and activity
+1.1 Chain trace and patterns
 ----------------------------
 
-The kit's Verilog cell models are read in place from the platform folder.
-They cover the regular threshold voltage only, so each LVT or SLVT master in
-the netlist gets a module of its own name that wraps the regular one, and
-each tap, filler and decap cell an empty module. These are written into the
-build folder (``cell_flavours.v``), with pins checked against the LEF.
-Timing paths and checks are off, so the simulation runs at zero delay.
+``scripts/scan_shift_sim.py`` traces the chains of a gate-level netlist and
+writes a self-checking testbench. From each ``scan_in[n]`` port it follows
+the net through buffers and inverters to the ``SI`` pin of the next scan
+flop, or the ``D`` pin of a plain rising-edge flop, and on from its output
+to ``scan_out[n]``. The plain flops are the top's scan input registers of
+groups 1 to 3 (``g_stop[N].g_scan_stage``), which head every chain of stops
+1 to 6. A chain is broken when a net reaches nothing, forks, stops at
+another sequential cell or meets another chain, and every scan flop must be
+on exactly one chain. Lengths and inversion parities go to ``chains.txt``.
+At the top the number of chains must equal ``N_STOPS`` x ``TILE_CHAINS`` +
+``TOP_CHAINS`` of the RTL package (``--chains``), and the group of a chain
+is the shift clock gate (``u_shift_gate<g>``) that clocks all its flops.
 
-The simulator writes the switching activity as SAIF, from the time at which
-the alternating pattern fills every chain to the end of the run. It is the
-shift load of the IR drop check, with the design under
-``scan_shift_tb/dut``.
+Each burst gives every chain 64 bits that identify it (its index, the index
+inverted and a pseudo-random tail), then alternating bits, which toggle every
+flop in every cycle. From the cycle in which a burst's first bit reaches
+``scan_out[n]``, each output bit must equal the bit shifted in
+``length - 1`` cycles before, complemented on an inverting chain. An unknown
+bit is wrong.
+
+1.2 Tile and top
+----------------
+
+``check-scan-tile`` clocks both clock ports of the placed tile with one
+200 MHz shift clock, with ``test_mode`` and ``scan_en`` at 1, for one burst
+of 64 cycles plus twice the longest chain. ``check-scan-top`` simulates the
+placed top with the placed tile. It follows the mode change sequence of
+Clocks, resets and test modes, section 3, with every clock parked low around
+each change of ``test_mode`` or ``scan_en`` (Design review, DR-9). It
+shifts a burst, lowers and raises ``scan_en`` with no clock pulse, shifts
+again, and then twice gives a capture (a pulse on ``clk_ring``, then one on
+``clk_reg``, with ``scan_en`` low) followed by a burst. A burst is 64 cycles
+plus the longest chain, the last 64 plus twice that, and each shift cycle is
+four ``clk_test`` pulses of 1.25 ns. A group's scan inputs change, and its
+outputs are sampled, just after its own pulse. A chain headed by a scan
+input register loads its scan input in a capture too, so that input is set
+to the complement of its last bit before a capture, and the chain's output
+is checked against it one cycle before the next burst's first bit.
+
+The clock pins of the first and last flop of every chain and the output of
+every shift clock gate are watched. In a burst each must rise exactly once a
+shift cycle, on its group's pulse (4k + g). In a capture a flop's clock may
+rise once at most and a gate output never. Nothing may rise while the clocks
+are parked, and ``test_mode`` and ``scan_en`` must not change while a clock
+or gate output is high.
+
+1.3 Activity, result and limitations
+------------------------------------
+
+LVT and SLVT masters wrap the PDK's regular-threshold models
+(``cell_flavours.v``), and timing checks are off. ``shift_activity.saif``
+holds the activity from the time at which the alternating pattern fills
+every chain to the end, scoped at the top to ``scan_shift_tb/dut``, where
+``activity_scopes.txt`` gives the path of each tile instance.
+
+The testbench fails on a wrong bit, a chain with none compared, a clock
+fault, a mode change under a high clock or its own time limit.
+``check-scan-top`` writes ``result``, which holds ``PASS`` or the reason for
+a failure (a missing netlist or chain count, a failed trace, a time-out
+after 3,600 s, a simulator exit status, no PASS line or no activity).
+
+The simulation runs at zero delay on the placed netlists, which have no
+clock tree and no hold buffers. It shows that chains, groups and clock
+gating work through every mode change, but not that shift meets timing,
+which sign-off and flat timing (section 5) cover. The capture response is
+not checked, except for the bit that a scan input register takes.
 
 2 Reset X check
 ===============
 
-``scripts/xcheck_reset_tb.sv`` is a small testbench of the ``ring_top`` RTL
-in the four-state simulator, with the kit's model of the clock-gate cell.
-Every agent and the register host stay quiet, ``test_mode``, ``scan_en`` and
-``clk_test`` are low, and both clocks run at their functional periods. Both
-resets are held for 16 register clock cycles and released together, away
-from either clock edge. After 12 more register clock cycles the outputs in
-the table below are sampled at every falling edge of their clock for 400
-ring clock cycles. Each must be 0 or 1. At the end every ``agent_link_up``
-must be high and ``reg_req_ready`` must be high, which shows that reset has
-completed.
+``check-reset-x`` runs the ``ring_top`` RTL in four-state simulation
+(``scripts/xcheck_reset_tb.sv``) with quiet agents and register host, test
+inputs low and both clocks at their functional periods. Both resets are held
+for 16 register clock cycles and released together, away from either clock
+edge. After 12 more register cycles the outputs below are sampled at every
+falling edge of their clock for 400 ring clock cycles, and each must be
+known. At the end every ``agent_link_up`` and ``reg_req_ready`` must be
+high, which shows that reset has completed.
 
 .. table:: Outputs checked after reset
 
-   ======================  =====  ============
-   Output                  Width  Clock
-   ======================  =====  ============
-   ``agent_req_credit``    8      ``clk_ring``
-   ``agent_snp_valid``     8      ``clk_ring``
-   ``agent_rsp_credit``    8      ``clk_ring``
-   ``agent_wdat_credit``   8      ``clk_ring``
-   ``agent_rdat_valid``    8      ``clk_ring``
-   ``agent_link_up``       8      ``clk_ring``
-   ``reg_req_ready``       1      ``clk_reg``
-   ``reg_rsp_valid``       1      ``clk_reg``
-   ``reg_rsp_error``       1      ``clk_reg``
-   ======================  =====  ============
+   =================================================================  =====  ============
+   Outputs                                                            Width  Clock
+   =================================================================  =====  ============
+   ``agent_req_credit``, ``agent_snp_valid``, ``agent_rsp_credit``    8      ``clk_ring``
+   ``agent_wdat_credit``, ``agent_rdat_valid``, ``agent_link_up``     8      ``clk_ring``
+   ``reg_req_ready``, ``reg_rsp_valid``, ``reg_rsp_error``            1      ``clk_reg``
+   =================================================================  =====  ============
 
-3 Cell mix
+3 Floorplan and scan check
+==========================
+
+``scripts/check_floorplan.py`` holds a placed DEF to its level's settings,
+pin order and the specification's limits that the settings do not hold, one
+PASS or FAIL line per item (``check-floorplan-tile``, in CI within
+``ci-flow``, and ``check-floorplan-top``, which reads the tiles as macros).
+Both levels keep each chain on one clock (``clk_ring`` or ``clk_reg``), at
+most 400 flops long and within 2 flops of the others of that clock, with
+every scan flop on a chain. A flop's clock is traced back to the ports
+through logic and clock gates, and only the functional input of a clock
+multiplexer names a domain. The tile is also held to an aspect of at most
+1.6, 54% +- 3% utilization, every signal pin on its west edge on M4 or M6 in
+the committed order, nothing above M6, supply pins on M6, and scan flops
+everywhere except the synchronizers' first stages. The top is held to the
+items in this table.
+
+.. table:: Top items
+
+   ================  ===============================================================================
+   Item              Held to
+   ================  ===============================================================================
+   tiles             one FIXED tile per stop, oriented as the floorplan places it, in row order
+   tile column       one column, a spine at least 45 um wide, at most 2.16 um east of the tiles
+   channels          at most 10 um between tiles (planned 5 um)
+   tile shape        long side north-south, at most 1.6, every pin on its west edge facing the spine
+   keep-outs         no row or cell within 1 x 0.54 um of a tile
+   utilization       at most 55% of the rows outside the tiles, every cell placed
+   agent pins        west edge beside their tile, level with the tile pin on its layer, in order
+   other pins        scan and control pins over their north and south spans, on M5 or M7
+   layers            signal pins and wires within M2 to M7, straps on M8 and M9, supply pins on M9
+   top chains        all clocked in shift group 0
+   tile chain ports  from their ports to their tile through at most one register of the tile's group
+   ================  ===============================================================================
+
+4 Cell mix
 ==========
 
-``scripts/check_cell_mix.py`` reads a placed or routed DEF, or a netlist,
-with the kit's LEF for the regular, LVT and SLVT cells. Cells are the
-instances whose master has a signal pin, so tap, filler and decap cells are
-not counted. A cell is SLVT when its master ends in ``_SL``. Cell area is
-the sum of the LEF sizes of the cells.
+``scripts/check_cell_mix.py`` counts the cells whose master has a signal
+pin. A cell is SLVT when its master ends in ``_SL``. A hold buffer is a
+buffer or delay cell named ``hold<N>`` by the timing repair, or an input
+port buffer (``input<N>``) with a delay cell master, which is chosen there
+for hold. The limits are the specification's: SLVT at most 35% of the cells,
+hold buffers under 8% of the cell area.
 
-A hold buffer is a cell named ``hold<N>`` whose master is a buffer or delay
-cell (``BUF*``, ``HB*``). That is the name the timing repair gives each
-buffer that it inserts to fix hold. When repair logs are given, their lines
-``Inserted N hold buffers`` must account for every cell found by name, and a
-log that reports inserted buffers while none is found fails the check, since
-the naming would then have changed. A cell named ``hold<N>`` with any other
-master also fails it. The limits are the specification's: SLVT at most 35%
-of the cells, hold buffers under 8% of the cell area.
+``check-cell-mix-tile`` reads the routed tile with the repair logs of
+placement, clock tree and routing, whose counts must account for every cell
+found by name. A log that inserts hold buffers while none is found, or a
+``hold<N>`` cell of another master, fails the check. ``check-cell-mix-top``
+reads the routed top alike without the tiles, which their own check holds to
+the same limits. Both read the layout before the ECO stage, so buffers that
+its repair adds are not counted.
 
-4 Negative checks
+5 Flat timing
+=============
+
+Sign-off times the top with each tile as a Liberty macro, so only
+``check-flat-timing`` (``scripts/flat_timing.tcl``) sees paths inside and
+across the tiles. It reads the top's netlist and parasitics after the ECO
+stage, the tile's hand-off netlist and parasitics under every tile instance,
+and the top's SDC of the mode with propagated clocks. Each session runs one
+mode at one corner, because a generated clock's latency mixes the corners
+loaded. Setup is checked at SS, hold at SS and FF.
+
+A run fails on a missing input, a cell without a timing view (fillers and
+taps aside), an unlinked tile, a loaded driver without parasitics, a
+constraint that matches nothing, a check with no path, a negative worst
+slack, or an unconstrained endpoint other than a pin held constant.
+``scripts/flat_timing_summary.py`` also fails a run that left no result, an
+unread line or a missing check.
+
+In ``shift`` the data inputs of the scan flops and of the synchronizers'
+first stages are set apart (arcs disabled, left out of the unconstrained
+count). In shift a scan flop takes its scan input, and a first stage sits
+off the chains on a crossing, so neither check carries anything used. The
+tile's own shift mode times them on one clock, while flat they meet the
+top's ring and register trees. The scan inputs and scan input registers
+stay timed.
+
+6 IR drop of the shift load
+===========================
+
+The drop of each rail must stay within 3% at 1.25 times the heavier load,
+tile plus top (Floorplan and supply, section 8). Sign-off measures the
+workload at the typical corner, so ``scripts/ir_shift_load.tcl`` measures
+the shift load there too, on the level's final layout, with the shift
+simulation's SAIF read net by net under ``scan_shift_tb/dut``. A net added
+later behind a buffer or inverter takes the activity of the net in front,
+and at least 95% of the cell pins must carry activity. ``ir-shift-tile``
+feeds the tile at its supply pins. ``ir-shift-top`` feeds the top at the
+bump map's points alone, and each tile macro draws the tile's measured shift
+power.
+
+``ir-budget`` (``scripts/ir_budget.py``) reads the workload drop of each
+rail from each level's sign-off report. Per level and rail it scales the
+heavier load by 1.25 and adds tile and top. Both loads of a level must come
+from one layout (the final DEF's hash) and one corner. It exits 1 when a
+rail is over the budget, and 2 when it cannot be judged.
+
+7 Negative checks
 =================
 
-Each negative target damages a copy of the check's input in
-``build/checks/negative`` and passes only when the check fails with the
-expected message. The damaged flop is ``u_snp_stop.in_data[40]``.
+Each negative target damages a copy of its input and passes only when the
+check fails for the reason that the damage gives, as this table lists.
 
 .. table:: Negative checks
 
-   ===========================  ======================================  ===================================
-   Target                       Damage                                  Expected failure
-   ===========================  ======================================  ===================================
-   ``check-scan-negative``      ``SI`` of one flop tied low             trace: chain open, flops off chain
-   ``check-scan-negative``      ``SE`` of one flop tied low             simulation: exactly one chain fails
-   ``check-reset-x-negative``   ``agent_rdat_valid[5]`` forced unknown  ``agent_rdat_valid[5]`` reported
-                                after reset (test input
-                                ``xcheck_unknown_output.sv``)
-   ``check-cell-mix-negative``  every regular cell made SLVT            SLVT share over the limit
-   ===========================  ======================================  ===================================
+   ================================  =================================================  ==============================
+   Target                            Damage                                             Expected failure
+   ================================  =================================================  ==============================
+   ``check-scan-negative``           ``SI`` of ``u_snp_stop.in_data[40]`` tied low      chain open in the trace
+   ``check-scan-negative``           ``SE`` of the same flop tied low                   that chain alone in simulation
+   ``check-scan-top-negative``       ``SE`` of ``u_top_registers.monitor_valid`` low    that chain alone in simulation
+   ``check-reset-x-negative``        ``agent_rdat_valid[5]`` unknown after reset        that output reported
+   ``check-cell-mix-negative``       every regular cell of the placed tile SLVT         SLVT share
+   ``check-cell-mix-port-negative``  every routed tile buffer an input delay cell       hold area, repair log count
+   ``check-cell-mix-top-negative``   every top cell SLVT, every top buffer ``hold<N>``  SLVT share, hold area
+   ``check-floorplan-negative``      an agent pin of the tile moved east                a failed check
+   ``check-floorplan-negative``      a register-clock and a ring-clock flop swapped     scan chain domains alone
+   ``check-floorplan-negative``      the register clock tree on ``clk_ring``            chain balance alone
+   ``check-floorplan-top-negative``  the northern tile moved 15 um north                channels
+   ``check-floorplan-top-negative``  stop 0's first agent pin moved 150 um south        agent pin side
+   ``check-floorplan-top-negative``  an ordering-point flop cut from its chain          scan chains
+   ``check-floorplan-top-negative``  the two clock domain damages, on the top           scan chain domains, balance
+   ``check-flat-timing-negative``    a ring clock leaf net cut from the tile's SPEF     slow run stops, every tile
+   ``check-ir-negative``             the tile's shift toggle counts times 100           both rails over the budget
+   ================================  =================================================  ==============================
 
-The second scan damage leaves every chain whole in the netlist, so only the
-simulation can find it. ``check-negative`` runs all three targets.
+8 Results
+=========
 
-5 Targets and results
-=====================
-
-The make targets are listed in this table.
-
-.. table:: Make targets
-
-   ========================  ===============================================
-   Target                    Runs
-   ========================  ===============================================
-   ``check-scan-tile``       shift simulation of the placed tile
-   ``check-scan-top``        staggered shift simulation of the top with its
-                             tiles (``TOP_SCAN_NETLISTS``)
-   ``check-reset-x``         reset X check of the ``ring_top`` RTL
-   ``check-cell-mix-tile``   cell mix of the placed tile
-   ``check-negative``        the three negative targets
-   ========================  ===============================================
-
-The results on the placed tile (``build/ring_tile/2_place``) are these. Run
-times are wall-clock seconds on the build machine. The placed tile has had
-no hold repair, so its hold-buffer figure says nothing yet.
+The tile's figures come from the layout of the run record Tile signed off
+after the last RTL fixes, and the top's from that of the run record Top
+closed to its first whole sign-off.
 
 .. table:: Results
 
-   ========================  ======  ================================================  ======
-   Check                     Result  Figures                                           Time
-   ========================  ======  ================================================  ======
-   Tile shift                PASS    19 chains of 380 and 381 flops, 7,222 flops,      6 s
-                                     2 inverting, 826 cycles, 8,491 bits compared
-   Tile cell mix             PASS    19,137 cells, SLVT 0%, hold buffers 0%            1 s
-   Reset X                   FAIL    ``reg_rsp_error`` unknown in every sample         1 s
-   Top shift                 not
-                             run     no placed netlist of the top yet
-   ========================  ======  ================================================  ======
-
-``reg_rsp_error`` is written only when a response is formed and has no reset
-value, so it stays unknown until the first register access.
+   =====  ==================  ==========  ============================================================================
+   Level  Check               Result      Figures
+   =====  ==================  ==========  ============================================================================
+   tile   scan shift          PASS        19 chains of 67 to 398 flops, 860 shift cycles
+   tile   cell mix            PASS        SLVT 0.00%, hold buffers 4.85% (2,243 from hold repair, 657 port delay cells)
+   tile   shift load          measured    7.62 mW, drop 0.268% on VDD, 0.263% on VSS
+   top    scan shift          PASS        186 chains in 4 groups, 67 to 399 flops, bursts of 463, 463, 463 and 862
+                                          cycles, 74 s
+   top    floorplan and scan  PASS        30 items, channels 5.166 um, tile aspect 1.573, 34 top chains: 33 on
+                                          ``clk_ring`` of 374 to 375 flops, one on ``clk_reg`` of 117
+   top    cell mix            FAIL        SLVT 0.00%, hold buffers 8.18% of the top's own cell area before the ECO
+                                          stage (limit under 8%)
+   top    flat timing         FAIL        func and capture: setup -4.3 ps at SS, at an agent output of tile 1, hold
+                                          +21.0 ps at SS and +2.3 ps at FF
+   top    flat timing         PASS        shift: setup +809.6 ps, hold +21.0 ps at SS and +4.6 ps at FF, no
+                                          unconstrained endpoint
+   top    shift load          measured    88.9 mW, drop 1.89% on VDD, 1.86% on VSS, worst at the spine's east edge
+   both   IR budget           not judged  needs the top's sign-off workload drop
+   =====  ==================  ==========  ============================================================================
