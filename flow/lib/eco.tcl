@@ -21,6 +21,21 @@ set results $::env(RESULTS_DIR)
 source $::env(LEVEL_DIR)/eco.tcl
 
 # ============================================================================
+# Limits of the test controls
+# ============================================================================
+
+# The test controls' buffer trees are held by case analysis in every mode,
+# so the routed repair sees none of their slew. Design repair runs on them
+# with the case analysis lifted, and the routing is redone around it.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+global_route -start_incremental
+repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
+detailed_placement
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# ============================================================================
 # Repair on extracted parasitics
 # ============================================================================
 

@@ -193,13 +193,20 @@ proc repair_hold {margin} {
   }
 }
 
-# Design repair with the scan enable switching. Every mode holds it by case
-# analysis, so the timer gives its buffer tree no slew, while sign-off's
-# electrical checks see it switch between shift and capture.
+# Design repair with the test controls switching. Every mode holds them by
+# case analysis, so the timer gives their buffer trees no slew, while
+# sign-off's electrical checks see them switch between modes. A level names
+# them in switching_ports, else the scan enable alone.
 proc repair_design_all {args} {
+  set ports [list $::scan_enable_port]
+  if {[info exists ::switching_ports]} {
+    set ports $::switching_ports
+  }
   foreach mode $::timing_modes {
     set_mode $mode
-    unset_case_analysis [get_ports $::scan_enable_port]
+    foreach port $ports {
+      unset_case_analysis [get_ports $port]
+    }
   }
   set_mode [lindex $::timing_modes 0]
   repair_design {*}$args

@@ -147,6 +147,10 @@ set noise_repair         0
 # ============================================================================
 
 set scan_enable_port     scan_en
+
+# Ports that every mode holds by case analysis but that switch between
+# modes, whose buffer trees design repair sees switching
+set switching_ports      {scan_en test_mode}
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_chain_limit     400
