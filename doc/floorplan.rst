@@ -41,8 +41,9 @@ size of the scan flop (1.35 by 0.27 um), and the other cells at an average of
 
 With an aspect ratio of 1.6 the core is 65.4 by 104.7 um, rounded to 65 um
 wide and 104 um tall (385 rows). The long side faces west toward the spine.
-The routed tile has a core of 65.45 by 104.49 um, sized by the flow from the
-synthesized area with the port buffers counted.
+The routed tile has a core of 66.3 by 105.6 um and a die of 68.5 by 107.7 um
+(aspect 1.57), sized by the flow from the synthesized area with the port
+buffers counted (run record Tile signed off after the last RTL fixes).
 The tile routes on M1 to M6.
 
 3 Tile pins
@@ -98,8 +99,10 @@ bit order, and an input bit lies beside the output bit of the same field.
 
 The ring is folded so that no segment is long. Stops 0 to 3 pass slots
 southward and stops 4 to 7 northward. Every tile is placed unmirrored (R0),
-so the agent pin order is the same in all rows. Rows are 104 um tiles with
-5 um channels between them, a pitch of 109 um. The rows and tile positions
+so the agent pin order is the same in all rows. The plan below used 104 um
+tiles with 5 um channels, a pitch of 109 um; the routed tiles stand at a
+pitch of 112.9 um with channels of 5.2 um (floorplan check of the run record
+Top closed to its first whole sign-off). The rows and planned tile positions
 are those in this table, with the block origin at its south-west corner.
 
 .. table:: Tile rows, north to south
@@ -160,7 +163,8 @@ the north block global routing has no overflow. The die grows by the block's hei
 6 Block outline
 ===============
 
-The block is 120 um wide and 900 um tall. Across, it holds a 5 um margin at
+The block was planned 120 um wide and 900 um tall; with the routed tiles and
+the north block it is 117.2 by 972.3 um. Across, it holds a 5 um margin at
 the west edge, the 45 um spine, a 5 um gap, and the 65 um tiles at the east
 edge. Along, it holds eight rows with seven channels (867 um) and about
 16.5 um at each end for the north and south ports. The west edge carries

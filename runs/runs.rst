@@ -12,13 +12,14 @@ routing's; area is standard-cell area.
 
 .. table:: Runs
 
-   ========================================  =====  =============  ======  ========  ====  ========  ===  ==========
-   Record                                    Level  Stage reached  WNS     TNS       Hold  Overflow  DRC  Area (um2)
-   ========================================  =====  =============  ======  ========  ====  ========  ===  ==========
-   Trial synthesis and BEAT_DEPTH            tile   synthesis      met     0         n/a   n/a       n/a  3,037
-   Trial synthesis and BEAT_DEPTH            top    synthesis      met     0         n/a   n/a       n/a  4,961
-   First placement of the top                top    placement      -1,173  -208,000  n/a   0         n/a  n/a
-   Routed tile and its first whole sign-off  tile   sign-off       +55.8   0         +5.6  0         0    4,029
-   The top routed to GDS                     top    GDS            -505.6  -67,925   +0.1  54        0    n/a
-   Tile signed off after the last RTL fixes  tile   sign-off       +39.1   0         +3.8  0         0    4,083
-   ========================================  =====  =============  ======  ========  ====  ========  ===  ==========
+   ========================================  =====  =============  ======  ========  =====  ========  ===  ==========
+   Record                                    Level  Stage reached  WNS     TNS       Hold   Overflow  DRC  Area (um2)
+   ========================================  =====  =============  ======  ========  =====  ========  ===  ==========
+   Trial synthesis and BEAT_DEPTH            tile   synthesis      met     0         n/a    n/a       n/a  3,037
+   Trial synthesis and BEAT_DEPTH            top    synthesis      met     0         n/a    n/a       n/a  4,961
+   First placement of the top                top    placement      -1,173  -208,000  n/a    0         n/a  n/a
+   Routed tile and its first whole sign-off  tile   sign-off       +55.8   0         +5.6   0         0    4,029
+   The top routed to GDS                     top    GDS            -505.6  -67,925   +0.1   54        0    n/a
+   Tile signed off after the last RTL fixes  tile   sign-off       +39.1   0         +3.8   0         0    4,083
+   Top closed to its first whole sign-off    top    sign-off       +52.1   0         -22.3  93        n/a  69,077
+   ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

@@ -17,45 +17,52 @@ checks.
 
 ## Targets and results
 
-Not signed off. The tile's figures come from its whole sign-off run on
-the routed tile of commit 36bfef7 (run record Routed tile and its first
-whole sign-off); the top's come from the flow's own reports of commit
-be4bddd, as no sign-off run of the top has finished yet. The testbench and
-mutant figures are from CI's function checks at commit 2c25324.
+Not signed off as a whole. `ring_tile` is signed off: its whole sign-off
+run gave SIGNOFF PASS on the layout of commit e6985f5 (run record Tile
+signed off after the last RTL fixes). `ring_top` has had one whole sign-off
+run, on the layout of commit 33a5af9, whose verdict was SIGNOFF FAIL (run
+record Top closed to its first whole sign-off); the fixes for what it found
+are committed but that run has not been repeated on them. The RTL is
+frozen at commit 481ee36, with one later change for a sign-off finding
+(the reset bypass, commit 12b424f). Function figures come from CI on commit
+51781b1.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +55.8 ps setup at SS; top -505.6 ps | tile sign-off; top flow, extracted |
-| Hold, SS and FF | met | tile +5.6 ps at FF; top +0.1 ps at FF | tile sign-off; top flow |
-| Modes | func, capture, shift | tile all three met; top shift hold -459 ps | tile sign-off; top flow |
+| Clock | 1.06 GHz (0.943 ns) | tile +39.1 ps setup at SS; top +52.1 ps | tile and top sign-off |
+| Hold, SS and FF | met | tile +3.8 ps at FF; top -22.3 ps at FF on 4 scan-input paths | tile and top sign-off |
+| Modes | func, capture, shift | tile all met; top setup met in all, hold missed as above | tile and top sign-off |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
-| Tile size | about 26,000 cells | 15,921 synthesized (BEAT_DEPTH 5), 21,962 placed | trial synthesis; tile sign-off |
-| Top size | about 16,000 own cells | 30,683 synthesized, 72,080 placed with taps and port buffers | top flow |
-| Cells placed in all | about 224,000 | about 247,800 (8 x 21,962 + 72,080) | as above |
-| Tile utilization, aspect | 54%, at most 1.6 | 59.0% routed (56% placed), 1.57 | tile sign-off |
-| Channels between tiles | at most 10 um | 5.0 um | top floorplan |
-| Static drop per rail | 3% at 1.25 x load (0.6% tile, 1.8% top) | tile 0.445% at the workload | tile sign-off; top not run |
-| SLVT share | at most 35% of cells | 0% (RVT 92%, LVT 8%) | cell-mix check |
-| Hold buffers | under 8% of cell area | tile 3.4%; top 9.8% | tile flow; top flow |
-| Scan chains | at most 400 flops, in groups | tile 19 chains of 380 to 381; top 28 | floorplan check; top flow |
-| Mutants | 85% of 30, 70% of 20 control | tile passes; top 63% and 60% | CI function checks |
+| Tile size | about 26,000 cells | 16,880 synthesized, 22,406 placed | tile sign-off |
+| Top size | about 16,000 own cells | 33,265 synthesized, 85,371 placed with taps, port buffers, tree and repairs | top flow |
+| Cells placed in all | about 224,000 | about 264,600 (8 x 22,406 + 85,371) | as above |
+| Tile utilization, aspect | 54%, at most 1.6 | 58.8%, 1.57 | tile sign-off |
+| Channels between tiles | at most 10 um | 5.2 um | floorplan check |
+| Static drop per rail | 3% at 1.25 x heavier load (tile 0.6%, top 1.8% at the plain load) | tile 0.445% (workload), 0.268% (shift); top 1.89% (shift), workload not measured | tile sign-off; shift-load script |
+| SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
+| Hold buffers | under 8% of cell area | tile 4.85%; top 8.45% | cell-mix check |
+| Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 374 to 375 and one of 117 | floorplan check |
+| Shift simulation | every chain, staggered clocks | 186 chains pass | scan shift check |
+| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 26/30, 18/20 | CI |
+| Coverage | 90% of lines and branches | tile 100%, 99.6%; top 99.85%, 99.82% | CI |
 
 ## Status
 
-Closed: the specification and interface datasheet, the design review
-table, the two protocol models with their counterexamples, the full RTL of
-both levels, the self-checking testbench (ten runs, all passing), the
-constraints of all three modes at both levels, the tile's flow to GDS and
-hand-off views, the top's flow through routing, and CI.
+Closed: the specification and interface datasheet with the design review
+table (rows L-1 to L-3 for the changes that the layout called for), the two
+protocol models with their counterexamples, the frozen RTL of both levels,
+the self-checking testbench (ten runs, all passing in both simulators, with
+a test for every model counterexample), the constraints of all three modes
+at both levels, the flows of both levels to GDS with hand-off views and an
+ECO stage, the tile's sign-off, and CI with coverage.
 
-Open, each with its figure in `signoff/pending`: the top's timing, clock
-trees and hold-buffer share; the top's mutants; gate-level simulation from
-random starts, whose fix (RTL checks wait for the reset path to flush) no
-sign-off run has confirmed yet; one protocol rule of the
-interface datasheet (a read held behind a waiting writeback of its line) not
-yet in the tile RTL; the top's shift simulation, IR drop of the shift load
-and flat timing across the hierarchy. The RTL is not frozen and coverage is
-not yet in CI.
+Open, each with its figure in `signoff/pending`: the top's sign-off (its
+first whole run failed on hold at four scan inputs, on the reset bypass as
+a crossing, on slew in the test_mode tree and on names that stopped the
+power and IR checks; each has a committed fix that no sign-off run has
+confirmed yet); the top's hold-buffer share (8.45% against 8%); flat timing
+of the top (-4.3 ps of setup at an agent output); and the IR budget, which
+needs the top's workload drop.
 
 ## Building and testing
 
@@ -64,21 +71,23 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants) at both levels, the tile's flow through global placement with its
-floorplan and scan checks, the equivalence proof of the placed tile, the
-early constraint checks of both levels, and the project's own checks with a
-failing run of each on a damaged input. It ends with a line `N passed, N
-failed`.
+mutants, coverage) at both levels, the tile's flow through global placement
+with its floorplan and scan checks, the equivalence proof of the placed
+tile, the early constraint checks of both levels, and the project's own
+checks with a failing run of each on a damaged input. It ends with a line
+`N passed, N failed`; on commit 51781b1 it gave 10 passed, 0 failed in
+about 30 minutes.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make route-tile`, `make gds-tile`, `make views-tile` | the tile routed, its GDS, LEF and Liberty views |
-| `make place-top`, `make route-top`, `make gds-top` | the top through placement, routing and GDS |
+| `make route-tile`, `make eco-tile`, `make gds-tile`, `make views-tile` | the tile routed, repaired on extracted wires, its GDS, and LEF, Liberty, netlist, SPEF and SDC views |
+| `make place-top`, `make route-top`, `make eco-top`, `make gds-top`, `make views-top` | the same for the top |
+| `make check-scan-top`, `make check-flat-timing`, `make check-floorplan-top`, `make check-cell-mix-top`, `make ir-shift-top ir-budget` | the project's own checks of the top (doc/checks.rst) |
 | `make bench` | every testbench run |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs |
 
 ## Tools
 
