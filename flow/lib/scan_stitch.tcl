@@ -209,7 +209,7 @@ proc delay_scan_input {port_name net} {
     set name  "[plain_port_name $port_name]_delay$index"
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_in_delay_cell] $name]
     [$delay findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "[plain_port_name $port_name]_delayed$index"]
     [$delay findITerm Y] connect $net
     $delay setLocation [$pin xMin] [expr {min([$pin yMin], [[$block getCoreArea] yMax] - [[$delay getMaster] getHeight])}]
     $delay setPlacementStatus PLACED
