@@ -240,8 +240,8 @@ check fails for the reason that the damage gives, as this table lists.
 =========
 
 The tile's figures come from the layout of the run record Tile signed off
-after the last RTL fixes, and the top's from that of the run record Top
-closed to its first whole sign-off.
+after the last RTL fixes, and the top's from that of the run record Second
+top layout and sign-off.
 
 .. table:: Results
 
@@ -251,16 +251,16 @@ closed to its first whole sign-off.
    tile   scan shift          PASS        19 chains of 67 to 398 flops, 860 shift cycles
    tile   cell mix            PASS        SLVT 0.00%, hold buffers 4.85% (2,243 from hold repair, 657 port delay cells)
    tile   shift load          measured    7.62 mW, drop 0.268% on VDD, 0.263% on VSS
-   top    scan shift          PASS        186 chains in 4 groups, 67 to 399 flops, bursts of 463, 463, 463 and 862
-                                          cycles, 74 s
-   top    floorplan and scan  PASS        30 items, channels 5.166 um, tile aspect 1.573, 34 top chains: 33 on
-                                          ``clk_ring`` of 374 to 375 flops, one on ``clk_reg`` of 117
-   top    cell mix            FAIL        SLVT 0.00%, hold buffers 8.18% of the top's own cell area before the ECO
+   top    scan shift          PASS        186 chains in 4 groups, 67 to 399 flops, 115 s
+   top    floorplan and scan  PASS        channels 5.2 um, tile aspect 1.573, 34 top chains: 33 on ``clk_ring`` of
+                                          374 to 375 flops, one on ``clk_reg`` of 117
+   top    cell mix            FAIL        SLVT 0.00%, hold buffers 9.49% of the top's own cell area after the ECO
                                           stage (limit under 8%)
-   top    flat timing         FAIL        func and capture: setup -4.3 ps at SS, at an agent output of tile 1, hold
-                                          +21.0 ps at SS and +2.3 ps at FF
-   top    flat timing         PASS        shift: setup +809.6 ps, hold +21.0 ps at SS and +4.6 ps at FF, no
+   top    flat timing         FAIL        func and capture: setup -5.8 ps at SS at an agent output of tile 5, hold
+                                          +21.0 ps at SS and -0.8 ps at FF from an agent input to a latency monitor
+   top    flat timing         PASS        shift: setup +676.8 ps, hold +21.0 ps at SS and +4.6 ps at FF, no
                                           unconstrained endpoint
-   top    shift load          measured    88.9 mW, drop 1.89% on VDD, 1.86% on VSS, worst at the spine's east edge
-   both   IR budget           not judged  needs the top's sign-off workload drop
+   top    shift load          measured    90.7 mW, drop 2.03% on VDD, 1.97% on VSS, worst at the spine's east edge
+   both   IR budget           FAIL        1.25 x heavier load: tile 0.556% (workload), top 4.93% (workload 3.95%),
+                                          5.5% on VDD against 3%
    =====  ==================  ==========  ============================================================================

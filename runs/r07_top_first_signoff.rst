@@ -57,7 +57,7 @@ repair on extracted wires and undid a third.
 The whole sign-off of this layout (commit 33a5af9, output folder
 ``build/signoff/ring_top``) met setup in every mode (+52.1 ps at SS) and
 passed bench, coverage, mutants, gate-level simulation from random starts,
-equivalence, LVS, the grid and the macros. It failed on:
+equivalence, LVS, DRC, the grid and the macros. It failed on:
 
 * hold, 9.3 ps at SS and 22.3 ps at FF, from four scan inputs of the top's
   own chains to their first flops outside shift: sign-off took another
@@ -69,9 +69,12 @@ equivalence, LVS, the grid and the macros. It failed on:
   cells), and the host error flag was not listed with the held read data;
 * structure: two byte-offset address bits of the register host, now
   listed as unread;
-* power and IR, which stopped on a cell name with the port's brackets in
-  its middle (``scan_in[152]_buffer``); the stitch now names it
-  ``scan_in_152_buffer``.
+* power, IR and parasitics, which stopped on a cell name with the port's
+  brackets in its middle (``scan_in[152]_buffer``, 68 nets read without
+  parasitics); the stitch now names it ``scan_in_152_buffer``;
+* slew, 422 ps against 320 ps on three pins of the test_mode tree, which
+  every mode holds by case analysis; the ECO stage now repairs the test
+  controls' trees as switching nets.
 
 The project's own checks on this layout: the shift simulation passed
 through all 186 chains; the floorplan check passed; flat timing met shift

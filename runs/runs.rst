@@ -21,5 +21,6 @@ routing's; area is standard-cell area.
    Routed tile and its first whole sign-off  tile   sign-off       +55.8   0         +5.6   0         0    4,029
    The top routed to GDS                     top    GDS            -505.6  -67,925   +0.1   54        0    n/a
    Tile signed off after the last RTL fixes  tile   sign-off       +39.1   0         +3.8   0         0    4,083
-   Top closed to its first whole sign-off    top    sign-off       +52.1   0         -22.3  93        n/a  69,077
+   Top closed to its first whole sign-off    top    sign-off       +52.1   0         -22.3  93        0    69,077
+   Second top layout and sign-off            top    sign-off       +25.6   0         -5.6   80        n/a  69,376
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

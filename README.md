@@ -19,28 +19,30 @@ checks.
 
 Not signed off as a whole. `ring_tile` is signed off: its whole sign-off
 run gave SIGNOFF PASS on the layout of commit e6985f5 (run record Tile
-signed off after the last RTL fixes). `ring_top` has had one whole sign-off
-run, on the layout of commit 33a5af9, whose verdict was SIGNOFF FAIL (run
-record Top closed to its first whole sign-off); the fixes for what it found
-are committed but that run has not been repeated on them. The RTL is
-frozen at commit 481ee36, with one later change for a sign-off finding
+signed off after the last RTL fixes). `ring_top` has had two whole sign-off
+runs, both SIGNOFF FAIL. The figures below come from the second, on the
+layout of the run record Second top layout and sign-off (sign-off on commit
+8eeff6f, with its netlist, power and IR checks run again on a copy whose
+clashing net names were renamed as commit 6bfcc10 now names them). The RTL
+is frozen at commit 481ee36, with one later change for a sign-off finding
 (the reset bypass, commit 12b424f). Function figures come from CI on commit
 51781b1.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +39.1 ps setup at SS; top +52.1 ps | tile and top sign-off |
-| Hold, SS and FF | met | tile +3.8 ps at FF; top -22.3 ps at FF on 4 scan-input paths | tile and top sign-off |
-| Modes | func, capture, shift | tile all met; top setup met in all, hold missed as above | tile and top sign-off |
+| Clock | 1.06 GHz (0.943 ns) | tile +39.1 ps setup at SS; top +25.6 ps | tile and top sign-off |
+| Hold, SS and FF | met | tile +3.8 ps at FF; top -5.6 ps at FF on five scan-input paths | tile and top sign-off |
+| Modes | func, capture, shift | tile all met; top setup met in all, hold missed as above in all three | tile and top sign-off |
+| Flat timing of the top | met | -5.8 ps setup at an agent output, -0.8 ps hold at FF; shift met | flat timing check |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,880 synthesized, 22,406 placed | tile sign-off |
-| Top size | about 16,000 own cells | 33,265 synthesized, 85,371 placed with taps, port buffers, tree and repairs | top flow |
-| Cells placed in all | about 224,000 | about 264,600 (8 x 22,406 + 85,371) | as above |
+| Top size | about 16,000 own cells | 33,265 synthesized, 86,966 placed with taps, port buffers, tree and repairs | top flow |
+| Cells placed in all | about 224,000 | about 266,200 (8 x 22,406 + 86,966) | as above |
 | Tile utilization, aspect | 54%, at most 1.6 | 58.8%, 1.57 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.2 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load (tile 0.6%, top 1.8% at the plain load) | tile 0.445% (workload), 0.268% (shift); top 1.89% (shift), workload not measured | tile sign-off; shift-load script |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (tile 0.6%, top 1.8% at the workload) | tile 0.445% workload, 0.268% shift; top 3.95% workload, 2.03% shift; sum 5.5% | tile and top sign-off; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
-| Hold buffers | under 8% of cell area | tile 4.85%; top 8.45% | cell-mix check |
+| Hold buffers | under 8% of cell area | tile 4.85%; top 9.49% | cell-mix check |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 374 to 375 and one of 117 | floorplan check |
 | Shift simulation | every chain, staggered clocks | 186 chains pass | scan shift check |
 | Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 26/30, 18/20 | CI |
@@ -54,15 +56,15 @@ protocol models with their counterexamples, the frozen RTL of both levels,
 the self-checking testbench (ten runs, all passing in both simulators, with
 a test for every model counterexample), the constraints of all three modes
 at both levels, the flows of both levels to GDS with hand-off views and an
-ECO stage, the tile's sign-off, and CI with coverage.
+ECO stage, the tile's sign-off, the project's own checks with their
+negative runs, and CI with coverage.
 
-Open, each with its figure in `signoff/pending`: the top's sign-off (its
-first whole run failed on hold at four scan inputs, on the reset bypass as
-a crossing, on slew in the test_mode tree and on names that stopped the
-power and IR checks; each has a committed fix that no sign-off run has
-confirmed yet); the top's hold-buffer share (8.45% against 8%); flat timing
-of the top (-4.3 ps of setup at an agent output); and the IR budget, which
-needs the top's workload drop.
+Open, each with its figure and cause in `signoff/pending`: the top's static
+drop at the workload (3.95% against 1.8%, at the spine's east edge, which
+needs denser straps there) and with it the IR budget; hold at the top's
+scan inputs (-5.6 ps at FF), where sign-off and the flow's timer take
+different registers as the ports' mean arrival; the top's hold-buffer share
+(9.49% against 8%); and flat timing of the top (a few ps on agent paths).
 
 ## Building and testing
 
