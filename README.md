@@ -26,7 +26,7 @@ layout of the run record Second top layout and sign-off (sign-off on commit
 clashing net names were renamed as commit 6bfcc10 now names them). The RTL
 is frozen at commit 481ee36, with one later change for a sign-off finding
 (the reset bypass, commit 12b424f). Function figures come from CI on commit
-51781b1.
+9fa39e6.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -77,8 +77,8 @@ mutants, coverage) at both levels, the tile's flow through global placement
 with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, and the project's own
 checks with a failing run of each on a damaged input. It ends with a line
-`N passed, N failed`; on commit 51781b1 it gave 10 passed, 0 failed in
-about 30 minutes.
+`N passed, N failed`; on a clean clone of commit 9fa39e6 it gave 10
+passed, 0 failed in about 25 minutes.
 
 Other targets:
 
