@@ -48,6 +48,10 @@ netlist, power and IR checks were run again on that copy.
    hold                     -5.6 ps at FF on five scan-input paths outside
                             shift, -2.2 ps in shift
    slew                     no pin over its limit
+   parasitics               64 nets with partial parasitics, from the name
+                            clash; the run on the renamed copy had not
+                            finished when this record was written
+   DRC                      pass
    bench, coverage,         pass
    mutants, gate-level
    simulation
