@@ -74,7 +74,14 @@ equivalence, LVS, DRC, the grid and the macros. It failed on:
   parasitics); the stitch now names it ``scan_in_152_buffer``;
 * slew, 422 ps against 320 ps on three pins of the test_mode tree, which
   every mode holds by case analysis; the ECO stage now repairs the test
-  controls' trees as switching nets.
+  controls' trees as switching nets;
+* sdc, exceptions, constrained and clocks, which were not judged: their
+  audit of the constraints had not finished after 60 minutes. The top's
+  clock muxes select on ``scan_en``, an input, ahead of the ports'
+  reference pins, where the timer's report from a port is known not to
+  end; this stays open.
+
+The run ended SIGNOFF FAIL after three hours.
 
 The project's own checks on this layout: the shift simulation passed
 through all 186 chains; the floorplan check passed; flat timing met shift

@@ -64,7 +64,9 @@ drop at the workload (3.95% against 1.8%, at the spine's east edge, which
 needs denser straps there) and with it the IR budget; hold at the top's
 scan inputs (-5.6 ps at FF), where sign-off and the flow's timer take
 different registers as the ports' mean arrival; the top's hold-buffer share
-(9.49% against 8%); and flat timing of the top (a few ps on agent paths).
+(9.49% against 8%); flat timing of the top (a few ps on agent paths); and
+the sign-off's audit of the top's constraints (sdc, exceptions, constrained
+and clocks), which did not finish within its 60 minutes.
 
 ## Building and testing
 
