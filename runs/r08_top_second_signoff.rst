@@ -63,6 +63,11 @@ netlist, power and IR checks were run again on that copy.
                             at the spine's east edge beside rows 4 and 5
    =======================  ==============================================
 
+The run was stopped at landing before its routing, clocks, sdc,
+constrained, exceptions and levels items had finished, so it has no
+verdict line; of the first run's audit of the constraints see the run
+record Top closed to its first whole sign-off.
+
 The project's own checks on this layout: the floorplan check and the shift
 simulation through all 186 chains passed; flat timing read -5.8 ps of setup
 at an agent output of tile 5 and -0.8 ps of hold from an agent input to a

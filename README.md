@@ -20,7 +20,9 @@ checks.
 Not signed off as a whole. `ring_tile` is signed off: its whole sign-off
 run gave SIGNOFF PASS on the layout of commit e6985f5 (run record Tile
 signed off after the last RTL fixes). `ring_top` has had two whole sign-off
-runs, both SIGNOFF FAIL. The figures below come from the second, on the
+runs: the first ended SIGNOFF FAIL, and the second was stopped at landing
+before its routing, clocks and constraint-audit items had finished, so it
+has no verdict line. The figures below come from the second, on the
 layout of the run record Second top layout and sign-off (sign-off on commit
 8eeff6f, with its netlist, power and IR checks run again on a copy whose
 clashing net names were renamed as commit 6bfcc10 now names them). The RTL
