@@ -5,6 +5,10 @@
 include = ["signoff/ring_top.limits.toml", "signoff/ring_top.bumps.toml"]
 design  = "design.json"
 
+# The constraint audit times every port of the top one at a time after the
+# exceptions, which took over an hour at three times the stock time-outs.
+patience = 10
+
 # Folder of the tile's views; another build can be named with -D.
 [vars]
 tile_views = "build/ring_tile/views"
