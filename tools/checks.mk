@@ -234,20 +234,20 @@ CELL_MIX_LIMITS := --slvt-max-pct 35 --hold-max-pct 8
 
 # The routed tile, after its last hold repair. Its input port buffers are
 # delay cells placed for hold, and count as hold buffers.
-TILE_REPAIR_LOGS := $(addprefix $(BUILD)/ring_tile/logs/,2_place.log 3_cts.log 4_global_route.log 5_route.log 5_1_eco.log)
+TILE_REPAIR_LOGS := $(addprefix $(BUILD)/ring_tile/logs/,2_place.log 3_cts.log 4_global_route.log 5_route.log 5_1_eco.log 5_2_hold.log)
 
 .PHONY: check-cell-mix-tile
-check-cell-mix-tile: $(BUILD)/ring_tile/5_1_eco.odb
-	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_tile/5_1_eco.def \
+check-cell-mix-tile: $(BUILD)/ring_tile/5_2_hold.odb
+	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_tile/5_2_hold.def \
 	  $(addprefix --repair-log ,$(TILE_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS)
 
 # The top's own cells after its last hold repair. The tiles are left out,
 # since check-cell-mix-tile holds them to the same limits.
-TOP_REPAIR_LOGS := $(addprefix $(BUILD)/ring_top/logs/,2_place.log 3_cts.log 4_global_route.log 5_route.log 5_1_eco.log)
+TOP_REPAIR_LOGS := $(addprefix $(BUILD)/ring_top/logs/,2_place.log 3_cts.log 4_global_route.log 5_route.log 5_1_eco.log 5_2_hold.log)
 
 .PHONY: check-cell-mix-top check-cell-mix-top-negative
-check-cell-mix-top: $(BUILD)/ring_top/5_1_eco.odb
-	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_top/5_1_eco.def --macro ring_tile \
+check-cell-mix-top: $(BUILD)/ring_top/5_2_hold.odb
+	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_top/5_2_hold.def --macro ring_tile \
 	  $(addprefix --repair-log ,$(TOP_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS)
 
 # ============================================================================
@@ -335,13 +335,13 @@ check-cell-mix-negative: $(BUILD)/ring_tile/2_place.odb
 # which insert fewer input buffers.
 check-cell-mix-negative: check-cell-mix-port-negative
 .PHONY: check-cell-mix-port-negative
-check-cell-mix-port-negative: $(BUILD)/ring_tile/5_1_eco.odb
+check-cell-mix-port-negative: $(BUILD)/ring_tile/5_2_hold.odb
 	@mkdir -p $(CHECKS_NEGATIVE)/cell_mix
 	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
 	      cells && $$1 == "-" && $$3 ~ /^BUF/ { \
 	        $$2 = "input" (1000000 + NR); $$3 = "HB4xp67_ASAP7_75t_R"; $$0 = "    " $$0; changed++ } \
 	      { print } END { exit !changed }' \
-	  $(BUILD)/ring_tile/5_1_eco.def > $(CHECKS_NEGATIVE)/cell_mix/port_delay.def \
+	  $(BUILD)/ring_tile/5_2_hold.def > $(CHECKS_NEGATIVE)/cell_mix/port_delay.def \
 	  || { echo "check-cell-mix-port-negative: no buffer in the routed tile" >&2; exit 1; }
 	@$(PYTHON) scripts/check_cell_mix.py --def $(CHECKS_NEGATIVE)/cell_mix/port_delay.def \
 	  $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS) > $(CHECKS_NEGATIVE)/cell_mix/port_delay.log 2>&1; \
