@@ -65,6 +65,7 @@ CTS_SCRIPTS       := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl cts.tcl) $(
 GROUTE_SCRIPTS    := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl global_route.tcl) $(LAYOUT_TOOL_FILES)
 ROUTE_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl route.tcl) $(LAYOUT_TOOL_FILES)
 ECO_SCRIPTS       := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl eco.tcl) $(LAYOUT_TOOL_FILES)
+HOLD_SCRIPTS      := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl hold.tcl) $(LAYOUT_TOOL_FILES)
 FINAL_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl final.tcl) $(LAYOUT_TOOL_FILES)
 
 # $(1) level
@@ -132,7 +133,17 @@ $(BUILD)/$(1)/5_1_eco.odb: $(BUILD)/$(1)/5_1_eco.md5
 	$$(call run_layout,$(FLOW_LIB)/eco.tcl,$(BUILD)/$(1)/logs/5_1_eco.log)
 	@sed -n '1,26p' $(BUILD)/$(1)/5_1_eco.rpt
 
-$(1)_FINAL_INPUTS := $(BUILD)/$(1)/5_1_eco.odb $$($(1)_CONSTRAINTS) $(FINAL_SCRIPTS) \
+$(1)_HOLD_INPUTS := $(BUILD)/$(1)/5_1_eco.odb $$($(1)_CONSTRAINTS) $(HOLD_SCRIPTS) \
+                    flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+
+$(BUILD)/$(1)/5_2_hold.md5: $$($(1)_HOLD_INPUTS) FORCE
+	$$(call stamp,$$($(1)_HOLD_INPUTS),$$(PNR_VERSION) $$(VT_TAGS) $$(PNR_THREADS))
+
+$(BUILD)/$(1)/5_2_hold.odb: $(BUILD)/$(1)/5_2_hold.md5
+	$$(call run_layout,$(FLOW_LIB)/hold.tcl,$(BUILD)/$(1)/logs/5_2_hold.log,CORNERS=fast)
+	@sed -n '1,26p' $(BUILD)/$(1)/5_2_hold.rpt
+
+$(1)_FINAL_INPUTS := $(BUILD)/$(1)/5_2_hold.odb $$($(1)_CONSTRAINTS) $(FINAL_SCRIPTS) \
                      flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/final.md5: $$($(1)_FINAL_INPUTS) FORCE
@@ -270,7 +281,7 @@ pin-order:
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile eco-tile final-tile gds-tile \
+.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile eco-tile hold-tile final-tile gds-tile \
         views-tile
 synth-tile:     $(BUILD)/synth/ring_tile/synth.v
 floorplan-tile: $(BUILD)/ring_tile/1_floorplan.odb
@@ -279,6 +290,7 @@ cts-tile:       $(BUILD)/ring_tile/3_cts.odb
 groute-tile:    $(BUILD)/ring_tile/4_global_route.odb
 route-tile:     $(BUILD)/ring_tile/5_route.odb
 eco-tile:       $(BUILD)/ring_tile/5_1_eco.odb
+hold-tile:      $(BUILD)/ring_tile/5_2_hold.odb
 final-tile:     $(BUILD)/ring_tile/final.odb
 gds-tile:       $(BUILD)/ring_tile/final.gds $(BUILD)/ring_tile/ring_tile.png
 views-tile:     $(ring_tile_VIEWS)

@@ -80,7 +80,9 @@ TOP_GROUTE_INPUTS    := $(BUILD)/ring_top/3_cts.odb $(ring_top_CONSTRAINTS) $(GR
 TOP_ROUTE_INPUTS     := $(BUILD)/ring_top/4_global_route.odb $(ring_top_CONSTRAINTS) $(ROUTE_SCRIPTS) $(TOP_SETUP)
 TOP_ECO_INPUTS       := $(BUILD)/ring_top/5_route.odb $(ring_top_CONSTRAINTS) $(ECO_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl flow/ring_top/eco.tcl
-TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_1_eco.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
+TOP_HOLD_INPUTS      := $(BUILD)/ring_top/5_1_eco.odb $(ring_top_CONSTRAINTS) $(HOLD_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl
+TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_2_hold.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
 # The floorplan stage writes no report of its own.
 $(BUILD)/ring_top/1_floorplan.md5: $(TOP_FLOORPLAN_INPUTS) FORCE | check-tile-views
@@ -94,6 +96,14 @@ $(eval $(call top_stage,3_cts,$(FLOW_LIB)/cts.tcl,$(TOP_CTS_INPUTS)))
 $(eval $(call top_stage,4_global_route,$(FLOW_LIB)/global_route.tcl,$(TOP_GROUTE_INPUTS)))
 $(eval $(call top_stage,5_route,$(FLOW_LIB)/route.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_1_eco,$(FLOW_LIB)/eco.tcl,$(TOP_ECO_INPUTS)))
+
+# Hold repair with the fast corner alone, as sign-off times it
+$(BUILD)/ring_top/5_2_hold.md5: $(TOP_HOLD_INPUTS) FORCE | check-tile-views
+	$(call stamp,$(TOP_HOLD_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
+
+$(BUILD)/ring_top/5_2_hold.odb: $(BUILD)/ring_top/5_2_hold.md5
+	$(call run_layout,$(FLOW_LIB)/hold.tcl,$(BUILD)/ring_top/logs/5_2_hold.log,CORNERS=fast)
+	@sed -n '1,28p' $(BUILD)/ring_top/5_2_hold.rpt
 
 $(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
 	$(call stamp,$(TOP_FINAL_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
@@ -227,7 +237,7 @@ check-floorplan-top-domain-negative: $(BUILD)/ring_top/2_place.odb
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top views-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top final-top gds-top views-top
 synth-top:     $(BUILD)/synth/ring_top/synth.v
 floorplan-top: $(BUILD)/ring_top/1_floorplan.odb
 place-top:     $(BUILD)/ring_top/2_place.odb
@@ -235,6 +245,7 @@ cts-top:       $(BUILD)/ring_top/3_cts.odb
 groute-top:    $(BUILD)/ring_top/4_global_route.odb
 route-top:     $(BUILD)/ring_top/5_route.odb
 eco-top:       $(BUILD)/ring_top/5_1_eco.odb
+hold-top:      $(BUILD)/ring_top/5_2_hold.odb
 final-top:     $(BUILD)/ring_top/final.odb
 gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png
 views-top:     $(ring_top_VIEWS)

@@ -7,7 +7,7 @@ source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
-read_db $::env(RESULTS_DIR)/5_1_eco.odb
+read_db $::env(RESULTS_DIR)/5_2_hold.odb
 set ::clock_tree_built 1
 read_mode_constraints
 set results $::env(RESULTS_DIR)

@@ -32,7 +32,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Height first, rounded down to rows, so height over width stays within the
 # aspect limit once the width is rounded up to sites.
-set core_area   [expr {$cell_area / $core_utilization}]
+set core_area   [expr {$cell_area * $cell_growth / $core_utilization}]
 set core_height [expr {floor(sqrt($core_area * $core_aspect) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]

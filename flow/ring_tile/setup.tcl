@@ -9,6 +9,11 @@
 set site_name        asap7sc7p5t
 set core_utilization 0.54
 set core_aspect      1.6
+
+# The tree, hold repair and timing repair add about 9% to the cells that the
+# floorplan counts (3,780 um2 counted, 4,117 um2 routed), and the 54% holds
+# for the routed cells.
+set cell_growth      1.09
 set core_margin      1.08
 set pin_side         west
 set pin_layers       {M4 M6}

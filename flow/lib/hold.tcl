@@ -1,0 +1,41 @@
+# ============================================================================
+# hold.tcl : hold repair at the fast corner alone
+# ============================================================================
+
+# The flow runs with CORNERS=fast here. Each port delay counts from the
+# register nearest the mean clock arrival, and with the slow and the fast
+# corner loaded that register is the one nearest both means. Sign-off times
+# one corner at a time and takes the register nearest the fast mean, which
+# cost 5.6 ps of hold at the top's scan inputs where the flow saw margin.
+# The port paths are therefore repaired once more as sign-off times them.
+
+set flow_lib [file dirname [file normalize [info script]]]
+source $flow_lib/platform.tcl
+source $flow_lib/stage.tcl
+source $::env(LEVEL_DIR)/setup.tcl
+source $::env(LEVEL_DIR)/clock.tcl
+
+read_db $::env(RESULTS_DIR)/5_1_eco.odb
+set ::clock_tree_built 1
+read_mode_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Repair on extracted parasitics
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "hold: %.1f ps at the fast corner before repair" $hold_slack]
+if {$hold_slack < $hold_margin} {
+  repair_routed $route_setup_margin $hold_margin
+}
+
+save_stage 5_2_hold
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_2_hold
