@@ -63,6 +63,7 @@
       "rtl/top/reset_pipe.sv",
       "rtl/top/segment_stage.sv",
       "rtl/top/shift_counter.sv",
+      "rtl/top/shift_phase_flag.sv",
       "rtl/top/top_registers.sv",
       "rtl/top/ring_top.sv",
       "tb/ring_tb_pkg.sv",

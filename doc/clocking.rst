@@ -51,8 +51,11 @@ The counter's flops are not on a chain, and they use the library's flop with
 asynchronous clear, which clears them while ``test_mode`` is low. Since
 ``clk_test`` is parked low whenever ``test_mode`` changes, the counter leaves
 its clear with no edge to race. The phase of the shift clocks is therefore
-fixed at the boundary. After ``test_mode`` rises, group ``g`` receives pulses
-4k + g + 1 of ``clk_test``, counted from 1. In the constraints each shift
+fixed at the boundary, and the top also drives it out on ``shift_phase``.
+This output comes from a flop on ``clk_shift0`` that toggles on each of its
+pulses. The flop is cleared by ``test_mode`` in the same way as the counter
+and is not on a chain either. After ``test_mode`` rises, group ``g``
+receives pulses 4k + g + 1 of ``clk_test``, counted from 1. In the constraints each shift
 clock is a generated clock of ``clk_test`` with edges 2g + 1, 2g + 2 and
 2g + 9. The tester gives ``clk_test`` in bursts of whole multiples of four
 pulses, so every group shifts equally often and each burst starts with group

@@ -99,13 +99,17 @@ a minimum delay of zero.
    ``agent_*``         func, capture   ``clk_ring``        40%, 377.2 ps
    ``reg_*``           func, capture   ``clk_reg``         50%, 5,000 ps
    ``scan_*``          shift           ``clk_shift<g>``    45%, 2,250 ps
+   ``shift_phase``     shift           ``clk_shift0``      45%, 2,250 ps
    ``scan_*``          func, capture   ``clk_ring``        10%, 94.3 ps
    ``agent_*``         shift           ``clk_shift<g>``    10%, 500 ps
    ``reg_*``           shift           ``clk_shift0``      10%, 500 ps
+   ``shift_phase``     func, capture   ``clk_shift0``      10%, 500 ps
    ==================  ==============  ==================  =====================
 
-The first three rows are the requirements. The last three cover ports that
-the tester holds steady in that mode. They get a nominal 10% so that no path
+The first three rows are the requirements, and ``shift_phase`` is read in
+shift like a scan output of group 0. The other rows cover ports that the
+tester holds steady in that mode, and ``shift_phase``, which cannot change
+outside shift. They get a nominal 10% so that no path
 is left unconstrained, which leaves most of the period to the spine. Scan chains 16s to 16s+15 belong to tile s and are timed
 against the shift clock of its group. Chains 128 to 151 are the top's own
 and belong to group 0. In shift mode the agent ports of stop s are timed

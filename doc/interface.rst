@@ -91,9 +91,18 @@ occupies bits ``[s*W +: W]`` of a vector of width ``8*W``.
    ``scan_en``             in     1      static        1 in shift
    ``scan_in``             in     186    shift         chains 0 to 151 tiles, 152 to 185 top
    ``scan_out``            out    186    shift         chain outputs
+   ``shift_phase``         out    1      shift         toggles on each pulse of group 0, low
+                                                       outside test mode
    ======================  =====  =====  ============  =====================================
 
 Tile ``s`` owns scan chains ``19*s`` to ``19*s+18``.
+
+``shift_phase`` is low while ``test_mode`` is low. In test mode it toggles at
+the rising edge of every ``clk_test`` pulse that group 0 receives and holds
+through the next three, so it is timed like a scan output of group 0. The
+pulse on which it changes is group 0's, and group ``g`` shifts on the
+``g``-th pulse after it. The tester aligns the scan data of each group to
+these pulses.
 
 3 Tile ports (``ring_tile``)
 ============================

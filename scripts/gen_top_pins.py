@@ -105,8 +105,8 @@ SOUTH_SCAN = []
 for south_group in SOUTH_GROUPS:
     SOUTH_SCAN += scan_pairs(group_chains(south_group))
 
-NORTH_CTRL = ["test_mode", "scan_en", "clk_test", "clk_ring", "rst_ring_n",
-              "clk_reg", "rst_reg_n"]
+NORTH_CTRL = ["test_mode", "scan_en", "clk_test", "shift_phase", "clk_ring",
+              "rst_ring_n", "clk_reg", "rst_reg_n"]
 for reg_name, reg_width in REG_PORTS:
     NORTH_CTRL += tile.bits(reg_name, reg_width)
 

@@ -7,12 +7,13 @@
 Usage: scan_shift_sim.py --netlist FILE [--netlist FILE ...] --top MODULE
                          --lef FILE [...] --models FILE [...] --out DIR
                          --clock PORT [--clock PORT] [--test-clock PORT]
-                         [--chains N]
+                         [--chains N] [--phase-output PORT]
 
 With one shift clock on the clock ports the testbench shifts one burst.
 With --test-clock it gives the four staggered shift clocks of the top and
 shifts four bursts: scan enable is dropped and raised with no clock pulse
-after the first, and around a capture after the second and third. Exit
+after the first, and around a capture after the second and third. The
+shift phase output must then toggle on each pulse of group 0 alone. Exit
 status 0 when the files are written, 1 when a chain is broken or leaves
 its group, 2 when an input cannot be read.
 """
@@ -551,15 +552,21 @@ def write_top_testbench(design, chains, bursts, transitions, captures, settings,
     functional clocks. A clock pin at each end of every chain and the output
     of every shift clock gate are watched: each must rise once per shift
     cycle on the test clock pulse of its group, a flop's clock at most once
-    in a capture, and none while the clocks are parked.
+    in a capture, and none while the clocks are parked. The shift phase
+    output must be low before test_mode rises and then toggle while the
+    test clock is high on each pulse of group 0, and at no other time.
     """
     clock_ring, clock_reg = settings["clock_ports"]
     driven = {clock_ring: "clk_ring", clock_reg: "clk_reg", settings["test_clock"]: "clk_test",
-              settings["test_mode"]: "test_mode", settings["scan_enable"]: "scan_en"}
+              settings["test_mode"]: "test_mode", settings["scan_enable"]: "scan_en",
+              settings["phase_output"]: "phase_out"}
     for reset in settings["resets"]:
         driven[reset] = "1'b1"
     declarations, connections = port_connections(design, driven, settings)
+    if design.top.directions[settings["phase_output"]] != "output":
+        raise InputError(f"{settings['phase_output']} is no output of {design.top.name}")
     lengths = ", ".join(str(len(chain.flops)) for chain in chains)
+    phase_port = settings["phase_output"]
 
     masks = [sv_bits([1 if chain.group == group else 0 for chain in chains])
              for group in range(GROUPS)]
@@ -613,6 +620,7 @@ module scan_shift_tb;
   localparam int  WATCHES = {len(watches)};
   localparam int  WATCH_GROUP [WATCHES] = {sv_list(str(group) for _, group, _, _ in watches)};
   localparam bit  WATCH_GATE [WATCHES] = {sv_list(str(gate) for _, _, _, gate in watches)};
+  localparam int  PHASE_GROUP = 0;
   localparam real TEST_PERIOD = {TEST_PERIOD_NS};
   localparam real STEP = {STEP_NS};
   localparam real RING_HIGH = 0.47;
@@ -628,6 +636,7 @@ module scan_shift_tb;
   logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in_bits = '0;
   wire  [CHAINS-1:0] scan_out_bits;
+  wire               phase_out;
 {declarations}
 
   logic [CHAINS-1:0] stimulus [ROWS];
@@ -720,6 +729,37 @@ module scan_shift_tb;
   end
 
   // ==========================================================================
+  // Shift phase output
+  // ==========================================================================
+
+  logic phase_expected = 1'b0;
+  int   phase_toggles = 0;
+  int   phase_faults = 0;
+
+  function automatic void phase_fault(input string what);
+    if (phase_faults < 20) begin
+      $display("scan shift: {phase_port} %s at %0.3f ns", what, $realtime);
+    end
+    phase_faults++;
+  endfunction
+
+  // A change is allowed only while clk_test is high on a pulse of the
+  // marked group.
+  always @(phase_out) begin
+    if (!test_mode) begin
+      if (phase_out !== 1'b0) begin
+        phase_fault($sformatf("is %b while test_mode is low", phase_out));
+      end
+    end
+    else if (phase != SHIFT || pulse % GROUPS != PHASE_GROUP || clk_test !== 1'b1) begin
+      phase_fault($sformatf("changes to %b off the pulses of group %0d", phase_out, PHASE_GROUP));
+    end
+    else begin
+      phase_toggles++;
+    end
+  end
+
+  // ==========================================================================
   // Shift and capture
   // ==========================================================================
 
@@ -737,6 +777,13 @@ module scan_shift_tb;
       #(TEST_PERIOD / 2) clk_test = 1'b1;
       #(TEST_PERIOD / 2) clk_test = 1'b0;
       compare(first + cycle, GROUP_MASK[group]);
+      if (group == PHASE_GROUP) begin
+        phase_expected = !phase_expected;
+      end
+      if (phase_out !== phase_expected) begin
+        phase_fault($sformatf("is %b after pulse %0d of burst %0d, %b expected",
+                              phase_out, pulse, burst, phase_expected));
+      end
       if (cycle + 1 < cycles) begin
         scan_in_bits = (scan_in_bits & ~GROUP_MASK[group]) | (stimulus[first + cycle + 1] & GROUP_MASK[group]);
       end
@@ -774,7 +821,11 @@ module scan_shift_tb;
     $readmemb("{out_dir}/expected.mem", expected);
     $readmemb("{out_dir}/compared.mem", compared);
 
-    #(STEP) test_mode = 1'b1;
+    #(STEP);
+    if (phase_out !== 1'b0) begin
+      phase_fault($sformatf("is %b before test_mode rises", phase_out));
+    end
+    test_mode = 1'b1;
     #(STEP) scan_en = 1'b1;
     for (int burst = 0; burst < BURSTS; burst++) begin
       #(BURST_START[burst] - $realtime);
@@ -797,9 +848,15 @@ module scan_shift_tb;
 
     failed_chains = report_chains();
     failed_groups = report_groups();
-    if (failed_chains != 0 || failed_groups != 0 || clock_faults != 0 || mode_faults != 0) begin
-      $error("scan shift: FAIL, %0d wrong bits, %0d clock faults, %0d mode changes with a clock high",
-             mismatches.sum(), clock_faults, mode_faults);
+    if (phase_toggles != ROWS) begin
+      phase_fault($sformatf("toggled %0d times in %0d shift cycles", phase_toggles, ROWS));
+    end
+    $display("scan shift: {phase_port} toggled %0d times in %0d shift cycles, %0d faults",
+             phase_toggles, ROWS, phase_faults);
+    if (failed_chains != 0 || failed_groups != 0 || clock_faults != 0 || mode_faults != 0 ||
+        phase_faults != 0) begin
+      $error("scan shift: FAIL, %0d wrong bits, %0d clock faults, %0d mode changes with a clock high, %0d {phase_port} faults",
+             mismatches.sum(), clock_faults, mode_faults, phase_faults);
       $fatal(1);
     end
     $display("scan shift: PASS, %0d chains in %0d groups, %0d bursts", CHAINS, GROUPS, BURSTS);
@@ -865,6 +922,8 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="test_mode")
+    parser.add_argument("--phase-output", default="shift_phase",
+                        help="output that toggles on each pulse of group 0 (with --test-clock)")
     parser.add_argument("--chains", type=int,
                         help="number of chains that the design must have")
     arguments = parser.parse_args()
@@ -928,7 +987,8 @@ def main():
         settings = {"clock_ports": arguments.clock, "test_clock": arguments.test_clock,
                     "resets": arguments.reset, "scan_in": arguments.scan_in,
                     "scan_out": arguments.scan_out, "scan_enable": arguments.scan_enable,
-                    "test_mode": arguments.test_mode, "shift_gates": shift_gates}
+                    "test_mode": arguments.test_mode, "shift_gates": shift_gates,
+                    "phase_output": arguments.phase_output}
         longest = max(len(chain.flops) for chain in chains)
         if arguments.test_clock:
             bursts = top_bursts(longest)

@@ -44,6 +44,7 @@ module xcheck_reset_tb;
   logic [REG_WIDTH-1:0]            reg_rsp_rdata;
   logic                            reg_rsp_error;
   logic [CHAINS-1:0]               scan_out;
+  logic                            shift_phase;
 
   // every agent and the register host stay quiet
   ring_top dut (
@@ -82,7 +83,8 @@ module xcheck_reset_tb;
     .test_mode         (1'b0),
     .scan_en           (1'b0),
     .scan_in           ('0),
-    .scan_out          (scan_out)
+    .scan_out          (scan_out),
+    .shift_phase       (shift_phase)
   );
 
   // ==========================================================================
@@ -130,6 +132,7 @@ module xcheck_reset_tb;
       check_known("reg_req_ready", N_STOPS'(reg_req_ready), 1);
       check_known("reg_rsp_valid", N_STOPS'(reg_rsp_valid), 1);
       check_known("reg_rsp_error", N_STOPS'(reg_rsp_error), 1);
+      check_known("shift_phase",   N_STOPS'(shift_phase),   1);
       reg_checks++;
     end
   end

@@ -122,7 +122,8 @@ module ring_top_tb;
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in),
-    .scan_out          (scan_out)
+    .scan_out          (scan_out),
+    .shift_phase       ()
   );
 
   // ==========================================================================

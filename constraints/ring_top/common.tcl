@@ -130,8 +130,12 @@ if {$top_mode eq "shift"} {
     }
   }
 
-  # register host, held steady like the agent ports
+  # group 0 pulse marker, read by the tester like a scan output of group 0
   set outside [at_mean_arrival clk_shift0]
+  set_output_delay {*}$outside -max [expr {0.45 * $shift_period}] [get_ports shift_phase]
+  set_output_delay {*}$outside -min 0                             [get_ports shift_phase]
+
+  # register host, held steady like the agent ports
   set_input_delay  {*}$outside -max [expr {0.10 * $shift_period}] [get_ports -filter "direction == input"  reg_*]
   set_input_delay  {*}$outside -min 0                             [get_ports -filter "direction == input"  reg_*]
   set_output_delay {*}$outside -max [expr {0.10 * $shift_period}] [get_ports -filter "direction == output" reg_*]
@@ -169,6 +173,13 @@ if {$top_mode eq "shift"} {
   set_input_delay  {*}$outside -min 0                            [get_ports $ring_scan_in]
   set_output_delay {*}$outside -max [expr {0.10 * $ring_period}] [get_ports $ring_scan_out]
   set_output_delay {*}$outside -min 0                            [get_ports $ring_scan_out]
+
+  # shift_phase comes from a flop on clk_shift0 in every mode. It is held
+  # cleared by test_mode in func and still in capture, where clk_test is
+  # parked, so it gets a nominal 10% of its own clock.
+  set outside [at_mean_arrival clk_shift0]
+  set_output_delay {*}$outside -max [expr {0.10 * $shift_period}] [get_ports shift_phase]
+  set_output_delay {*}$outside -min 0                             [get_ports shift_phase]
 
   # register host and the register clock's chains
   set outside [at_mean_arrival clk_reg]

@@ -15,7 +15,7 @@
 # west_pins(6): 827 pins
 # west_pins(7): 827 pins
 # north_scan_pins: 220 pins
-# north_ctrl_pins: 93 pins
+# north_ctrl_pins: 94 pins
 # south_scan_pins: 152 pins
 
 set west_pins(0) {
@@ -1187,22 +1187,22 @@ set north_scan_pins {
 }
 
 set north_ctrl_pins {
-  {test_mode} {scan_en} {clk_test} {clk_ring} {rst_ring_n} {clk_reg}
-  {rst_reg_n} {reg_req_valid} {reg_req_ready} {reg_req_write} {reg_req_addr[15]} {reg_req_addr[14]}
-  {reg_req_addr[13]} {reg_req_addr[12]} {reg_req_addr[11]} {reg_req_addr[10]} {reg_req_addr[9]} {reg_req_addr[8]}
-  {reg_req_addr[7]} {reg_req_addr[6]} {reg_req_addr[5]} {reg_req_addr[4]} {reg_req_addr[3]} {reg_req_addr[2]}
-  {reg_req_addr[1]} {reg_req_addr[0]} {reg_req_wdata[31]} {reg_req_wdata[30]} {reg_req_wdata[29]} {reg_req_wdata[28]}
-  {reg_req_wdata[27]} {reg_req_wdata[26]} {reg_req_wdata[25]} {reg_req_wdata[24]} {reg_req_wdata[23]} {reg_req_wdata[22]}
-  {reg_req_wdata[21]} {reg_req_wdata[20]} {reg_req_wdata[19]} {reg_req_wdata[18]} {reg_req_wdata[17]} {reg_req_wdata[16]}
-  {reg_req_wdata[15]} {reg_req_wdata[14]} {reg_req_wdata[13]} {reg_req_wdata[12]} {reg_req_wdata[11]} {reg_req_wdata[10]}
-  {reg_req_wdata[9]} {reg_req_wdata[8]} {reg_req_wdata[7]} {reg_req_wdata[6]} {reg_req_wdata[5]} {reg_req_wdata[4]}
-  {reg_req_wdata[3]} {reg_req_wdata[2]} {reg_req_wdata[1]} {reg_req_wdata[0]} {reg_rsp_valid} {reg_rsp_ready}
-  {reg_rsp_rdata[31]} {reg_rsp_rdata[30]} {reg_rsp_rdata[29]} {reg_rsp_rdata[28]} {reg_rsp_rdata[27]} {reg_rsp_rdata[26]}
-  {reg_rsp_rdata[25]} {reg_rsp_rdata[24]} {reg_rsp_rdata[23]} {reg_rsp_rdata[22]} {reg_rsp_rdata[21]} {reg_rsp_rdata[20]}
-  {reg_rsp_rdata[19]} {reg_rsp_rdata[18]} {reg_rsp_rdata[17]} {reg_rsp_rdata[16]} {reg_rsp_rdata[15]} {reg_rsp_rdata[14]}
-  {reg_rsp_rdata[13]} {reg_rsp_rdata[12]} {reg_rsp_rdata[11]} {reg_rsp_rdata[10]} {reg_rsp_rdata[9]} {reg_rsp_rdata[8]}
-  {reg_rsp_rdata[7]} {reg_rsp_rdata[6]} {reg_rsp_rdata[5]} {reg_rsp_rdata[4]} {reg_rsp_rdata[3]} {reg_rsp_rdata[2]}
-  {reg_rsp_rdata[1]} {reg_rsp_rdata[0]} {reg_rsp_error}
+  {test_mode} {scan_en} {clk_test} {shift_phase} {clk_ring} {rst_ring_n}
+  {clk_reg} {rst_reg_n} {reg_req_valid} {reg_req_ready} {reg_req_write} {reg_req_addr[15]}
+  {reg_req_addr[14]} {reg_req_addr[13]} {reg_req_addr[12]} {reg_req_addr[11]} {reg_req_addr[10]} {reg_req_addr[9]}
+  {reg_req_addr[8]} {reg_req_addr[7]} {reg_req_addr[6]} {reg_req_addr[5]} {reg_req_addr[4]} {reg_req_addr[3]}
+  {reg_req_addr[2]} {reg_req_addr[1]} {reg_req_addr[0]} {reg_req_wdata[31]} {reg_req_wdata[30]} {reg_req_wdata[29]}
+  {reg_req_wdata[28]} {reg_req_wdata[27]} {reg_req_wdata[26]} {reg_req_wdata[25]} {reg_req_wdata[24]} {reg_req_wdata[23]}
+  {reg_req_wdata[22]} {reg_req_wdata[21]} {reg_req_wdata[20]} {reg_req_wdata[19]} {reg_req_wdata[18]} {reg_req_wdata[17]}
+  {reg_req_wdata[16]} {reg_req_wdata[15]} {reg_req_wdata[14]} {reg_req_wdata[13]} {reg_req_wdata[12]} {reg_req_wdata[11]}
+  {reg_req_wdata[10]} {reg_req_wdata[9]} {reg_req_wdata[8]} {reg_req_wdata[7]} {reg_req_wdata[6]} {reg_req_wdata[5]}
+  {reg_req_wdata[4]} {reg_req_wdata[3]} {reg_req_wdata[2]} {reg_req_wdata[1]} {reg_req_wdata[0]} {reg_rsp_valid}
+  {reg_rsp_ready} {reg_rsp_rdata[31]} {reg_rsp_rdata[30]} {reg_rsp_rdata[29]} {reg_rsp_rdata[28]} {reg_rsp_rdata[27]}
+  {reg_rsp_rdata[26]} {reg_rsp_rdata[25]} {reg_rsp_rdata[24]} {reg_rsp_rdata[23]} {reg_rsp_rdata[22]} {reg_rsp_rdata[21]}
+  {reg_rsp_rdata[20]} {reg_rsp_rdata[19]} {reg_rsp_rdata[18]} {reg_rsp_rdata[17]} {reg_rsp_rdata[16]} {reg_rsp_rdata[15]}
+  {reg_rsp_rdata[14]} {reg_rsp_rdata[13]} {reg_rsp_rdata[12]} {reg_rsp_rdata[11]} {reg_rsp_rdata[10]} {reg_rsp_rdata[9]}
+  {reg_rsp_rdata[8]} {reg_rsp_rdata[7]} {reg_rsp_rdata[6]} {reg_rsp_rdata[5]} {reg_rsp_rdata[4]} {reg_rsp_rdata[3]}
+  {reg_rsp_rdata[2]} {reg_rsp_rdata[1]} {reg_rsp_rdata[0]} {reg_rsp_error}
 }
 
 set south_scan_pins {

@@ -47,7 +47,8 @@ module ring_top
   input  logic                             test_mode,
   input  logic                             scan_en,
   input  logic [N_STOPS*TILE_CHAINS+TOP_CHAINS-1:0] scan_in,
-  output logic [N_STOPS*TILE_CHAINS+TOP_CHAINS-1:0] scan_out
+  output logic [N_STOPS*TILE_CHAINS+TOP_CHAINS-1:0] scan_out,
+  output logic                             shift_phase
 );
 
   // ==========================================================================
@@ -111,6 +112,13 @@ module ring_top
     .enable      (shift_enable[3]),
     .test_enable (1'b0),
     .gated_clk   (clk_shift[3])
+  );
+
+  // group 0 pulse marker at the boundary
+  shift_phase_flag u_shift_phase (
+    .clk_shift   (clk_shift[0]),
+    .test_mode   (test_mode),
+    .shift_phase (shift_phase)
   );
 
   // ==========================================================================
