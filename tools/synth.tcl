@@ -44,9 +44,9 @@ foreach vt $vt_tags {
 # Cells left out
 # DFFHQx4 has no scan twin, and every flop must become an SDFH cell later.
 # The scan, latch and falling-edge flops are barred for the same reason.
-# The asynchronous-clear flop stays allowed for the shift clock counter, which
-# must clear with its clock parked and is kept off the chains. No other RTL
-# register has an asynchronous reset. Clock gates stay only where the RTL
+# The asynchronous-clear flop stays allowed for the shift clock counter and
+# the shift phase flag, which must clear with their clocks parked and are kept
+# off the chains. No other RTL register has an asynchronous reset. Clock gates stay only where the RTL
 # instantiates them.
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
