@@ -19,23 +19,30 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 # ============================================================================
 
 # M8 and M9 form a dense mesh under the bumps, which the top's signals never
-# use. M5 and M7 straps stay sparse over the spine, where the ring wires run
-# upright, and M6 straps sparse where the agent wires cross it.
+# use. M6 straps stay sparse where the agent wires cross the spine.
 define_pdn_grid -name spine_grid -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid spine_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid spine_grid -layer M2 -width 0.018 -followpins
 
+# The segment stages switch every cycle across the spine's width. With M5
+# straps every 10.8 um their rails dropped 1.5% of the supply between
+# straps, so M5 stands every 5.4 um, as in the tile.
 #                                 layer     width        spacing        pitch         offset
-add_pdn_stripe -grid spine_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid spine_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4   -offset 2.0
 add_pdn_stripe -grid spine_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.0
 add_pdn_stripe -grid spine_grid -layer M8 -width 1.600 -spacing 2.400 -pitch 8.0   -offset 1.0
 add_pdn_stripe -grid spine_grid -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0   -offset 1.0
 
-# Two M7 pairs over the spine alone, where the ring wires need the tracks.
-set spine_m7_pitch  [expr {$spine_width / 2}]
+# Four M7 pairs over the spine, the last at its east edge. With two pairs
+# the grid ended 10 um short of the tiles, since M5 and M6 are trimmed
+# past their last M7 joint, and the segment stages there were fed by their
+# rails alone: 3.95% of drop at the workload. A pair takes about 24 of the
+# spine's 700 M7 tracks, and global routing used 28% of M7.
+set spine_m7_count  4
+set spine_m7_pitch  [expr {$spine_width / $spine_m7_count}]
 add_pdn_stripe -grid spine_grid -layer M7 -width 0.544 -spacing 0.416 \
-  -pitch $spine_m7_pitch -offset [expr {$spine_m7_pitch / 2 - 0.5}] -number_of_straps 2
+  -pitch $spine_m7_pitch -offset [expr {$spine_m7_pitch - 1.75}] -number_of_straps $spine_m7_count
 
 # M7 pairs run the die's height over the tile column. Over a tile they join
 # its M6 supply pins to the M8 mesh, and in the north block they feed the

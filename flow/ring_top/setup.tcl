@@ -104,7 +104,11 @@ set pipeline_fanout      64
 set region_type          INCLUSIVE
 set region_density       0.45
 set monitor_width        12.0
-set segment_least_height 8.64
+
+# A segment stage's 860 cells switch every cycle. In 11.8 um of height they
+# drew the top's densest current, so each takes at least 17.28 um (64 rows).
+set segment_least_height 17.28
+
 set north_least_height   20.0
 
 # ============================================================================
