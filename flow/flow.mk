@@ -65,6 +65,7 @@ CTS_SCRIPTS       := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl cts.tcl) $(
 GROUTE_SCRIPTS    := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl global_route.tcl) $(LAYOUT_TOOL_FILES)
 ROUTE_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl route.tcl) $(LAYOUT_TOOL_FILES)
 ECO_SCRIPTS       := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl eco.tcl) $(LAYOUT_TOOL_FILES)
+TREE_HOLD_SCRIPTS := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl tree_hold.tcl) $(LAYOUT_TOOL_FILES)
 HOLD_SCRIPTS      := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl hold.tcl) $(LAYOUT_TOOL_FILES)
 FINAL_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl final.tcl) $(LAYOUT_TOOL_FILES)
 

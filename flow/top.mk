@@ -59,15 +59,19 @@ $(BUILD)/ring_top/%: export SDC         := $(ring_top_SDC)
 
 TOP_SETUP := flow/ring_top/setup.tcl
 
-# $(1) stage, $(2) stage script, $(3) inputs
+# $(1) stage, $(2) stage script, $(3) inputs, $(4) corners of the session
 define top_stage
 $(BUILD)/ring_top/$(1).md5: $(3) FORCE | check-tile-views
-	$$(call stamp,$(3) $$(TILE_FILES),$$(PNR_VERSION) $$(VT_TAGS))
+	$$(call stamp,$(3) $$(TILE_FILES),$$(PNR_VERSION) $$(VT_TAGS) $(4))
 
 $(BUILD)/ring_top/$(1).odb: $(BUILD)/ring_top/$(1).md5
-	$$(call run_layout,$(2),$(BUILD)/ring_top/logs/$(1).log)
+	$$(call run_layout,$(2),$(BUILD)/ring_top/logs/$(1).log,$(if $(4),CORNERS=$(4)))
 	@sed -n '1,28p' $(BUILD)/ring_top/$(1).rpt
 endef
+
+# From the tree on, each session loads one corner, as sign-off times them:
+# setup and slow hold at the slow corner, fast hold in stages of its own.
+$(BUILD)/ring_top/%: export TREE_STAGE := 3_1_hold
 
 TOP_FLOORPLAN_INPUTS := $(BUILD)/synth/ring_top/synth.v $(ring_top_CONSTRAINTS) $(FLOORPLAN_SCRIPTS) \
                         $(TOP_SETUP) flow/ring_top/floorplan.tcl flow/ring_top/pdn.tcl \
@@ -75,7 +79,9 @@ TOP_FLOORPLAN_INPUTS := $(BUILD)/synth/ring_top/synth.v $(ring_top_CONSTRAINTS) 
 TOP_PLACE_INPUTS     := $(BUILD)/ring_top/1_floorplan.odb $(ring_top_CONSTRAINTS) $(PLACE_SCRIPTS) $(TOP_SETUP)
 TOP_CTS_INPUTS       := $(BUILD)/ring_top/2_place.odb $(ring_top_CONSTRAINTS) $(CTS_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl
-TOP_GROUTE_INPUTS    := $(BUILD)/ring_top/3_cts.odb $(ring_top_CONSTRAINTS) $(GROUTE_SCRIPTS) $(TOP_SETUP) \
+TOP_TREE_HOLD_INPUTS := $(BUILD)/ring_top/3_cts.odb $(ring_top_CONSTRAINTS) $(TREE_HOLD_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl
+TOP_GROUTE_INPUTS    := $(BUILD)/ring_top/3_1_hold.odb $(ring_top_CONSTRAINTS) $(GROUTE_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl
 TOP_ROUTE_INPUTS     := $(BUILD)/ring_top/4_global_route.odb $(ring_top_CONSTRAINTS) $(ROUTE_SCRIPTS) $(TOP_SETUP)
 TOP_ECO_INPUTS       := $(BUILD)/ring_top/5_route.odb $(ring_top_CONSTRAINTS) $(ECO_SCRIPTS) $(TOP_SETUP) \
@@ -92,10 +98,11 @@ $(BUILD)/ring_top/1_floorplan.odb: $(BUILD)/ring_top/1_floorplan.md5
 	$(call run_layout,$(FLOW_LIB)/floorplan.tcl,$(BUILD)/ring_top/logs/1_floorplan.log)
 
 $(eval $(call top_stage,2_place,$(FLOW_LIB)/place.tcl,$(TOP_PLACE_INPUTS)))
-$(eval $(call top_stage,3_cts,$(FLOW_LIB)/cts.tcl,$(TOP_CTS_INPUTS)))
-$(eval $(call top_stage,4_global_route,$(FLOW_LIB)/global_route.tcl,$(TOP_GROUTE_INPUTS)))
-$(eval $(call top_stage,5_route,$(FLOW_LIB)/route.tcl,$(TOP_ROUTE_INPUTS)))
-$(eval $(call top_stage,5_1_eco,$(FLOW_LIB)/eco.tcl,$(TOP_ECO_INPUTS)))
+$(eval $(call top_stage,3_cts,$(FLOW_LIB)/cts.tcl,$(TOP_CTS_INPUTS),slow))
+$(eval $(call top_stage,3_1_hold,$(FLOW_LIB)/tree_hold.tcl,$(TOP_TREE_HOLD_INPUTS),fast))
+$(eval $(call top_stage,4_global_route,$(FLOW_LIB)/global_route.tcl,$(TOP_GROUTE_INPUTS),slow))
+$(eval $(call top_stage,5_route,$(FLOW_LIB)/route.tcl,$(TOP_ROUTE_INPUTS),slow))
+$(eval $(call top_stage,5_1_eco,$(FLOW_LIB)/eco.tcl,$(TOP_ECO_INPUTS),slow))
 
 # Hold repair with the fast corner alone, as sign-off times it
 $(BUILD)/ring_top/5_2_hold.md5: $(TOP_HOLD_INPUTS) FORCE | check-tile-views

@@ -8,7 +8,12 @@ source $flow_lib/stage.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/clock.tcl
 
-read_db $::env(RESULTS_DIR)/3_cts.odb
+# A level that repairs hold after the tree in a stage of its own names it.
+set tree_stage 3_cts
+if {[info exists ::env(TREE_STAGE)]} {
+  set tree_stage $::env(TREE_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$tree_stage.odb
 set ::clock_tree_built 1
 read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
