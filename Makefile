@@ -21,19 +21,30 @@ include flow/flow.mk
 SIGNOFF      ?= signoff
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
+# The steps run in three lanes. Only one make runs at a time, on a lock,
+# because every make rewrites the stage stamps that it passes and two at
+# once can clash on them. That make has up to 8 threads, and the sign-off
+# runs of the other two lanes take 3 and 4 cores, 15 in all.
+CI_MAKE      := flock build/ci/make.lock $(MAKE) PNR_THREADS=8 SYNTH_THREADS=8 EQUIV_THREADS=4
+
 .PHONY: ci
 ci:
 	bash scripts/run_ci.sh \
-	  function-tile   "$(SIGNOFF) run signoff/ring_tile.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_tile" \
-	  function-top    "$(SIGNOFF) run signoff/ring_top.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top" \
-	  flow-tile       "$(MAKE) ci-flow" \
-	  equiv-tile      "$(MAKE) equiv-tile" \
-	  early-tile      "$(SIGNOFF) run signoff/ring_tile.toml --early $(BUILD)/ring_tile/2_place.def --out $(BUILD)/signoff/ci_tile_early" \
-	  early-top       "$(MAKE) views-tile synth-top && $(SIGNOFF) run signoff/ring_top.toml --early $(BUILD)/synth/ring_top/synth.v --out $(BUILD)/signoff/ci_top_early" \
-	  reset-x         "$(MAKE) check-reset-x" \
-	  scan-tile       "$(MAKE) check-scan-tile" \
-	  cell-mix-tile   "$(MAKE) check-cell-mix-tile" \
-	  negative        "$(MAKE) check-negative check-floorplan-negative"
+	  --lane \
+	  flow-tile       "$(CI_MAKE) ci-flow" \
+	  equiv-tile      "$(CI_MAKE) equiv-tile" \
+	  scan-tile       "$(CI_MAKE) check-scan-tile" \
+	  cell-mix-tile   "$(CI_MAKE) check-cell-mix-tile" \
+	  negative        "$(CI_MAKE) check-negative check-floorplan-negative" \
+	  reset-x         "$(CI_MAKE) check-reset-x" \
+	  --lane \
+	  function-tile   "$(SIGNOFF) run signoff/ring_tile.toml -j 3 --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_tile" \
+	  --after flow-tile \
+	  early-tile      "$(SIGNOFF) run signoff/ring_tile.toml -j 3 --early $(BUILD)/ring_tile/2_place.def --out $(BUILD)/signoff/ci_tile_early" \
+	  --lane \
+	  function-top    "$(SIGNOFF) run signoff/ring_top.toml -j 4 --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top" \
+	  --after flow-tile \
+	  early-top       "$(CI_MAKE) views-tile synth-top && $(SIGNOFF) run signoff/ring_top.toml -j 4 --early $(BUILD)/synth/ring_top/synth.v --out $(BUILD)/signoff/ci_top_early"
 
 # The floorplan check on a copy of the placed tile with one agent pin moved
 # to the east edge must fail.
@@ -200,15 +211,88 @@ clean-tile:
 .PHONY: views
 views: views-tile views-top
 
+# The signed-off database and views of each level in one folder: GDS, LEF,
+# netlist, Liberty and SPEF at SS, TT and FF, and the SDC of every mode. The
+# func SDC is the final stage's own, and the other modes are written from the
+# final database in a session each.
+HANDOFF       ?= $(BUILD)/handoff
+HANDOFF_MODES := capture shift
+
+# $(1) level, $(2) environment of the level's layout sessions
+define handoff_rules
+$(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
+                        $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+$(1)_HANDOFF       := $(HANDOFF)/$(1)/$(1).odb $$($(1)_HANDOFF_VIEWS) \
+                      $(foreach mode,func $(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+
+$(HANDOFF)/$(1)/%: LEVEL       := $(1)
+$(HANDOFF)/$(1)/%: RESULTS_DIR := $(BUILD)/$(1)
+
+# LEF, netlist and SPEF come from the Liberty sessions.
+$$($(1)_HANDOFF_VIEWS): $(HANDOFF)/$(1)/%: $$($(1)_VIEWS)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$$* $$@
+
+$(HANDOFF)/$(1)/$(1).odb: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_func.sdc: $(BUILD)/$(1)/views/$(1).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc $$($(1)_CONSTRAINTS) $(BUILD)/$(1)/final.odb \
+                            scripts/mode_sdc.tcl $(FLOW_LIB)/platform.tcl $(FLOW_LIB)/stage.tcl
+	$$(call run_layout,scripts/mode_sdc.tcl,$(HANDOFF)/$(1)/logs/$$*_sdc.log,LEVEL_DIR=flow/$(1) \
+	  RESULTS_DIR=$(BUILD)/$(1) MODE_SDC=$$< MODE_SDC_OUT=$$@ $(2))
+endef
+
+$(eval $(call handoff_rules,ring_tile))
+$(eval $(call handoff_rules,ring_top,TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
+  TILE_LIB_FAST=$(TILE_LIB_FAST)))
+
+.PHONY: handoff handoff-tile handoff-top
+handoff: handoff-tile handoff-top
+handoff-tile: $(ring_tile_HANDOFF)
+handoff-top: $(ring_top_HANDOFF)
+
+# Tables of the west-edge pins of each level, read from its final database.
+# pin-orders renews the committed copies in doc/pins, which sign-off compares
+# with the tables that pin-table-tile and pin-table-top build.
+PIN_TABLES ?= $(BUILD)/pins
+
+$(PIN_TABLES)/ring_tile_pins.txt: LEVEL       := ring_tile
+$(PIN_TABLES)/ring_tile_pins.txt: RESULTS_DIR := $(BUILD)/ring_tile
+$(PIN_TABLES)/ring_top_pins.txt:  LEVEL       := ring_top
+$(PIN_TABLES)/ring_top_pins.txt:  RESULTS_DIR := $(BUILD)/ring_top
+
+$(PIN_TABLES)/ring_tile_pins.txt: $(BUILD)/ring_tile/final.odb scripts/pin_table.tcl flow/ring_tile/pin_order.tcl
+	$(call run_layout,scripts/pin_table.tcl,$(PIN_TABLES)/logs/ring_tile.log,LEVEL=ring_tile \
+	  PIN_DATABASE=$< PIN_ORDER=flow/ring_tile/pin_order.tcl PIN_TABLE=$@)
+
+$(PIN_TABLES)/ring_top_pins.txt: $(BUILD)/ring_top/final.odb scripts/pin_table.tcl flow/ring_top/pin_order.tcl \
+                                 flow/ring_tile/pin_order.tcl
+	$(call run_layout,scripts/pin_table.tcl,$(PIN_TABLES)/logs/ring_top.log,LEVEL=ring_top \
+	  PIN_DATABASE=$< PIN_ORDER=flow/ring_top/pin_order.tcl TILE_PIN_ORDER=flow/ring_tile/pin_order.tcl \
+	  PIN_TABLE=$@)
+
+.PHONY: pin-table-tile pin-table-top pin-orders
+pin-table-tile: $(PIN_TABLES)/ring_tile_pins.txt
+pin-table-top: $(PIN_TABLES)/ring_top_pins.txt
+
+pin-orders: pin-table-tile pin-table-top
+	@mkdir -p doc/pins
+	cp $(PIN_TABLES)/ring_tile_pins.txt $(PIN_TABLES)/ring_top_pins.txt doc/pins/
+
 # Every level from its sources to GDS, then the sign-off command and the
 # project's own checks. One whole sign-off runs at a time, the tile first,
 # since the top's check of its levels reads the tile's verdict.
 .PHONY: signoff
 signoff:
 	bash scripts/run_ci.sh \
-	  layout-tile      "$(MAKE) gds-tile views-tile" \
+	  layout-tile      "$(MAKE) gds-tile views-tile pin-table-tile" \
 	  signoff-tile     "$(SIGNOFF) run signoff/ring_tile.toml" \
-	  layout-top       "$(MAKE) gds-top views-top" \
+	  layout-top       "$(MAKE) gds-top views-top pin-table-top" \
 	  signoff-top      "$(SIGNOFF) run signoff/ring_top.toml" \
 	  floorplan-top    "$(MAKE) check-floorplan-top" \
 	  cell-mix         "$(MAKE) check-cell-mix-tile check-cell-mix-top" \

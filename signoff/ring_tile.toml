@@ -143,3 +143,13 @@ reason = "the tile writes its own stop number into the beat header's source fiel
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no test bypass; the port keeps one interface for every level"
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The committed pin table must equal the one that make pin-table-tile builds
+# from this layout. It is renewed by make pin-orders.
+[[rebuilt]]
+committed = "doc/pins/ring_tile_pins.txt"
+built     = "build/pins/ring_tile_pins.txt"

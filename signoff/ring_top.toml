@@ -133,3 +133,13 @@ reason = "read data and error held by the top registers, read only after the syn
 what   = "unread_input"
 names  = ["reg_req_addr[0]", "reg_req_addr[1]"]
 reason = "registers are 32-bit words addressed by bits 15 to 2; the two byte-offset bits select nothing"
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The committed pin table must equal the one that make pin-table-top builds
+# from this layout. It is renewed by make pin-orders.
+[[rebuilt]]
+committed = "doc/pins/ring_top_pins.txt"
+built     = "build/pins/ring_top_pins.txt"
