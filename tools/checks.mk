@@ -200,6 +200,30 @@ check-flat-timing-negative: $(FLAT_SCRIPTS)
 	  || { echo "check-flat-timing-negative: the run did not fail on the missing clock net" >&2; exit 1; }
 
 # ============================================================================
+# Clock report
+# ============================================================================
+
+# Skew of the top's register clusters, clock arrival at the tiles, the trees
+# below each clock mux and the hold buffers by path class, one corner a
+# session. The tiles are read as their timing views.
+CLOCK_REPORT_DIR     ?= $(CHECKS_BUILD)/ring_top/clock
+CLOCK_REPORT_THREADS ?= 4
+CLOCK_REPORT_ODB     ?= $(BUILD)/ring_top/final.odb
+CLOCK_REPORT_SPEF    ?= $(BUILD)/ring_top/final.spef
+
+.PHONY: clock-report-top
+clock-report-top: scripts/clock_report.tcl
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/clock_*.rpt $(CLOCK_REPORT_DIR)/*.log
+	@for corner in slow fast; do \
+	  CORNERS=$$corner TOP_ODB=$(CLOCK_REPORT_ODB) TOP_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_DIR=$(CLOCK_REPORT_DIR) \
+	  TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
+	    laypnr -threads $(CLOCK_REPORT_THREADS) -exit scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_REPORT_DIR)/$$corner.log; echo "clock report: $$corner corner failed" >&2; exit 1; }; \
+	  cat $(CLOCK_REPORT_DIR)/clock_$$corner.rpt; echo; \
+	done
+
+# ============================================================================
 # Reset X check
 # ============================================================================
 
