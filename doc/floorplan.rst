@@ -17,27 +17,37 @@ agent's pin order is the tile's agent pin order. Clock, reset, register host
 and test ports are on the north edge. Scan ports are on the north edge for
 groups 0 and 1 and on the south edge for groups 2 and 3.
 
-Every figure in this document is a first estimate from the unit sizes of the
-Specification, section 16. The first synthesis and placement replace them.
+The plan was sized from the first estimates of the Specification, section
+16. Where synthesis or layout has since measured a figure, it stands beside
+the plan with the run that measured it.
 
 2 Tile size
 ===========
 
 The tile area follows from its cell count. Scan flops are counted at the
 size of the scan flop (1.35 by 0.27 um), and the other cells at an average of
-4.5 placement sites of 0.054 by 0.27 um, as this table shows.
+4.5 placement sites of 0.054 by 0.27 um. The plan and the measured tile are
+those of this table, measured in the run record Tile signed off after the
+last RTL fixes.
 
-.. table:: Tile cell area and core
+.. table:: Tile cells and core, planned and measured
 
-   ==========================  ===========  ============
-   Item                        Count        Area (um2)
-   ==========================  ===========  ============
-   scan flops                  6,650        2,420
-   other cells                 19,350       1,270
-   cells                       26,000       3,700
-   core at 54% utilization                  6,850
-   core, 65 by 104 um                       6,760
-   ==========================  ===========  ============
+   ==========================  =======  ==========  ========  ==========
+   Item                        Planned  Area (um2)  Measured  Area (um2)
+   ==========================  =======  ==========  ========  ==========
+   flops                       6,650    2,420       7,221
+   other cells                 19,350   1,270       9,659
+   cells after synthesis       26,000   3,700       16,880
+   cells after routing                              22,406    4,083
+   core                                 6,850                 7,001
+   utilization                 54%                  58.8%
+   ==========================  =======  ==========  ========  ==========
+
+The tile has far fewer cells than planned, because its beat buffers, queues
+and tables are clock-gated flop arrays with little logic around them
+(Specification, section 16). Its routed cell area is still near the plan,
+since the scan flops take most of it and layout adds a buffer at each
+signal port, the clock tree and the hold repair.
 
 With an aspect ratio of 1.6 the core is 65.4 by 104.7 um, rounded to 65 um
 wide and 104 um tall (385 rows). The long side faces west toward the spine.
@@ -163,13 +173,23 @@ the north block global routing has no overflow. The die grows by the block's hei
 6 Block outline
 ===============
 
-The block was planned 120 um wide and 900 um tall; with the routed tiles and
-the north block it is 117.2 by 972.3 um. Across, it holds a 5 um margin at
-the west edge, the 45 um spine, a 5 um gap, and the 65 um tiles at the east
-edge. Along, it holds eight rows with seven channels (867 um) and about
-16.5 um at each end for the north and south ports. The west edge carries
-827 agent pins along each tile's height, 8 per um, half the density at the
-tile edge.
+The block was planned 120 um wide and 900 um tall. With the routed tiles and
+the north block it is 117.288 by 970.752 um (run record Second top layout
+and sign-off). Across, it holds a 5 um margin at the west edge, the 45 um
+spine, a 5 um gap, and the 65 um tiles at the east edge. Along, it holds
+eight rows with seven channels (867 um) and about 16.5 um at each end for
+the north and south ports. The west edge carries 827 agent pins along each
+tile's height, 8 per um, half the density at the tile edge.
+
+The spine and the north block were planned for 16,000 cells of the top's own
+logic. It came to 33,265 cells after synthesis and 86,966 placed after the
+ECO stage, with taps, port buffers, clock trees and repair buffers (run
+record Second top layout and sign-off). Most of the difference is the
+ordering point, the latency monitors and the pipelines and scan input
+registers that the layout called for (Specification, section 16). With
+eight tiles of 22,406 placed cells (run record Tile signed off after the
+last RTL fixes) the block places 266,214 cells, against about 224,000
+planned.
 
 7 Power grid
 ============

@@ -20,3 +20,4 @@ ring and a data ring. These documents specify it and its implementation.
    constraints
    models
    checks
+   integration

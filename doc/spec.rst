@@ -488,22 +488,51 @@ the widths of the Interface datasheet before the first synthesis.
    top    synchronizers, clock generator   wrappers                              30
    =====  ===============================  ====================================  =====
 
-A tile thus has about 6,650 flops and the top about 10,200. The requirements
-estimate 26,000 cells for a tile and 16,000 for the top's own logic. The
-top's flops and its 7,000 or so port buffers alone come near that, so the top
-is expected at 20,000 to 24,000 cells (Design review, DR-13). It is neither
-padded nor cut to meet the estimate.
+A tile thus has about 6,650 flops and the top about 10,200. The
+requirements estimate 26,000 cells for a tile, 16,000 for the top's own
+logic, 42,000 unique and about 224,000 placed in all. The counts measured
+since are those of this table. Neither level is padded or cut to meet an
+estimate.
 
-The trial synthesis replaced these estimates (run record Trial synthesis
-and BEAT_DEPTH). The tile came to between 13,187 cells at ``BEAT_DEPTH`` = 2
-and 15,921 at 5, all below the estimate, so ``BEAT_DEPTH`` is set to 5, the
-legal depth nearest to it. The tile then holds 7,218 flops, which need 19
-chains of at most 400 flops. The top's own logic holds 11,198 flops on
-chains once its spine paths are pipelined, which needed 28 chains. The
-pipelines of the latency monitors' register accesses (run record The top
-routed to GDS) raised the count to 12,474 flops, so the top now has 34
-chains of about 367 flops. The scan ports of the Interface datasheet follow
-these counts.
+.. table:: Planned and measured cell counts
+
+   ===============  =======  ===========  =======  ================================================
+   Level            Planned  Synthesized  Placed   Run
+   ===============  =======  ===========  =======  ================================================
+   tile             26,000   16,880       22,406   Tile signed off after the last RTL fixes
+   top's own logic  16,000   33,265       86,966   Second top layout and sign-off
+   unique           42,000   50,145       109,372  the two above
+   whole block      224,000  168,305      266,214  the two above, 8 tiles and the top
+   ===============  =======  ===========  =======  ================================================
+
+Placed counts include the taps, port buffers, clock trees and repair
+buffers, and the top's is taken after the ECO stage.
+
+The tile is smaller than estimated because its beat buffers, queues and
+tables are clock-gated flop arrays with little logic around them. The
+estimate put 19,350 other cells beside 6,650 flops, while the tile holds
+7,221 flops and about 9,700 other cells. In the trial synthesis each extra
+beat-buffer entry cost flops and little logic, and the tile came to between
+13,187 cells at ``BEAT_DEPTH`` = 2 and 15,921 at 5 (run record Trial
+synthesis and BEAT_DEPTH). ``BEAT_DEPTH`` is therefore set to 5, the legal
+depth nearest the estimate, and the RTL changes since then brought the tile
+to 16,880 cells. Its flops need 19 chains of at most 400 flops.
+
+The top's own logic is about twice its estimate. The ordering point's 24
+entries (about 13,000 cells) and the latency monitors (3,672 flops, of which
+2,048 hold the start time of each open read) make up most of it. Every
+ASAP7 flop has an inverted output only, so about 6,500 inverters stand
+behind pipeline flops (run record Trial synthesis and BEAT_DEPTH). The top
+held 11,198 flops on chains once its spine paths were pipelined. The layout
+then called for about 1,400 more flops, a three-stage spine pipeline on
+each monitor's register access (Design review, L-1), which raised the chain
+flops to 12,474 (run record Top closed to its first whole sign-off), and a
+register on each of the 114 scan inputs of groups 1 to 3 (L-2). The top now
+has 12,595 flops after synthesis (run record Second top layout and
+sign-off) and 34 chains of about 367 flops. Placement adds about
+7,000 port buffers (run record First placement of the top), which the
+estimate left out (Design review, DR-13), and the taps, clock trees and
+hold repair. The scan ports of the Interface datasheet follow these counts.
 
 17 Verification
 ===============

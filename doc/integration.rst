@@ -1,0 +1,368 @@
+.. ==========================================================================
+.. integration.rst : placing ring_top in the chip
+.. ==========================================================================
+
+==============================================
+Coherent ring interconnect: integration notes
+==============================================
+
+``ring_top`` is a hard block that contains eight instances of the hardened
+partition ``ring_tile`` in a column and the spine that joins them. The
+hardened agents abut its west edge, the chip's bumps feed its M8 and M9
+supply mesh, and the tester reaches its clock, test and scan ports on the
+north and south edges. Layout figures of the block come from the run record
+Second top layout and sign-off, and those of the tile from the run record
+Tile signed off after the last RTL fixes, unless a table names another run.
+
+1 Outline
+=========
+
+The block is placed unmirrored (R0), with its origin at the south-west
+corner of the die. Its outline and layers are those of this table.
+
+.. table:: Outline and layers of ``ring_top``
+
+   ======================  =======================================================
+   Item                    Value
+   ======================  =======================================================
+   die                     117.288 by 970.752 um, origin (0, 0) at the south-west
+   core margin             1.08 um
+   signal layers           M2 to M7
+   supply layers           M8 and M9, supply pins on M9
+   tile                    68.472 by 107.73 um, R0, routed up to M6
+   tile column             x = 46.656 um, pitch 112.896 um, channels 5.166 um
+   spine                   from the core edge to the tile column, 45.6 um wide
+   north block             ordering point, register-ring master, reset
+                           synchronizers and shift clock generator, across the
+                           die north of the tile column
+   ======================  =======================================================
+
+The tiles stand in the rows of this table, with the agent pins of each
+stop on the west edge beside its tile. Positions are in um.
+
+.. table:: Tile rows and agent pin spans, north to south
+
+   ===  ====  =====  ===================  ================  ================
+   Row  Stop  Group  Tile origin          Agent inputs, y   Agent outputs, y
+   ===  ====  =====  ===================  ================  ================
+   0    0     0      (46.656, 800.448)    878.99 to 904.34  803.77 to 828.20
+   1    7     0      (46.656, 687.552)    766.10 to 791.44  690.88 to 715.31
+   2    1     1      (46.656, 574.656)    653.20 to 678.54  577.98 to 602.41
+   3    6     1      (46.656, 461.760)    540.30 to 565.65  465.08 to 489.52
+   4    2     2      (46.656, 348.864)    427.41 to 452.75  352.19 to 376.62
+   5    5     2      (46.656, 235.968)    314.51 to 339.86  239.29 to 263.72
+   6    3     3      (46.656, 123.072)    201.62 to 226.96  126.40 to 150.83
+   7    4     3      (46.656, 10.176)     88.72 to 114.06   13.50 to 37.93
+   ===  ====  =====  ===================  ================  ================
+
+2 West edge
+===========
+
+Each agent abuts the west edge beside its tile. Every agent port of the
+block stands at x = 0, level with the tile pin that it feeds and on the same
+layer and track, so that its wire crosses the spine straight through one
+port buffer to the tile. The agent's pin order is therefore the tile's agent
+pin order, and it is the same for every stop because every tile is placed
+R0. The pins are 0.3 um long, 24 nm wide on M4 and 32 nm wide on M6.
+
+The 827 agent pins of a stop form the two bands of this table, whose
+heights are given from the tile's origin. Between them the tile's ring pins
+face the spine, and the west edge of the block has no pins there.
+
+.. table:: Agent pin bands of one stop, north to south
+
+   =============  ====  ===================  ===============================================
+   Band           Pins  Height (um)          Order, north to south
+   =============  ====  ===================  ===============================================
+   agent inputs   421   78.544 to 103.888    ``agent_req_valid``, ``agent_req_data[95:0]``,
+                                             ``agent_snp_credit``, ``agent_rsp_valid``,
+                                             ``agent_rsp_data[15:0]``, ``agent_wdat_valid``,
+                                             ``agent_wdat_header[15:0]``,
+                                             ``agent_wdat_data[287:0]``, ``agent_rdat_credit``
+   agent outputs  406   3.324 to 27.756      ``agent_req_credit``, ``agent_snp_valid``,
+                                             ``agent_snp_data[95:0]``, ``agent_rsp_credit``,
+                                             ``agent_wdat_credit``, ``agent_rdat_valid``,
+                                             ``agent_rdat_header[15:0]``,
+                                             ``agent_rdat_data[287:0]``, ``agent_link_up``
+   =============  ====  ===================  ===============================================
+
+Bit ``b`` of a field of width ``W`` at the tile is bit ``s*W + b`` of the
+block's port for stop ``s`` (Interface datasheet, section 2). Within a band
+the pins alternate between M4 and M6 at a mean pitch of 60 nm along the edge.
+On M4 neighbouring pins stand 96 or 144 nm apart (two or three tracks of
+48 nm), and on M6 128 nm apart (two tracks of 64 nm), apart from a few gaps
+of about 1 um. Of the 6,616 agent pins of the block, 3,512 are on M4 and
+3,104 on M6. The pin lists ``doc/pins/ring_top_pins.txt`` (the block's
+ports) and ``doc/pins/ring_tile_pins.txt`` (the tile's pins) give the order
+of every pin.
+
+The other ports stand on the north and south edges, on M5 and M7 in turn,
+over the spans of this table.
+
+.. table:: North and south edge pins
+
+   =====  ==============  ========================================================
+   Edge   Span, x (um)    Ports
+   =====  ==============  ========================================================
+   north  2.0 to 43.0     ``scan_in`` and ``scan_out`` of groups 0 and 1, 110
+                          chains
+   north  48.0 to 108.0   clocks, resets, ``test_mode``, ``scan_en``,
+                          ``shift_phase`` and the register host port
+   south  2.0 to 43.0     ``scan_in`` and ``scan_out`` of groups 2 and 3, 76
+                          chains
+   =====  ==============  ========================================================
+
+3 Supply and bumps
+==================
+
+The block takes its supply from the chip's bumps through its own mesh on
+M8 and M9, which no signal of the block uses. The chip's grid joins the M9
+straps, which are the block's supply pins. The mesh is that of this table.
+
+.. table:: Supply straps joined by the chip grid
+
+   =====  ==========  =====  ==================  ==================  =====================
+   Layer  Direction   Width  VSS centres (um)    VDD centres (um)    Extent (um)
+   =====  ==========  =====  ==================  ==================  =====================
+   M9     vertical    1.6    x = 2.08 + 8k       x = 6.08 + 8k       y = 1.071 to 969.579
+   M8     horizontal  1.6    y = 2.08 + 8k       y = 6.08 + 8k       x = 1.28 to 114.88 (VSS),
+                                                                       5.28 to 110.88 (VDD)
+   =====  ==========  =====  ==================  ==================  =====================
+
+The bumps stand on a 50 um grid with pads of 16 um, VDD and VSS
+alternating in both directions. Each net has an M9 strap every 8 um, so a
+pad covers two straps of its net wherever the chip's grid falls, and the
+block needs only the 50 um pitch and the alternation. The sign-off bump map
+(``signoff/ring_top.bumps.toml``) holds 57 bumps, three columns at x =
+8.347, 58.347 and 108.347 um and 19 rows from y = 29.904 um, with VDD at the
+south-west bump. It feeds each bump at three points on each of the two
+straps under its pad.
+
+The map was written from the floorplan of the run record The top routed to
+GDS, whose die was 116.694 by 959.808 um, and its grid is centred on that
+die. Every bump still lies over two straps of its net on the present
+outline, and the block's drop figures of section 7 were measured with this map. The
+chip's own bump positions replace it in a chip-level analysis.
+
+4 Clocks and resets
+===================
+
+The clock, reset and test ports are those of this table (Interface
+datasheet, section 2, and Clocks, resets and test modes).
+
+.. table:: Clock, reset and test ports
+
+   ===============  ===  ===========================  ===============================================
+   Port             Dir  Timing                       Use
+   ===============  ===  ===========================  ===============================================
+   ``clk_ring``     in   1.06 GHz, 0.943 ns           ring domain in ``func`` and ``capture``
+   ``clk_reg``      in   100 MHz, asynchronous        register domain and register host port
+   ``clk_test``     in   800 MHz, 1.25 ns             shift clock generator, parked low outside
+                                                      shift bursts
+   ``rst_ring_n``   in   asynchronous, active low     ring domain, low for at least four cycles of
+                                                      ``clk_ring`` with the clock running
+   ``rst_reg_n``    in   asynchronous, active low     register domain, low for at least four cycles
+                                                      of ``clk_reg`` with the clock running
+   ``test_mode``    in   static                       1 in ``capture`` and ``shift``
+   ``scan_en``      in   static                       1 in ``shift``
+   ``shift_phase``  out  ``clk_shift0``               marks group 0's shift pulse (section 8)
+   ===============  ===  ===========================  ===============================================
+
+Each reset is synchronized in the block on its own clock. In test mode the
+synchronizers are bypassed and the ports drive the resets directly, so the
+tester changes them only while every clock is parked. The agent ports are
+synchronous to ``clk_ring``, and their budgets count from the mean arrival
+of ``clk_ring`` at the block's registers. The chip's clock tree must
+therefore deliver the agents' clock in step with the block's own insertion
+delay, which the timing views give.
+
+5 Port budgets
+==============
+
+The block assumes the port budgets of this table (Timing constraints,
+section 4). Each is the share of the period spent outside the block, for
+input and output delay alike, with a minimum delay of zero.
+
+.. table:: Port budgets outside the block
+
+   ===============  ==============  ==========================  ================
+   Ports            Modes           Clock                       Outside share
+   ===============  ==============  ==========================  ================
+   ``agent_*``      func, capture   ``clk_ring``                40%, 377.2 ps
+   ``reg_*``        func, capture   ``clk_reg``                 50%, 5,000 ps
+   ``scan_*``       shift           ``clk_shift<g>`` of group   45%, 2,250 ps
+   ``shift_phase``  shift           ``clk_shift0``              45%, 2,250 ps
+   held ports       other modes     as in the constraints       10%, nominal
+   ===============  ==============  ==========================  ================
+
+An agent may therefore spend at most 377.2 ps, the abutment wire included,
+from its clock to each input of the block and from each output of the block
+to its own register's setup.
+Inputs are modelled as driven by a ``BUFx4_ASAP7_75t_R``, and outputs as
+loaded with 3 fF (5 fF on ``scan_out``). The nominal row covers ports that
+the tester holds steady in that mode. Flat timing of the present layout
+misses setup by 5.8 ps at an agent output (section 9).
+
+6 Views and constraints
+=======================
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL``
+(``ring_top`` and ``ring_tile``). The block's netlist instantiates the tile,
+so both folders are needed. Each folder contains the views of this table.
+
+.. table:: Hand-off views
+
+   ============================  ================================================
+   View                          Use
+   ============================  ================================================
+   database (odb)                ECOs in the block's own flow
+   GDS                           the chip's layout merge, tiles included
+   LEF                           floorplan and routing of the chip
+   Liberty at SS, TT and FF      chip timing in ``func``
+   netlist                       chip timing in every mode, simulation and LVS
+   SPEF at each corner           with the netlist
+   SDC of each mode              ``func``, ``capture`` and ``shift``
+   ============================  ================================================
+
+The Liberty models are written with the ``func`` constraints, so they hold
+the functional arcs only. Each mode is timed with the views of this table.
+
+.. table:: Views by mode
+
+   ===========  =============  ===========  ===============  =============================
+   Mode         ``test_mode``  ``scan_en``  SDC              Views
+   ===========  =============  ===========  ===============  =============================
+   ``func``     0              0            ``func.sdc``     Liberty, or netlist and SPEF
+   ``capture``  1              0            ``capture.sdc``  netlist and SPEF
+   ``shift``    1              1            ``shift.sdc``    netlist and SPEF
+   ===========  =============  ===========  ===============  =============================
+
+Setup is signed off at SS and hold at SS and FF. With the block's netlist,
+each ``ring_tile`` instance takes the tile's Liberty view of the same
+corner, or the tile's netlist and SPEF where paths through the tiles are to
+be timed.
+
+7 Power
+=======
+
+The block's power at the typical corner is given in this table for the two
+loads of the IR budget, the testbench's saturated-ring workload with random
+data and an alternating pattern shifting through every chain.
+
+.. table:: Power and static drop at the typical corner
+
+   ========  ================  ============================  ==============  ========================================
+   Load      Level             Power (mW)                    Drop VDD, VSS   Run
+   ========  ================  ============================  ==============  ========================================
+   workload  block with tiles  107.7, of which 66.4 in the   3.95%, 3.43%    Second top layout and sign-off
+                               tiles
+   workload  one tile          8.30                          0.445%, n/a     Tile signed off after the last RTL fixes
+   shift     block with tiles  90.7, of which 61.0 in the    2.03%, 1.97%    Second top layout and sign-off
+                               tiles
+   shift     one tile          7.62                          0.268%, 0.263%  Tile signed off after the last RTL fixes
+   ========  ================  ============================  ==============  ========================================
+
+The shift figures come from the project's shift load check (Project checks,
+sections 6 and 8), in which each tile of the block draws the tile's
+measured shift power. The block's drop at the workload is over its share
+(section 9).
+
+8 Test modes and shift
+======================
+
+Changes of mode follow the sequence of this table, with every clock parked
+low between the steps (Clocks, resets and test modes, section 3).
+
+.. table:: Mode change sequence
+
+   ====  ====================================================================
+   Step  Action
+   ====  ====================================================================
+   1     park ``clk_ring``, ``clk_reg`` and ``clk_test`` low
+   2     raise ``test_mode``, which releases the shift clock counter
+   3     raise ``scan_en``
+   4     give ``clk_test`` in whole multiples of four pulses, then park it
+   5     lower ``scan_en``
+   6     give the capture pulses on ``clk_ring`` and ``clk_reg``, then park
+         them
+   7     repeat from step 3, or lower ``test_mode`` and start the functional
+         clocks
+   ====  ====================================================================
+
+The shift clock counter is cleared while ``test_mode`` is low, and it leaves
+the clear with ``clk_test`` parked. The first ``clk_test`` pulse after
+``test_mode`` rises, and the first of every burst, therefore goes to group
+0. Group ``g`` receives pulses 4k + g + 1, counted from 1, so every group
+shifts at 200 MHz and the groups follow each other 1.25 ns apart. The tester
+changes the scan inputs of a group, and samples its scan outputs, just after
+that group's pulse. The groups are those of this table.
+
+.. table:: Scan groups
+
+   =====  =====  ===================================  ======
+   Group  Stops  Chains                               Edge
+   =====  =====  ===================================  ======
+   0      0, 7   0 to 18, 133 to 151, top 152 to 185  north
+   1      1, 6   19 to 37, 114 to 132                 north
+   2      2, 5   38 to 56, 95 to 113                  south
+   3      3, 4   57 to 75, 76 to 94                   south
+   =====  =====  ===================================  ======
+
+.. The shift_phase sentence below is to be confirmed against the RTL.
+
+``shift_phase`` is an output that toggles on each group 0 shift pulse and is
+low outside test mode.
+
+It gives the tester the shift phase at the boundary, so that the scan data
+of each group can be aligned to its pulse without counting from the rise of
+``test_mode``.
+
+9 Open items
+============
+
+``ring_tile`` is signed off, with SIGNOFF PASS on commit e6985f5 (run record
+Tile signed off after the last RTL fixes). ``ring_top`` is not signed off.
+Its second whole sign-off run was stopped before its last items finished and
+has no verdict line. The items still open are those of this table, with the
+figures of the run record Second top layout and sign-off unless a row names
+another run.
+
+.. table:: Items not signed off
+
+   ======================  ==========================================  ==========================================
+   Item                    Figure                                      Cause or state
+   ======================  ==========================================  ==========================================
+   hold                    -5.6 ps at FF on five paths from the        sign-off takes another register as these
+                           top's scan inputs to their first flops      ports' mean arrival than the flow's timer,
+                           outside shift, -2.2 ps in shift. Setup is   so the flow's repair sees margin there
+                           met in every mode, +25.6 ps at SS
+   static drop             3.95% on VDD and 3.43% on VSS at the        worst at the spine's east edge beside rows
+                           workload, against the block's 1.8%          4 and 5, where the segment stages and
+                                                                       pipelines lie between the spine's two M7
+                                                                       pairs and the column's straps. The spine
+                                                                       needs denser M5 to M7 straps on its east
+                                                                       half
+   IR budget               1.25 times the heavier load gives 0.556%    follows from the block's drop at the
+                           in the tile and 4.93% in the block, 5.5%    workload. The shift load drops 2.03% in
+                           on VDD against 3%                           the block and 0.268% in the tile
+   hold buffers            9.49% of the block's own cell area after    most pad hold in the ordering point, the
+                           the ECO stage (8.45% on the first           segment stages and the monitors, whose
+                           layout), against under 8%                   registers lie up to 110 ps apart in the
+                                                                       north block
+   flat timing             -5.8 ps of setup at SS at an agent output   open in func and capture. Shift passes
+                           of tile 5, -0.8 ps of hold at FF from an
+                           agent input to a latency monitor
+   parasitics              64 nets of the delay cells behind the       cells and nets shared names in this
+                           top's scan inputs read with partial         layout. The stitch now names the nets
+                           parasitics                                  apart, and no parasitics run on a layout
+                                                                       with those names has finished
+   constraint audit        sdc, exceptions, constrained and clocks     the audit had not finished after 60
+                           not judged                                  minutes in the run record Top closed to
+                                                                       its first whole sign-off. The clock muxes
+                                                                       select on ``scan_en``, an input, ahead of
+                                                                       the ports' reference pins, where the
+                                                                       timer's report from a port is known not
+                                                                       to end
+   routing and levels      not judged                                  the second run was stopped before these
+                                                                       items finished
+   ======================  ==========================================  ==========================================

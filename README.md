@@ -12,8 +12,8 @@ and the staggered shift clock generator.
 ![ring_top after routing, north at the left, agents along the bottom edge](doc/ring_top.png)
 
 The specification is in [doc/](doc/index.rst): the interface datasheet,
-specification, floorplan and supply, clocking, constraints, design review and
-checks.
+specification, floorplan and supply, clocking, constraints, design review,
+checks and the integration notes.
 
 ## Targets and results
 
@@ -37,9 +37,10 @@ is frozen at commit 481ee36, with one later change for a sign-off finding
 | Modes | func, capture, shift | tile all met; top setup met in all, hold missed as above in all three | tile and top sign-off |
 | Flat timing of the top | met | -5.8 ps setup at an agent output, -0.8 ps hold at FF; shift met | flat timing check |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
-| Tile size | about 26,000 cells | 16,880 synthesized, 22,406 placed | tile sign-off |
-| Top size | about 16,000 own cells | 33,265 synthesized, 86,966 placed with taps, port buffers, tree and repairs | top flow |
-| Cells placed in all | about 224,000 | about 266,200 (8 x 22,406 + 86,966) | as above |
+| Tile size | about 26,000 cells | 16,880 synthesized, 22,406 placed | run Tile signed off after the last RTL fixes |
+| Top size | about 16,000 own cells | 33,265 synthesized, 86,966 placed with taps, port buffers, tree and repairs | run Second top layout and sign-off |
+| Unique cells | about 42,000 | 50,145 synthesized (16,880 + 33,265) | the two runs above |
+| Cells placed in all | about 224,000 | 266,214 (8 x 22,406 + 86,966) | the two runs above |
 | Tile utilization, aspect | 54%, at most 1.6 | 58.8%, 1.57 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.2 um | floorplan check |
 | Static drop per rail | 3% at 1.25 x heavier load, tile plus top (tile 0.6%, top 1.8% at the workload) | tile 0.445% workload, 0.268% shift; top 3.95% workload, 2.03% shift; sum 5.5% | tile and top sign-off; IR budget check |
@@ -49,6 +50,15 @@ is frozen at commit 481ee36, with one later change for a sign-off finding
 | Shift simulation | every chain, staggered clocks | 186 chains pass | scan shift check |
 | Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 26/30, 18/20 | CI |
 | Coverage | 90% of lines and branches | tile 100%, 99.6%; top 99.85%, 99.82% | CI |
+
+The tile is below its size estimate because its beat buffers, queues and
+tables are clock-gated flop arrays with little logic around them. The top's
+own logic is about twice its estimate. Most of it is the ordering point's 24
+entries and the latency monitors, which hold the start time of each open
+read, and the layout called for about 1,400 more flops in the monitors'
+register-access pipelines and the scan input registers. Placement then adds
+about 7,000 port buffers that the estimate left out. Neither level is padded
+or cut to meet an estimate (specification, section 16).
 
 ## Status
 
@@ -82,7 +92,9 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, and the project's own
 checks with a failing run of each on a damaged input. It ends with a line
 `N passed, N failed`; on a clean clone of commit 9fa39e6 it gave 10
-passed, 0 failed in about 25 minutes.
+passed, 0 failed in about 25 minutes. The steps run in three lanes side by
+side, with one make at a time, and each writes its log to
+`build/ci/NAME.log`.
 
 Other targets:
 
@@ -94,6 +106,31 @@ Other targets:
 | `make bench` | every testbench run |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs |
+
+## Hand-off
+
+`make handoff` gathers the signed-off database and views of each level
+from its final layout into `build/handoff/ring_tile` and
+`build/handoff/ring_top`, as the table below lists. Nothing there is
+committed. Each Liberty model is written in a session that loads its corner
+alone, from the func constraints without `set_driving_cell`. The SDC files
+hold each mode's constraints as they apply to the final database.
+
+| Content | `ring_tile` | `ring_top` |
+|---|---|---|
+| Final database | `ring_tile.odb` | `ring_top.odb` |
+| Layout | `ring_tile.gds` | `ring_top.gds`, with the tile's cells |
+| Abstract | `ring_tile.lef` | `ring_top.lef` |
+| Netlist, without fill | `ring_tile.v` | `ring_top.v` |
+| Liberty at SS, TT, FF | `ring_tile_SS.lib`, `ring_tile_TT.lib`, `ring_tile_FF.lib` | `ring_top_SS.lib`, `ring_top_TT.lib`, `ring_top_FF.lib` |
+| Parasitics at SS, TT, FF | `ring_tile_SS.spef`, `ring_tile_TT.spef`, `ring_tile_FF.spef` | `ring_top_SS.spef`, `ring_top_TT.spef`, `ring_top_FF.spef` |
+| Constraints by mode | `ring_tile_func.sdc`, `ring_tile_capture.sdc`, `ring_tile_shift.sdc` | `ring_top_func.sdc`, `ring_top_capture.sdc`, `ring_top_shift.sdc` |
+
+The west-edge pins of each level are committed as tables in `doc/pins`:
+the tile's pins in the spine's bit order, and the top's agent ports stop by
+stop in the tile's agent pin order, each with its layer, side and offset.
+`make pin-orders` renews them from the final databases, and sign-off
+compares the committed tables with the ones built from its layout.
 
 ## Tools
 
