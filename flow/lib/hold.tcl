@@ -27,9 +27,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "hold: %.1f ps at the fast corner before repair" $hold_slack]
+# The cells in place keep their size: this session sees no slow-corner
+# slew, and the repair had turned a port buffer into a delay cell that
+# drove its wire at 420 ps against 320 at the slow corner. Hold is mended
+# by new buffers alone.
+set placed_cells [get_cells *]
+set_dont_touch $placed_cells
 if {$hold_slack < $hold_margin} {
   repair_routed $route_setup_margin $hold_margin
 }
+unset_dont_touch $placed_cells
 
 save_stage 5_2_hold
 
