@@ -196,6 +196,36 @@ check-ir-negative: $(BUILD)/ring_tile/final.odb check-scan-tile
 	  || { echo "check-ir-negative: the scaled shift load was not failed" >&2; exit 1; }
 
 # ============================================================================
+# Drop maps
+# ============================================================================
+
+# Pictures of the workload's static drop on VDD from the sign-off command's
+# IR results, with the worst drop of every 2 um cell on a fixed 0 to 5 %
+# scale. Note that ir-shift-tile and ir-shift-top empty the folders that the
+# maps are written to, so the maps are built again after them.
+TILE_DROP_CSV  ?= $(BUILD)/signoff/ring_tile/ir/VDD.voltage.csv
+TOP_DROP_CSV   ?= $(BUILD)/signoff/ring_top/ir/VDD.voltage.csv
+TILE_DROP_DEF  ?= $(BUILD)/signoff/ring_tile/layout/final.def
+TOP_DROP_DEF   ?= $(BUILD)/signoff/ring_top/layout/final.def
+DROP_SUPPLY    := 0.7
+DROP_SCALE_PCT := 5
+
+$(IR_TILE_DIR)/drop_map.png: $(TILE_DROP_CSV) $(TILE_DROP_DEF) scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $< --def $(TILE_DROP_DEF) --supply $(DROP_SUPPLY) \
+	  --scale $(DROP_SCALE_PCT) --title "ring_tile VDD" --size 300x450 --output $@
+
+$(IR_TOP_DIR)/drop_map.png: $(TOP_DROP_CSV) $(TOP_DROP_DEF) scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $< --def $(TOP_DROP_DEF) --supply $(DROP_SUPPLY) \
+	  --scale $(DROP_SCALE_PCT) --title "ring_top VDD" --size 300x900 --output $@
+
+.PHONY: drop-maps drop-maps-doc
+drop-maps: $(IR_TILE_DIR)/drop_map.png $(IR_TOP_DIR)/drop_map.png
+
+drop-maps-doc: drop-maps
+	cp $(IR_TILE_DIR)/drop_map.png doc/ir_ring_tile.png
+	cp $(IR_TOP_DIR)/drop_map.png doc/ir_ring_top.png
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
