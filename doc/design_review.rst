@@ -199,3 +199,39 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - blocks sign-off
      - The top has 34 chains of about 367 flops.
      - top floorplan and scan check, top scan shift simulation
+   * - R3-3
+     - A retried SNP is reissued while a stop ahead of the retry still owes
+       its answer to the pass before. Answers carry the entry's tag and not
+       the pass, so the late answer is counted for the new pass and its CR
+       leaves before that stop has answered it.
+     - blocks function
+     - None needed. The OP decides between a CR and a retry only when the SNP
+       has returned and all eight answers are in, so no answer is due when
+       the next pass is issued.
+     - ``+test=cases`` (``retry_late_answer``) with a reference-model check
+       that no stop receives a reissued SNP before answering the one before.
+       Both fail when the OP retries as soon as a RETRY is in.
+   * - R3-4
+     - The requirements ask a hop to carry a snoop in every cycle. With reads
+       from every stop the OP issues 0.060 SNPs per cycle, and the busiest
+       hop of the snoop ring carries a message in 18% of its cycles.
+     - misses a requirement
+     - Open. Each SNP holds two of the eight snoop-queue credits of stop 7,
+       and the OP owns 9 of the 25 slots of a frame, which allow 0.087 and
+       0.18 SNPs per cycle at most (specification, section 15). A higher
+       rate needs more credits of stop 7 first, and above 0.18 SNPs per
+       cycle more owned slots.
+     - ``+test=workload`` figures ``snoop_issue_per_cycle`` and
+       ``snoop_hop_use``
+   * - R3-5
+     - A register access is taken while ``rst_ring_n`` is low, or in the
+       first ``clk_reg`` cycles after it rises. The Interface datasheet fails
+       an access during the reset but does not say when accesses work again.
+       An access to node 8 can still fail in the first three cycles after
+       the reset, when ``agent_link_up`` is already high.
+     - minor
+     - Open in the Interface datasheet, section 5.3, which must give the
+       three cycles. The RTL is kept, since a failed access changes no
+       register and tile accesses are made from the first cycle.
+     - ``+test=ring_reset``, a tile and a top register written and read in
+       the reset and in each of the first six cycles after it

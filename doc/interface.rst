@@ -361,6 +361,12 @@ A response has ``reg_rsp_error`` high when the node does not exist, or when
 the ring domain of the addressed node is in reset. In that case no register
 changes.
 
+The register side sees the end of a ring-domain reset through a
+synchronizer on ``clk_reg``. An access to node 8 taken at one of the first
+three rising edges of ``clk_reg`` after ``rst_ring_n`` rises can still end
+with an error, and then changes no register. An access to a tile taken after
+``rst_ring_n`` rises is made.
+
 6 Credits
 =========
 
@@ -501,7 +507,9 @@ entries.
                       queues and the OP are lost. ``agent_link_up`` is low
                       from the cycle after the reset is seen until the cycle
                       after it ends. Register accesses to ring-domain
-                      registers meanwhile answer with an error. Reservation
+                      registers during the reset answer with an error, and
+                      so can accesses to node 8 in the first three
+                      ``clk_reg`` cycles after it (section 5.3). Reservation
                       tables return to the reset table.
    ``rst_reg_n``      the master, the register ring and the register side
                       of every node are reset. ``reg_req_ready`` is low.

@@ -450,11 +450,41 @@ measures on the least loaded hop. The three slots a stop owns in each frame
 guarantee it one eighth of that rate for its inserts, whatever the other
 stops send.
 
-The snoop ring can also carry a message in each slot, but the rate of new
-SNPs is set by the snoop credits of stop 7. Each SNP holds one of its eight
-credits for at least the 22 cycles to stop 7, and a second for at least the
-47 cycles until its CR is delivered there. The OP can therefore issue at most
-one SNP in about 8.6 cycles. No sign-off goal measures this rate.
+The snoop ring can also carry a message in each slot, but the OP issues
+SNPs far below that rate. Two limits apply. The OP inserts only into the nine
+slots of each frame that it owns, and each read takes one of them for its SNP
+and one for its CR, so its slots allow at most 0.18 SNPs per cycle. The
+snoop-queue credits of stop 7 allow fewer. Each SNP holds two of the eight,
+one until the home agent has answered the SNP and one until its CR has been
+delivered (section 5). Both are taken at issue, 22 cycles before the SNP can
+reach stop 7. They return through the spine pipeline, and a returned credit
+can be used only when one of the OP's own slots passes.
+
+The workload run (``+test=workload``, seed 1) measures the rate with reads
+from stops 0 to 6 of lines that no cache holds, while the data ring is full.
+Nothing is retried in that phase, so the counts at the agent ports are exact.
+Its results over 3,000 cycles are given in this table.
+
+.. table:: Snoop-ring load with reads from every stop
+
+   ================================================  ===========  =========================
+   Figure                                            Value        Printed as
+   ================================================  ===========  =========================
+   SNPs issued per cycle                             0.060        ``snoop_issue_per_cycle``
+   slots used on the busiest hop, stop 6 to stop 7   18.0%        ``snoop_hop_use``
+   slots used on the hop from the OP to stop 0       12.1%
+   CR at stop 7 after the SNP at stop 7              46.9 cycles
+   answer of the home agent after the SNP            1.0 cycles
+   least hold time of the two credits of stop 7      91.9 cycles
+   SNPs per cycle that this hold time allows         0.087
+   ================================================  ===========  =========================
+
+The OP thus used a third of its slots, and the credits of stop 7 are the
+tighter limit. The measured rate is 69% of what their least hold time
+allows, because the credits also pass the spine pipeline and wait for owned
+slots. A hop of the snoop ring therefore carries a message in less than a
+fifth of its cycles, not a snoop in every cycle as the requirements ask
+(Design review, R3-4). No sign-off goal measures this rate.
 
 16 Sizes
 ========
@@ -549,9 +579,12 @@ directed cases in this table as ``+test=NAME``.
    ==================  =======================================================
    ``workload``        saturates both rings with random data, reports the
                        payload of the least loaded hop and the snoop rate per
-                       hop, and gives the activity for power
-   ``ring_reset``      ring-domain reset alone in mid-traffic, and a transfer
-                       in the first cycle after ``agent_link_up`` rises
+                       hop, loads the snoop ring with reads from every stop
+                       (section 15), and gives the activity for power
+   ``ring_reset``      ring-domain reset alone in mid-traffic, a transfer
+                       in the first cycle after ``agent_link_up`` rises, and
+                       accesses to tile and top registers in the reset and in
+                       each of the first six ``clk_reg`` cycles after it
    ``register_reset``  register-domain reset alone in mid-access, and an
                        access in the first cycle after ``reg_req_ready`` rises
    ``slow_drain``      a slowly draining agent, with the bound of section 9 on
@@ -565,10 +598,11 @@ directed cases in this table as ``+test=NAME``.
                        stops whose reads and writebacks cross, ten evictions
                        with a racing read, two writers of one line in flight,
                        a writeback that arrives while an SNP of its line
-                       waits in the snoop queue, a read behind its own
-                       waiting writeback, read credits returned behind a
-                       delayed COMP_ACK, home-agent recalls, and every model
-                       counterexample
+                       waits in the snoop queue, a retried SNP with an
+                       answer still due from a stop ahead of the retry, a
+                       read behind its own waiting writeback, read credits
+                       returned behind a delayed COMP_ACK, home-agent
+                       recalls, and every model counterexample
    ``reservation``     the snoop-ring slots that each stop uses, from the
                        insertion times of reads sent one at a time, and a
                        slowly answering agent whose snoop queue fills to

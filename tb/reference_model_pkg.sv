@@ -43,6 +43,10 @@ package reference_model_pkg;
     longint unsigned window_requests[STOPS];
     longint unsigned window_combined;
     longint unsigned window_copies  [STOPS];
+    longint unsigned window_home_answer_cycles;
+    longint unsigned window_home_answers;
+    longint unsigned window_home_cr_cycles;
+    longint unsigned window_home_crs;
 
     // Write-data spacing under saturation, judged once the table switch
     // is dated
@@ -124,6 +128,10 @@ package reference_model_pkg;
       window_open = 1'b1;
       window_start = cycle;
       window_combined = 0;
+      window_home_answer_cycles = 0;
+      window_home_answers = 0;
+      window_home_cr_cycles = 0;
+      window_home_crs = 0;
       for (int stop = 0; stop < STOPS; stop++) begin
         hop_beats[stop] = 0;
         window_requests[stop] = 0;
@@ -610,6 +618,10 @@ package reference_model_pkg;
                                  codec::request_text(message)));
         end
       end
+      if (window_open && record.copies[HOME_STOP] != 0) begin
+        window_home_cr_cycles += cycle - record.home_snoop_cycle;
+        window_home_crs++;
+      end
       last_cr_writeback[line] = 1'b0;
       record.combined = 1'b1;
       if (record.acknowledged) close_read(record);
@@ -645,10 +657,19 @@ package reference_model_pkg;
         report_error($sformatf("SNP at stop %0d matches no open request (%s)", stop, codec::request_text(message)));
         return;
       end
+
+      // The OP reissues only once every answer of the last pass is in, and
+      // answers carry the tag alone, so an answer still due here would be
+      // counted for the new pass.
+      if (record.copies[stop] > record.answers[stop]) begin
+        report_error($sformatf("SNP of one read delivered again at stop %0d while %0d of its %0d earlier copies there are unanswered, so it was reissued before its last pass was complete (%s)",
+                               stop, record.copies[stop] - record.answers[stop], record.copies[stop], codec::request_text(message)));
+      end
       record.copies[stop]++;
       if (stop == HOME_STOP) begin
         home_snoops++;
         record.home_order = home_snoops;
+        record.home_snoop_cycle = cycle;
       end
       record.last_tag[stop] = message.tag;
       record.last_stamp[stop] = message.timestamp;
@@ -686,6 +707,10 @@ package reference_model_pkg;
       end
       record.answers[stop]++;
       record.last_answer[stop] = response.code;
+      if (window_open && stop == HOME_STOP) begin
+        window_home_answer_cycles += cycle - record.home_snoop_cycle;
+        window_home_answers++;
+      end
       trace(record.line, $sformatf("stop %0d answers %0d to tag %0d at cycle %0d", stop, response.code, response.tag, cycle));
     endfunction
 
@@ -834,10 +859,14 @@ package reference_model_pkg;
     // Snoop-ring load from the ports: a REQ crosses the hops from its stop to
     // the OP, each combined request stands for at least one SNP around the
     // whole ring, and its CR crosses the hops from the OP to stop 7. Retried
-    // SNPs are not seen at the ports, so the rates are lower bounds.
-    function void report_snoop_rates();
+    // SNPs are not seen at the ports, so the rates are lower bounds, and
+    // exact in a window in which nothing is retried. Returns the use of the
+    // busiest hop.
+    function real report_snoop_rates();
       longint unsigned requests;
       longint unsigned messages;
+      real             busiest;
+      busiest = 0.0;
       for (int hop = 0; hop <= STOPS; hop++) begin
         requests = 0;
         if (hop < STOPS) begin
@@ -851,7 +880,34 @@ package reference_model_pkg;
                  hop == STOPS ? "OP" : $sformatf("stop %0d", hop),
                  hop == HOME_STOP ? "OP" : (hop == STOPS ? "stop 0" : $sformatf("stop %0d", hop + 1)),
                  messages, window_cycles, real'(messages) / real'(window_cycles));
+        if (real'(messages) / real'(window_cycles) > busiest) busiest = real'(messages) / real'(window_cycles);
       end
+      return busiest;
+    endfunction
+
+    // One SNP for each request combined in the window, exact when nothing
+    // is retried
+    function real snoop_issue_rate();
+      return real'(window_combined) / real'(window_cycles);
+    endfunction
+
+    // Every SNP holds two snoop-queue credits of stop 7 at the OP, one until
+    // the home agent answers the SNP and one until its CR is delivered.
+    // Both are taken at issue, 3 * 7 + 1 cycles before the SNP can reach
+    // stop 7, and return through the spine after the event, so the times
+    // seen at the snoop port of stop 7 give the least hold time and the
+    // greatest issue rate that the credits allow.
+    function real report_home_credits();
+      real answer;
+      real combined;
+      real hold;
+      if (window_home_answers == 0 || window_home_crs == 0) return 0.0;
+      answer = real'(window_home_answer_cycles) / real'(window_home_answers);
+      combined = real'(window_home_cr_cycles) / real'(window_home_crs);
+      hold = 2.0 * real'(3 * HOME_STOP + 1) + answer + combined;
+      $display("snoop ring: stop 7 answered an SNP %.1f cycles and received its CR %.1f cycles after the SNP, so its two credits were held at least %.1f cycles, for at most %.4f SNPs per cycle",
+               answer, combined, hold, real'(SQ_DEPTH) / hold);
+      return real'(SQ_DEPTH) / hold;
     endfunction
 
     // ========================================================================

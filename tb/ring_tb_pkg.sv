@@ -214,6 +214,7 @@ package ring_tb_pkg;
     int               beats;
     bit               acknowledged;
     longint unsigned  home_order;
+    longint unsigned  home_snoop_cycle;
     int               writebacks_before;
     writeback_record  own_writebacks [$];
   endclass

@@ -495,6 +495,7 @@ module ring_top_tb;
 
   task automatic test_workload();
     real least;
+    real busiest;
     watchdog_cycles = 60000;
     power_up();
 
@@ -523,8 +524,26 @@ module ring_top_tb;
     wait_cycles(3000);
     u_scoreboard.model.close_window();
     void'(u_scoreboard.model.report_hops("uniform traffic", period_ns));
-    u_scoreboard.model.report_snoop_rates();
+    void'(u_scoreboard.model.report_snoop_rates());
     settle("uniform traffic");
+
+    // Snoop-ring load. Every CPU and I/O stop reads lines that no cache
+    // holds, while the data ring stays full. A writeback can only be of an
+    // older line that no read matches, so nothing is retried, each request
+    // combined stands for exactly one SNP, and the port counts are exact.
+    fill_all(FILL_UNIFORM);
+    coherent_traffic(8192, 1024, 100, 0, 0);
+    exactly_one_copy = 1'b1;
+    wait_cycles(300);
+    u_scoreboard.model.open_window();
+    wait_cycles(3000);
+    u_scoreboard.model.close_window();
+    busiest = u_scoreboard.model.report_snoop_rates();
+    $display("FIGURE snoop_hop_use %.3f", busiest);
+    $display("FIGURE snoop_issue_per_cycle %.4f", u_scoreboard.model.snoop_issue_rate());
+    void'(u_scoreboard.model.report_home_credits());
+    settle("reads on the snoop ring");
+    exactly_one_copy = 1'b0;
 
     u_scoreboard.model.plan_monitor_checks();
     run_steps();
@@ -535,6 +554,11 @@ module ring_top_tb;
   // ==========================================================================
   // Test: ring-domain reset alone
   // ==========================================================================
+
+  // The top registers see the end of a ring reset through a synchronizer
+  // on clk_reg, so an access to them can still fail in the first three
+  // clk_reg cycles after it.
+  localparam int TOP_RELEASE_CYCLES = 3;
 
   task automatic test_ring_reset();
     int              waited;
@@ -615,6 +639,11 @@ module ring_top_tb;
     short_ring_reset(6.9, 4.8);
     short_ring_reset(2.0, 40.0);
 
+    // a tile and a top register in ring reset and in each of the first
+    // clk_reg cycles after it
+    release_accesses(0, 1'b1);
+    for (int delay = 0; delay < 6; delay++) release_accesses(delay, 1'b0);
+
     // In test mode the port drives the ring reset past the synchronizer,
     // so the link falls sooner than through it.
     test_mode = 1'b1;
@@ -665,6 +694,93 @@ module ring_top_tb;
     register_plan::add_read(monitor_address(4, MON_LIMIT), 32'd200, 32'h0000_FFFF, "MON_LIMIT of stop 4 after a refused write");
     run_steps();
   endtask
+
+  // A ring reset whose end falls between two clk_reg edges, with STEP taken
+  // by the host DELAY clk_reg cycles after the first edge that follows it,
+  // or with the reset held until STEP is answered. The host drives a
+  // request on the falling edge two cycles after it was queued, and it is
+  // taken on the rising edge 5 ns later.
+  localparam real REG_PERIOD_NS = 10.0;
+
+  task automatic ring_release_access(input register_step step, input int delay, input bit taken_in_reset);
+    longint unsigned released;
+    int              waited;
+    #0.29;
+    rst_ring_n = 1'b0;
+    wait_link(1'b0, 64, "ring reset around a register access", waited);
+    @(negedge clk_reg);
+    fork
+      begin
+        #(REG_PERIOD_NS * delay + 0.5);
+        register_queue.push_back(step);
+      end
+      begin
+        #(2.0 * REG_PERIOD_NS + 2.0);
+        if (!taken_in_reset) rst_ring_n = 1'b1;
+        released = u_register_host.reg_cycle;
+      end
+    join
+    while (!step.done) @(posedge clk_reg);
+    if (taken_in_reset) begin
+      rst_ring_n = 1'b1;
+    end
+    else if (step.lost || u_register_host.accept_cycle != released + longint'(delay)) begin
+      report_error($sformatf("register %s: taken at clk_reg cycle %0d, the test expects %0d, %0d after the ring reset ended",
+                             step.name, u_register_host.accept_cycle, released + longint'(delay), delay));
+    end
+    wait_link(1'b1, 64, "ring reset around a register access", waited);
+  endtask
+
+  // An access in ring reset fails. Just after the reset an access may fail
+  // or be made, but a failed write changes nothing and an answered read is
+  // right, and from the cycle RELEASE_CYCLES on every access is made.
+  task automatic release_write(input logic [15:0] address, input logic [31:0] value, input logic [31:0] reset_value,
+                               input logic [31:0] mask, input string name, input int delay, input bit taken_in_reset,
+                               input int release_cycles);
+    register_step step;
+    step = register_plan::make_step(STEP_WRITE, address, value, 32'd0, 32'd0, name);
+    ring_release_access(step, delay, taken_in_reset);
+    report_release(step, delay, taken_in_reset, release_cycles);
+    register_plan::add_read(address, step.error ? reset_value : value, mask, $sformatf("%s after the write", name));
+    register_plan::add_write(address, reset_value, name);
+    run_steps();
+  endtask
+
+  task automatic release_read(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                              input string name, input int delay, input bit taken_in_reset, input int release_cycles);
+    register_step step;
+    step = register_plan::make_step(STEP_READ, address, 32'd0, expected, mask, name);
+    ring_release_access(step, delay, taken_in_reset);
+    report_release(step, delay, taken_in_reset, release_cycles);
+    if (!step.error && !step.lost && !step.answer_matches()) begin
+      report_error($sformatf("register %s (%h): read %h, expected %h under mask %h", name, address, step.read_data, expected, mask));
+    end
+  endtask
+
+  task automatic release_accesses(input int delay, input bit taken_in_reset);
+    release_write(node_address(2, TILE_DAT_SHADOW), reservation_table::data_word(3, 0), reservation_table::data_word(0, 0),
+                  32'hFFFF_FFFF, "DAT_SHADOW0 of stop 2", delay, taken_in_reset, 0);
+    release_write(monitor_address(5, MON_LIMIT), 32'd123, 32'd200, 32'h0000_FFFF, "MON_LIMIT of stop 5", delay, taken_in_reset,
+                  TOP_RELEASE_CYCLES);
+    release_read(node_address(2, TILE_ID), tile_id(2), TILE_ID_MASK, "ID of stop 2", delay, taken_in_reset, 0);
+    release_read(node_address(NODE_TOP, TOP_ID), 32'h5249_4E47, 32'hFFFF_FFFF, "top ID", delay, taken_in_reset, TOP_RELEASE_CYCLES);
+  endtask
+
+  function automatic void report_release(input register_step step, input int delay, input bit taken_in_reset, input int release_cycles);
+    string outcome;
+    if (step.error) outcome = "failed";
+    else outcome = "was made";
+    if (taken_in_reset) begin
+      $display("register access in ring reset: %s %s", step.name, outcome);
+      if (!step.error) report_error($sformatf("register %s (%h): answered without an error in ring reset", step.name, step.address));
+      return;
+    end
+    $display("register access after ring reset: %s taken %0d clk_reg cycles after the first edge, %s",
+             step.name, delay, outcome);
+    if (step.error && delay >= release_cycles) begin
+      report_error($sformatf("register %s (%h): error response %0d clk_reg cycles after the ring reset ended", step.name, step.address, delay));
+    end
+  endfunction
 
   // ==========================================================================
   // Test: register-domain reset alone
