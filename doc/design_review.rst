@@ -142,6 +142,56 @@ Testbench runs are named by their ``+test=NAME`` argument.
        snoop queue, delivered or not, and the agent's answer to it becomes
        RETRY.
      - ``+test=cases``, message model
+   * - R2-3
+     - A retried SNP is reissued while a stop ahead of the retry still owes
+       its answer to the pass before. Answers carry the entry's tag and not
+       the pass, so the late answer is counted for the new pass and its CR
+       leaves before that stop has answered it.
+     - blocks function
+     - None needed. The OP decides between a CR and a retry only when the SNP
+       has returned and all eight answers are in, so no answer is due when
+       the next pass is issued.
+     - ``+test=cases`` (``retry_late_answer``) with a reference-model check
+       that no stop receives a reissued SNP before answering the one before.
+       Both fail when the OP retries as soon as a RETRY is in.
+   * - R2-4
+     - The requirements ask a hop to carry a snoop in every cycle. With reads
+       from every stop the OP issues 0.060 SNPs per cycle, and the busiest
+       hop of the snoop ring carries a message in 18% of its cycles.
+     - misses a requirement
+     - Open. Each SNP holds two of the eight snoop-queue credits of stop 7,
+       and the OP owns 9 of the 25 slots of a frame, which allow 0.087 and
+       0.18 SNPs per cycle at most (specification, section 15). A higher
+       rate needs more credits of stop 7 first, and above 0.18 SNPs per
+       cycle more owned slots.
+     - ``+test=workload`` figures ``snoop_issue_per_cycle`` and
+       ``snoop_hop_use``
+   * - R2-5
+     - A register access is taken while ``rst_ring_n`` is low, or in the
+       first ``clk_reg`` cycles after it rises. The Interface datasheet fails
+       an access during the reset but does not say when accesses work again.
+       An access to node 8 can still fail in the first three cycles after
+       the reset, when ``agent_link_up`` is already high.
+     - minor
+     - Open in the Interface datasheet, section 5.3, which must give the
+       three cycles. The RTL is kept, since a failed access changes no
+       register and tile accesses are made from the first cycle.
+     - ``+test=ring_reset``, a tile and a top register written and read in
+       the reset and in each of the first six cycles after it
+   * - R2-6
+     - The scan ports of each group are timed against that group's shift
+       clock, but the boundary shows neither the four shift clocks divided
+       from ``clk_test`` nor their phase. A tester whose ``clk_test`` pulses
+       fall out of step with the counter, for example after an odd burst,
+       shifts every group's data a quarter period off, and no port shows it.
+     - blocks function
+     - The top drives ``shift_phase``, a flop off the chains on
+       ``clk_shift0`` that is cleared while ``test_mode`` is low and toggles
+       on each group 0 pulse. Group ``g`` shifts on the ``g``-th pulse after
+       each change. The port is timed like a scan output of group 0 and
+       stands beside ``clk_test`` on the north edge.
+     - top scan shift simulation (fails with the flop on the group 1 gate),
+       top sign-off in shift, reset X check
    * - M-1
      - Forwarded data reaches the requester before the SNP has reached stop
        7, so COMP_ACK can free a read entry and its credit while answers for
@@ -199,39 +249,3 @@ Testbench runs are named by their ``+test=NAME`` argument.
      - blocks sign-off
      - The top has 34 chains of about 367 flops.
      - top floorplan and scan check, top scan shift simulation
-   * - R3-3
-     - A retried SNP is reissued while a stop ahead of the retry still owes
-       its answer to the pass before. Answers carry the entry's tag and not
-       the pass, so the late answer is counted for the new pass and its CR
-       leaves before that stop has answered it.
-     - blocks function
-     - None needed. The OP decides between a CR and a retry only when the SNP
-       has returned and all eight answers are in, so no answer is due when
-       the next pass is issued.
-     - ``+test=cases`` (``retry_late_answer``) with a reference-model check
-       that no stop receives a reissued SNP before answering the one before.
-       Both fail when the OP retries as soon as a RETRY is in.
-   * - R3-4
-     - The requirements ask a hop to carry a snoop in every cycle. With reads
-       from every stop the OP issues 0.060 SNPs per cycle, and the busiest
-       hop of the snoop ring carries a message in 18% of its cycles.
-     - misses a requirement
-     - Open. Each SNP holds two of the eight snoop-queue credits of stop 7,
-       and the OP owns 9 of the 25 slots of a frame, which allow 0.087 and
-       0.18 SNPs per cycle at most (specification, section 15). A higher
-       rate needs more credits of stop 7 first, and above 0.18 SNPs per
-       cycle more owned slots.
-     - ``+test=workload`` figures ``snoop_issue_per_cycle`` and
-       ``snoop_hop_use``
-   * - R3-5
-     - A register access is taken while ``rst_ring_n`` is low, or in the
-       first ``clk_reg`` cycles after it rises. The Interface datasheet fails
-       an access during the reset but does not say when accesses work again.
-       An access to node 8 can still fail in the first three cycles after
-       the reset, when ``agent_link_up`` is already high.
-     - minor
-     - Open in the Interface datasheet, section 5.3, which must give the
-       three cycles. The RTL is kept, since a failed access changes no
-       register and tile accesses are made from the first cycle.
-     - ``+test=ring_reset``, a tile and a top register written and read in
-       the reset and in each of the first six cycles after it
