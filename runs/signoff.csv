@@ -1,16 +1,16 @@
 name,figure,value
-ring_tile,bench_cycles,15980
+ring_tile,bench_cycles,16393
 ring_tile,bench_hop_payload_gbps,33.93
-ring_tile,cell_area_um2,4083.14
-ring_tile,core_area_um2,7000.56
-ring_tile,die_area_um2,7376.49
+ring_tile,cell_area_um2,4102.67
+ring_tile,core_area_um2,7632.92
+ring_tile,die_area_um2,8025.42
 ring_tile,excepted_endpoints,4988
 ring_tile,exceptions,12
-ring_tile,hold_slack_ns,0.003768
+ring_tile,hold_slack_ns,0.007516
 ring_tile,max_delays_ns,0.943
 ring_tile,period_ns,0.943
-ring_tile,power_mw,8.30191
-ring_tile,setup_slack_ns,0.039116
+ring_tile,power_mw,8.31104
+ring_tile,setup_slack_ns,0.051182
 ring_tile,synth_cells,16880
 ring_tile,timed_endpoints,46023
-ring_tile,wire_length_um,165584
+ring_tile,wire_length_um,165766
