@@ -226,6 +226,63 @@ drop-maps-doc: drop-maps
 	cp $(IR_TOP_DIR)/drop_map.png doc/ir_ring_top.png
 
 # ============================================================================
+# Constraint counts
+# ============================================================================
+
+# Unconstrained endpoints, unclocked registers and constraints that match
+# nothing, in every mode of the final top, one mode a session. The counts
+# stand in for the sign-off command's constraint audit, which did not end
+# within its time-out at the top.
+CONSTRAINT_DIR ?= $(CHECKS_BUILD)/ring_top/constraints
+TOP_MODES      := func capture shift
+
+# $(call constraint_counts,SDC,DIR): the three modes' sessions and counts
+define constraint_counts
+	@rm -rf $(2) && mkdir -p $(2)
+	@for mode in $(TOP_MODES); do \
+	  $(MAKE) --no-print-directory constraint-session CHECK_SDC=$(1) CHECK_DIR=$(2) CHECK_MODE=$$mode || exit 1; \
+	done
+	@for mode in $(TOP_MODES); do \
+	  test -s $(2)/constraints_$$mode.checks || { echo "constraint counts: no counts of $$mode" >&2; exit 1; }; \
+	  awk -v mode=$$mode 'NF != 2 || $$2 !~ /^[0-9]+$$/ { print "constraint counts: unread line: " $$0; bad = 1; next } \
+	    { print ($$2 == 0 ? "PASS  " : "FAIL  ") mode "  " $$0 } $$2 != 0 { bad = 1 } END { exit bad }' \
+	    $(2)/constraints_$$mode.checks || status=1; \
+	done; exit $${status:-0}
+endef
+
+.PHONY: constraint-session check-constraints-top check-constraints-top-negative
+constraint-session: export LEVEL       := ring_top
+constraint-session: export LEVEL_DIR   := flow/ring_top
+constraint-session: export RESULTS_DIR := $(BUILD)/ring_top
+constraint-session: export TILE_LEF      := $(TILE_LEF)
+constraint-session: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
+constraint-session: export TILE_LIB_FAST := $(TILE_LIB_FAST)
+constraint-session:
+	$(call run_layout,scripts/constraint_check.tcl,$(CHECK_DIR)/$(CHECK_MODE).log,\
+	  SDC=$(CHECK_SDC) CHECK_MODE=$(CHECK_MODE) CHECK_DIR=$(CHECK_DIR) CORNERS=slow)
+
+check-constraints-top: $(BUILD)/ring_top/final.odb scripts/constraint_check.tcl
+	$(call constraint_counts,constraints/ring_top/func.sdc,$(CONSTRAINT_DIR))
+
+# A copy of the constraints with one exception on a port that does not
+# exist must fail.
+check-constraints-top-negative: $(BUILD)/ring_top/final.odb scripts/constraint_check.tcl
+	@rm -rf $(CONSTRAINT_DIR)_negative/sdc && mkdir -p $(CONSTRAINT_DIR)_negative/sdc
+	@cp constraints/ring_top/*.sdc constraints/ring_top/common.tcl $(CONSTRAINT_DIR)_negative/sdc/
+	@echo 'set_false_path -to [get_ports no_such_port]' >> $(CONSTRAINT_DIR)_negative/sdc/common.tcl
+	@if $(MAKE) --no-print-directory check-constraints-top-copy > $(CONSTRAINT_DIR)_negative.log 2>&1; then \
+	  echo "check-constraints-top-negative: the damaged constraints passed" >&2; exit 1; \
+	elif grep -q "FAIL  func  unmatched_constraints" $(CONSTRAINT_DIR)_negative.log; then \
+	  echo "check-constraints-top-negative: the unmatched exception failed, as expected"; \
+	else \
+	  tail -20 $(CONSTRAINT_DIR)_negative.log; echo "check-constraints-top-negative: failed for another reason" >&2; exit 1; \
+	fi
+
+.PHONY: check-constraints-top-copy
+check-constraints-top-copy:
+	$(call constraint_counts,$(CONSTRAINT_DIR)_negative/sdc/func.sdc,$(CONSTRAINT_DIR)_negative/counts)
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
@@ -325,6 +382,7 @@ signoff:
 	  layout-top       "$(MAKE) gds-top views-top pin-table-top" \
 	  signoff-top      "$(SIGNOFF) run signoff/ring_top.toml" \
 	  floorplan-top    "$(MAKE) check-floorplan-top" \
+	  constraints-top  "$(MAKE) check-constraints-top" \
 	  cell-mix         "$(MAKE) check-cell-mix-tile check-cell-mix-top" \
 	  scan-top         "$(MAKE) check-scan-top" \
 	  flat-timing      "$(MAKE) check-flat-timing" \
@@ -332,7 +390,7 @@ signoff:
 	  reset-x          "$(MAKE) check-reset-x" \
 	  negative         "$(MAKE) check-negative check-floorplan-negative check-floorplan-top-negative \
 	                    check-scan-top-negative check-cell-mix-top-negative check-flat-timing-negative \
-	                    check-ir-negative"
+	                    check-ir-negative check-constraints-top-negative"
 
 # The README's picture: the routed top turned so that north is at the left
 .PHONY: readme-picture
