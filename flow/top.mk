@@ -87,7 +87,7 @@ TOP_ROUTE_INPUTS     := $(BUILD)/ring_top/4_global_route.odb $(ring_top_CONSTRAI
 TOP_ECO_INPUTS       := $(BUILD)/ring_top/5_route.odb $(ring_top_CONSTRAINTS) $(ECO_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl flow/ring_top/eco.tcl
 TOP_HOLD_INPUTS      := $(BUILD)/ring_top/5_1_eco.odb $(ring_top_CONSTRAINTS) $(HOLD_SCRIPTS) $(TOP_SETUP) \
-                        flow/ring_top/clock.tcl
+                        flow/ring_top/clock.tcl flow/ring_top/hold.tcl
 TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_2_hold.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
 # The floorplan stage writes no report of its own.

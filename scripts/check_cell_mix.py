@@ -14,12 +14,14 @@ are left out as well, since each macro is held to the limits by its own
 level's check, and neither share of the whole can then exceed the larger
 of the two levels' shares. A cell is SLVT when its master ends in _SL. A hold
 buffer is a cell named hold<N> with a buffer or delay master (BUF*, HB*),
-the name that the timing repair gives the buffers that it inserts for hold.
+the name that the timing repair gives the buffers that it inserts for hold,
+or tile_hold<N>, a delay cell that the top's hold stage puts at a tile's
+input.
 A port buffer named input<N> with a delay master (HB*) counts as a hold
 buffer too, since a delay cell is chosen there to give the inputs their
 hold margin. Repair logs, when given, must account for every such cell:
-their lines "Inserted N hold buffers" and "Inserted N CELL input buffers"
-must add up to at least the counts found. Exit status 0 when both limits
+their lines "Inserted N hold buffers", "hold paths: N tile inputs padded"
+and "Inserted N CELL input buffers" must add up to at least the counts found. Exit status 0 when both limits
 are met, 1 when one is missed, 2 when an input cannot be read or the
 method does not hold.
 """
@@ -33,9 +35,9 @@ from pathlib import Path
 from gate_netlist import InputError, plain, read_lef, read_netlist
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(tile_)?hold\d+$")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
-LOGGED_HOLD = re.compile(r"Inserted (\d+) hold buffers")
+LOGGED_HOLD = re.compile(r"Inserted (\d+) hold buffers|hold paths: (\d+) tile inputs padded")
 INPUT_NAME = re.compile(r"^input\d+$")
 DELAY_MASTER = re.compile(r"^HB")
 LOGGED_INPUT = re.compile(r"Inserted (\d+) \S+ input buffers")
@@ -91,7 +93,8 @@ def logged_buffers(paths, pattern):
             text = Path(path).read_text()
         except OSError as error:
             raise InputError(f"cannot read repair log {path}: {error}")
-        total += sum(int(count) for count in pattern.findall(text))
+        total += sum(int(next(group for group in match.groups() if group))
+                     for match in pattern.finditer(text))
     return total
 
 

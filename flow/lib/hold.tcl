@@ -14,6 +14,9 @@ source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/clock.tcl
+if {[file exists $::env(LEVEL_DIR)/hold.tcl]} {
+  source $::env(LEVEL_DIR)/hold.tcl
+}
 
 read_db $::env(RESULTS_DIR)/5_1_eco.odb
 set ::clock_tree_built 1
@@ -27,6 +30,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "hold: %.1f ps at the fast corner before repair" $hold_slack]
+
 # The cells in place keep their size: this session sees no slow-corner
 # slew, and the repair had turned a port buffer into a delay cell that
 # drove its wire at 420 ps against 320 at the slow corner. Hold is mended
@@ -37,6 +41,18 @@ if {$hold_slack < $hold_margin} {
   repair_routed $route_setup_margin $hold_margin
 }
 unset_dont_touch $placed_cells
+
+# A level may then pad some paths beyond the common margin (hold_paths),
+# with the routing redone around the new cells.
+if {[llength [info procs hold_paths]] > 0} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  global_route -start_incremental
+  hold_paths
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
 
 save_stage 5_2_hold
 
