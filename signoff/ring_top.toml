@@ -70,6 +70,19 @@ modes      = ["shift"]
 input_pct  = [0, 10]
 output_pct = [0, 10]
 
+# The tester reads shift_phase like a scan output of group 0 in shift. In
+# func it is held cleared by test_mode, and in capture clk_test is parked:
+# a nominal 10% of the shift clock there.
+[[timing.port]]
+name       = "shift_phase"
+modes      = ["shift"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = "shift_phase"
+modes      = ["func", "capture"]
+output_pct = [0, 10]
+
 # ============================================================================
 # Test
 # ============================================================================
