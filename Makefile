@@ -24,7 +24,9 @@ CI_FUNCTION  := lock,design,bench,mutants,coverage
 # The steps run in three lanes. Only one make runs at a time, on a lock,
 # because every make rewrites the stage stamps that it passes and two at
 # once can clash on them. That make has up to 8 threads, and the sign-off
-# runs of the other two lanes take 3 and 4 cores, 15 in all.
+# runs take 3 and 4 cores beside it. The early run of the top follows the
+# first lane's makes, whose steps are short, so that no lane runs much past
+# the longest function run.
 CI_MAKE      := flock build/ci/make.lock $(MAKE) PNR_THREADS=8 SYNTH_THREADS=8 EQUIV_THREADS=4
 
 .PHONY: ci
@@ -37,14 +39,13 @@ ci:
 	  cell-mix-tile   "$(CI_MAKE) check-cell-mix-tile" \
 	  negative        "$(CI_MAKE) check-negative check-floorplan-negative" \
 	  reset-x         "$(CI_MAKE) check-reset-x" \
+	  early-top       "$(CI_MAKE) views-tile synth-top && $(SIGNOFF) run signoff/ring_top.toml -j 4 --early $(BUILD)/synth/ring_top/synth.v --out $(BUILD)/signoff/ci_top_early" \
 	  --lane \
 	  function-tile   "$(SIGNOFF) run signoff/ring_tile.toml -j 3 --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_tile" \
 	  --after flow-tile \
 	  early-tile      "$(SIGNOFF) run signoff/ring_tile.toml -j 3 --early $(BUILD)/ring_tile/2_place.def --out $(BUILD)/signoff/ci_tile_early" \
 	  --lane \
-	  function-top    "$(SIGNOFF) run signoff/ring_top.toml -j 4 --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top" \
-	  --after flow-tile \
-	  early-top       "$(CI_MAKE) views-tile synth-top && $(SIGNOFF) run signoff/ring_top.toml -j 4 --early $(BUILD)/synth/ring_top/synth.v --out $(BUILD)/signoff/ci_top_early"
+	  function-top    "$(SIGNOFF) run signoff/ring_top.toml -j 4 --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top"
 
 # The floorplan check on a copy of the placed tile with one agent pin moved
 # to the east edge must fail.
@@ -200,23 +201,25 @@ check-ir-negative: $(BUILD)/ring_tile/final.odb check-scan-tile
 # ============================================================================
 
 # Pictures of the workload's static drop on VDD from the sign-off command's
-# IR results, with the worst drop of every 2 um cell on a fixed 0 to 5 %
-# scale. Note that ir-shift-tile and ir-shift-top empty the folders that the
-# maps are written to, so the maps are built again after them.
+# IR results, with the worst drop of every 2 um cell on a fixed scale, 0 to
+# 1% for the tile and 0 to 2% for the top, about their shares of the
+# budget. Note that ir-shift-tile and ir-shift-top empty the folders that
+# the maps are written to, so the maps are built again after them.
 TILE_DROP_CSV  ?= $(BUILD)/signoff/ring_tile/ir/VDD.voltage.csv
 TOP_DROP_CSV   ?= $(BUILD)/signoff/ring_top/ir/VDD.voltage.csv
 TILE_DROP_DEF  ?= $(BUILD)/signoff/ring_tile/layout/final.def
 TOP_DROP_DEF   ?= $(BUILD)/signoff/ring_top/layout/final.def
 DROP_SUPPLY    := 0.7
-DROP_SCALE_PCT := 5
+TILE_DROP_SCALE := 1
+TOP_DROP_SCALE  := 2
 
 $(IR_TILE_DIR)/drop_map.png: $(TILE_DROP_CSV) $(TILE_DROP_DEF) scripts/drop_map.py
 	$(PYTHON) scripts/drop_map.py $< --def $(TILE_DROP_DEF) --supply $(DROP_SUPPLY) \
-	  --scale $(DROP_SCALE_PCT) --title "ring_tile VDD" --size 300x450 --output $@
+	  --scale $(TILE_DROP_SCALE) --title "ring_tile VDD" --size 300x450 --output $@
 
 $(IR_TOP_DIR)/drop_map.png: $(TOP_DROP_CSV) $(TOP_DROP_DEF) scripts/drop_map.py
 	$(PYTHON) scripts/drop_map.py $< --def $(TOP_DROP_DEF) --supply $(DROP_SUPPLY) \
-	  --scale $(DROP_SCALE_PCT) --title "ring_top VDD" --size 300x900 --output $@
+	  --scale $(TOP_DROP_SCALE) --title "ring_top VDD" --size 300x900 --output $@
 
 .PHONY: drop-maps drop-maps-doc
 drop-maps: $(IR_TILE_DIR)/drop_map.png $(IR_TOP_DIR)/drop_map.png
