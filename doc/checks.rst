@@ -148,9 +148,10 @@ items in this table.
 
 ``scripts/check_cell_mix.py`` counts the cells whose master has a signal
 pin. A cell is SLVT when its master ends in ``_SL``. A hold buffer is a
-buffer or delay cell named ``hold<N>`` by the timing repair, or an input
-port buffer (``input<N>``) with a delay cell master, which is chosen there
-for hold. The limits are the specification's: SLVT at most 35% of the cells,
+buffer or delay cell named ``hold<N>`` by the timing repair, a delay cell
+named ``tile_hold<N>`` that the top's hold stage puts at a tile's input, or
+an input port buffer (``input<N>``) with a delay cell master, which is
+chosen there for hold. The limits are the specification's: SLVT at most 35% of the cells,
 hold buffers under 8% of the cell area.
 
 ``check-cell-mix-tile`` reads the routed tile with the repair logs of
@@ -158,8 +159,8 @@ placement, clock tree and routing, whose counts must account for every cell
 found by name. A log that inserts hold buffers while none is found, or a
 ``hold<N>`` cell of another master, fails the check. ``check-cell-mix-top``
 reads the routed top alike without the tiles, which their own check holds to
-the same limits. Both read the layout before the ECO stage, so buffers that
-its repair adds are not counted.
+the same limits. Both read the layout after the last hold repair, at the
+fast corner, so every repair stage's buffers are counted.
 
 5 Flat timing
 =============
@@ -207,7 +208,21 @@ heavier load by 1.25 and adds tile and top. Both loads of a level must come
 from one layout (the final DEF's hash) and one corner. It exits 1 when a
 rail is over the budget, and 2 when it cannot be judged.
 
-7 Negative checks
+7 Constraint counts
+===================
+
+``check-constraints-top`` (``scripts/constraint_check.tcl``) reads the
+final top in one session for each mode, with that mode's constraints alone,
+and counts the constraints that matched nothing, the registers without a
+clock, and the endpoints that the timer leaves unconstrained. An endpoint
+is explained when every start of its fan-in is an asynchronous reset port,
+which the constraints bound by ``set_max_delay``, or when it is an input
+that nothing reads. Each mode must have no unmatched constraint, no
+unclocked register and no unexplained endpoint. The check stands in for
+the sign-off command's constraint audit at the top, which did not end
+within its time-out (signoff/pending).
+
+8 Negative checks
 =================
 
 Each negative target damages a copy of its input and passes only when the
@@ -215,28 +230,29 @@ check fails for the reason that the damage gives, as this table lists.
 
 .. table:: Negative checks
 
-   ================================  =================================================  ==============================
-   Target                            Damage                                             Expected failure
-   ================================  =================================================  ==============================
-   ``check-scan-negative``           ``SI`` of ``u_snp_stop.in_data[40]`` tied low      chain open in the trace
-   ``check-scan-negative``           ``SE`` of the same flop tied low                   that chain alone in simulation
-   ``check-scan-top-negative``       ``SE`` of ``u_top_registers.monitor_valid`` low    that chain alone in simulation
-   ``check-reset-x-negative``        ``agent_rdat_valid[5]`` unknown after reset        that output reported
-   ``check-cell-mix-negative``       every regular cell of the placed tile SLVT         SLVT share
-   ``check-cell-mix-port-negative``  every routed tile buffer an input delay cell       hold area, repair log count
-   ``check-cell-mix-top-negative``   every top cell SLVT, every top buffer ``hold<N>``  SLVT share, hold area
-   ``check-floorplan-negative``      an agent pin of the tile moved east                a failed check
-   ``check-floorplan-negative``      a register-clock and a ring-clock flop swapped     scan chain domains alone
-   ``check-floorplan-negative``      the register clock tree on ``clk_ring``            chain balance alone
-   ``check-floorplan-top-negative``  the northern tile moved 15 um north                channels
-   ``check-floorplan-top-negative``  stop 0's first agent pin moved 150 um south        agent pin side
-   ``check-floorplan-top-negative``  an ordering-point flop cut from its chain          scan chains
-   ``check-floorplan-top-negative``  the two clock domain damages, on the top           scan chain domains, balance
-   ``check-flat-timing-negative``    a ring clock leaf net cut from the tile's SPEF     slow run stops, every tile
-   ``check-ir-negative``             the tile's shift toggle counts times 100           both rails over the budget
-   ================================  =================================================  ==============================
+   ==================================  =================================================  ================================
+   Target                              Damage                                             Expected failure
+   ==================================  =================================================  ================================
+   ``check-scan-negative``             ``SI`` of ``u_snp_stop.in_data[40]`` tied low      chain open in the trace
+   ``check-scan-negative``             ``SE`` of the same flop tied low                   that chain alone in simulation
+   ``check-scan-top-negative``         ``SE`` of ``u_top_registers.monitor_valid`` low    that chain alone in simulation
+   ``check-reset-x-negative``          ``agent_rdat_valid[5]`` unknown after reset        that output reported
+   ``check-cell-mix-negative``         every regular cell of the placed tile SLVT         SLVT share
+   ``check-cell-mix-port-negative``    every routed tile buffer an input delay cell       hold area, repair log count
+   ``check-cell-mix-top-negative``     every top cell SLVT, every top buffer ``hold<N>``  SLVT share, hold area
+   ``check-floorplan-negative``        an agent pin of the tile moved east                a failed check
+   ``check-floorplan-negative``        a register-clock and a ring-clock flop swapped     scan chain domains alone
+   ``check-floorplan-negative``        the register clock tree on ``clk_ring``            chain balance alone
+   ``check-floorplan-top-negative``    the northern tile moved 15 um north                channels
+   ``check-floorplan-top-negative``    stop 0's first agent pin moved 150 um south        agent pin side
+   ``check-floorplan-top-negative``    an ordering-point flop cut from its chain          scan chains
+   ``check-floorplan-top-negative``    the two clock domain damages, on the top           scan chain domains, balance
+   ``check-flat-timing-negative``      a ring clock leaf net cut from the tile's SPEF     slow run stops, every tile
+   ``check-ir-negative``               the tile's shift toggle counts times 100           both rails over the budget
+   ``check-constraints-top-negative``  an exception on a port that does not exist         unmatched constraints, each mode
+   ==================================  =================================================  ================================
 
-8 Results
+9 Results
 =========
 
 The tile's figures come from the layout of the run record Tile signed off

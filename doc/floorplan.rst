@@ -207,21 +207,31 @@ supply pins. The layers are used as this table shows.
    M5     tile   vertical    straps every 5.4 um (100 sites)
    M6     tile   horizontal  straps every 10.8 um (40 rows), the tile's supply
                              pins
-   M5     top    vertical    sparse straps in the spine, every 21.6 um
-   M6     top    horizontal  straps in the spine joining M5 and M7
-   M7     top    vertical    straps every 10.8 um over the tiles, joining
-                             their M6 pins, every 21.6 um over the spine
-   M8     top    horizontal  straps under the bump rows
-   M9     top    vertical    straps under the bump columns
+   M5     top    vertical    straps in the spine every 5.4 um
+   M6     top    horizontal  straps in the spine every 10.8 um, joining M5 and
+                             M7
+   M7     top    vertical    four pairs over the spine, 11.25 um apart with
+                             the last at its east edge, and pairs every
+                             5.4 um over the tile column, joining the tiles'
+                             M6 pins
+   M8     top    horizontal  straps every 8 um
+   M9     top    vertical    straps every 8 um, fed at the bumps
    =====  =====  ==========  ==================================================
 
-The bumps stand on a 50 um grid with VDD and VSS alternating. The block lies
-under 18 rows and two or three columns of bumps, 36 to 54 in all by its
-alignment to the chip's bump grid, half of them VDD. Straps on M5 and M7 are
-sparse over the spine, because its vertical ring wires use those layers
-most. The tile's M6 straps stop 2 um short of the west edge, so they take no
-pin track. The strap pitches are starting values and are set by the IR
-results of the first placement.
+The bumps stand on a 50 um grid with VDD and VSS alternating, 60 over the
+block, and each feeds the M9 straps under its 16 um pad. The tile's M6
+straps stop 2 um short of the west edge, so they take no pin track.
+
+The spine's straps were set by the drop of the second top layout, which
+peaked at 3.95% at the workload on the spine's east edge beside the
+segment stages. Its M5 and M6 straps ended 10 um short of the tiles, past
+the last of two M7 pairs, since the grid generator trims straps beyond
+their last joint above, and the segment stages there drew their current
+through the cell rails alone. The third layout has four M7 pairs with the
+last at the east edge, M5 every 5.4 um as in the tile, and segment stages
+spread over at least 17.28 um of height. Each M7 pair takes about 24 of the
+spine's 703 M7 tracks. Global routing of the third layout used 28% of M7
+and 50% of M5, and its overflow fell from 80 to 31 tracks.
 
 8 IR budget
 ===========

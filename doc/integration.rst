@@ -11,8 +11,8 @@ partition ``ring_tile`` in a column and the spine that joins them. The
 hardened agents abut its west edge, the chip's bumps feed its M8 and M9
 supply mesh, and the tester reaches its clock, test and scan ports on the
 north and south edges. Layout figures of the block come from the run record
-Second top layout and sign-off, and those of the tile from the run record
-Tile signed off after the last RTL fixes, unless a table names another run.
+Third top layout and sign-off, and those of the tile from the run record
+Tile at the 54% outline, signed off, unless a table names another run.
 
 1 Outline
 =========
@@ -25,16 +25,16 @@ corner of the die. Its outline and layers are those of this table.
    ======================  =======================================================
    Item                    Value
    ======================  =======================================================
-   die                     117.288 by 970.752 um, origin (0, 0) at the south-west
+   die                     120.096 by 1008.768 um, origin (0, 0) at the south-west
    core margin             1.08 um
    signal layers           M2 to M7
    supply layers           M8 and M9, supply pins on M9
-   tile                    68.472 by 107.73 um, R0, routed up to M6
-   tile column             x = 46.656 um, pitch 112.896 um, channels 5.166 um
+   tile                    71.28 by 112.59 um, R0, routed up to M6
+   tile column             x = 46.656 um, pitch 117.696 um, channels 5.106 um
    spine                   from the core edge to the tile column, 45.6 um wide
    north block             ordering point, register-ring master, reset
-                           synchronizers and shift clock generator, across the
-                           die north of the tile column
+                           synchronizers, shift clock generator and shift phase
+                           flag, across the die north of the tile column
    ======================  =======================================================
 
 The tiles stand in the rows of this table, with the agent pins of each
@@ -45,14 +45,14 @@ stop on the west edge beside its tile. Positions are in um.
    ===  ====  =====  ===================  ================  ================
    Row  Stop  Group  Tile origin          Agent inputs, y   Agent outputs, y
    ===  ====  =====  ===================  ================  ================
-   0    0     0      (46.656, 800.448)    878.99 to 904.34  803.77 to 828.20
-   1    7     0      (46.656, 687.552)    766.10 to 791.44  690.88 to 715.31
-   2    1     1      (46.656, 574.656)    653.20 to 678.54  577.98 to 602.41
-   3    6     1      (46.656, 461.760)    540.30 to 565.65  465.08 to 489.52
-   4    2     2      (46.656, 348.864)    427.41 to 452.75  352.19 to 376.62
-   5    5     2      (46.656, 235.968)    314.51 to 339.86  239.29 to 263.72
-   6    3     3      (46.656, 123.072)    201.62 to 226.96  126.40 to 150.83
-   7    4     3      (46.656, 10.176)     88.72 to 114.06   13.50 to 37.93
+   0    0     0      (46.656, 834.048)    916.18 to 942.67  837.46 to 863.00
+   1    7     0      (46.656, 716.352)    798.48 to 824.98  719.76 to 745.31
+   2    1     1      (46.656, 598.656)    680.78 to 707.28  602.06 to 627.61
+   3    6     1      (46.656, 480.960)    563.09 to 589.58  484.37 to 509.92
+   4    2     2      (46.656, 363.264)    445.39 to 471.89  366.67 to 392.22
+   5    5     2      (46.656, 245.568)    327.70 to 354.19  248.98 to 274.52
+   6    3     3      (46.656, 127.872)    210.00 to 236.50  131.28 to 156.83
+   7    4     3      (46.656, 10.176)     92.30 to 118.80   13.58 to 39.13
    ===  ====  =====  ===================  ================  ================
 
 2 West edge
@@ -60,10 +60,12 @@ stop on the west edge beside its tile. Positions are in um.
 
 Each agent abuts the west edge beside its tile. Every agent port of the
 block stands at x = 0, level with the tile pin that it feeds and on the same
-layer and track, so that its wire crosses the spine straight through one
+layer and track, so that its wire crosses the spine straight through its
 port buffer to the tile. The agent's pin order is therefore the tile's agent
 pin order, and it is the same for every stop because every tile is placed
-R0. The pins are 0.3 um long, 24 nm wide on M4 and 32 nm wide on M6.
+R0. The pins are 0.3 um long, 24 nm wide on M4 and 32 nm wide on M6. On
+about half of the ports the hold repair has added one or more delay cells in
+series with the port buffer.
 
 The 827 agent pins of a stop form the two bands of this table, whose
 heights are given from the tile's origin. Between them the tile's ring pins
@@ -74,12 +76,12 @@ face the spine, and the west edge of the block has no pins there.
    =============  ====  ===================  ===============================================
    Band           Pins  Height (um)          Order, north to south
    =============  ====  ===================  ===============================================
-   agent inputs   421   78.544 to 103.888    ``agent_req_valid``, ``agent_req_data[95:0]``,
+   agent inputs   421   82.128 to 108.624    ``agent_req_valid``, ``agent_req_data[95:0]``,
                                              ``agent_snp_credit``, ``agent_rsp_valid``,
                                              ``agent_rsp_data[15:0]``, ``agent_wdat_valid``,
                                              ``agent_wdat_header[15:0]``,
                                              ``agent_wdat_data[287:0]``, ``agent_rdat_credit``
-   agent outputs  406   3.324 to 27.756      ``agent_req_credit``, ``agent_snp_valid``,
+   agent outputs  406   3.408 to 28.956      ``agent_req_credit``, ``agent_snp_valid``,
                                              ``agent_snp_data[95:0]``, ``agent_rsp_credit``,
                                              ``agent_wdat_credit``, ``agent_rdat_valid``,
                                              ``agent_rdat_header[15:0]``,
@@ -88,11 +90,12 @@ face the spine, and the west edge of the block has no pins there.
 
 Bit ``b`` of a field of width ``W`` at the tile is bit ``s*W + b`` of the
 block's port for stop ``s`` (Interface datasheet, section 2). Within a band
-the pins alternate between M4 and M6 at a mean pitch of 60 nm along the edge.
-On M4 neighbouring pins stand 96 or 144 nm apart (two or three tracks of
-48 nm), and on M6 128 nm apart (two tracks of 64 nm), apart from a few gaps
-of about 1 um. Of the 6,616 agent pins of the block, 3,512 are on M4 and
-3,104 on M6. The pin lists ``doc/pins/ring_top_pins.txt`` (the block's
+the pins alternate between M4 and M6, with a few neighbours on the same layer,
+at a mean pitch of 63 nm along the edge. On M4 neighbouring pins stand 48,
+96 or 144 nm apart (one to three tracks of 48 nm), and on M6 64 or 128 nm
+apart (one or two tracks of 64 nm), apart from two gaps of about 1 um in
+each band. Of the 6,616 agent pins of the block, 3,504 are on M4 and 3,112
+on M6. The pin lists ``doc/pins/ring_top_pins.txt`` (the block's
 ports) and ``doc/pins/ring_tile_pins.txt`` (the tile's pins) give the order
 of every pin.
 
@@ -124,25 +127,29 @@ straps, which are the block's supply pins. The mesh is that of this table.
    =====  ==========  =====  ==================  ==================  =====================
    Layer  Direction   Width  VSS centres (um)    VDD centres (um)    Extent (um)
    =====  ==========  =====  ==================  ==================  =====================
-   M9     vertical    1.6    x = 2.08 + 8k       x = 6.08 + 8k       y = 1.071 to 969.579
+   M9     vertical    1.6    x = 2.08 + 8k       x = 6.08 + 8k       y = 1.071 to 1007.649
    M8     horizontal  1.6    y = 2.08 + 8k       y = 6.08 + 8k       x = 1.28 to 114.88 (VSS),
-                                                                       5.28 to 110.88 (VDD)
+                                                                       5.28 to 113.688 (VDD)
    =====  ==========  =====  ==================  ==================  =====================
+
+Under the mesh, M7 pairs carry the supply down. Four pairs stand over the
+spine, 11.25 um apart with the last at its east edge, and a pair every
+5.4 um over the tile column joins the M6 supply pins of each tile. In the
+spine, M5 straps every 5.4 um and M6 straps every 10.8 um join M7 to the
+cell rails (Floorplan and supply, section 7).
 
 The bumps stand on a 50 um grid with pads of 16 um, VDD and VSS
 alternating in both directions. Each net has an M9 strap every 8 um, so a
 pad covers two straps of its net wherever the chip's grid falls, and the
 block needs only the 50 um pitch and the alternation. The sign-off bump map
-(``signoff/ring_top.bumps.toml``) holds 57 bumps, three columns at x =
-8.347, 58.347 and 108.347 um and 19 rows from y = 29.904 um, with VDD at the
-south-west bump. It feeds each bump at three points on each of the two
+(``signoff/ring_top.bumps.toml``) holds 60 bumps, three columns at x =
+10.048, 60.048 and 110.048 um and 20 rows from y = 29.384 um, with VDD at
+the south-west bump. It feeds each bump at three points on each of the two
 straps under its pad.
 
-The map was written from the floorplan of the run record The top routed to
-GDS, whose die was 116.694 by 959.808 um, and its grid is centred on that
-die. Every bump still lies over two straps of its net on the present
-outline, and the block's drop figures of section 7 were measured with this map. The
-chip's own bump positions replace it in a chip-level analysis.
+The map is generated from the floorplan of the third layout, and its grid is
+centred on the die. Every bump lies over two straps of its net. The chip's
+own bump positions replace it in a chip-level analysis.
 
 4 Clocks and resets
 ===================
@@ -192,6 +199,7 @@ input and output delay alike, with a minimum delay of zero.
    ``reg_*``        func, capture   ``clk_reg``                 50%, 5,000 ps
    ``scan_*``       shift           ``clk_shift<g>`` of group   45%, 2,250 ps
    ``shift_phase``  shift           ``clk_shift0``              45%, 2,250 ps
+   ``shift_phase``  func, capture   ``clk_shift0``              10%, 500 ps
    held ports       other modes     as in the constraints       10%, nominal
    ===============  ==============  ==========================  ================
 
@@ -200,8 +208,10 @@ from its clock to each input of the block and from each output of the block
 to its own register's setup.
 Inputs are modelled as driven by a ``BUFx4_ASAP7_75t_R``, and outputs as
 loaded with 3 fF (5 fF on ``scan_out``). The nominal row covers ports that
-the tester holds steady in that mode. Flat timing of the present layout
-misses setup by 5.8 ps at an agent output (section 9).
+the tester holds steady in that mode. ``shift_phase`` is held cleared by
+``test_mode`` in ``func`` and holds its value in ``capture``, where
+``clk_test`` is parked, so it also has a nominal budget there. Flat timing
+of the present layout meets setup by 32.8 ps at SS and hold by 8.0 ps at FF.
 
 6 Views and constraints
 =======================
@@ -224,18 +234,21 @@ so both folders are needed. Each folder contains the views of this table.
    SDC of each mode              ``func``, ``capture`` and ``shift``
    ============================  ================================================
 
-The Liberty models are written with the ``func`` constraints, so they hold
-the functional arcs only. Each mode is timed with the views of this table.
+The Liberty models are written with the ``func`` constraints, one corner at
+a time, so they hold the functional arcs only. The SDC files hold each
+mode's constraints as they apply to the final database, and the tile's
+folder has the same files under the name ``ring_tile``. Each mode is timed
+with the views of this table.
 
 .. table:: Views by mode
 
-   ===========  =============  ===========  ===============  =============================
-   Mode         ``test_mode``  ``scan_en``  SDC              Views
-   ===========  =============  ===========  ===============  =============================
-   ``func``     0              0            ``func.sdc``     Liberty, or netlist and SPEF
-   ``capture``  1              0            ``capture.sdc``  netlist and SPEF
-   ``shift``    1              1            ``shift.sdc``    netlist and SPEF
-   ===========  =============  ===========  ===============  =============================
+   ===========  =============  ===========  =========================  =============================
+   Mode         ``test_mode``  ``scan_en``  SDC                        Views
+   ===========  =============  ===========  =========================  =============================
+   ``func``     0              0            ``ring_top_func.sdc``      Liberty, or netlist and SPEF
+   ``capture``  1              0            ``ring_top_capture.sdc``   netlist and SPEF
+   ``shift``    1              1            ``ring_top_shift.sdc``     netlist and SPEF
+   ===========  =============  ===========  =========================  =============================
 
 Setup is signed off at SS and hold at SS and FF. With the block's netlist,
 each ``ring_tile`` instance takes the tile's Liberty view of the same
@@ -279,7 +292,8 @@ low between the steps (Clocks, resets and test modes, section 3).
    Step  Action
    ====  ====================================================================
    1     park ``clk_ring``, ``clk_reg`` and ``clk_test`` low
-   2     raise ``test_mode``, which releases the shift clock counter
+   2     raise ``test_mode``, which releases the shift clock counter and
+         the shift phase flag
    3     raise ``scan_en``
    4     give ``clk_test`` in whole multiples of four pulses, then park it
    5     lower ``scan_en``
@@ -308,10 +322,10 @@ that group's pulse. The groups are those of this table.
    3      3, 4   57 to 75, 76 to 94                   south
    =====  =====  ===================================  ======
 
-.. The shift_phase sentence below is to be confirmed against the RTL.
-
-``shift_phase`` is an output that toggles on each group 0 shift pulse and is
-low outside test mode.
+``shift_phase`` is driven by a flop on ``clk_shift0``, group 0's gated
+shift clock. The flop is cleared asynchronously while ``test_mode`` is low.
+In test mode it toggles on each group 0 pulse of ``clk_test`` and holds
+through the pulses of the other three groups. It is not on a scan chain.
 
 It gives the tester the shift phase at the boundary, so that the scan data
 of each group can be aligned to its pulse without counting from the rise of
