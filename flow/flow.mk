@@ -66,6 +66,7 @@ GROUTE_SCRIPTS    := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl global_rout
 ROUTE_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl route.tcl) $(LAYOUT_TOOL_FILES)
 ECO_SCRIPTS       := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl eco.tcl) $(LAYOUT_TOOL_FILES)
 TREE_HOLD_SCRIPTS := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl tree_hold.tcl) $(LAYOUT_TOOL_FILES)
+SLEW_SCRIPTS      := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl slew.tcl) $(LAYOUT_TOOL_FILES)
 HOLD_SCRIPTS      := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl hold.tcl) $(LAYOUT_TOOL_FILES)
 FINAL_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl final.tcl) $(LAYOUT_TOOL_FILES)
 

@@ -72,6 +72,7 @@ endef
 # From the tree on, each session loads one corner, as sign-off times them:
 # setup and slow hold at the slow corner, fast hold in stages of its own.
 $(BUILD)/ring_top/%: export TREE_STAGE := 3_1_hold
+$(BUILD)/ring_top/%: export ROUTED_STAGE := 5_3_slew
 
 TOP_FLOORPLAN_INPUTS := $(BUILD)/synth/ring_top/synth.v $(ring_top_CONSTRAINTS) $(FLOORPLAN_SCRIPTS) \
                         $(TOP_SETUP) flow/ring_top/floorplan.tcl flow/ring_top/pdn.tcl \
@@ -88,7 +89,9 @@ TOP_ECO_INPUTS       := $(BUILD)/ring_top/5_route.odb $(ring_top_CONSTRAINTS) $(
                         flow/ring_top/clock.tcl flow/ring_top/eco.tcl
 TOP_HOLD_INPUTS      := $(BUILD)/ring_top/5_1_eco.odb $(ring_top_CONSTRAINTS) $(HOLD_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl flow/ring_top/hold.tcl
-TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_2_hold.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
+TOP_SLEW_INPUTS      := $(BUILD)/ring_top/5_2_hold.odb $(ring_top_CONSTRAINTS) $(SLEW_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl
+TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_3_slew.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
 # The floorplan stage writes no report of its own.
 $(BUILD)/ring_top/1_floorplan.md5: $(TOP_FLOORPLAN_INPUTS) FORCE | check-tile-views
@@ -111,6 +114,8 @@ $(BUILD)/ring_top/5_2_hold.md5: $(TOP_HOLD_INPUTS) FORCE | check-tile-views
 $(BUILD)/ring_top/5_2_hold.odb: $(BUILD)/ring_top/5_2_hold.md5
 	$(call run_layout,$(FLOW_LIB)/hold.tcl,$(BUILD)/ring_top/logs/5_2_hold.log,CORNERS=fast)
 	@sed -n '1,28p' $(BUILD)/ring_top/5_2_hold.rpt
+
+$(eval $(call top_stage,5_3_slew,$(FLOW_LIB)/slew.tcl,$(TOP_SLEW_INPUTS),slow))
 
 $(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
 	$(call stamp,$(TOP_FINAL_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
@@ -244,7 +249,7 @@ check-floorplan-top-domain-negative: $(BUILD)/ring_top/2_place.odb
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top final-top gds-top views-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top slew-top final-top gds-top views-top
 synth-top:     $(BUILD)/synth/ring_top/synth.v
 floorplan-top: $(BUILD)/ring_top/1_floorplan.odb
 place-top:     $(BUILD)/ring_top/2_place.odb
@@ -253,6 +258,7 @@ groute-top:    $(BUILD)/ring_top/4_global_route.odb
 route-top:     $(BUILD)/ring_top/5_route.odb
 eco-top:       $(BUILD)/ring_top/5_1_eco.odb
 hold-top:      $(BUILD)/ring_top/5_2_hold.odb
+slew-top:      $(BUILD)/ring_top/5_3_slew.odb
 final-top:     $(BUILD)/ring_top/final.odb
 gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png
 views-top:     $(ring_top_VIEWS)

@@ -7,7 +7,12 @@ source $flow_lib/platform.tcl
 source $flow_lib/stage.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 
-read_db $::env(RESULTS_DIR)/5_2_hold.odb
+# A level with a stage after the hold repair names it.
+set routed_stage 5_2_hold
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$routed_stage.odb
 set ::clock_tree_built 1
 read_mode_constraints
 set results $::env(RESULTS_DIR)
