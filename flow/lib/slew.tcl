@@ -19,9 +19,13 @@ set ::clock_tree_built 1
 read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Sign-off's extraction then read the tree's next net at 329 ps where this
+# stage had kept 10% of the limit in hand, so it keeps 25% here.
+set test_control_slew_margin 25
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
-repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
+repair_design_all -slew_margin $test_control_slew_margin {*}[design_repair_options]
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
