@@ -264,21 +264,22 @@ data and an alternating pattern shifting through every chain.
 
 .. table:: Power and static drop at the typical corner
 
-   ========  ================  ============================  ==============  ========================================
-   Load      Level             Power (mW)                    Drop VDD, VSS   Run
-   ========  ================  ============================  ==============  ========================================
-   workload  block with tiles  107.7, of which 66.4 in the   3.95%, 3.43%    Second top layout and sign-off
+   ========  ================  ===========================  ==============  =================================
+   Load      Level             Power (mW)                   Drop VDD, VSS   Run
+   ========  ================  ===========================  ==============  =================================
+   workload  block with tiles  108.6, of which 66.5 in the  1.39%, 1.29%    Third top layout and sign-off
                                tiles
-   workload  one tile          8.30                          0.445%, n/a     Tile signed off after the last RTL fixes
-   shift     block with tiles  90.7, of which 61.0 in the    2.03%, 1.97%    Second top layout and sign-off
+   workload  one tile          8.31                         0.505%, 0.509%  Tile at the 54% outline
+   shift     block with tiles  90.6, of which 61.0 in the   0.80%, 0.77%    Third top layout and sign-off
                                tiles
-   shift     one tile          7.62                          0.268%, 0.263%  Tile signed off after the last RTL fixes
-   ========  ================  ============================  ==============  ========================================
+   shift     one tile          7.63                         0.250%, 0.244%  Third top layout and sign-off
+   ========  ================  ===========================  ==============  =================================
 
 The shift figures come from the project's shift load check (Project checks,
-sections 6 and 8), in which each tile of the block draws the tile's
-measured shift power. The block's drop at the workload is over its share
-(section 9).
+sections 6 and 9), in which each tile of the block draws the tile's
+measured shift power. At 1.25 times the workload, the heavier load, tile
+and block together drop 2.37% on VDD and 2.25% on VSS, within the 3% of
+the specification (Floorplan and supply, section 9).
 
 8 Test modes and shift
 ======================
@@ -334,49 +335,25 @@ of each group can be aligned to its pulse without counting from the rise of
 9 Open items
 ============
 
-``ring_tile`` is signed off, with SIGNOFF PASS on commit e6985f5 (run record
-Tile signed off after the last RTL fixes). ``ring_top`` is not signed off.
-Its second whole sign-off run was stopped before its last items finished and
-has no verdict line. The items still open are those of this table, with the
-figures of the run record Second top layout and sign-off unless a row names
-another run.
+``ring_tile`` is signed off, with SIGNOFF PASS on commit 3ea58d5 (run
+record Tile at the 54% outline, signed off). ``ring_top`` is not signed
+off. Its third layout passed every item of the sign-off command that was
+run on it, as the run record Third top layout and sign-off gives, and the
+items of this table stay open.
 
 .. table:: Items not signed off
 
-   ======================  ==========================================  ==========================================
-   Item                    Figure                                      Cause or state
-   ======================  ==========================================  ==========================================
-   hold                    -5.6 ps at FF on five paths from the        sign-off takes another register as these
-                           top's scan inputs to their first flops      ports' mean arrival than the flow's timer,
-                           outside shift, -2.2 ps in shift. Setup is   so the flow's repair sees margin there
-                           met in every mode, +25.6 ps at SS
-   static drop             3.95% on VDD and 3.43% on VSS at the        worst at the spine's east edge beside rows
-                           workload, against the block's 1.8%          4 and 5, where the segment stages and
-                                                                       pipelines lie between the spine's two M7
-                                                                       pairs and the column's straps. The spine
-                                                                       needs denser M5 to M7 straps on its east
-                                                                       half
-   IR budget               1.25 times the heavier load gives 0.556%    follows from the block's drop at the
-                           in the tile and 4.93% in the block, 5.5%    workload. The shift load drops 2.03% in
-                           on VDD against 3%                           the block and 0.268% in the tile
-   hold buffers            9.49% of the block's own cell area after    most pad hold in the ordering point, the
-                           the ECO stage (8.45% on the first           segment stages and the monitors, whose
-                           layout), against under 8%                   registers lie up to 110 ps apart in the
-                                                                       north block
-   flat timing             -5.8 ps of setup at SS at an agent output   open in func and capture. Shift passes
-                           of tile 5, -0.8 ps of hold at FF from an
-                           agent input to a latency monitor
-   parasitics              64 nets of the delay cells behind the       cells and nets shared names in this
-                           top's scan inputs read with partial         layout. The stitch now names the nets
-                           parasitics                                  apart, and no parasitics run on a layout
-                                                                       with those names has finished
-   constraint audit        sdc, exceptions, constrained and clocks     the audit had not finished after 60
-                           not judged                                  minutes in the run record Top closed to
-                                                                       its first whole sign-off. The clock muxes
-                                                                       select on ``scan_en``, an input, ahead of
-                                                                       the ports' reference pins, where the
-                                                                       timer's report from a port is known not
-                                                                       to end
-   routing and levels      not judged                                  the second run was stopped before these
-                                                                       items finished
-   ======================  ==========================================  ==========================================
+   =================  ==============================================  ==============================================
+   Item               Figure                                          Cause or state
+   =================  ==============================================  ==============================================
+   slew               396 ps at SS against 320 ps on one pin of the   the flow's design repair at the slow corner
+                      ``test_mode`` tree                              reads the net within its limit and leaves it
+   flat timing        -3.9 ps of hold at FF in shift from             the slow-corner slew stage turned the
+                      ``scan_in[159]`` to its first flop; func and    input's second delay cell into a faster one.
+                      capture met                                     The stage is to keep delay cells' sizes
+   constraint audit   sdc, exceptions, constrained and clocks not     the audit of the layout finished func after
+                      judged on the layout                            115 minutes and had not finished shift. On
+                                                                      the synthesized netlist sdc, exceptions and
+                                                                      constrained pass, and the project's
+                                                                      constraint counts pass in every mode
+   =================  ==============================================  ==============================================

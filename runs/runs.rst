@@ -23,4 +23,6 @@ routing's; area is standard-cell area.
    Tile signed off after the last RTL fixes  tile   sign-off       +39.1   0         +3.8   0         0    4,083
    Top closed to its first whole sign-off    top    sign-off       +52.1   0         -22.3  93        0    69,077
    Second top layout and sign-off            top    sign-off       +25.6   0         -5.6   80        n/a  69,376
+   Tile at the 54% outline, signed off       tile   sign-off       +51.2   0         +7.5   0         0    4,103
+   Third top layout and sign-off             top    sign-off       +48.0   0         +2.4   31        0    74,156
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========
