@@ -255,9 +255,9 @@ check fails for the reason that the damage gives, as this table lists.
 9 Results
 =========
 
-The tile's figures come from the layout of the run record Tile signed off
-after the last RTL fixes, and the top's from that of the run record Second
-top layout and sign-off.
+The tile's figures come from the layout of the run record Tile at the 54%
+outline, signed off, and the top's from the final layout of the run record
+Third top layout and sign-off (commit 10dcfc6), as this table lists.
 
 .. table:: Results
 
@@ -265,18 +265,21 @@ top layout and sign-off.
    Level  Check               Result      Figures
    =====  ==================  ==========  ============================================================================
    tile   scan shift          PASS        19 chains of 67 to 398 flops, 860 shift cycles
-   tile   cell mix            PASS        SLVT 0.00%, hold buffers 4.85% (2,243 from hold repair, 657 port delay cells)
-   tile   shift load          measured    7.62 mW, drop 0.268% on VDD, 0.263% on VSS
-   top    scan shift          PASS        186 chains in 4 groups, 67 to 399 flops, 115 s
-   top    floorplan and scan  PASS        channels 5.2 um, tile aspect 1.573, 34 top chains: 33 on ``clk_ring`` of
-                                          374 to 375 flops, one on ``clk_reg`` of 117
-   top    cell mix            FAIL        SLVT 0.00%, hold buffers 9.49% of the top's own cell area after the ECO
-                                          stage (limit under 8%)
-   top    flat timing         FAIL        func and capture: setup -5.8 ps at SS at an agent output of tile 5, hold
-                                          +21.0 ps at SS and -0.8 ps at FF from an agent input to a latency monitor
-   top    flat timing         PASS        shift: setup +676.8 ps, hold +21.0 ps at SS and +4.6 ps at FF, no
-                                          unconstrained endpoint
-   top    shift load          measured    90.7 mW, drop 2.03% on VDD, 1.97% on VSS, worst at the spine's east edge
-   both   IR budget           FAIL        1.25 x heavier load: tile 0.556% (workload), top 4.93% (workload 3.95%),
-                                          5.5% on VDD against 3%
+   tile   cell mix            PASS        SLVT 0.00%, hold buffers 5.23% (2,556 from hold repair, 638 port delay cells)
+   tile   shift load          measured    7.63 mW, drop 0.250% on VDD, 0.244% on VSS
+   top    scan shift          PASS        186 chains in 4 groups, ``shift_phase`` toggled on each of 2,251 group 0
+                                          pulses
+   top    floorplan and scan  PASS        channels 5.1 um, 34 top chains: 33 on ``clk_ring`` of 374 to 375 flops, one
+                                          on ``clk_reg`` of 117
+   top    cell mix            PASS        SLVT 0.00%, hold buffers 5.77% of the top's own cell area (8,724 cells)
+   top    constraint counts   PASS        every mode: no unmatched constraint, no unclocked register; 4 (func) and
+                                          14 (capture, shift) unconstrained endpoints, all behind the reset ports or
+                                          unread inputs
+   top    flat timing         PASS        func and capture: setup +35.7 ps at SS, hold +25.6 ps at SS and +3.6 ps at
+                                          FF
+   top    flat timing         FAIL        shift: hold -3.9 ps at FF from ``scan_in[159]`` to its first flop; setup
+                                          +766.2 ps, hold +25.6 ps at SS
+   top    shift load          measured    90.6 mW, drop 0.80% on VDD, 0.77% on VSS
+   both   IR budget           PASS        1.25 x the workload, the heavier load: 2.37% on VDD, 2.25% on VSS (tile
+                                          0.63% and 0.64%, top 1.74% and 1.62%)
    =====  ==================  ==========  ============================================================================

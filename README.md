@@ -17,39 +17,44 @@ checks and the integration notes.
 
 ## Targets and results
 
-Not signed off as a whole. `ring_tile` is signed off: its whole sign-off
-run gave SIGNOFF PASS on the layout of commit e6985f5 (run record Tile
-signed off after the last RTL fixes). `ring_top` has had two whole sign-off
-runs: the first ended SIGNOFF FAIL, and the second was stopped at landing
-before its routing, clocks and constraint-audit items had finished, so it
-has no verdict line. The figures below come from the second, on the
-layout of the run record Second top layout and sign-off (sign-off on commit
-8eeff6f, with its netlist, power and IR checks run again on a copy whose
-clashing net names were renamed as commit 6bfcc10 now names them). The RTL
-is frozen at commit 481ee36, with one later change for a sign-off finding
-(the reset bypass, commit 12b424f). Function figures come from CI on commit
-9fa39e6.
+Not signed off as a whole, and not released. `ring_tile` is signed off:
+its whole sign-off run gave SIGNOFF PASS on the layout of commit 3ea58d5
+(run record Tile at the 54% outline, signed off). `ring_top` has no run
+with a verdict of PASS. Its third layout (run record Third top layout and
+sign-off) passed every item of its whole run on commit d2866fe but the
+slew of three pins of the `test_mode` tree, and that run left out the
+constraint audit. A stage at the slow corner on the routed database, which
+repeats the design repair of the test controls, did not mend that slew:
+on the final layout (commit 10dcfc6) the sign-off command reads 396 ps at
+SS against 320 ps on one pin of the tree (parasitics, electrical, corners
+and slack run again, not finished at landing, seven of nine timing
+sessions without a setup or hold violation; power and IR: passed, 1.39% on VDD at the workload). The sign-off
+command's constraint audit (sdc, exceptions, constrained, clocks) did not
+finish on the layout within this work; it passes on the synthesized
+netlist. The RTL is frozen at commit 481ee36, with two later changes for
+sign-off and review findings (the reset bypass, commit 12b424f; the shift
+phase output, commit ecab962). The figures below are the final layout's
+where a row names commit 10dcfc6, and otherwise those of the run named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +39.1 ps setup at SS; top +25.6 ps | tile and top sign-off |
-| Hold, SS and FF | met | tile +3.8 ps at FF; top -5.6 ps at FF on five scan-input paths | tile and top sign-off |
-| Modes | func, capture, shift | tile all met; top setup met in all, hold missed as above in all three | tile and top sign-off |
-| Flat timing of the top | met | -5.8 ps setup at an agent output, -0.8 ps hold at FF; shift met | flat timing check |
+| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +48.0 ps | tile sign-off; top run of d2866fe (final layout: no violation in the sessions run) |
+| Hold, SS and FF | met | tile +7.5 ps at FF; top +2.4 ps at FF (func, capture), +5.7 ps (shift) | as above |
+| Modes | func, capture, shift | met in all three at SS and FF, both levels | as above |
+| Flat timing of the top | met | func and capture met (+35.7 ps setup at SS, +3.6 ps hold at FF); shift hold -3.9 ps at FF on one scan input | flat timing check, 10dcfc6 |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
-| Tile size | about 26,000 cells | 16,880 synthesized, 22,406 placed | run Tile signed off after the last RTL fixes |
-| Top size | about 16,000 own cells | 33,265 synthesized, 86,966 placed with taps, port buffers, tree and repairs | run Second top layout and sign-off |
-| Unique cells | about 42,000 | 50,145 synthesized (16,880 + 33,265) | the two runs above |
-| Cells placed in all | about 224,000 | 266,214 (8 x 22,406 + 86,966) | the two runs above |
-| Tile utilization, aspect | 54%, at most 1.6 | 58.8%, 1.57 | tile sign-off |
-| Channels between tiles | at most 10 um | 5.2 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (tile 0.6%, top 1.8% at the workload) | tile 0.445% workload, 0.268% shift; top 3.95% workload, 2.03% shift; sum 5.5% | tile and top sign-off; IR budget check |
+| Tile size | about 26,000 cells | 16,880 synthesized, 22,772 placed | tile sign-off |
+| Top size | about 16,000 own cells | 34,737 synthesized (buffers and ties aside), 72,577 placed without taps and fillers | top run of d2866fe |
+| Cells placed in all | about 224,000 | 254,753 (8 x 22,772 + 72,577) | the two runs above |
+| Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 54.2%, 1.58, 8,025 um2 | tile sign-off |
+| Channels between tiles | at most 10 um | 5.1 um | floorplan check |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.505% workload, 0.250% shift; top 1.39% workload, 0.80% shift; 2.37% on VDD, 2.25% on VSS | tile and top sign-off; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
-| Hold buffers | under 8% of cell area | tile 4.85%; top 9.49% | cell-mix check |
+| Hold buffers | under 8% of cell area | tile 5.23%; top 5.77% | cell-mix check |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 374 to 375 and one of 117 | floorplan check |
-| Shift simulation | every chain, staggered clocks | 186 chains pass | scan shift check |
-| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 26/30, 18/20 | CI |
-| Coverage | 90% of lines and branches | tile 100%, 99.6%; top 99.85%, 99.82% | CI |
+| Shift simulation | every chain, staggered clocks | 186 chains pass, `shift_phase` on every group 0 pulse | scan shift check |
+| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 26/30, 18/20 | tile sign-off; top run of d2866fe |
+| Coverage | 90% of lines and branches | tile 100%, 100%; top 99.70%, 99.63% | tile sign-off; top run of d2866fe |
 
 The tile is below its size estimate because its beat buffers, queues and
 tables are clock-gated flop arrays with little logic around them. The top's
@@ -63,22 +68,26 @@ or cut to meet an estimate (specification, section 16).
 ## Status
 
 Closed: the specification and interface datasheet with the design review
-table (rows L-1 to L-3 for the changes that the layout called for), the two
-protocol models with their counterexamples, the frozen RTL of both levels,
-the self-checking testbench (ten runs, all passing in both simulators, with
-a test for every model counterexample), the constraints of all three modes
-at both levels, the flows of both levels to GDS with hand-off views and an
-ECO stage, the tile's sign-off, the project's own checks with their
-negative runs, and CI with coverage.
+table (the second review's cases 1 to 6 included), the two protocol models
+with their counterexamples, the RTL of both levels, the self-checking
+testbench (ten runs, all passing in both simulators), the constraints of
+all three modes at both levels, the flows of both levels to GDS with an ECO
+stage and hold and slew stages on the routed database, the tile's
+sign-off at its 54% outline, the top's timing, IR drop and hold-buffer
+share, the project's own checks with their negative runs, the
+hand-off views and pin tables, the integration notes, and CI with coverage.
 
-Open, each with its figure and cause in `signoff/pending`: the top's static
-drop at the workload (3.95% against 1.8%, at the spine's east edge, which
-needs denser straps there) and with it the IR budget; hold at the top's
-scan inputs (-5.6 ps at FF), where sign-off and the flow's timer take
-different registers as the ports' mean arrival; the top's hold-buffer share
-(9.49% against 8%); flat timing of the top (a few ps on agent paths); and
-the sign-off's audit of the top's constraints (sdc, exceptions, constrained
-and clocks), which did not finish within its 60 minutes.
+Open, each with its figure and cause in `signoff/pending`: the slew of one
+pin of the top's `test_mode` tree (396 ps at SS against 320 ps), which the
+flow's design repair at the slow corner does not see as over; flat timing of
+the top in shift (-3.9 ps of hold at FF on one scan input, whose delay cell
+the slew stage resized), and the sign-off command's constraint audit of the
+top's layout (sdc, exceptions, constrained, clocks), which finished func
+after 115 minutes and had not finished shift. No whole `make signoff` run
+from a clean checkout has been made, so no release is named.
+
+Review case 4 (R2-4) stays open: the busiest snoop-ring hop carries a snoop
+in 18% of its cycles, bound by the ordering point's credits at stop 7.
 
 ## Building and testing
 
@@ -91,10 +100,10 @@ mutants, coverage) at both levels, the tile's flow through global placement
 with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, and the project's own
 checks with a failing run of each on a damaged input. It ends with a line
-`N passed, N failed`; on a clean clone of commit 9fa39e6 it gave 10
-passed, 0 failed in about 25 minutes. The steps run in three lanes side by
-side, with one make at a time, and each writes its log to
-`build/ci/NAME.log`.
+`N passed, N failed`; on a clean clone of commit 3c94be7 it gave 10
+passed, 0 failed in 17 minutes, on a machine busy with sign-off runs. The
+steps run in three lanes side by side, with one make at a time, and each
+writes its log to `build/ci/NAME.log`.
 
 Other targets:
 
@@ -102,7 +111,8 @@ Other targets:
 |---|---|
 | `make route-tile`, `make eco-tile`, `make gds-tile`, `make views-tile` | the tile routed, repaired on extracted wires, its GDS, and LEF, Liberty, netlist, SPEF and SDC views |
 | `make place-top`, `make route-top`, `make eco-top`, `make gds-top`, `make views-top` | the same for the top |
-| `make check-scan-top`, `make check-flat-timing`, `make check-floorplan-top`, `make check-cell-mix-top`, `make ir-shift-top ir-budget` | the project's own checks of the top (doc/checks.rst) |
+| `make check-scan-top`, `make check-flat-timing`, `make check-floorplan-top`, `make check-cell-mix-top`, `make check-constraints-top`, `make ir-shift-top ir-budget` | the project's own checks of the top (doc/checks.rst) |
+| `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench` | every testbench run |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs |
