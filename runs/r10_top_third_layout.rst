@@ -122,9 +122,11 @@ shift on that input (+7.1 ps before).
    ==================  =============================================================
    Item                Result
    ==================  =============================================================
-   parasitics,         run ``signoff/ring_top_r18``, not finished at landing: seven
-   electrical,         of nine timing sessions had ended, with no setup or hold
-   corners, slack      violation and 396 ps of slew at ``load_slew47744/A`` at SS
+   parasitics          pass (run ``signoff/ring_top_r18``)
+   electrical          fail: 396 ps at SS and 330 ps at TT at ``load_slew47744/A``,
+                       335 ps at FF at ``g_stop[2].u_tile/test_mode``
+   corners             pass
+   slack               pass, 54 of 54: setup +49.4 ps at SS, hold +2.4 ps at FF
    power               pass, 108.6 mW at the workload
    IR                  pass, 1.39% on VDD and 1.29% on VSS; IR budget 2.37% and 2.25%
    ==================  =============================================================

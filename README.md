@@ -26,9 +26,10 @@ slew of three pins of the `test_mode` tree, and that run left out the
 constraint audit. A stage at the slow corner on the routed database, which
 repeats the design repair of the test controls, did not mend that slew:
 on the final layout (commit 10dcfc6) the sign-off command reads 396 ps at
-SS against 320 ps on one pin of the tree (parasitics, electrical, corners
-and slack run again, not finished at landing, seven of nine timing
-sessions without a setup or hold violation; power and IR: passed, 1.39% on VDD at the workload). The sign-off
+SS and 330 ps at TT against 320 ps on one pin of the tree, and 335 ps at FF
+on a tile's `test_mode` pin. On that layout parasitics, corners and slack
+pass (setup +49.4 ps at SS, hold +2.4 ps at FF), and so do power and IR
+(1.39% on VDD at the workload). The sign-off
 command's constraint audit (sdc, exceptions, constrained, clocks) did not
 finish on the layout within this work; it passes on the synthesized
 netlist. The RTL is frozen at commit 481ee36, with two later changes for
@@ -38,7 +39,7 @@ where a row names commit 10dcfc6, and otherwise those of the run named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +48.0 ps | tile sign-off; top run of d2866fe (final layout: no violation in the sessions run) |
+| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +49.4 ps | tile sign-off; top sign-off of 10dcfc6 |
 | Hold, SS and FF | met | tile +7.5 ps at FF; top +2.4 ps at FF (func, capture), +5.7 ps (shift) | as above |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | as above |
 | Flat timing of the top | met | func and capture met (+35.7 ps setup at SS, +3.6 ps hold at FF); shift hold -3.9 ps at FF on one scan input | flat timing check, 10dcfc6 |
@@ -77,9 +78,10 @@ sign-off at its 54% outline, the top's timing, IR drop and hold-buffer
 share, the project's own checks with their negative runs, the
 hand-off views and pin tables, the integration notes, and CI with coverage.
 
-Open, each with its figure and cause in `signoff/pending`: the slew of one
-pin of the top's `test_mode` tree (396 ps at SS against 320 ps), which the
-flow's design repair at the slow corner does not see as over; flat timing of
+Open, each with its figure and cause in `signoff/pending`: the slew of the
+top's `test_mode` tree at one buffer (396 ps at SS against 320 ps) and at
+one tile pin at FF (335 ps), which the flow's design repair does not see as
+over; flat timing of
 the top in shift (-3.9 ps of hold at FF on one scan input, whose delay cell
 the slew stage resized), and the sign-off command's constraint audit of the
 top's layout (sdc, exceptions, constrained, clocks), which finished func
