@@ -19,17 +19,189 @@ set ::clock_tree_built 1
 read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Sign-off's extraction then read the tree's next net at 329 ps where this
-# stage had kept 10% of the limit in hand, so it keeps 25% here.
-set test_control_slew_margin 25
+# The delay cells keep their sizes. On the third layout this stage turned a
+# scan input's HB2xp67 into an HB1xp67, and flat timing then read 3.9 ps
+# of hold missing in shift at the fast corner, which this session does
+# not load.
+set delay_cells [get_cells -filter "ref_name =~ HB*"]
+set_dont_touch $delay_cells
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
-repair_design_all -slew_margin $test_control_slew_margin {*}[design_repair_options]
+repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# ============================================================================
+# Slew on routed wires
+# ============================================================================
+
+# Design repair buffers each net by its estimated wire. On the third layout
+# the router joined one test_mode net's two far ends by two parallel M7
+# runs of 110 um each, 49 fF in all, and its BUFx3 slewed 396 ps at SS
+# against 320, where design repair had estimated 162 ps. Sign-off's
+# extraction of that net agreed with the flow's within 0.5%. So the routed
+# layout is extracted, every slew is read with the test controls switching
+# against the limit less routed_slew_margin percent, and each net over it
+# gets a stronger driver, or a strong buffer ahead of its loads where the
+# driver is not a plain buffer. The routing is then redone around the
+# changed cells, and the check repeats.
+set routed_slew_margin 10
+set routed_slew_rounds 3
+set slew_limit_ps      320
+
+# Extraction alone leaves the timer without the wires in this session (a
+# probe of the third layout read 0 fF on that net after it, and 48.8 fF
+# once the SPEF was written and read back), so the SPEF is read back, as
+# the final stage does.
+proc read_routed_parasitics {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/5_3_slew.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+# Plain buffers, by drive
+set slew_buffer_steps {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+
+# Case analysis lifted on the test controls in every mode, as design
+# repair lifts it (repair_design_all); read_mode_constraints restores it.
+proc lift_test_controls {} {
+  set ports [list $::scan_enable_port]
+  if {[info exists ::switching_ports]} {
+    set ports $::switching_ports
+  }
+  foreach mode $::timing_modes {
+    set_mode $mode
+    foreach port $ports {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+}
+
+proc routed_slew_misses {limit} {
+  lift_test_controls
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set_max_transition $limit [current_design]
+  }
+  set_mode [lindex $::timing_modes 0]
+  set misses {}
+  with_output_to_variable slew_log {
+    report_check_types -max_slew -violators
+  }
+  foreach line [split $slew_log \n] {
+    if {[regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend misses $pin $slew
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew: unread line in the slew report: $line"
+    }
+  }
+  # Back to the modes' own constraints and limits
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set_max_transition $::slew_limit_ps [current_design]
+  }
+  set_mode [lindex $::timing_modes 0]
+  read_mode_constraints
+  return $misses
+}
+
+proc stronger_buffer {master} {
+  if {![regexp {^(BUFx\w+?)_ASAP7_75t_(\w+)$} $master -> base vt]} {
+    return ""
+  }
+  set index [lsearch -exact $::slew_buffer_steps $base]
+  if {$index < 0 || $index + 2 >= [llength $::slew_buffer_steps]} {
+    return ""
+  }
+  return [lindex $::slew_buffer_steps [expr {$index + 2}]]_ASAP7_75t_$vt
+}
+
+proc repair_slew_net {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "slew: $pin: no single driver on its net"
+  }
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  set stronger [stronger_buffer $master]
+  set nets [list [get_full_name $net]]
+  if {$stronger ne "" && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    replace_cell $inst $stronger
+    lappend ::slew_resized [get_full_name $inst]
+    foreach inst_pin [get_pins -of_objects $inst] {
+      set inst_net [get_nets -quiet -of_objects $inst_pin]
+      if {$inst_net ne ""} {
+        lappend nets [get_full_name $inst_net]
+      }
+    }
+    puts "slew: [get_full_name $inst] $master -> $stronger for $pin"
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name slew_buffer -net_name slew_net
+    puts "slew: BUFx12f ahead of the [llength $loads] loads of [get_full_name $net] for $pin"
+  }
+  return $nets
+}
+
+for {set round 1} {1} {incr round} {
+  read_routed_parasitics
+  set limit [expr {$slew_limit_ps * (100 - $routed_slew_margin) / 100.0}]
+  set misses [routed_slew_misses $limit]
+  puts [format "slew: round %d, %d pins over %.0f ps on routed wires" $round [expr {[llength $misses] / 2}] $limit]
+  foreach {pin slew} $misses {
+    puts [format "slew:   %s %.1f ps" $pin $slew]
+  }
+  if {[llength $misses] == 0} {
+    break
+  }
+  if {$round > $routed_slew_rounds} {
+    puts "slew: [expr {[llength $misses] / 2}] pins still over after $routed_slew_rounds rounds"
+    break
+  }
+
+  global_route -start_incremental
+  set ::slew_resized {}
+  # One change a net in each round, however many of its loads are over
+  set changed_nets {}
+  array unset repaired
+  foreach {pin slew} $misses {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {![info exists repaired($net)]} {
+      set repaired($net) 1
+      lappend changed_nets {*}[repair_slew_net $pin]
+    }
+  }
+  # Cells in place stay; only the resized and new ones move in legalization.
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::slew_resized
+        && ![string match slew_buffer* [$inst getName]]} {
+      lappend fixed $inst
+    }
+  }
+  foreach inst $fixed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $changed_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
+unset_dont_touch $delay_cells
 
 save_stage 5_3_slew
 
@@ -37,5 +209,5 @@ save_stage 5_3_slew
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics
 report_stage 5_3_slew
