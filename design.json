@@ -52,7 +52,7 @@
     },
     {
       "port": "clk_test",
-      "period_ns": null,
+      "period_ns": 1.25,
       "target_ns": 1.25
     }
   ],
@@ -96,7 +96,8 @@
       "+test=coherent +seed=7",
       "+test=coherent +seed=8",
       "+test=cases +seed=9",
-      "+test=reservation +seed=10"
+      "+test=reservation +seed=10",
+      "+test=home_writeback +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,7 +92,8 @@
       "+test=coherent +seed=7",
       "+test=coherent +seed=8",
       "+test=cases +seed=9",
-      "+test=reservation +seed=10"
+      "+test=reservation +seed=10",
+      "+test=home_writeback +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -582,9 +582,11 @@ directed cases in this table as ``+test=NAME``.
                        hop, loads the snoop ring with reads from every stop
                        (section 15), and gives the activity for power
    ``ring_reset``      ring-domain reset alone in mid-traffic, a transfer
-                       in the first cycle after ``agent_link_up`` rises, and
+                       in the first cycle after ``agent_link_up`` rises,
                        accesses to tile and top registers in the reset and in
-                       each of the first six ``clk_reg`` cycles after it
+                       each of the first six ``clk_reg`` cycles after it, and
+                       ``shift_phase`` over sixteen ``clk_test`` pulses in
+                       test mode
    ``register_reset``  register-domain reset alone in mid-access, and an
                        access in the first cycle after ``reg_req_ready`` rises
    ``slow_drain``      a slowly draining agent, with the bound of section 9 on
@@ -604,10 +606,48 @@ directed cases in this table as ``+test=NAME``.
                        returned behind a delayed COMP_ACK, home-agent
                        recalls, and every model counterexample
    ``reservation``     the snoop-ring slots that each stop uses, from the
-                       insertion times of reads sent one at a time, and a
-                       slowly answering agent whose snoop queue fills to
-                       seven entries
+                       insertion times of reads sent one at a time, on the
+                       reset table and on a table that interleaves the OP's
+                       frames with the stops', and a slowly answering agent
+                       whose snoop queue fills to seven entries
+   ``home_writeback``  writebacks of the home agent started at every
+                       snoop-ring frame phase, each needing the writeback
+                       credit that the CR of the one before returns
    ==================  =======================================================
+
+Sign-off's mutant draw leaves the survivors in this table. Each was run
+against the testbench and found unobservable at the ports and registers of
+the Interface datasheet, for the reason given. The sixth is unobservable
+only while agents keep to a rule that the Interface datasheet does not
+state, and stands as an open weakness.
+
+.. table:: Surviving mutants
+
+   =====  =============================================  ==========================================================
+   Level  Mutant                                         Reason it is not seen
+   =====  =============================================  ==========================================================
+   tile   snoop queue entry 7, bit 79 stuck at 0         entry 7 is written only with entries 0 to 6 valid; the
+                                                         OP issues an SNP only with two credits of stop 7, so a
+                                                         stop never holds seven other entries when one arrives
+   tile   ``entry_valid[6]`` inverted in the free-entry  matters only with entries 0 to 5 valid, where entry 7 is
+          search                                         taken instead, which is equivalent
+   tile   ``deliver`` stuck at 1 for                     qualifies only the tag match of an answer; an agent
+          ``entry_delivered``                            answers only SNPs it received, and the OP reuses a tag
+                                                         only after all eight answers
+   tile   ``packet_node`` bit 3 stuck at 1 on capture,   the node field of an answered packet is read by no later
+          bit 2 stuck at 1                               tile, and the master judges the answer by its done and
+                                                         error bits alone
+   top    stop 5's writeback entry sees stop 1's answer  completes stop 5's writebacks one cycle later at most,
+          on alternate cycles only                       with the same CR content and order; the OP's internal
+                                                         latency is not specified
+   top    line match of stop 4's second read entry       used only when a stop's own writeback of a line is
+          against stop 4's writeback entry stuck at 0    issued after its later read of the line, which needs an
+                                                         agent with a read of a line open to hold a dirty copy of
+                                                         it; the Interface datasheet does not forbid that (open)
+   top    register-ring master's ``regring_out_valid``   that flit can rise only in the first cycle of a register
+          loses its reset                                reset, when tile 0's register side is still held in
+                                                         reset by a pipeline of the same depth
+   =====  =============================================  ==========================================================
 
 Two Murphi models run under ``make model``, outside CI. The message model
 holds two CPU agents, the home agent, two addresses, one read credit and one

@@ -420,6 +420,11 @@ package ring_tb_pkg;
   // Rotation 0 is the reset table. Rotation r gives data frame f, and snoop
   // frame f below 16, to stop (f + r) mod 8, so every stop keeps three data
   // slots eight frames apart. Rotation 3 moves frame 6 from stop 6 to stop 1.
+  // Table 8 keeps the reset data table and gives snoop frame f to node
+  // f mod 9, so the OP owns frames 8 and 17 only and the stops also own
+  // frames 16 to 24, which every rotation leaves to the OP.
+  localparam int INTERLEAVED_TABLE = STOPS;
+
   class reservation_table;
 
     static function automatic int data_owner(input int rotation, input int frame);
@@ -427,6 +432,7 @@ package ring_tb_pkg;
     endfunction
 
     static function automatic int snoop_owner(input int rotation, input int frame);
+      if (rotation == INTERLEAVED_TABLE) return frame % 9;
       return (frame < 16) ? (frame + rotation) % STOPS : 8;
     endfunction
 

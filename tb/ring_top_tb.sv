@@ -85,6 +85,7 @@ module ring_top_tb;
   logic          scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
   wire  [SCAN_CHAINS-1:0] scan_out;
+  wire                    shift_phase;
 
   ring_top dut (
     .clk_ring          (clk_ring),
@@ -123,7 +124,7 @@ module ring_top_tb;
     .scan_en           (scan_en),
     .scan_in           (scan_in),
     .scan_out          (scan_out),
-    .shift_phase       ()
+    .shift_phase       (shift_phase)
   );
 
   // ==========================================================================
@@ -666,6 +667,57 @@ module ring_top_tb;
     run_steps();
     settle("after short ring resets");
     check_credits();
+
+    check_shift_phase();
+  endtask
+
+  // ==========================================================================
+  // Shift phase marker
+  // ==========================================================================
+
+  // clk_test pulses at its 800 MHz with test_mode high and scan_en low, so
+  // the shift clocks reach only the phase counter and the marker, and the
+  // ring keeps its own clocks. The marker must change on exactly one pulse
+  // in every four, always the same one, and clear when test_mode falls.
+  localparam real TEST_PERIOD_NS = 1.25;
+  localparam int  SHIFT_PULSES   = 16;
+
+  task automatic check_shift_phase();
+    logic previous;
+    int   changes;
+    int   first_change;
+    int   last_change;
+    changes = 0;
+    first_change = -1;
+    last_change = -1;
+    test_mode = 1'b1;
+    #(TEST_PERIOD_NS);
+    for (int pulse = 0; pulse < SHIFT_PULSES; pulse++) begin
+      previous = shift_phase;
+      clk_test = 1'b1;
+      #(TEST_PERIOD_NS / 2.0);
+      if (shift_phase !== previous) begin
+        if (shift_phase !== !previous) begin
+          report_error($sformatf("shift_phase is %b after clk_test pulse %0d", shift_phase, pulse));
+        end
+        else if (last_change >= 0 && pulse - last_change != 4) begin
+          report_error($sformatf("shift_phase changed on clk_test pulses %0d and %0d, not on every fourth", last_change, pulse));
+        end
+        if (first_change < 0) first_change = pulse;
+        last_change = pulse;
+        changes++;
+      end
+      clk_test = 1'b0;
+      #(TEST_PERIOD_NS / 2.0);
+    end
+    if (first_change < 0 || first_change > 3 || changes != SHIFT_PULSES / 4) begin
+      report_error($sformatf("shift_phase changed %0d times in %0d clk_test pulses, first on pulse %0d; it must change on one pulse in four",
+                             changes, SHIFT_PULSES, first_change));
+    end
+    test_mode = 1'b0;
+    #(TEST_PERIOD_NS);
+    if (shift_phase !== 1'b0) report_error($sformatf("shift_phase is %b with test_mode low", shift_phase));
+    $display("shift phase: %0d changes in %0d clk_test pulses, first on pulse %0d", changes, SHIFT_PULSES, first_change);
   endtask
 
   // A ring reset during a write to a top register, which must end with an
@@ -1024,6 +1076,68 @@ module ring_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: writebacks of the home agent at every frame phase
+  // ==========================================================================
+
+  // Stop 7 has one writeback entry at the OP, and its credit returns only
+  // when the OP sends the writeback's CR. Each writeback below starts at the
+  // next frame phase, so the OP issues them into each of its own slots in
+  // turn and their CRs wait for an owned slot from every position. Each
+  // writeback needs the credit of the one before, so one that is not
+  // returned leaves the next writeback in the tracker and its CR never
+  // comes. The home agent writes back only lines that it recalled, so CPU
+  // agents take each line modified first and the home agent reads it.
+  localparam int HOME_WRITEBACK_LINE = 40000;
+
+  task automatic test_home_writeback();
+    int              crs;
+    int              waited;
+    longint unsigned line;
+    watchdog_cycles = 40000;
+    power_up();
+
+    // one line modified at a CPU stop for each phase, then recalled
+    for (int phase = 0; phase < F_SNP; phase++) begin
+      line = codec::line_of(HOME_WRITEBACK_LINE + phase);
+      command_queue[phase % IO_STOP].push_back('{kind: COMMAND_READ_UNIQUE, line: 42'(line), value: 32'd0});
+    end
+    settle("lines taken modified");
+    for (int phase = 0; phase < F_SNP; phase++) begin
+      line = codec::line_of(HOME_WRITEBACK_LINE + phase);
+      command_queue[HOME_STOP].push_back('{kind: COMMAND_READ_SHARED, line: 42'(line), value: 32'd0});
+    end
+    settle("lines recalled by the home agent");
+
+    for (int phase = 0; phase < F_SNP; phase++) begin
+      line = codec::line_of(HOME_WRITEBACK_LINE + phase);
+      if (!u_home.model.recalled.exists(line)) begin
+        report_error($sformatf("home writeback at frame phase %0d: line %h was not recalled, so the test did not reach its case", phase, line));
+        continue;
+      end
+      while (cycle % F_SNP != longint'(phase)) @(posedge clk_ring);
+      crs = u_scoreboard.model.home_crs;
+      command_queue[HOME_STOP].push_back('{kind: COMMAND_EVICT, line: 42'(line), value: 32'd0});
+      waited = 0;
+      while (u_scoreboard.model.home_crs == crs) begin
+        @(posedge clk_ring);
+        waited++;
+        if (waited > 2000) begin
+          report_error($sformatf("home writeback at frame phase %0d: no CR at stop 7 within 2000 cycles, the writeback credit of stop 7 may not have come back",
+                                 phase));
+          u_scoreboard.model.report_outstanding();
+          finish_run();
+        end
+      end
+    end
+
+    settle("home writebacks");
+    u_scoreboard.model.plan_monitor_checks();
+    plan_idle_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
   // Test: random coherent traffic
   // ==========================================================================
 
@@ -1068,20 +1182,25 @@ module ring_top_tb;
   // Test: slot reservation of the snoop ring
   // ==========================================================================
 
-  // One read at a time crosses the snoop ring. Each read of stops 0 to 6
-  // starts a random number of cycles after the CR of the one before reached
-  // stop 7, so it finds the ring empty at a random frame phase. The reads of
-  // stop 7 that follow start at every phase in turn. Every line is new, so
-  // every agent answers INV and nothing is retried.
-  task automatic isolated_reads(input int rounds, input int first_line);
+  // One read at a time crosses the snoop ring, so each finds the ring empty.
+  // The reads of each stop of 0 to 6 start at frame phases STEP apart, from
+  // a random first phase. Twelve reads two phases apart leave only one pair
+  // of adjacent frames unvisited, so a stop of 0 to 5 that also took the
+  // slots of later stops, which the reset table gives in runs of two or
+  // more, would fit no phase. A round for every phase leaves none. The
+  // reads of stop 7 that follow start at every phase in turn. Every line is
+  // new, so every agent answers INV and nothing is retried.
+  task automatic isolated_reads(input int rounds, input int step, input int first_line);
     int crs;
     int waited;
     int line;
+    int first_phase [HOME_STOP];
     line = first_line;
+    foreach (first_phase[stop]) first_phase[stop] = random_range(0, F_SNP - 1);
     u_scoreboard.model.start_insert_probe();
     for (int round = 0; round < rounds; round++) begin
       for (int stop = 0; stop < HOME_STOP; stop++) begin
-        wait_cycles(random_range(0, F_SNP - 1));
+        while (cycle % F_SNP != longint'((first_phase[stop] + step * round) % F_SNP)) @(posedge clk_ring);
         crs = u_scoreboard.model.home_crs;
         command_queue[stop].push_back('{kind: COMMAND_READ_SHARED, line: 42'(codec::line_of(line)), value: 32'd0});
         line++;
@@ -1148,15 +1267,26 @@ module ring_top_tb;
   endtask
 
   task automatic test_reservation();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     power_up();
 
-    isolated_reads(12, 20000);
+    isolated_reads(12, 2, 20000);
     u_scoreboard.model.judge_insert_probe(0, 12);
     u_scoreboard.model.judge_op_probe(0, F_SNP);
     settle("isolated reads");
 
     full_snoop_queues(30000);
+
+    // Every frame phase on a table that gives the stops frames among the
+    // OP's, and frames 16 to 24 to stops as well
+    register_plan::switch_tables(INTERLEAVED_TABLE, 1);
+    register_plan::check_active_tables(INTERLEAVED_TABLE, 1'b1);
+    run_steps();
+    isolated_reads(F_SNP, 1, 50000);
+    u_scoreboard.model.judge_insert_probe(INTERLEAVED_TABLE, F_SNP);
+    u_scoreboard.model.judge_op_probe(INTERLEAVED_TABLE, F_SNP);
+    settle("isolated reads on the interleaved table");
+
     plan_idle_checks();
     run_steps();
     check_credits();
@@ -1448,6 +1578,7 @@ module ring_top_tb;
       "coherent":       test_coherent();
       "cases":          test_cases();
       "reservation":    test_reservation();
+      "home_writeback": test_home_writeback();
       default:          report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

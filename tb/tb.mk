@@ -51,7 +51,8 @@ TB_RUNS := \
   test=coherent,seed=7 \
   test=coherent,seed=8 \
   test=cases,seed=9 \
-  test=reservation,seed=10
+  test=reservation,seed=10 \
+  test=home_writeback,seed=11
 
 tb_plusargs = +$(subst $(comma), +,$(1))
 tb_seed     = $(patsubst seed=%,%,$(filter seed=%,$(subst $(comma), ,$(1))))
