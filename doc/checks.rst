@@ -219,8 +219,9 @@ is explained when every start of its fan-in is an asynchronous reset port,
 which the constraints bound by ``set_max_delay``, or when it is an input
 that nothing reads. Each mode must have no unmatched constraint, no
 unclocked register and no unexplained endpoint. The check stands in for
-the sign-off command's constraint audit at the top, which did not end
-within its time-out (signoff/pending).
+the sign-off command's constraint audit at the top, whose census of port
+paths takes about 100 minutes a mode on the top's layout, too long for a
+whole sign-off run in a working session (signoff/pending).
 
 8 Negative checks
 =================
@@ -257,7 +258,8 @@ check fails for the reason that the damage gives, as this table lists.
 
 The tile's figures come from the layout of the run record Tile at the 54%
 outline, signed off, and the top's from the final layout of the run record
-Third top layout and sign-off (commit 10dcfc6), as this table lists.
+Slew on routed wires and the constraint audit (commit 9bdae26), as this
+table lists.
 
 .. table:: Results
 
@@ -275,10 +277,10 @@ Third top layout and sign-off (commit 10dcfc6), as this table lists.
    top    constraint counts   PASS        every mode: no unmatched constraint, no unclocked register; 4 (func) and
                                           14 (capture, shift) unconstrained endpoints, all behind the reset ports or
                                           unread inputs
-   top    flat timing         PASS        func and capture: setup +35.7 ps at SS, hold +25.6 ps at SS and +3.6 ps at
+   top    flat timing         PASS        func and capture: setup +33.6 ps at SS, hold +25.6 ps at SS and +7.9 ps at
                                           FF
-   top    flat timing         FAIL        shift: hold -3.9 ps at FF from ``scan_in[159]`` to its first flop; setup
-                                          +766.2 ps, hold +25.6 ps at SS
+   top    flat timing         PASS        shift: setup +766.2 ps at SS, hold +25.6 ps at SS and +7.1 ps at FF (from
+                                          ``scan_in[153]``)
    top    shift load          measured    90.6 mW, drop 0.80% on VDD, 0.77% on VSS
    both   IR budget           PASS        1.25 x the workload, the heavier load: 2.37% on VDD, 2.25% on VSS (tile
                                           0.63% and 0.64%, top 1.74% and 1.62%)

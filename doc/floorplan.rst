@@ -268,7 +268,8 @@ as this table shows. The workload figures come from the sign-off command
 at the typical corner with the workload run's activity, each tile drawing
 its own run's 8.31 mW at the top. The shift figures come from the
 project's shift-load check (Checks, section 6). Currents are the power
-over the 0.7 V supply.
+over the 0.7 V supply. The top's rows are those of the final layout (run
+record Slew on routed wires and the constraint audit).
 
 .. table:: Static drop per rail at the plain load
 
@@ -279,10 +280,10 @@ over the 0.7 V supply.
                                        0.509%  VSS, (2.6, 73.4) um, a clock buffer
    tile   shift     7.63 mW   10.9 mA  0.250%  VDD, (2.5, 7.3) um, a port buffer    Third top layout and sign-off
                                        0.244%  VSS, (2.5, 8.6) um
-   top    workload  108.6 mW  155 mA   1.39%   VDD, (27.2, 951.2) um, north block   Third top layout and sign-off
+   top    workload  108.6 mW  155 mA   1.39%   VDD, (27.2, 951.2) um, north block   Slew on routed wires
                                        1.29%   VSS, (38.9, 292.1) um, spine
-   top    shift     90.6 mW   129 mA   0.80%   VDD, (11.2, 1007.4) um, north edge   Third top layout and sign-off
-                                       0.76%   VSS, (44.4, 763.6) um, spine's edge
+   top    shift     90.6 mW   129 mA   0.80%   VDD, (11.2, 1007.4) um, north edge   Slew on routed wires
+                                       0.77%   VSS, (44.4, 763.6) um, spine's edge
    =====  ========  ========  =======  ======  ===================================  =============================
 
 The workload is the heavier load at both levels. At 1.25 times it, tile

@@ -11,8 +11,9 @@ partition ``ring_tile`` in a column and the spine that joins them. The
 hardened agents abut its west edge, the chip's bumps feed its M8 and M9
 supply mesh, and the tester reaches its clock, test and scan ports on the
 north and south edges. Layout figures of the block come from the run record
-Third top layout and sign-off, and those of the tile from the run record
-Tile at the 54% outline, signed off, unless a table names another run.
+Slew on routed wires and the constraint audit, and those of the tile from
+the run record Tile at the 54% outline, signed off, unless a table names
+another run.
 
 1 Outline
 =========
@@ -267,10 +268,10 @@ data and an alternating pattern shifting through every chain.
    ========  ================  ===========================  ==============  =================================
    Load      Level             Power (mW)                   Drop VDD, VSS   Run
    ========  ================  ===========================  ==============  =================================
-   workload  block with tiles  108.6, of which 66.5 in the  1.39%, 1.29%    Third top layout and sign-off
+   workload  block with tiles  108.6, of which 66.5 in the  1.39%, 1.29%    Slew on routed wires
                                tiles
    workload  one tile          8.31                         0.505%, 0.509%  Tile at the 54% outline
-   shift     block with tiles  90.6, of which 61.0 in the   0.80%, 0.77%    Third top layout and sign-off
+   shift     block with tiles  90.6, of which 61.0 in the   0.80%, 0.77%    Slew on routed wires
                                tiles
    shift     one tile          7.63                         0.250%, 0.244%  Third top layout and sign-off
    ========  ================  ===========================  ==============  =================================
@@ -337,23 +338,21 @@ of each group can be aligned to its pulse without counting from the rise of
 
 ``ring_tile`` is signed off, with SIGNOFF PASS on commit 3ea58d5 (run
 record Tile at the 54% outline, signed off). ``ring_top`` is not signed
-off. Its third layout passed every item of the sign-off command that was
-run on it, as the run record Third top layout and sign-off gives, and the
-items of this table stay open.
+off. Its final layout passed every item of the sign-off command that was
+run on it, as the run record Slew on routed wires and the constraint audit
+gives, and the item of this table stays open.
 
 .. table:: Items not signed off
 
    =================  ==============================================  ==============================================
    Item               Figure                                          Cause or state
    =================  ==============================================  ==============================================
-   slew               396 ps at SS against 320 ps on one pin of the   the flow's design repair at the slow corner
-                      ``test_mode`` tree                              reads the net within its limit and leaves it
-   flat timing        -3.9 ps of hold at FF in shift from             the slow-corner slew stage turned the
-                      ``scan_in[159]`` to its first flop; func and    input's second delay cell into a faster one.
-                      capture met                                     The stage is to keep delay cells' sizes
-   constraint audit   sdc, exceptions, constrained and clocks not     the audit of the layout finished func after
-                      judged on the layout                            115 minutes and had not finished shift. On
-                                                                      the synthesized netlist sdc, exceptions and
-                                                                      constrained pass, and the project's
-                                                                      constraint counts pass in every mode
+   constraint audit   sdc, exceptions, constrained and clocks of the  the audit's census of port paths takes 82 to
+                      top, judged in a run of their own               115 minutes a mode, because the group clock
+                                                                      multiplexers select on ``scan_en`` ahead of
+                                                                      the ports' reference pins, so no whole run
+                                                                      fits a working session. On the synthesized
+                                                                      netlist sdc, exceptions and constrained
+                                                                      pass, and the project's constraint counts
+                                                                      pass in every mode
    =================  ==============================================  ==============================================

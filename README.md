@@ -19,43 +19,43 @@ checks and the integration notes.
 
 Not signed off as a whole, and not released. `ring_tile` is signed off:
 its whole sign-off run gave SIGNOFF PASS on the layout of commit 3ea58d5
-(run record Tile at the 54% outline, signed off). `ring_top` has no run
-with a verdict of PASS. Its third layout (run record Third top layout and
-sign-off) passed every item of its whole run on commit d2866fe but the
-slew of three pins of the `test_mode` tree, and that run left out the
-constraint audit. A stage at the slow corner on the routed database, which
-repeats the design repair of the test controls, did not mend that slew:
-on the final layout (commit 10dcfc6) the sign-off command reads 396 ps at
-SS and 330 ps at TT against 320 ps on one pin of the tree, and 335 ps at FF
-on a tile's `test_mode` pin. On that layout parasitics, corners and slack
-pass (setup +49.4 ps at SS, hold +2.4 ps at FF), and so do power and IR
-(1.39% on VDD at the workload). The sign-off
-command's constraint audit (sdc, exceptions, constrained, clocks) did not
-finish on the layout within this work; it passes on the synthesized
-netlist. The RTL is frozen at commit 481ee36, with two later changes for
-sign-off and review findings (the reset bypass, commit 12b424f; the shift
-phase output, commit ecab962). The figures below are the final layout's
-where a row names commit 10dcfc6, and otherwise those of the run named.
+(run record Tile at the 54% outline, signed off). `ring_top` has no whole
+run with a verdict of PASS. Its final layout, built on commit 9bdae26 (run
+record Slew on routed wires and the constraint audit), passes every item
+of the sign-off command that has run on it, in three runs rather than one:
+the physical, timing and electrical checks in one, power and IR drop with
+the tiles' own power in a second, and the function checks on the testbench
+of commit 0be7ffb in a third. The sign-off command's constraint audit
+(sdc, exceptions, constrained, clocks) takes about 82 to 115 minutes a
+mode on the top's layout, since the group clock multiplexers select on
+`scan_en` ahead of the ports' reference pins, so a whole run of the top
+takes about seven hours. These four items stand in `signoff/pending` with
+reasons that start with 'tool:', and the audit runs on the final layout by
+itself (func finished in 82 minutes). The RTL is frozen at commit 481ee36,
+with two later changes for sign-off and review findings (the reset bypass,
+commit 12b424f; the shift phase output, commit ecab962). The top's figures
+below are those of the final layout unless a row names another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +49.4 ps | tile sign-off; top sign-off of 10dcfc6 |
+| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +49.4 ps | tile sign-off; top sign-off of 9bdae26 |
 | Hold, SS and FF | met | tile +7.5 ps at FF; top +2.4 ps at FF (func, capture), +5.7 ps (shift) | as above |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | as above |
-| Flat timing of the top | met | func and capture met (+35.7 ps setup at SS, +3.6 ps hold at FF); shift hold -3.9 ps at FF on one scan input | flat timing check, 10dcfc6 |
+| Flat timing of the top | met | met: setup +33.6 ps at SS; hold at FF +7.9 ps (func, capture), +7.1 ps (shift) | flat timing check, 9bdae26 |
+| Slew | 320 ps | tile met; top 261 ps at SS, 221 ps at FF at worst | tile sign-off; top sign-off of 9bdae26 |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,880 synthesized, 22,772 placed | tile sign-off |
-| Top size | about 16,000 own cells | 34,737 synthesized (buffers and ties aside), 72,577 placed without taps and fillers | top run of d2866fe |
-| Cells placed in all | about 224,000 | 254,753 (8 x 22,772 + 72,577) | the two runs above |
+| Top size | about 16,000 own cells | 34,737 synthesized (buffers and ties aside), 72,581 placed without taps and fillers | top sign-off of 9bdae26 |
+| Cells placed in all | about 224,000 | 254,757 (8 x 22,772 + 72,581) | the two runs above |
 | Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 54.2%, 1.58, 8,025 um2 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.1 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.505% workload, 0.250% shift; top 1.39% workload, 0.80% shift; 2.37% on VDD, 2.25% on VSS | tile and top sign-off; IR budget check |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.505% workload, 0.250% shift; top 1.39% workload, 0.80% shift; 2.37% on VDD, 2.25% on VSS | tile sign-off; top power and IR run of 9bdae26; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
 | Hold buffers | under 8% of cell area | tile 5.23%; top 5.77% | cell-mix check |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 374 to 375 and one of 117 | floorplan check |
 | Shift simulation | every chain, staggered clocks | 186 chains pass, `shift_phase` on every group 0 pulse | scan shift check |
-| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 26/30, 18/20 | tile sign-off; top run of d2866fe |
-| Coverage | 90% of lines and branches | tile 100%, 100%; top 99.70%, 99.63% | tile sign-off; top run of d2866fe |
+| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | function runs of 0be7ffb |
+| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 100% | function runs of 0be7ffb |
 
 The tile is below its size estimate because its beat buffers, queues and
 tables are clock-gated flop arrays with little logic around them. The top's
@@ -71,22 +71,28 @@ or cut to meet an estimate (specification, section 16).
 Closed: the specification and interface datasheet with the design review
 table (the second review's cases 1 to 6 included), the two protocol models
 with their counterexamples, the RTL of both levels, the self-checking
-testbench (ten runs, all passing in both simulators), the constraints of
-all three modes at both levels, the flows of both levels to GDS with an ECO
-stage and hold and slew stages on the routed database, the tile's
-sign-off at its 54% outline, the top's timing, IR drop and hold-buffer
-share, the project's own checks with their negative runs, the
-hand-off views and pin tables, the integration notes, and CI with coverage.
+testbench (eleven runs, all passing in both simulators, with the reasons of
+the mutants that survive in the specification's verification section), the
+constraints of all three modes at both levels, the flows of both levels to
+GDS with an ECO stage and hold and slew stages on the routed database, the
+tile's sign-off at its 54% outline, the top's timing, slew, IR drop and
+hold-buffer share, flat timing in every mode, the project's own checks with
+their negative runs, the hand-off views and pin tables, the integration
+notes, and CI with coverage.
 
-Open, each with its figure and cause in `signoff/pending`: the slew of the
-top's `test_mode` tree at one buffer (396 ps at SS against 320 ps) and at
-one tile pin at FF (335 ps), which the flow's design repair does not see as
-over; flat timing of
-the top in shift (-3.9 ps of hold at FF on one scan input, whose delay cell
-the slew stage resized), and the sign-off command's constraint audit of the
-top's layout (sdc, exceptions, constrained, clocks), which finished func
-after 115 minutes and had not finished shift. No whole `make signoff` run
-from a clean checkout has been made, so no release is named.
+Open: the sign-off command's constraint audit of the top's layout (sdc,
+exceptions, constrained, clocks), listed in `signoff/pending` as a tool
+limit with the constraint-count check standing in. No whole `make signoff`
+run from a clean checkout has been made, so no release is named.
+
+Known weaknesses: the ECO and hold stages of both levels read their own
+slacks after an extraction that the timer in that session does not see
+(the slew stage and the final stage read the SPEF back), so their stage
+reports are not comparable with sign-off, and the top's padding of tile
+inputs chose its pins by those slacks. Sign-off and flat timing read
+extracted parasitics. One surviving mutant of the ordering point stays
+unseen only while agents keep a rule that the interface datasheet does not
+state (specification, section 17).
 
 Review case 4 (R2-4) stays open: the busiest snoop-ring hop carries a snoop
 in 18% of its cycles, bound by the ordering point's credits at stop 7.
