@@ -108,8 +108,8 @@ mutants, coverage) at both levels, the tile's flow through global placement
 with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, and the project's own
 checks with a failing run of each on a damaged input. It ends with a line
-`N passed, N failed`; on a clean clone of commit 3c94be7 it gave 10
-passed, 0 failed in 17 minutes, on a machine busy with sign-off runs. The
+`N passed, N failed`; on a clean clone of commit 9656b87 it gave 10
+passed, 0 failed in 15.5 minutes, beside a sign-off run. The
 steps run in three lanes side by side, with one make at a time, and each
 writes its log to `build/ci/NAME.log`.
 
@@ -123,14 +123,17 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench` | every testbench run |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; the top's constraint audit alone takes four to five hours of it |
 
 ## Hand-off
 
-`make handoff` gathers the signed-off database and views of each level
-from its final layout into `build/handoff/ring_tile` and
-`build/handoff/ring_top`, as the table below lists. Nothing there is
-committed. Each Liberty model is written in a session that loads its corner
+`make handoff` gathers the database and views of each level from its
+final layout into `build/handoff/ring_tile` and `build/handoff/ring_top`,
+as the table below lists. Nothing there is committed. The last hand-off
+was built from the tile's signed-off layout (run record Tile at the 54%
+outline, signed off) and the top's final layout of commit 9bdae26 (run
+record Slew on routed wires and the constraint audit), which is not
+signed off. Each Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
 
