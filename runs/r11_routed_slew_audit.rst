@@ -104,9 +104,17 @@ at two cores, beside the other runs. Its func part finished in 82 minutes
 list with reasons that start with 'tool:', and the constraint-count check
 stands in (Project checks, section 7).
 
-Not rerun here. The stages before the slew stage keep the same fault: the
-ECO and hold stages read their own slacks after an extraction that the
-timer does not see, and the hold stage's padding of tile inputs to 20 ps
-chose its pins by those slacks. Sign-off and flat timing, which read
-extracted SPEF, are the figures that count; the stage reports' routed
-figures are not comparable with them.
+Not rerun here. The ECO and hold stages of both levels take their first
+slack reading after an extraction that the timer does not see, and that
+reading decides whether the routed repair runs; the router's log notes
+that timing sees an extraction only once its SPEF is read back. A probe
+ran the top's hold stage again with the SPEF read back after each
+extraction::
+
+   hold: -71.1 ps at the fast corner before repair     (stage as committed)
+   hold: -5.8 ps at the fast corner before repair      (SPEF read back)
+   101 endpoints repaired, 2,052 hold buffers, 238 tile inputs padded, hold +8.0 ps in both
+
+The repair itself extracts again and times with wires, so both runs gave
+the same database. The stages' first readings stay to be mended in the
+next layout of both levels.

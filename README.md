@@ -85,14 +85,14 @@ exceptions, constrained, clocks), listed in `signoff/pending` as a tool
 limit with the constraint-count check standing in. No whole `make signoff`
 run from a clean checkout has been made, so no release is named.
 
-Known weaknesses: the ECO and hold stages of both levels read their own
-slacks after an extraction that the timer in that session does not see
-(the slew stage and the final stage read the SPEF back), so their stage
-reports are not comparable with sign-off, and the top's padding of tile
-inputs chose its pins by those slacks. Sign-off and flat timing read
-extracted parasitics. One surviving mutant of the ordering point stays
-unseen only while agents keep a rule that the interface datasheet does not
-state (specification, section 17).
+Known weaknesses: the ECO and hold stages of both levels take their first
+slack reading, which decides whether the routed repair runs, before the
+timer sees their extraction (the top's hold stage read -71.1 ps of hold
+where the extracted wires give -5.8 ps). The repair itself times with
+wires: a probe of the top's hold stage with the SPEF read back made the
+same repair and the same database. One surviving mutant of the ordering
+point stays unseen only while agents keep a rule that the interface
+datasheet does not state (specification, section 17).
 
 Review case 4 (R2-4) stays open: the busiest snoop-ring hop carries a snoop
 in 18% of its cycles, bound by the ordering point's credits at stop 7.
