@@ -100,7 +100,9 @@ input, ahead of the ports' reference pins, where the timer's search from a
 port is known to stall. With its other items, a whole run of the top would
 take about seven hours, so the audit runs on the final layout by itself,
 at two cores, beside the other runs. Its func part finished in 82 minutes
-(02:21 to 03:43), and capture followed. The four items stand in the open
+(02:21 to 03:43) and capture in 91 (to 05:14); shift was still in its
+census after 86 minutes when this record was written, so the audit has
+given no verdict on the final layout. The four items stand in the open
 list with reasons that start with 'tool:', and the constraint-count check
 stands in (Project checks, section 7).
 

@@ -31,7 +31,8 @@ mode on the top's layout, since the group clock multiplexers select on
 `scan_en` ahead of the ports' reference pins, so a whole run of the top
 takes about seven hours. These four items stand in `signoff/pending` with
 reasons that start with 'tool:', and the audit runs on the final layout by
-itself (func finished in 82 minutes). The RTL is frozen at commit 481ee36,
+itself (func and capture finished in 82 and 91 minutes; shift had not
+finished when this was written, so it has no verdict yet). The RTL is frozen at commit 481ee36,
 with two later changes for sign-off and review findings (the reset bypass,
 commit 12b424f; the shift phase output, commit ecab962). The top's figures
 below are those of the final layout unless a row names another run.
