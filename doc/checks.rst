@@ -219,9 +219,9 @@ is explained when every start of its fan-in is an asynchronous reset port,
 which the constraints bound by ``set_max_delay``, or when it is an input
 that nothing reads. Each mode must have no unmatched constraint, no
 unclocked register and no unexplained endpoint. The check stands in for
-the sign-off command's constraint audit at the top, whose census of port
-paths takes about 100 minutes a mode on the top's layout, too long for a
-whole sign-off run in a working session (signoff/pending).
+the sign-off command's constraint audit while work goes on, since the
+audit's census of port paths takes 82 to 115 minutes a mode on the top's
+layout (5.2 hours for the final layout).
 
 8 Negative checks
 =================

@@ -338,21 +338,19 @@ of each group can be aligned to its pulse without counting from the rise of
 
 ``ring_tile`` is signed off, with SIGNOFF PASS on commit 3ea58d5 (run
 record Tile at the 54% outline, signed off). ``ring_top`` is not signed
-off. Its final layout passed every item of the sign-off command that was
-run on it, as the run record Slew on routed wires and the constraint audit
-gives, and the item of this table stays open.
+off. Its final layout passed every other item of the sign-off command, as
+the run record Slew on routed wires and the constraint audit gives, and
+the items of this table stay open.
 
 .. table:: Items not signed off
 
    =================  ==============================================  ==============================================
    Item               Figure                                          Cause or state
    =================  ==============================================  ==============================================
-   constraint audit   sdc, exceptions, constrained and clocks of the  the audit's census of port paths takes 82 to
-                      top, judged in a run of their own               115 minutes a mode, because the group clock
-                                                                      multiplexers select on ``scan_en`` ahead of
-                                                                      the ports' reference pins, so no whole run
-                                                                      fits a working session. On the synthesized
-                                                                      netlist sdc, exceptions and constrained
-                                                                      pass, and the project's constraint counts
-                                                                      pass in every mode
+   clock slew         97.3 ps at TT against 60 ps, 750 of 12,596      the tree builder aims at 70 ps at SS
+                      clock pins over
+   port skew          ring clock port registers up to 70.6 ps from    the tree's skew bound over the column is
+                      their mean against 47.15 ps                     100 ps
+   shift phase flop   clocked 579 ps before the mean of               not yet read
+                      ``clk_shift0``'s port registers against 250 ps
    =================  ==============================================  ==============================================

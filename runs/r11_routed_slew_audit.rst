@@ -99,12 +99,18 @@ stopped in capture. The group clock multiplexers select on ``scan_en``, an
 input, ahead of the ports' reference pins, where the timer's search from a
 port is known to stall. With its other items, a whole run of the top would
 take about seven hours, so the audit runs on the final layout by itself,
-at two cores, beside the other runs. Its func part finished in 82 minutes
-(02:21 to 03:43) and capture in 91 (to 05:14); shift was still in its
-census after 86 minutes when this record was written, so the audit has
-given no verdict on the final layout. The four items stand in the open
-list with reasons that start with 'tool:', and the constraint-count check
-stands in (Project checks, section 7).
+at two cores, beside the other runs. It took 5.2 hours: func in 82
+minutes, capture in 91 and shift in 88. It passed sdc, exceptions and
+constrained, and failed three items of clocks in every mode::
+
+   slew/func/TT: 97.319 ps (at most 60), u_ordering_point.u_scheduler.read_age[51]$_DFFE_PP_/CLK; 750 of 12596 pins over
+   port_skew/func/SS/clk_ring: 0.070625 ns (at most 0.04715), g_stop[3].g_scan_stage.scan_stage[10]/CLK at 0.7964, mean 0.7257; 75 of 214 over
+   port_skew/shift/SS/clk_shift0: 0.57881 ns (at most 0.25), u_shift_phase.shift_phase/CLK at 0.1052, mean 0.684; 1 of 161 over
+
+The tree builder aims at 70 ps of clock slew at SS with a skew bound of
+100 ps over the column, which neither limit allows. The trees are to be
+built again from the tree stage with these limits; this layout is not
+signed off.
 
 Not rerun here. The ECO and hold stages of both levels take their first
 slack reading after an extraction that the timer does not see, and that

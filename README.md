@@ -20,19 +20,21 @@ checks and the integration notes.
 Not signed off as a whole, and not released. `ring_tile` is signed off:
 its whole sign-off run gave SIGNOFF PASS on the layout of commit 3ea58d5
 (run record Tile at the 54% outline, signed off). `ring_top` has no whole
-run with a verdict of PASS. Its final layout, built on commit 9bdae26 (run
-record Slew on routed wires and the constraint audit), passes every item
-of the sign-off command that has run on it, in three runs rather than one:
-the physical, timing and electrical checks in one, power and IR drop with
-the tiles' own power in a second, and the function checks on the testbench
-of commit 0be7ffb in a third. The sign-off command's constraint audit
-(sdc, exceptions, constrained, clocks) takes about 82 to 115 minutes a
-mode on the top's layout, since the group clock multiplexers select on
-`scan_en` ahead of the ports' reference pins, so a whole run of the top
-takes about seven hours. These four items stand in `signoff/pending` with
-reasons that start with 'tool:', and the audit runs on the final layout by
-itself (func and capture finished in 82 and 91 minutes; shift had not
-finished when this was written, so it has no verdict yet). The RTL is frozen at commit 481ee36,
+run with a verdict of PASS, and its clock trees miss three items of the
+sign-off command's clocks check. Its final layout, built on commit 9bdae26
+(run record Slew on routed wires and the constraint audit), passes every
+other item, in four runs rather than one: the physical, timing and
+electrical checks in one, power and IR drop with the tiles' own power in a
+second, the function checks on the testbench of commit 0be7ffb in a third,
+and the constraint audit (sdc, exceptions, constrained, clocks) by itself
+in a fourth, which took 5.2 hours, since the group clock multiplexers
+select on `scan_en` ahead of the ports' reference pins. The audit passed
+sdc, exceptions and constrained, and failed clocks in every mode: the clock
+slew at TT reaches 97.3 ps against 60 ps on 750 of 12,596 clock pins, the
+ring clock's port registers lie up to 70.6 ps from their mean arrival
+against 47.15 ps, and the shift phase flop is clocked 579 ps before the
+mean of `clk_shift0`'s port registers against 250 ps (`signoff/pending`).
+The RTL is frozen at commit 481ee36,
 with two later changes for sign-off and review findings (the reset bypass,
 commit 12b424f; the shift phase output, commit ecab962). The top's figures
 below are those of the final layout unless a row names another run.
@@ -43,6 +45,7 @@ below are those of the final layout unless a row names another run.
 | Hold, SS and FF | met | tile +7.5 ps at FF; top +2.4 ps at FF (func, capture), +5.7 ps (shift) | as above |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | as above |
 | Flat timing of the top | met | met: setup +33.6 ps at SS; hold at FF +7.9 ps (func, capture), +7.1 ps (shift) | flat timing check, 9bdae26 |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top fails: 97.3 ps at TT on 750 of 12,596 clock pins; ring clock port skew 70.6 ps against 47.15 ps; shift phase flop 579 ps early against 250 ps | constraint audit of 9bdae26 |
 | Slew | 320 ps | tile met; top 261 ps at SS, 221 ps at FF at worst | tile sign-off; top sign-off of 9bdae26 |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,880 synthesized, 22,772 placed | tile sign-off |
@@ -76,15 +79,17 @@ testbench (eleven runs, all passing in both simulators, with the reasons of
 the mutants that survive in the specification's verification section), the
 constraints of all three modes at both levels, the flows of both levels to
 GDS with an ECO stage and hold and slew stages on the routed database, the
-tile's sign-off at its 54% outline, the top's timing, slew, IR drop and
+tile's sign-off at its 54% outline, the top's timing, slew, constraints, IR drop and
 hold-buffer share, flat timing in every mode, the project's own checks with
 their negative runs, the hand-off views and pin tables, the integration
 notes, and CI with coverage.
 
-Open: the sign-off command's constraint audit of the top's layout (sdc,
-exceptions, constrained, clocks), listed in `signoff/pending` as a tool
-limit with the constraint-count check standing in. No whole `make signoff`
-run from a clean checkout has been made, so no release is named.
+Open: the top's clock trees, which fail the clocks check on clock slew at
+TT, the skew of the ring clock's port registers and the shift phase flop's
+clock arrival (`signoff/pending`); they are to be built again with these
+limits, from the tree stage on. No whole `make signoff` run from a clean
+checkout has been made (the top's run alone takes about seven hours), so
+no release is named.
 
 Known weaknesses: the ECO and hold stages of both levels take their first
 slack reading, which decides whether the routed repair runs, before the
