@@ -7,9 +7,21 @@
 # settings, so this file holds only the option names.
 
 # The tree builder spends skew on timing unless -max_skew bounds it, and
-# aims its slew at the libraries' limit unless -max_slew is given.
+# aims its slew at the libraries' limit unless -max_slew is given. That aim
+# yields where rows lack room: at the top, with an aim of 45 ps, leaves of
+# 25 to 35 registers slewed over 60 ps at SS at 2,249 clock pins. A level
+# that sets clock_max_sink_slew makes the slew a limit at the register
+# pins (-max_sink_slew), and clock_cluster_size bounds the registers of a
+# leaf (-sink_clustering_size).
 proc tree_options {} {
-  list -max_skew $::clock_max_skew -max_slew $::clock_max_slew
+  set options [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+  if {[info exists ::clock_max_sink_slew]} {
+    lappend options -max_sink_slew $::clock_max_sink_slew
+  }
+  if {[info exists ::clock_cluster_size]} {
+    lappend options -sink_clustering_size $::clock_cluster_size
+  }
+  return $options
 }
 
 # Nets of ports under case analysis keep all their loads unless
