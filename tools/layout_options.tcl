@@ -11,8 +11,9 @@
 # yields where rows lack room: at the top, with an aim of 45 ps, leaves of
 # 25 to 35 registers slewed over 60 ps at SS at 2,249 clock pins. A level
 # that sets clock_max_sink_slew makes the slew a limit at the register
-# pins (-max_sink_slew), and clock_cluster_size bounds the registers of a
-# leaf (-sink_clustering_size).
+# pins (-max_sink_slew), clock_cluster_size bounds the registers of a
+# leaf (-sink_clustering_size) and clock_cluster_diameter its span
+# (-sink_clustering_max_diameter).
 proc tree_options {} {
   set options [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
   if {[info exists ::clock_max_sink_slew]} {
@@ -20,6 +21,9 @@ proc tree_options {} {
   }
   if {[info exists ::clock_cluster_size]} {
     lappend options -sink_clustering_size $::clock_cluster_size
+  }
+  if {[info exists ::clock_cluster_diameter]} {
+    lappend options -sink_clustering_max_diameter $::clock_cluster_diameter
   }
   return $options
 }
