@@ -63,8 +63,13 @@ proc read_routed_parasitics {} {
   read_spef $spef
 }
 
-# Plain buffers, by drive
-set slew_buffer_steps {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+# Plain buffers, by drive, and the clock tree's buffers
+set slew_buffer_steps  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+set clock_buffer_steps {BUFx2 BUFx4 BUFx8 BUFx12f}
+
+proc clock_slew_limit {} {
+  expr {$::clock_sink_slew_ps * (100 - $::routed_slew_margin) / 100.0}
+}
 
 # Case analysis lifted on the test controls in every mode, as design
 # repair lifts it (repair_design_all); read_mode_constraints restores it.
@@ -82,11 +87,17 @@ proc lift_test_controls {} {
   set_mode [lindex $::timing_modes 0]
 }
 
+# Clock pins are held to the level's clock_sink_slew_ps at SS, less the same
+# margin, where the level sets one: the specification's clock-pin limit
+# holds at TT, where no slew is larger than at SS.
 proc routed_slew_misses {limit} {
   lift_test_controls
   foreach mode $::timing_modes {
     set_mode $mode
     set_max_transition $limit [current_design]
+    if {[info exists ::clock_sink_slew_ps]} {
+      set_max_transition -clock_path [clock_slew_limit] [all_clocks]
+    }
   }
   set_mode [lindex $::timing_modes 0]
   set misses {}
@@ -104,6 +115,9 @@ proc routed_slew_misses {limit} {
   foreach mode $::timing_modes {
     set_mode $mode
     set_max_transition $::slew_limit_ps [current_design]
+    if {[info exists ::clock_sink_slew_ps]} {
+      set_max_transition -clock_path $::slew_limit_ps [all_clocks]
+    }
   }
   set_mode [lindex $::timing_modes 0]
   read_mode_constraints
@@ -115,10 +129,14 @@ proc stronger_buffer {master} {
     return ""
   }
   set index [lsearch -exact $::slew_buffer_steps $base]
-  if {$index < 0 || $index + 2 >= [llength $::slew_buffer_steps]} {
-    return ""
+  if {$index >= 0 && $index + 2 < [llength $::slew_buffer_steps]} {
+    return [lindex $::slew_buffer_steps [expr {$index + 2}]]_ASAP7_75t_$vt
   }
-  return [lindex $::slew_buffer_steps [expr {$index + 2}]]_ASAP7_75t_$vt
+  set index [lsearch -exact $::clock_buffer_steps $base]
+  if {$index >= 0 && $index + 1 < [llength $::clock_buffer_steps]} {
+    return [lindex $::clock_buffer_steps [expr {$index + 1}]]_ASAP7_75t_$vt
+  }
+  return ""
 }
 
 proc repair_slew_net {pin} {
@@ -153,7 +171,8 @@ for {set round 1} {1} {incr round} {
   read_routed_parasitics
   set limit [expr {$slew_limit_ps * (100 - $routed_slew_margin) / 100.0}]
   set misses [routed_slew_misses $limit]
-  puts [format "slew: round %d, %d pins over %.0f ps on routed wires" $round [expr {[llength $misses] / 2}] $limit]
+  puts [format "slew: round %d, %d pins over %.0f ps (clock pins %.0f ps) on routed wires" \
+          $round [expr {[llength $misses] / 2}] $limit [clock_slew_limit]]
   foreach {pin slew} $misses {
     puts [format "slew:   %s %.1f ps" $pin $slew]
   }
