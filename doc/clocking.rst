@@ -172,3 +172,44 @@ from its synchronizer as a buffered net. The tile's reset ports are
 synchronous to the tile's clocks, and all flops use synchronous reset,
 since no ASAP7 scan flop has an asynchronous one. The first stage of each
 synchronizer is not on a chain.
+
+7 Clock trees of the top
+========================
+
+The trees start at ``clk_ring``, ``clk_reg`` and ``clk_test`` on the north
+edge and reach through the group multiplexers, whose shift inputs are
+disconnected while the trees are built, so that the four groups of each
+clock are balanced to one insertion delay with each tile's own delay taken
+from its timing view. After the trees, each group's ring clock is delayed
+at its multiplexer until its tiles' registers reach the latest group. The
+settings are in the top's clock settings of the flow.
+
+The specification holds every clock pin to 60 ps of slew at TT and every
+register on a port path to within 5% of its clock's period of that clock's
+mean register arrival at every corner (47.15 ps for ``clk_ring``, 500 ps
+for ``clk_reg``, 250 ps for the shift clocks). Three measures serve these
+limits:
+
+- Leaves of at most 16 registers within 20 um, under a slew limit of 55 ps
+  at the register pins. With leaves of up to 64 registers the tree of the
+  layout of commit 9bdae26 slewed up to 97.3 ps at TT at 750 of 12,596
+  clock pins.
+- After the group balance, each port register of each clock is brought to
+  its clock's mean arrival at SS: an early one gets delay cells ahead of
+  its clock pin, one a round, and a late one moves up the tree to the input
+  net of the buffer that drives it, by up to two levels. This takes the
+  ring clock's scan input registers of groups 1 to 3, which the tree had
+  left up to 70.6 ps from the mean, and the ``shift_phase`` flop, which
+  hangs on the shift gate's output ahead of the group multiplexer and the
+  whole group 0 tree and was clocked 579 ps before the mean of
+  ``clk_shift0``. It takes about eleven delay cells.
+- The routed slew stage reads the clock pins on extracted wires and
+  strengthens the driver of each that slews over 59.4 ps at SS (66 ps less
+  10%).
+
+On the tree stage of commit 973fe57, before routing, the ring clock's port
+registers lay within 15.0 ps of their mean (215 registers), the register
+clock's within 42.3 ps (91), ``clk_shift0``'s within 86.8 ps (203, the
+``shift_phase`` flop included) and those of the other shift clocks within
+78.6 ps (38 each). These are the flow's own readings on estimated wires,
+not the sign-off command's.
