@@ -66,6 +66,7 @@ proc read_routed_parasitics {} {
 # Plain buffers, by drive, and the clock tree's buffers
 set slew_buffer_steps  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
 set clock_buffer_steps {BUFx2 BUFx4 BUFx8 BUFx12f}
+set clock_gate_steps   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 
 proc clock_slew_limit {} {
   expr {$::clock_sink_slew_ps * (100 - $::routed_slew_margin) / 100.0}
@@ -104,9 +105,18 @@ proc routed_slew_misses {limit} {
   with_output_to_variable slew_log {
     report_check_types -max_slew -violators
   }
+  # Of the clock network, the clock pins of registers and clock gates are
+  # held to the clock limit; the tree's own buffer inputs keep the limit of
+  # every other pin.
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+  }
   foreach line [split $slew_log \n] {
-    if {[regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-      lappend misses $pin $slew
+    if {[regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin pin_limit slew slack]} {
+      if {$slew > $limit || [dict exists $sinks $pin]} {
+        lappend misses $pin $slew
+      }
     } elseif {[regexp {VIOLATED} $line]} {
       error "slew: unread line in the slew report: $line"
     }
@@ -139,15 +149,36 @@ proc stronger_buffer {master} {
   return ""
 }
 
+# A clock gate that drives its registers or its tree's root slowly is
+# replaced by one two steps stronger; the largest stays.
+proc stronger_clock_gate {master} {
+  if {![regexp {^(ICGx\w+?)_ASAP7_75t_(\w+)$} $master -> base vt]} {
+    return ""
+  }
+  set index [lsearch -exact $::clock_gate_steps $base]
+  if {$index < 0 || $index + 1 >= [llength $::clock_gate_steps]} {
+    return ""
+  }
+  set step [expr {min($index + 2, [llength $::clock_gate_steps] - 1)}]
+  return [lindex $::clock_gate_steps $step]_ASAP7_75t_$vt
+}
+
 proc repair_slew_net {pin} {
   set net [get_nets -of_objects [get_pins $pin]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 0 && [llength [get_ports -quiet -of_objects $net]] > 0} {
+    puts "slew: $pin: driven by a port, left as it is"
+    return {}
+  }
   if {[llength $driver] != 1} {
     error "slew: $pin: no single driver on its net"
   }
   set inst [get_cells -of_objects $driver]
   set master [get_property $inst ref_name]
   set stronger [stronger_buffer $master]
+  if {$stronger eq ""} {
+    set stronger [stronger_clock_gate $master]
+  }
   set nets [list [get_full_name $net]]
   if {$stronger ne "" && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
     replace_cell $inst $stronger
@@ -189,8 +220,13 @@ for {set round 1} {1} {incr round} {
   # One change a net in each round, however many of its loads are over
   set changed_nets {}
   array unset repaired
+  # The nets are taken before any change, since a buffer ahead of a net's
+  # loads moves them to a new net.
+  set miss_nets {}
   foreach {pin slew} $misses {
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    lappend miss_nets $pin [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  }
+  foreach {pin net} $miss_nets {
     if {![info exists repaired($net)]} {
       set repaired($net) 1
       lappend changed_nets {*}[repair_slew_net $pin]
