@@ -42,7 +42,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # The last misses after detailed routing are mended on extracted wires,
 # with the routing redone around each change. A layout that meets timing
 # is left as it is.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics $results/5_1_eco.spef
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: setup %.1f ps, hold %.1f ps before repair" $setup_slack $hold_slack]
@@ -56,5 +56,5 @@ save_stage 5_1_eco
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics $results/5_1_eco.spef
 report_stage 5_1_eco

@@ -37,8 +37,6 @@ write_sdc $results/final.sdc
 # Extracted timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+read_routed_parasitics $results/final.spef
 
 report_stage final

@@ -27,7 +27,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair on extracted parasitics
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics $::env(RESULTS_DIR)/5_2_hold.spef
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "hold: %.1f ps at the fast corner before repair" $hold_slack]
 
@@ -45,7 +45,7 @@ unset_dont_touch $placed_cells
 # A level may then pad some paths beyond the common margin (hold_paths),
 # with the routing redone around the new cells.
 if {[llength [info procs hold_paths]] > 0} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_routed_parasitics $::env(RESULTS_DIR)/5_2_hold.spef
   global_route -start_incremental
   hold_paths
   detailed_placement
@@ -60,5 +60,5 @@ save_stage 5_2_hold
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics $::env(RESULTS_DIR)/5_2_hold.spef
 report_stage 5_2_hold

@@ -52,17 +52,6 @@ set routed_slew_margin 10
 set routed_slew_rounds 3
 set slew_limit_ps      320
 
-# Extraction alone leaves the timer without the wires in this session (a
-# probe of the third layout read 0 fF on that net after it, and 48.8 fF
-# once the SPEF was written and read back), so the SPEF is read back, as
-# the final stage does.
-proc read_routed_parasitics {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  set spef $::env(RESULTS_DIR)/5_3_slew.spef
-  write_spef $spef
-  read_spef $spef
-}
-
 # Plain buffers, by drive, and the clock tree's buffers
 set slew_buffer_steps  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
 set clock_buffer_steps {BUFx2 BUFx4 BUFx8 BUFx12f}
@@ -199,7 +188,7 @@ proc repair_slew_net {pin} {
 }
 
 for {set round 1} {1} {incr round} {
-  read_routed_parasitics
+  read_routed_parasitics $::env(RESULTS_DIR)/5_3_slew.spef
   set limit [expr {$slew_limit_ps * (100 - $routed_slew_margin) / 100.0}]
   set misses [routed_slew_misses $limit]
   puts [format "slew: round %d, %d pins over %.0f ps (clock pins %.0f ps) on routed wires" \
@@ -264,5 +253,5 @@ save_stage 5_3_slew
 # Reports
 # ============================================================================
 
-read_routed_parasitics
+read_routed_parasitics $::env(RESULTS_DIR)/5_3_slew.spef
 report_stage 5_3_slew

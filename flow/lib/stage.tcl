@@ -52,6 +52,16 @@ proc read_mode_constraints {} {
   repair_settings
 }
 
+# Extraction of the routed layout, handed to the timer. Extraction alone
+# leaves the timer without the wires in the session (a probe of the top's
+# third layout read 0 fF on a 49 fF net after it), so the SPEF is written
+# and read back, for every corner and scene of the session.
+proc read_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # The router's .odb is for its own later stages. Sign-off and OpenROAD read
 # the DEF, and the netlist serves the equivalence proof.
 proc save_stage {name} {
