@@ -72,7 +72,7 @@ endef
 # From the tree on, each session loads one corner, as sign-off times them:
 # setup and slow hold at the slow corner, fast hold in stages of its own.
 $(BUILD)/ring_top/%: export TREE_STAGE := 3_1_hold
-$(BUILD)/ring_top/%: export ROUTED_STAGE := 5_3_slew
+$(BUILD)/ring_top/%: export ROUTED_STAGE := 5_4_hold
 
 TOP_FLOORPLAN_INPUTS := $(BUILD)/synth/ring_top/synth.v $(ring_top_CONSTRAINTS) $(FLOORPLAN_SCRIPTS) \
                         $(TOP_SETUP) flow/ring_top/floorplan.tcl flow/ring_top/pdn.tcl \
@@ -91,7 +91,9 @@ TOP_HOLD_INPUTS      := $(BUILD)/ring_top/5_1_eco.odb $(ring_top_CONSTRAINTS) $(
                         flow/ring_top/clock.tcl flow/ring_top/hold.tcl
 TOP_SLEW_INPUTS      := $(BUILD)/ring_top/5_2_hold.odb $(ring_top_CONSTRAINTS) $(SLEW_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl
-TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_3_slew.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
+TOP_HOLD2_INPUTS     := $(BUILD)/ring_top/5_3_slew.odb $(ring_top_CONSTRAINTS) $(HOLD_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl flow/ring_top/hold.tcl
+TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_4_hold.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
 # The floorplan stage writes no report of its own.
 $(BUILD)/ring_top/1_floorplan.md5: $(TOP_FLOORPLAN_INPUTS) FORCE | check-tile-views
@@ -116,6 +118,17 @@ $(BUILD)/ring_top/5_2_hold.odb: $(BUILD)/ring_top/5_2_hold.md5
 	@sed -n '1,28p' $(BUILD)/ring_top/5_2_hold.rpt
 
 $(eval $(call top_stage,5_3_slew,$(FLOW_LIB)/slew.tcl,$(TOP_SLEW_INPUTS),slow))
+
+# The slew stage strengthens slow clock gates, and so moves their
+# registers' clock earlier: on the layout of commit 0252beb an ICGx1 made
+# ICGx5 took 9.5 ps of hold from 13 scan paths at FF. Hold is repaired once
+# more after it, with the fast corner alone.
+$(BUILD)/ring_top/5_4_hold.md5: $(TOP_HOLD2_INPUTS) FORCE | check-tile-views
+	$(call stamp,$(TOP_HOLD2_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
+
+$(BUILD)/ring_top/5_4_hold.odb: $(BUILD)/ring_top/5_4_hold.md5
+	$(call run_layout,$(FLOW_LIB)/hold.tcl,$(BUILD)/ring_top/logs/5_4_hold.log,CORNERS=fast HOLD_INPUT=5_3_slew HOLD_STAGE=5_4_hold)
+	@sed -n '1,28p' $(BUILD)/ring_top/5_4_hold.rpt
 
 $(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
 	$(call stamp,$(TOP_FINAL_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
@@ -249,7 +262,7 @@ check-floorplan-top-domain-negative: $(BUILD)/ring_top/2_place.odb
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top slew-top final-top gds-top views-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top slew-top hold2-top final-top gds-top views-top
 synth-top:     $(BUILD)/synth/ring_top/synth.v
 floorplan-top: $(BUILD)/ring_top/1_floorplan.odb
 place-top:     $(BUILD)/ring_top/2_place.odb
@@ -259,6 +272,7 @@ route-top:     $(BUILD)/ring_top/5_route.odb
 eco-top:       $(BUILD)/ring_top/5_1_eco.odb
 hold-top:      $(BUILD)/ring_top/5_2_hold.odb
 slew-top:      $(BUILD)/ring_top/5_3_slew.odb
+hold2-top:     $(BUILD)/ring_top/5_4_hold.odb
 final-top:     $(BUILD)/ring_top/final.odb
 gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png
 views-top:     $(ring_top_VIEWS)

@@ -18,7 +18,15 @@ if {[file exists $::env(LEVEL_DIR)/hold.tcl]} {
   source $::env(LEVEL_DIR)/hold.tcl
 }
 
-read_db $::env(RESULTS_DIR)/5_1_eco.odb
+# A level may run the stage a second time after later routed changes: the
+# stage's input and name then come from HOLD_INPUT and HOLD_STAGE.
+set hold_input 5_1_eco
+set hold_stage 5_2_hold
+if {[info exists ::env(HOLD_INPUT)]} {
+  set hold_input $::env(HOLD_INPUT)
+  set hold_stage $::env(HOLD_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$hold_input.odb
 set ::clock_tree_built 1
 read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,7 +35,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair on extracted parasitics
 # ============================================================================
 
-read_routed_parasitics $::env(RESULTS_DIR)/5_2_hold.spef
+read_routed_parasitics $::env(RESULTS_DIR)/$hold_stage.spef
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "hold: %.1f ps at the fast corner before repair" $hold_slack]
 
@@ -45,7 +53,7 @@ unset_dont_touch $placed_cells
 # A level may then pad some paths beyond the common margin (hold_paths),
 # with the routing redone around the new cells.
 if {[llength [info procs hold_paths]] > 0} {
-  read_routed_parasitics $::env(RESULTS_DIR)/5_2_hold.spef
+  read_routed_parasitics $::env(RESULTS_DIR)/$hold_stage.spef
   global_route -start_incremental
   hold_paths
   detailed_placement
@@ -54,11 +62,11 @@ if {[llength [info procs hold_paths]] > 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 }
 
-save_stage 5_2_hold
+save_stage $hold_stage
 
 # ============================================================================
 # Reports
 # ============================================================================
 
-read_routed_parasitics $::env(RESULTS_DIR)/5_2_hold.spef
-report_stage 5_2_hold
+read_routed_parasitics $::env(RESULTS_DIR)/$hold_stage.spef
+report_stage $hold_stage
