@@ -167,9 +167,16 @@ fast corner, so every repair stage's buffers are counted.
 
 Sign-off times the top with each tile as a Liberty macro, so only
 ``check-flat-timing`` (``scripts/flat_timing.tcl``) sees paths inside and
-across the tiles. It reads the top's netlist and parasitics after the ECO
-stage, the tile's hand-off netlist and parasitics under every tile instance,
-and the top's SDC of the mode with propagated clocks. Each session runs one
+across the tiles. It reads the top's final netlist and parasitics, the
+tile's hand-off netlist and parasitics under every tile instance, and the
+top's SDC of the mode with propagated clocks. The port delays there count
+from the register nearest the mean arrival of all the clock's registers,
+the tiles' included, which is another register than sign-off takes with
+the tiles as macros: for the register clock it was clocked 87 ps earlier
+at FF on the layout of commit 69fcad2. The top's hold stage therefore pads
+the paths from the register host's inputs, the register clock's scan inputs
+and the agent inputs into the top's own registers (run record Rebuilt
+clock trees to sign-off). Each session runs one
 mode at one corner, because a generated clock's latency mixes the corners
 loaded. Setup is checked at SS, hold at SS and FF.
 
