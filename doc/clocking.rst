@@ -205,7 +205,17 @@ limits:
   ``clk_shift0``. It takes about eleven delay cells.
 - The routed slew stage reads the clock pins on extracted wires and
   strengthens the driver of each that slews over 59.4 ps at SS (66 ps less
-  10%).
+  10%). A stronger clock gate clocks its registers earlier, so a second
+  hold stage at the fast corner alone follows it.
+
+The register clock's port registers keep the spread that its 500 ps limit
+allows, and the register nearest the mean arrival, which sets the port
+delays, is another one when the tiles' registers are counted too, as in
+flat timing: 87 ps earlier at FF than the one that sign-off takes with the
+tiles as macros. The top's hold stages therefore pad the paths from the
+register host's inputs and the register clock's scan inputs into the top's
+registers to 100 ps of hold, and the agent inputs' paths into the top's
+registers to 20 ps (run record Rebuilt clock trees to sign-off).
 
 On the tree stage of commit 973fe57, before routing, the ring clock's port
 registers lay within 15.0 ps of their mean (215 registers), the register

@@ -269,29 +269,31 @@ at the typical corner with the workload run's activity, each tile drawing
 its own run's 8.31 mW at the top. The shift figures come from the
 project's shift-load check (Checks, section 6). Currents are the power
 over the 0.7 V supply. The top's rows are those of the final layout (run
-record Slew on routed wires and the constraint audit).
+record Rebuilt clock trees to sign-off).
 
 .. table:: Static drop per rail at the plain load
 
    =====  ========  ========  =======  ======  ===================================  =============================
    Level  Load      Power     Current  Drop    Worst location                       Run
    =====  ========  ========  =======  ======  ===================================  =============================
-   tile   workload  8.31 mW   11.9 mA  0.505%  VDD, (4.8, 41.3) um, a clock buffer  Tile at the 54% outline
+   tile   workload  8.28 mW   11.8 mA  0.511%  VDD, (4.8, 41.3) um, a clock buffer  Tile at the 54% outline
                                        0.509%  VSS, (2.6, 73.4) um, a clock buffer
    tile   shift     7.63 mW   10.9 mA  0.250%  VDD, (2.5, 7.3) um, a port buffer    Third top layout and sign-off
                                        0.244%  VSS, (2.5, 8.6) um
-   top    workload  108.6 mW  155 mA   1.39%   VDD, (27.2, 951.2) um, north block   Slew on routed wires
-                                       1.29%   VSS, (38.9, 292.1) um, spine
-   top    shift     90.6 mW   129 mA   0.80%   VDD, (11.2, 1007.4) um, north edge   Slew on routed wires
-                                       0.77%   VSS, (44.4, 763.6) um, spine's edge
+   top    workload  109.6 mW  157 mA   1.75%   VDD, (43.7, 951.2) um, north block   Rebuilt clock trees
+                                       1.39%   VSS, (44.4, 763.6) um, spine's edge
+   top    shift     91.1 mW   130 mA   0.84%   VDD, (11.2, 1007.4) um, north edge   Rebuilt clock trees
+                                       0.84%   VSS, (44.4, 763.6) um, spine's edge
    =====  ========  ========  =======  ======  ===================================  =============================
 
 The workload is the heavier load at both levels. At 1.25 times it, tile
-plus top comes to 2.37% on VDD and 2.25% on VSS, within the 3% limit, and
-the top alone stays within its 1.8% share at the plain load. The maps below
+plus top comes to 2.82% on VDD and 2.37% on VSS, within the 3% limit, and
+the top alone stays within its 1.8% share at the plain load, on VDD by
+0.05 points. The maps below
 show the workload's drop on VDD, the tile on a scale to 1% and the top to
-2%. The top's drop is highest in the north block and along the spine
-beside the segment stages, and the tiles (grey) are fed through the M7
+2%. The top's drop is highest along one row at y = 951 um, from the west
+edge to x = 50 um, where the north block meets the column of tiles, and
+along the spine beside the segment stages, and the tiles (grey) are fed through the M7
 pairs above them.
 
 .. figure:: ir_ring_tile.png

@@ -19,21 +19,24 @@ checks and the integration notes.
 
 Not signed off as a whole, and not released. `ring_tile` is signed off:
 its whole sign-off run gave SIGNOFF PASS on the layout of commit 3ea58d5
-(run record Tile at the 54% outline, signed off). `ring_top` has no whole
-run with a verdict of PASS, and its clock trees miss three items of the
-sign-off command's clocks check. Its final layout, built on commit 9bdae26
-(run record Slew on routed wires and the constraint audit), passes every
-other item, in four runs rather than one: the physical, timing and
-electrical checks in one, power and IR drop with the tiles' own power in a
-second, the function checks on the testbench of commit 0be7ffb in a third,
-and the constraint audit (sdc, exceptions, constrained, clocks) by itself
-in a fourth, which took 5.2 hours, since the group clock multiplexers
-select on `scan_en` ahead of the ports' reference pins. The audit passed
-sdc, exceptions and constrained, and failed clocks in every mode: the clock
-slew at TT reaches 97.3 ps against 60 ps on 750 of 12,596 clock pins, the
-ring clock's port registers lie up to 70.6 ps from their mean arrival
-against 47.15 ps, and the shift phase flop is clocked 579 ps before the
-mean of `clk_shift0`'s port registers against 250 ps (`signoff/pending`).
+(run record Tile at the 54% outline, signed off), and again on the same
+layout rebuilt from scratch at commit b89c44e. `ring_top` has no whole run
+with a verdict of PASS. Its final layout, built on commit 396283c with
+clock trees built again for the clocks check (run record Rebuilt clock
+trees to sign-off), was judged in four runs side by side rather than one:
+slack and electrical; the physical, power, IR and project checks; gate
+simulation; and the constraint audit (sdc, exceptions, constrained,
+clocks), which took 5.2 hours on the layout before, since the group clock
+multiplexers select on `scan_en` ahead of the ports' reference pins. The
+function checks (design, bench, coverage, mutants) ran on the same RTL at
+commit b89c44e. Every check of these runs passed but two that need a
+whole run and the constraint audit: goals found no bench figure, which
+the bench check of another run measures, and record found no recorded row
+for the top, since only a whole run is recorded. The audit had not ended
+when these figures were recorded: the clocks
+check stays open in `signoff/pending` with the figures of the layout
+before (clock slew at TT 97.3 ps against 60 ps, ring clock port skew
+70.6 ps against 47.15 ps, shift phase flop 579 ps early against 250 ps).
 The RTL is frozen at commit 481ee36,
 with two later changes for sign-off and review findings (the reset bypass,
 commit 12b424f; the shift phase output, commit ecab962). The top's figures
@@ -41,25 +44,25 @@ below are those of the final layout unless a row names another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +49.4 ps | tile sign-off; top sign-off of 9bdae26 |
-| Hold, SS and FF | met | tile +7.5 ps at FF; top +2.4 ps at FF (func, capture), +5.7 ps (shift) | as above |
+| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +37.6 ps | tile sign-off; top sign-off of 396283c |
+| Hold, SS and FF | met | tile +7.5 ps at FF; top +4.4 ps at FF (func, capture), +5.6 ps (shift) | as above |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | as above |
-| Flat timing of the top | met | met: setup +33.6 ps at SS; hold at FF +7.9 ps (func, capture), +7.1 ps (shift) | flat timing check, 9bdae26 |
-| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top fails: 97.3 ps at TT on 750 of 12,596 clock pins; ring clock port skew 70.6 ps against 47.15 ps; shift phase flop 579 ps early against 250 ps | constraint audit of 9bdae26 |
-| Slew | 320 ps | tile met; top 261 ps at SS, 221 ps at FF at worst | tile sign-off; top sign-off of 9bdae26 |
+| Flat timing of the top | met | met: setup +28.9 ps at SS; hold at FF +8.0 ps in every mode | flat timing check, 396283c |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top: no verdict yet on the rebuilt trees; the layout of 9bdae26 failed: 97.3 ps at TT on 750 of 12,596 clock pins; ring clock port skew 70.6 ps against 47.15 ps; shift phase flop 579 ps early against 250 ps | constraint audit of 9bdae26 |
+| Slew | 320 ps | tile met; top 264 ps at SS, 221 ps at FF at worst | tile sign-off; top sign-off of 396283c |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,880 synthesized, 22,772 placed | tile sign-off |
-| Top size | about 16,000 own cells | 34,737 synthesized (buffers and ties aside), 72,581 placed without taps and fillers | top sign-off of 9bdae26 |
-| Cells placed in all | about 224,000 | 254,757 (8 x 22,772 + 72,581) | the two runs above |
+| Top size | about 16,000 own cells | 34,737 synthesized (buffers and ties aside), 75,010 placed without fillers | top sign-off of 396283c |
+| Cells placed in all | about 224,000 | 257,186 (8 x 22,772 + 75,010) | the two runs above |
 | Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 54.2%, 1.58, 8,025 um2 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.1 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.505% workload, 0.250% shift; top 1.39% workload, 0.80% shift; 2.37% on VDD, 2.25% on VSS | tile sign-off; top power and IR run of 9bdae26; IR budget check |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.511% workload, 0.250% shift; top 1.748% VDD and 1.386% VSS workload, 0.84% shift; 2.82% on VDD, 2.37% on VSS | tile sign-off; top sign-off of 396283c; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
-| Hold buffers | under 8% of cell area | tile 5.23%; top 5.77% | cell-mix check |
+| Hold buffers | under 8% of cell area | tile 5.23%; top 6.33% | cell-mix check, 396283c |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 374 to 375 and one of 117 | floorplan check |
 | Shift simulation | every chain, staggered clocks | 186 chains pass, `shift_phase` on every group 0 pulse | scan shift check |
-| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | function runs of 0be7ffb |
-| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 100% | function runs of 0be7ffb |
+| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | function runs of b89c44e |
+| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 100% | function runs of b89c44e |
 
 The tile is below its size estimate because its beat buffers, queues and
 tables are clock-gated flop arrays with little logic around them. The top's
@@ -78,27 +81,34 @@ with their counterexamples, the RTL of both levels, the self-checking
 testbench (eleven runs, all passing in both simulators, with the reasons of
 the mutants that survive in the specification's verification section), the
 constraints of all three modes at both levels, the flows of both levels to
-GDS with an ECO stage and hold and slew stages on the routed database, the
+GDS with an ECO stage and hold, slew and second hold stages on the routed
+database, the
 tile's sign-off at its 54% outline, the top's timing, slew, constraints, IR drop and
 hold-buffer share, flat timing in every mode, the project's own checks with
 their negative runs, the hand-off views and pin tables, the integration
 notes, and CI with coverage.
 
-Open: the top's clock trees, which fail the clocks check on clock slew at
-TT, the skew of the ring clock's port registers and the shift phase flop's
-clock arrival (`signoff/pending`); they are to be built again with these
-limits, from the tree stage on. No whole `make signoff` run from a clean
-checkout has been made (the top's run alone takes about seven hours), so
-no release is named.
+Open: the sign-off command's clocks check of the top's rebuilt trees,
+whose constraint audit had not ended (`signoff/pending`). No whole
+`make signoff` run from a clean checkout has been made (the top's run alone
+takes about seven hours), so no release is named.
 
-Known weaknesses: the ECO and hold stages of both levels take their first
-slack reading, which decides whether the routed repair runs, before the
-timer sees their extraction (the top's hold stage read -71.1 ps of hold
-where the extracted wires give -5.8 ps). The repair itself times with
-wires: a probe of the top's hold stage with the SPEF read back made the
-same repair and the same database. One surviving mutant of the ordering
-point stays unseen only while agents keep a rule that the interface
-datasheet does not state (specification, section 17).
+Known weaknesses: the flow's final report reads hold at FF with both
+corners loaded, and there takes another ring-clock reference register than
+sign-off and the fast-corner hold stages do: it read -14.8 ps in func and
+capture where sign-off read +4.4 ps (run record Rebuilt clock trees to
+sign-off). The register clock's port registers keep the 500 ps spread that
+its limit allows, so the register that sets its port delays differs by
+87 ps at FF between the top with the tiles' views and flat timing; the
+hold stages pad those ports' paths to 100 ps to meet both. Global routing
+of the top ends with 59 tracks of overflow, which detailed routing clears.
+The rebuilt trees' leaf buffers raised the top's static drop at the
+workload from 1.39% to 1.75% on VDD, worst at a ring-clock leaf buffer at
+(43.7, 951.2) um beside the north block, within the top's 1.8% by 0.05
+points; tile plus top at 1.25 times the load reach 2.82% of the 3% budget.
+One surviving mutant of the ordering point stays unseen only while agents
+keep a rule that the interface datasheet does not state (specification,
+section 17).
 
 Review case 4 (R2-4) stays open: the busiest snoop-ring hop carries a snoop
 in 18% of its cycles, bound by the ordering point's credits at stop 7.
@@ -137,9 +147,9 @@ Other targets:
 final layout into `build/handoff/ring_tile` and `build/handoff/ring_top`,
 as the table below lists. Nothing there is committed. The last hand-off
 was built from the tile's signed-off layout (run record Tile at the 54%
-outline, signed off) and the top's final layout of commit 9bdae26 (run
-record Slew on routed wires and the constraint audit), which is not
-signed off. Each Liberty model is written in a session that loads its corner
+outline, signed off), rebuilt at commit b89c44e, and the top's final
+layout of commit 396283c (run record Rebuilt clock trees to sign-off),
+which is not signed off as a whole. Each Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
 
