@@ -124,8 +124,9 @@ mutants, coverage) at both levels, the tile's flow through global placement
 with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, and the project's own
 checks with a failing run of each on a damaged input. It ends with a line
-`N passed, N failed`; on a clean clone of commit 9656b87 it gave 10
-passed, 0 failed in 15.5 minutes, beside a sign-off run. The
+`N passed, N failed`; on a clean clone of commit 8ba11d1 it gave 10
+passed, 0 failed in 9.5 minutes, with an empty HOME, beside a sign-off
+run. The
 steps run in three lanes side by side, with one make at a time, and each
 writes its log to `build/ci/NAME.log`.
 
