@@ -217,6 +217,14 @@ register host's inputs and the register clock's scan inputs into the top's
 registers to 100 ps of hold, and the agent inputs' paths into the top's
 registers to 20 ps (run record Rebuilt clock trees to sign-off).
 
+The sign-off command's clocks check of that layout (commit 396283c) read
+47.5 ps of clock slew at TT and the ``shift_phase`` flop at its clock's
+mean, and failed the ring clock's port skew on the access registers behind
+the top's access clock gate: 61.0 ps before the mean at SS against
+47.15 ps. The routed slew stage had strengthened that gate from ICGx1 to
+ICGx5 after the port balance, which moved them about 60 ps earlier. The
+gate is to be sized before the balance.
+
 On the tree stage of commit 973fe57, before routing, the ring clock's port
 registers lay within 15.0 ps of their mean (215 registers), the register
 clock's within 42.3 ps (91), ``clk_shift0``'s within 86.8 ps (203, the

@@ -92,7 +92,23 @@ function checks of the same RTL run on commit b89c44e::
    FAIL  goals        no bench figure in this run (the bench check ran in another)
    FAIL  record       runs/signoff.csv has no row for ring_top (only a whole run is recorded)
    PASS  design, bench, coverage, mutants   (commit b89c44e: mutants 27 of 30 and 20 of 20, coverage 100%)
-   ....  sdc, exceptions, constrained, clocks: the audit had not ended when this record was written
+   PASS  sdc 34 of 34, exceptions 3 of 3, constrained 26 of 26   (the audit took 2.7 hours)
+   FAIL  clocks       32 of 36 items
+         slew/func/TT: 47.464 ps (at most 60); 0 of 12596 pins over                       pass
+         port_skew/shift/SS/clk_shift0: 0.109 ns (at most 0.25), shift_phase at the mean  pass
+         port_skew/func/SS/clk_ring: 0.061021 ns (at most 0.04715), u_top_registers.access_data[27]/CLK
+                                     at 0.6527, mean 0.7137; 6 of 214 port registers over   fail
+         port_skew/func/TT/clk_ring: 0.048106 ns, same register; 3 of 214 over              fail
+         the same two in capture; FF passes at 0.040772 ns
+
+The two items that the layout of commit 9bdae26 failed on clock slew and
+the shift phase flop now pass. The ring clock's port skew fails on the
+access registers behind ``u_top_registers.u_access_gate``: the port
+balance after the tree put them at the mean with the gate as the tree
+left it (ICGx1), and the routed slew stage then made it ICGx5 for the
+220.7 ps slew at their clock pins, which moved them about 60 ps earlier.
+The gate is to be sized before the port balance, and the top taken again
+from the tree stage; that and a new audit did not fit in this run.
 
 The workload drop on VDD rose from 1.392% on the layout of commit 9bdae26
 to 1.748%, worst at a leaf buffer of the ring clock's group 0 tree beside

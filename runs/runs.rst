@@ -26,5 +26,5 @@ routing's; area is standard-cell area.
    Tile at the 54% outline, signed off       tile   sign-off       +51.2   0         +7.5   0         0    4,103
    Third top layout and sign-off             top    sign-off       +48.0   0         +2.4   31        0    74,156
    Slew on routed wires and the audit        top    sign-off       +49.4   0         +2.4   31        0    74,156
-   Rebuilt clock trees to sign-off           top    sign-off       +37.6   0         +4.4   59        DRC  74,333
+   Rebuilt clock trees to sign-off           top    sign-off       +37.6   0         +4.4   59        0    74,333
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

@@ -29,14 +29,17 @@ simulation; and the constraint audit (sdc, exceptions, constrained,
 clocks), which took 5.2 hours on the layout before, since the group clock
 multiplexers select on `scan_en` ahead of the ports' reference pins. The
 function checks (design, bench, coverage, mutants) ran on the same RTL at
-commit b89c44e. Every check of these runs passed but two that need a
-whole run and the constraint audit: goals found no bench figure, which
-the bench check of another run measures, and record found no recorded row
-for the top, since only a whole run is recorded. The audit had not ended
-when these figures were recorded: the clocks
-check stays open in `signoff/pending` with the figures of the layout
-before (clock slew at TT 97.3 ps against 60 ps, ring clock port skew
-70.6 ps against 47.15 ps, shift phase flop 579 ps early against 250 ps).
+commit b89c44e. Every check of these runs passed but three: goals found
+no bench figure, which the bench check of another run measures, and
+record found no recorded row for the top, since only a whole run is
+recorded; the audit (2.7 hours this time) passed sdc, exceptions and
+constrained and 32 of the 36 items of clocks, and failed the ring clock's
+port skew at SS and TT in func and capture: the access registers behind
+the top's access clock gate arrive 61.0 ps before the mean at SS against
+47.15 ps (6 of 214 port registers) and 48.1 ps at TT (3), since the routed
+slew stage strengthened that gate after the port balance
+(`signoff/pending`). Clock slew at TT (47.5 ps of 60) and the shift phase
+flop now pass.
 The RTL is frozen at commit 481ee36,
 with two later changes for sign-off and review findings (the reset bypass,
 commit 12b424f; the shift phase output, commit ecab962). The top's figures
@@ -48,7 +51,7 @@ below are those of the final layout unless a row names another run.
 | Hold, SS and FF | met | tile +7.5 ps at FF; top +4.4 ps at FF (func, capture), +5.6 ps (shift) | as above |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | as above |
 | Flat timing of the top | met | met: setup +28.9 ps at SS; hold at FF +8.0 ps in every mode | flat timing check, 396283c |
-| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top: no verdict yet on the rebuilt trees; the layout of 9bdae26 failed: 97.3 ps at TT on 750 of 12,596 clock pins; ring clock port skew 70.6 ps against 47.15 ps; shift phase flop 579 ps early against 250 ps | constraint audit of 9bdae26 |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top fails one item: slew 47.5 ps at TT, met; shift phase flop at its clock's mean, met; ring clock port skew 61.0 ps at SS and 48.1 ps at TT against 47.15 ps on the access registers (9bdae26: 97.3 ps slew, 70.6 ps skew, shift phase flop 579 ps early) | constraint audit of 396283c |
 | Slew | 320 ps | tile met; top 264 ps at SS, 221 ps at FF at worst | tile sign-off; top sign-off of 396283c |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,880 synthesized, 22,772 placed | tile sign-off |
@@ -88,10 +91,13 @@ hold-buffer share, flat timing in every mode, the project's own checks with
 their negative runs, the hand-off views and pin tables, the integration
 notes, and CI with coverage.
 
-Open: the sign-off command's clocks check of the top's rebuilt trees,
-whose constraint audit had not ended (`signoff/pending`). No whole
-`make signoff` run from a clean checkout has been made (the top's run alone
-takes about seven hours), so no release is named.
+Open: the ring clock's port skew in the sign-off command's clocks check
+at the top (`signoff/pending`): the access clock gate is to be sized
+before the port balance after the tree, so that the routed slew stage
+leaves it alone, and the top taken from the tree stage to a new audit.
+No whole `make signoff` run from a clean checkout has been made (the
+top's run alone takes about four hours on this machine), so no release is
+named.
 
 Known weaknesses: the flow's final report reads hold at FF with both
 corners loaded, and there takes another ring-clock reference register than
@@ -140,7 +146,7 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench` | every testbench run |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; the top's constraint audit alone takes four to five hours of it |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; the top's constraint audit alone took 2.7 hours of it on commit 396283c |
 
 ## Hand-off
 
