@@ -236,18 +236,33 @@ proc port_register_pins {clock} {
 }
 
 # Moves a register's clock pin from its leaf net to the input net of the
-# buffer that drives it; 0 where the driver is no plain buffer.
+# buffer that drives it; 0 where that buffer's input is not itself driven by
+# a plain buffer, and the pin then stays where it was. A clock gate's output
+# drives the root of its own subtree: on the layout of commit 396283c two
+# such moves put six access registers of the top's register file on the
+# ICGx1's output, where they slewed 268 ps at SS on estimated wires. The
+# routed slew stage then strengthened the gate to ICGx5, which clocked them
+# about 60 ps earlier than the balance had placed them, and the constraint
+# audit read one 61.0 ps from the ring clock's mean against 47.15 ps.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc plain_buffer {iterm} {
+  expr {$iterm ne "" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]}
+}
+
 proc hoist_clock_pin {pin_name} {
   set block [ord::get_db_block]
   lassign [split $pin_name /] inst_name term_name
   set iterm [[$block findInst $inst_name] findITerm $term_name]
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
-    }
-  }
-  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+  set driver [net_driver [$iterm getNet]]
+  if {![plain_buffer $driver]} {
     return 0
   }
   set input [[$driver getInst] findITerm A]
@@ -255,6 +270,12 @@ proc hoist_clock_pin {pin_name} {
     return 0
   }
   set net [$input getNet]
+  set upper [net_driver $net]
+  if {![plain_buffer $upper]} {
+    puts "port balance:   $pin_name kept on its leaf: [$net getName] is driven by\
+          [expr {$upper eq "" ? "a port" : [[[$upper getInst] getMaster] getName]}]"
+    return 0
+  }
   $iterm disconnect
   $iterm connect $net
   return 1
