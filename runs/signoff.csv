@@ -16,3 +16,20 @@ ring_tile,setup_slack_ns,0.051182
 ring_tile,synth_cells,16880
 ring_tile,timed_endpoints,46023
 ring_tile,wire_length_um,165766
+ring_top,bench_cycles,20529
+ring_top,bench_hop_payload_gbps,33.93
+ring_top,bench_snoop_hop_use,0.18
+ring_top,bench_snoop_issue_per_cycle,0.0603
+ring_top,cell_area_um2,9920.49
+ring_top,core_area_um2,117623
+ring_top,die_area_um2,121149
+ring_top,excepted_endpoints,5620
+ring_top,exceptions,14
+ring_top,hold_slack_ns,0.003439
+ring_top,max_delays_ns,0.943
+ring_top,period_ns,0.943
+ring_top,power_mw,110.043
+ring_top,setup_slack_ns,0.046581
+ring_top,synth_cells,34773
+ring_top,timed_endpoints,101186
+ring_top,wire_length_um,1.93966e+06
