@@ -197,7 +197,8 @@ limits:
 - After the group balance, each port register of each clock is brought to
   its clock's mean arrival at SS: an early one gets delay cells ahead of
   its clock pin, one a round, and a late one moves up the tree to the input
-  net of the buffer that drives it, by up to two levels. This takes the
+  net of the buffer that drives it, by up to two levels, but never onto a
+  net that a clock gate or a multiplexer drives. This takes the
   ring clock's scan input registers of groups 1 to 3, which the tree had
   left up to 70.6 ps from the mean, and the ``shift_phase`` flop, which
   hangs on the shift gate's output ahead of the group multiplexer and the
@@ -217,13 +218,18 @@ register host's inputs and the register clock's scan inputs into the top's
 registers to 100 ps of hold, and the agent inputs' paths into the top's
 registers to 20 ps (run record Rebuilt clock trees to sign-off).
 
-The sign-off command's clocks check of that layout (commit 396283c) read
+The sign-off command's clocks check of the layout of commit 396283c read
 47.5 ps of clock slew at TT and the ``shift_phase`` flop at its clock's
-mean, and failed the ring clock's port skew on the access registers behind
-the top's access clock gate: 61.0 ps before the mean at SS against
-47.15 ps. The routed slew stage had strengthened that gate from ICGx1 to
-ICGx5 after the port balance, which moved them about 60 ps earlier. The
-gate is to be sized before the balance.
+mean, and failed the ring clock's port skew on six access registers of the
+top's register file: 61.0 ps before the mean at SS against 47.15 ps. The
+port balance had moved them two levels up, past the root buffer of their
+clock gate's subtree onto the ICGx1's own output, where they slewed 268 ps
+on estimated wires; the routed slew stage then strengthened the gate to
+ICGx5, which clocked them about 60 ps earlier (run record Port registers
+off the clock gate). Since commit 78cc0ec a register is moved only onto a
+net that a plain buffer drives: these six stay on the root buffer, 17.4 ps
+late at the tree stage, and the routed slew stage finds no clock pin over
+its limit.
 
 On the tree stage of commit 973fe57, before routing, the ring clock's port
 registers lay within 15.0 ps of their mean (215 registers), the register

@@ -269,7 +269,7 @@ at the typical corner with the workload run's activity, each tile drawing
 its own run's 8.31 mW at the top. The shift figures come from the
 project's shift-load check (Checks, section 6). Currents are the power
 over the 0.7 V supply. The top's rows are those of the final layout (run
-record Rebuilt clock trees to sign-off).
+record Port registers off the clock gate).
 
 .. table:: Static drop per rail at the plain load
 
@@ -280,16 +280,16 @@ record Rebuilt clock trees to sign-off).
                                        0.509%  VSS, (2.6, 73.4) um, a clock buffer
    tile   shift     7.63 mW   10.9 mA  0.250%  VDD, (2.5, 7.3) um, a port buffer    Third top layout and sign-off
                                        0.244%  VSS, (2.5, 8.6) um
-   top    workload  109.6 mW  157 mA   1.75%   VDD, (43.7, 951.2) um, north block   Rebuilt clock trees
-                                       1.39%   VSS, (44.4, 763.6) um, spine's edge
-   top    shift     91.1 mW   130 mA   0.84%   VDD, (11.2, 1007.4) um, north edge   Rebuilt clock trees
-                                       0.84%   VSS, (44.4, 763.6) um, spine's edge
+   top    workload  110.0 mW  157 mA   1.70%   VDD, (43.7, 951.2) um, north block   Port registers off the gate
+                                       1.42%   VSS, (44.0, 545.4) um, spine's edge
+   top    shift     91.4 mW   131 mA   0.84%   VDD, (11.2, 1007.4) um, north edge   Port registers off the gate
+                                       0.79%   VSS, (44.4, 763.6) um, spine's edge
    =====  ========  ========  =======  ======  ===================================  =============================
 
 The workload is the heavier load at both levels. At 1.25 times it, tile
-plus top comes to 2.82% on VDD and 2.37% on VSS, within the 3% limit, and
+plus top comes to 2.76% on VDD and 2.41% on VSS, within the 3% limit, and
 the top alone stays within its 1.8% share at the plain load, on VDD by
-0.05 points. The maps below
+0.10 points. The maps below
 show the workload's drop on VDD, the tile on a scale to 1% and the top to
 2%. The top's drop is highest along one row at y = 951 um, from the west
 edge to x = 50 um, where the north block meets the column of tiles, and

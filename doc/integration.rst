@@ -268,10 +268,10 @@ data and an alternating pattern shifting through every chain.
    ========  ================  ===========================  ==============  =================================
    Load      Level             Power (mW)                   Drop VDD, VSS   Run
    ========  ================  ===========================  ==============  =================================
-   workload  block with tiles  108.6, of which 66.5 in the  1.39%, 1.29%    Slew on routed wires
+   workload  block with tiles  110.0, of which 66.3 in the  1.70%, 1.42%    Port registers off the clock gate
                                tiles
    workload  one tile          8.31                         0.505%, 0.509%  Tile at the 54% outline
-   shift     block with tiles  90.6, of which 61.0 in the   0.80%, 0.77%    Slew on routed wires
+   shift     block with tiles  91.4, of which 61.0 in the   0.84%, 0.79%    Port registers off the clock gate
                                tiles
    shift     one tile          7.63                         0.250%, 0.244%  Third top layout and sign-off
    ========  ================  ===========================  ==============  =================================
@@ -279,7 +279,7 @@ data and an alternating pattern shifting through every chain.
 The shift figures come from the project's shift load check (Project checks,
 sections 6 and 9), in which each tile of the block draws the tile's
 measured shift power. At 1.25 times the workload, the heavier load, tile
-and block together drop 2.37% on VDD and 2.25% on VSS, within the 3% of
+and block together drop 2.76% on VDD and 2.41% on VSS, within the 3% of
 the specification (Floorplan and supply, section 9).
 
 8 Test modes and shift
@@ -337,20 +337,19 @@ of each group can be aligned to its pulse without counting from the rise of
 ============
 
 ``ring_tile`` is signed off, with SIGNOFF PASS on commit 3ea58d5 (run
-record Tile at the 54% outline, signed off). ``ring_top`` is not signed
-off. Its final layout passed every other item of the sign-off command, as
-the run record Slew on routed wires and the constraint audit gives, and
-the items of this table stay open.
+record Tile at the 54% outline, signed off), and again on the same layout
+rebuilt at commit b89c44e. ``ring_top`` has no whole run with the verdict
+SIGNOFF PASS. Its whole run on commit 78cc0ec passed every check on the
+layout, and failed one item alone, as the run record Port registers off
+the clock gate gives.
 
 .. table:: Items not signed off
 
    =================  ==============================================  ==============================================
    Item               Figure                                          Cause or state
    =================  ==============================================  ==============================================
-   clock slew         97.3 ps at TT against 60 ps, 750 of 12,596      the tree builder aims at 70 ps at SS
-                      clock pins over
-   port skew          ring clock port registers up to 70.6 ps from    the tree's skew bound over the column is
-                      their mean against 47.15 ps                     100 ps
-   shift phase flop   clocked 579 ps before the mean of               not yet read
-                      ``clk_shift0``'s port registers against 250 ps
+   pending list       clocks 36 of 37 items; the failing item is      the ring clock's port skew, listed as
+                      ``nothing fails under the pending row           pending, now passes (40.9 ps at SS against
+                      ring_top:clocks: remove the row``               47.15 ps); commit e5d0b9b removes the row,
+                                                                      and no whole run has followed it
    =================  ==============================================  ==============================================

@@ -17,29 +17,19 @@ checks and the integration notes.
 
 ## Targets and results
 
-Not signed off as a whole, and not released. `ring_tile` is signed off:
-its whole sign-off run gave SIGNOFF PASS on the layout of commit 3ea58d5
-(run record Tile at the 54% outline, signed off), and again on the same
-layout rebuilt from scratch at commit b89c44e. `ring_top` has no whole run
-with a verdict of PASS. Its final layout, built on commit 396283c with
-clock trees built again for the clocks check (run record Rebuilt clock
-trees to sign-off), was judged in four runs side by side rather than one:
-slack and electrical; the physical, power, IR and project checks; gate
-simulation; and the constraint audit (sdc, exceptions, constrained,
-clocks), which took 5.2 hours on the layout before, since the group clock
-multiplexers select on `scan_en` ahead of the ports' reference pins. The
-function checks (design, bench, coverage, mutants) ran on the same RTL at
-commit b89c44e. Every check of these runs passed but three: goals found
-no bench figure, which the bench check of another run measures, and
-record found no recorded row for the top, since only a whole run is
-recorded; the audit (2.7 hours this time) passed sdc, exceptions and
-constrained and 32 of the 36 items of clocks, and failed the ring clock's
-port skew at SS and TT in func and capture: the access registers behind
-the top's access clock gate arrive 61.0 ps before the mean at SS against
-47.15 ps (6 of 214 port registers) and 48.1 ps at TT (3), since the routed
-slew stage strengthened that gate after the port balance
-(`signoff/pending`). Clock slew at TT (47.5 ps of 60) and the shift phase
-flop now pass.
+Not released. `ring_tile` is signed off: its whole sign-off run gave
+SIGNOFF PASS on the layout of commit 3ea58d5 (run record Tile at the 54%
+outline, signed off), and again on the same layout rebuilt from scratch at
+commit b89c44e. `ring_top` has no whole run with the verdict SIGNOFF PASS
+yet. Its final layout, built on commit 78cc0ec (run record Port registers
+off the clock gate), went through one whole sign-off run (`signoff run
+signoff/ring_top.toml --record`, 3.5 hours, most of it the constraint
+audit): every check of the layout passed, the clocks check included (ring
+clock port skew 40.9 ps at SS against 47.15 ps, clock slew 45.8 ps at TT
+against 60 ps), and one item failed alone: the pending list's own, since
+nothing failed any more under the row that listed the clocks check as
+pending. Commit e5d0b9b removed that row and recorded the run's figures of
+the top in `runs/signoff.csv`; no whole run has followed it.
 The RTL is frozen at commit 481ee36,
 with two later changes for sign-off and review findings (the reset bypass,
 commit 12b424f; the shift phase output, commit ecab962). The top's figures
@@ -47,25 +37,25 @@ below are those of the final layout unless a row names another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +37.6 ps | tile sign-off; top sign-off of 396283c |
-| Hold, SS and FF | met | tile +7.5 ps at FF; top +4.4 ps at FF (func, capture), +5.6 ps (shift) | as above |
+| Clock | 1.06 GHz (0.943 ns) | tile +51.2 ps setup at SS; top +46.6 ps | tile sign-off; top sign-off of 78cc0ec |
+| Hold, SS and FF | met | tile +7.5 ps at FF; top +3.4 ps at FF in every mode, +26.1 ps at SS | as above |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | as above |
-| Flat timing of the top | met | met: setup +28.9 ps at SS; hold at FF +8.0 ps in every mode | flat timing check, 396283c |
-| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top fails one item: slew 47.5 ps at TT, met; shift phase flop at its clock's mean, met; ring clock port skew 61.0 ps at SS and 48.1 ps at TT against 47.15 ps on the access registers (9bdae26: 97.3 ps slew, 70.6 ps skew, shift phase flop 579 ps early) | constraint audit of 396283c |
-| Slew | 320 ps | tile met; top 264 ps at SS, 221 ps at FF at worst | tile sign-off; top sign-off of 396283c |
+| Flat timing of the top | met | met: setup +21.1 ps at SS; hold at FF +8.0 ps in every mode | flat timing check, 78cc0ec |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top met: slew 45.8 ps at TT; ring clock port skew 40.9 ps at SS, 38.7 ps at TT, 33.8 ps at FF against 47.15 ps; shift clocks 105.3 ps against 250 ps; shift phase flop at its clock's mean (396283c: 61.0 ps ring clock port skew at SS) | top sign-off of 78cc0ec |
+| Slew | 320 ps | tile met; top 291.7 ps at SS, 217.0 ps at FF at worst | tile sign-off; top sign-off of 78cc0ec |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,880 synthesized, 22,772 placed | tile sign-off |
-| Top size | about 16,000 own cells | 34,737 synthesized (buffers and ties aside), 75,010 placed without fillers | top sign-off of 396283c |
-| Cells placed in all | about 224,000 | 257,186 (8 x 22,772 + 75,010) | the two runs above |
+| Top size | about 16,000 own cells | 34,737 synthesized (buffers and ties aside), 75,558 placed without fillers | top sign-off of 78cc0ec |
+| Cells placed in all | about 224,000 | 257,734 (8 x 22,772 + 75,558) | the two runs above |
 | Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 54.2%, 1.58, 8,025 um2 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.1 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.511% workload, 0.250% shift; top 1.748% VDD and 1.386% VSS workload, 0.84% shift; 2.82% on VDD, 2.37% on VSS | tile sign-off; top sign-off of 396283c; IR budget check |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.511% workload, 0.250% shift; top 1.701% VDD and 1.419% VSS workload, 0.84% shift; 2.76% on VDD, 2.41% on VSS | tile sign-off; top sign-off of 78cc0ec; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
-| Hold buffers | under 8% of cell area | tile 5.23%; top 6.33% | cell-mix check, 396283c |
+| Hold buffers | under 8% of cell area | tile 5.23%; top 6.36% | cell-mix check, 78cc0ec |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 374 to 375 and one of 117 | floorplan check |
 | Shift simulation | every chain, staggered clocks | 186 chains pass, `shift_phase` on every group 0 pulse | scan shift check |
-| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | function runs of b89c44e |
-| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 100% | function runs of b89c44e |
+| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | tile function run of b89c44e; top sign-off of 78cc0ec |
+| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 100% | tile function run of b89c44e; top sign-off of 78cc0ec |
 
 The tile is below its size estimate because its beat buffers, queues and
 tables are clock-gated flop arrays with little logic around them. The top's
@@ -86,32 +76,35 @@ the mutants that survive in the specification's verification section), the
 constraints of all three modes at both levels, the flows of both levels to
 GDS with an ECO stage and hold, slew and second hold stages on the routed
 database, the
-tile's sign-off at its 54% outline, the top's timing, slew, constraints, IR drop and
-hold-buffer share, flat timing in every mode, the project's own checks with
+tile's sign-off at its 54% outline, the top's timing, slew, clock trees
+and port skew, constraints, IR drop and hold-buffer share in one whole
+sign-off run, flat timing in every mode, the project's own checks with
 their negative runs, the hand-off views and pin tables, the integration
 notes, and CI with coverage.
 
-Open: the ring clock's port skew in the sign-off command's clocks check
-at the top (`signoff/pending`): the access clock gate is to be sized
-before the port balance after the tree, so that the routed slew stage
-leaves it alone, and the top taken from the tree stage to a new audit.
-No whole `make signoff` run from a clean checkout has been made (the
-top's run alone takes about four hours on this machine), so no release is
-named.
+Open: a whole run of the top with the verdict SIGNOFF PASS. The whole
+run of commit 78cc0ec failed only the pending list's item, which asked for
+the removal of the row that listed the clocks check as pending; commit
+e5d0b9b removed it, and no whole run has followed (the top's takes about
+3.5 hours on this machine). No whole `make signoff` run from a clean
+checkout has been made, so no release is named.
 
 Known weaknesses: the flow's final report reads hold at FF with both
 corners loaded, and there takes another ring-clock reference register than
-sign-off and the fast-corner hold stages do: it read -14.8 ps in func and
-capture where sign-off read +4.4 ps (run record Rebuilt clock trees to
-sign-off). The register clock's port registers keep the 500 ps spread that
-its limit allows, so the register that sets its port delays differs by
-87 ps at FF between the top with the tiles' views and flat timing; the
+sign-off and the fast-corner hold stages do: it read -11.6 ps in func and
+capture where sign-off read +3.4 ps (run record Port registers off the
+clock gate). The register clock's port registers keep the 500 ps spread
+that its limit allows, so the register that sets its port delays differs
+by 87 ps at FF between the top with the tiles' views and flat timing; the
 hold stages pad those ports' paths to 100 ps to meet both. Global routing
-of the top ends with 59 tracks of overflow, which detailed routing clears.
-The rebuilt trees' leaf buffers raised the top's static drop at the
-workload from 1.39% to 1.75% on VDD, worst at a ring-clock leaf buffer at
-(43.7, 951.2) um beside the north block, within the top's 1.8% by 0.05
-points; tile plus top at 1.25 times the load reach 2.82% of the 3% budget.
+of the top ends with 53 tracks of overflow, which detailed routing clears.
+The ring clock's port skew passes with 6.2 ps to spare at SS (40.9 ps
+against 47.15 ps, a scan stage register of stop 5 late), and eight port
+registers stay up to 17.4 ps late after the tree, where the port balance
+may not move them onto a clock gate's output. The top's static drop at the
+workload is 1.70% on VDD, worst at a ring-clock leaf buffer at (43.7,
+951.2) um beside the north block, within the top's 1.8% by 0.10 points;
+tile plus top at 1.25 times the load reach 2.76% of the 3% budget.
 One surviving mutant of the ordering point stays unseen only while agents
 keep a rule that the interface datasheet does not state (specification,
 section 17).
@@ -130,8 +123,8 @@ mutants, coverage) at both levels, the tile's flow through global placement
 with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, and the project's own
 checks with a failing run of each on a damaged input. It ends with a line
-`N passed, N failed`; on a clean clone of commit 8ba11d1 it gave 10
-passed, 0 failed in 9.5 minutes, with an empty HOME, beside a sign-off
+`N passed, N failed`; on a clean clone of commit 78cc0ec it gave 10
+passed, 0 failed in 9.3 minutes, with an empty HOME, beside a sign-off
 run. The
 steps run in three lanes side by side, with one make at a time, and each
 writes its log to `build/ci/NAME.log`.
@@ -146,7 +139,7 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench` | every testbench run |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; the top's constraint audit alone took 2.7 hours of it on commit 396283c |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; the top's whole sign-off run alone took 3.5 hours on commit 78cc0ec |
 
 ## Hand-off
 
@@ -155,8 +148,8 @@ final layout into `build/handoff/ring_tile` and `build/handoff/ring_top`,
 as the table below lists. Nothing there is committed. The last hand-off
 was built from the tile's signed-off layout (run record Tile at the 54%
 outline, signed off), rebuilt at commit b89c44e, and the top's final
-layout of commit 396283c (run record Rebuilt clock trees to sign-off),
-which is not signed off as a whole. Each Liberty model is written in a session that loads its corner
+layout of commit 78cc0ec (run record Port registers off the clock gate),
+whose whole sign-off run failed only the pending list's item. Each Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
 
