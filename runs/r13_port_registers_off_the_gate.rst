@@ -111,3 +111,10 @@ Project checks on the same layout::
    constraints    PASS  0 unmatched, 0 unexplained endpoints, 0 unclocked register pins in every mode
    floorplan, scan shift, reset X  PASS
    negative runs  each check failed on its damaged input, as it should
+
+Whole sign-off run of commit e5d0b9b, the same layout with the pending row
+removed (``signoff run signoff/ring_top.toml -j 8 --record``, 3.1 hours)::
+
+   PASS  every check: 30 passed; not applicable: frozen, antenna, faults, record
+   clocks 36 of 36 items; slack, electrical, ir, power and the recorded figures as in the run above
+   SIGNOFF PASS ring_top

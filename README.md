@@ -17,19 +17,20 @@ checks and the integration notes.
 
 ## Targets and results
 
-Not released. `ring_tile` is signed off: its whole sign-off run gave
-SIGNOFF PASS on the layout of commit 3ea58d5 (run record Tile at the 54%
-outline, signed off), and again on the same layout rebuilt from scratch at
-commit b89c44e. `ring_top` has no whole run with the verdict SIGNOFF PASS
-yet. Its final layout, built on commit 78cc0ec (run record Port registers
-off the clock gate), went through one whole sign-off run (`signoff run
-signoff/ring_top.toml --record`, 3.5 hours, most of it the constraint
-audit): every check of the layout passed, the clocks check included (ring
-clock port skew 40.9 ps at SS against 47.15 ps, clock slew 45.8 ps at TT
-against 60 ps), and one item failed alone: the pending list's own, since
-nothing failed any more under the row that listed the clocks check as
-pending. Commit e5d0b9b removed that row and recorded the run's figures of
-the top in `runs/signoff.csv`; no whole run has followed it.
+Not released. Both levels are signed off, each by a whole run of the
+sign-off command with the verdict SIGNOFF PASS. `ring_tile`: on the layout
+of commit 3ea58d5 (run record Tile at the 54% outline, signed off), and
+again on the same layout rebuilt from scratch at commit b89c44e.
+`ring_top`: on its final layout, built on commit 78cc0ec, with the
+configuration of commit e5d0b9b (run record Port registers off the clock
+gate; `signoff run signoff/ring_top.toml --record`, 3.1 hours, most of it
+the constraint audit). The run before it, on commit 78cc0ec, had passed
+every check of the same layout, the clocks check included (ring clock port
+skew 40.9 ps at SS against 47.15 ps, clock slew 45.8 ps at TT against
+60 ps), and failed one item alone: the pending list's own, since nothing
+failed any more under the row that listed the clocks check as pending.
+Commit e5d0b9b removed that row. No whole `make signoff` run from a clean
+checkout has been made.
 The RTL is frozen at commit 481ee36,
 with two later changes for sign-off and review findings (the reset bypass,
 commit 12b424f; the shift phase output, commit ecab962). The top's figures
@@ -77,17 +78,14 @@ constraints of all three modes at both levels, the flows of both levels to
 GDS with an ECO stage and hold, slew and second hold stages on the routed
 database, the
 tile's sign-off at its 54% outline, the top's timing, slew, clock trees
-and port skew, constraints, IR drop and hold-buffer share in one whole
-sign-off run, flat timing in every mode, the project's own checks with
+and port skew, constraints, IR drop and hold-buffer share, and both
+levels' whole sign-off runs with SIGNOFF PASS, flat timing in every mode, the project's own checks with
 their negative runs, the hand-off views and pin tables, the integration
 notes, and CI with coverage.
 
-Open: a whole run of the top with the verdict SIGNOFF PASS. The whole
-run of commit 78cc0ec failed only the pending list's item, which asked for
-the removal of the row that listed the clocks check as pending; commit
-e5d0b9b removed it, and no whole run has followed (the top's takes about
-3.5 hours on this machine). No whole `make signoff` run from a clean
-checkout has been made, so no release is named.
+Open: no whole `make signoff` run from a clean checkout has been made
+(the top's sign-off alone takes about 3.5 hours on this machine, the
+whole target about 4.5), so no release is named.
 
 Known weaknesses: the flow's final report reads hold at FF with both
 corners loaded, and there takes another ring-clock reference register than
@@ -149,7 +147,7 @@ as the table below lists. Nothing there is committed. The last hand-off
 was built from the tile's signed-off layout (run record Tile at the 54%
 outline, signed off), rebuilt at commit b89c44e, and the top's final
 layout of commit 78cc0ec (run record Port registers off the clock gate),
-whose whole sign-off run failed only the pending list's item. Each Liberty model is written in a session that loads its corner
+signed off by the whole run of commit e5d0b9b. Each Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
 
