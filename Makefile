@@ -19,6 +19,9 @@ include flow/flow.mk
 # checks; the flow takes the tile through global placement; the project's
 # own checks follow, each with a run on a damaged input that must fail.
 SIGNOFF      ?= signoff
+# Cores for a whole sign-off run: a run of the top near 85,000 cells takes
+# about 36 GB at 8, so one runs at a time.
+SIGNOFF_JOBS ?= 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
 # The steps run in three lanes. Only one make runs at a time, on a lock,
@@ -381,9 +384,9 @@ pin-orders: pin-table-tile pin-table-top
 signoff:
 	bash scripts/run_ci.sh \
 	  layout-tile      "$(MAKE) gds-tile views-tile pin-table-tile" \
-	  signoff-tile     "$(SIGNOFF) run signoff/ring_tile.toml" \
+	  signoff-tile     "$(SIGNOFF) run signoff/ring_tile.toml -j $(SIGNOFF_JOBS)" \
 	  layout-top       "$(MAKE) gds-top views-top pin-table-top" \
-	  signoff-top      "$(SIGNOFF) run signoff/ring_top.toml" \
+	  signoff-top      "$(SIGNOFF) run signoff/ring_top.toml -j $(SIGNOFF_JOBS)" \
 	  floorplan-top    "$(MAKE) check-floorplan-top" \
 	  constraints-top  "$(MAKE) check-constraints-top" \
 	  cell-mix         "$(MAKE) check-cell-mix-tile check-cell-mix-top" \
