@@ -340,5 +340,9 @@ Both levels are signed off. ``ring_tile`` has SIGNOFF PASS on commit
 3ea58d5 (run record Tile at the 54% outline, signed off), and again on the
 same layout rebuilt at commit b89c44e. ``ring_top`` has SIGNOFF PASS on its
 layout of commit 78cc0ec in the whole run of commit e5d0b9b (run record
-Port registers off the clock gate). No sign-off item stays open; the
-known weaknesses are listed in the README.
+Port registers off the clock gate). ``make signoff`` on a clean checkout
+of commit eb7c828 rebuilt both levels to the same layouts and gave SIGNOFF
+PASS at both, with every project check passing (run record Sign-off from a
+clean checkout). No sign-off item stays open. The release bars of the
+sign-off command have not been run, and the known weaknesses are listed in
+the README.

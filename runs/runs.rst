@@ -28,4 +28,6 @@ routing's; area is standard-cell area.
    Slew on routed wires and the audit        top    sign-off       +49.4   0         +2.4   31        0    74,156
    Rebuilt clock trees to sign-off           top    sign-off       +37.6   0         +4.4   59        0    74,333
    Port registers off the clock gate         top    sign-off       +46.6   0         +3.4   53        0    74,408
+   Sign-off from a clean checkout            tile   sign-off       +51.2   0         +7.5   0         0    4,103
+   Sign-off from a clean checkout            top    sign-off       +46.6   0         +3.4   53        0    74,408
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

@@ -29,8 +29,14 @@ every check of the same layout, the clocks check included (ring clock port
 skew 40.9 ps at SS against 47.15 ps, clock slew 45.8 ps at TT against
 60 ps), and failed one item alone: the pending list's own, since nothing
 failed any more under the row that listed the clocks check as pending.
-Commit e5d0b9b removed that row. No whole `make signoff` run from a clean
-checkout has been made.
+Commit e5d0b9b removed that row. Finally, `make signoff` on a clean
+checkout of commit eb7c828 rebuilt both levels from their sources, to the
+same layouts byte for byte, and gave SIGNOFF PASS at both levels, with all
+12 of its steps passing, the project's own checks and their negative runs
+included, in 200.7 minutes (run record Sign-off from a clean checkout).
+That run measured every figure of the table below again, with the same
+values, apart from the earlier layout's figure in parentheses in the clock
+trees row.
 The RTL is frozen at commit 481ee36,
 with two later changes for sign-off and review findings (the reset bypass,
 commit 12b424f; the shift phase output, commit ecab962). The top's figures
@@ -81,11 +87,11 @@ tile's sign-off at its 54% outline, the top's timing, slew, clock trees
 and port skew, constraints, IR drop and hold-buffer share, and both
 levels' whole sign-off runs with SIGNOFF PASS, flat timing in every mode, the project's own checks with
 their negative runs, the hand-off views and pin tables, the integration
-notes, and CI with coverage.
+notes, CI with coverage, and one whole `make signoff` from a clean
+checkout (commit eb7c828) with SIGNOFF PASS at both levels.
 
-Open: no whole `make signoff` run from a clean checkout has been made
-(the top's sign-off alone takes about 3.5 hours on this machine, the
-whole target about 4.5), so no release is named.
+Open: the sign-off command's release bars (`signoff run --release`) have
+not been run at either level, so no release is named.
 
 Known weaknesses: the flow's final report reads hold at FF with both
 corners loaded, and there takes another ring-clock reference register than
@@ -121,8 +127,8 @@ mutants, coverage) at both levels, the tile's flow through global placement
 with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, and the project's own
 checks with a failing run of each on a damaged input. It ends with a line
-`N passed, N failed`; on a clean clone of commit 78cc0ec it gave 10
-passed, 0 failed in 9.3 minutes, with an empty HOME, beside a sign-off
+`N passed, N failed`; on a clean clone of commit eb7c828 it gave 10
+passed, 0 failed in 9.0 minutes, with an empty HOME, beside a sign-off
 run. The
 steps run in three lanes side by side, with one make at a time, and each
 writes its log to `build/ci/NAME.log`.
@@ -137,7 +143,7 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench` | every testbench run |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; the top's whole sign-off run alone took 3.5 hours on commit 78cc0ec |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit eb7c828 it took 200.7 minutes, 170 of them the top's whole sign-off run, and passed all 12 steps |
 
 ## Hand-off
 
@@ -147,7 +153,8 @@ as the table below lists. Nothing there is committed. The last hand-off
 was built from the tile's signed-off layout (run record Tile at the 54%
 outline, signed off), rebuilt at commit b89c44e, and the top's final
 layout of commit 78cc0ec (run record Port registers off the clock gate),
-signed off by the whole run of commit e5d0b9b. Each Liberty model is written in a session that loads its corner
+signed off by the whole run of commit e5d0b9b; `make signoff` on commit
+eb7c828 rebuilt both the same. Each Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
 
