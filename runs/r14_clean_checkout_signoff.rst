@@ -67,7 +67,13 @@ The project's own checks, from the run's logs::
 Not run or not applicable here. The clone has no locked limits beside it,
 so the sign-off command's lock comparison was not applicable in this run;
 ``signoff lock`` in the working copy at the same commit compared the two
-locked limit files and passed. The release bars (``signoff run
---release``) were not run at either level, so no release is named. The
+locked limit files and passed. The release bars were then run at the
+tile alone, in the working copy at commit 68ed80f (``signoff run
+signoff/ring_tile.toml -j 8 --release``, 12 minutes), and passed with the
+lock compared::
+
+   SIGNOFF PASS ring_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+They have not been run at the top, so no release is named. The
 known weaknesses of the top (README) are unchanged, since the layout is the
 same.

@@ -90,8 +90,9 @@ their negative runs, the hand-off views and pin tables, the integration
 notes, CI with coverage, and one whole `make signoff` from a clean
 checkout (commit eb7c828) with SIGNOFF PASS at both levels.
 
-Open: the sign-off command's release bars (`signoff run --release`) have
-not been run at either level, so no release is named.
+Open: the sign-off command's release bars (`signoff run --release`)
+passed at the tile on commit 68ed80f but have not been run at the top, so
+no release is named.
 
 Known weaknesses: the flow's final report reads hold at FF with both
 corners loaded, and there takes another ring-clock reference register than
