@@ -344,5 +344,5 @@ Port registers off the clock gate). ``make signoff`` on a clean checkout
 of commit eb7c828 rebuilt both levels to the same layouts and gave SIGNOFF
 PASS at both, with every project check passing (run record Sign-off from a
 clean checkout). No sign-off item stays open. The release bars of the
-sign-off command pass at the tile and have not been run at the top, and the known weaknesses are listed in
+sign-off command pass at both levels (release ring-1.0, commit 91c5c9c), and the known weaknesses are listed in
 the README.

@@ -74,6 +74,13 @@ lock compared::
 
    SIGNOFF PASS ring_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 
-They have not been run at the top, so no release is named. The
+At the top, the release bars ran in the working copy at commit 91c5c9c
+(``signoff run signoff/ring_top.toml -j 8 --release``, 213 minutes)
+on the same layout, and passed with the lock compared::
+
+   SIGNOFF PASS ring_top: 31 passed; not applicable: frozen, antenna, faults
+
+Both levels therefore pass the release bars on the layouts that ``make
+signoff`` rebuilds, and commit 91c5c9c is tagged as release ring-1.0. The
 known weaknesses of the top (README) are unchanged, since the layout is the
 same.

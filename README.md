@@ -17,7 +17,8 @@ checks and the integration notes.
 
 ## Targets and results
 
-Not released. Both levels are signed off, each by a whole run of the
+Released as ring-1.0 (commit 91c5c9c), which passes the sign-off
+command's release bars at both levels. Both levels are signed off, each by a whole run of the
 sign-off command with the verdict SIGNOFF PASS. `ring_tile`: on the layout
 of commit 3ea58d5 (run record Tile at the 54% outline, signed off), and
 again on the same layout rebuilt from scratch at commit b89c44e.
@@ -90,9 +91,12 @@ their negative runs, the hand-off views and pin tables, the integration
 notes, CI with coverage, and one whole `make signoff` from a clean
 checkout (commit eb7c828) with SIGNOFF PASS at both levels.
 
-Open: the sign-off command's release bars (`signoff run --release`)
-passed at the tile on commit 68ed80f but have not been run at the top, so
-no release is named.
+The sign-off command's release bars (`signoff run --release`) passed at
+the tile on commit 68ed80f and at the top on commit 91c5c9c, with the
+locked limits compared (run record Sign-off from a clean checkout).
+
+Open: no sign-off item. The known weaknesses and review case 4 below stay
+listed.
 
 Known weaknesses: the flow's final report reads hold at FF with both
 corners loaded, and there takes another ring-clock reference register than
