@@ -2,6 +2,7 @@
   "top": "ring_top",
   "files": [
     "rtl/ring_pkg.sv",
+    "rtl/lib/check_hold.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",

@@ -2,6 +2,7 @@
   "top": "ring_tile",
   "files": [
     "rtl/ring_pkg.sv",
+    "rtl/lib/check_hold.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/tile/tile_dat_stop.sv",

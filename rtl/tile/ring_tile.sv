@@ -169,6 +169,16 @@ module ring_tile #(
 
   assign scan_out = '0;
 
+  // functional checks held off from test mode until the next ring reset
+  logic checks_held;
+
+  check_hold u_check_hold (
+    .clk         (clk_ring),
+    .rst_n       (rst_ring_n),
+    .test_mode   (test_mode),
+    .checks_held (checks_held)
+  );
+
   // ==========================================================================
   // Snoop ring
   // ==========================================================================
@@ -176,6 +186,7 @@ module ring_tile #(
   tile_snp_stop u_snp_stop (
     .clk                 (clk_ring),
     .rst_n               (rst_ring_n),
+    .checks_held         (checks_held),
     .stop_id             (stop_id),
     .ring_snp_in_valid   (ring_snp_in_valid),
     .ring_snp_in_frame   (ring_snp_in_frame),
@@ -219,6 +230,7 @@ module ring_tile #(
   tile_request_queue u_request_queue (
     .clk             (clk_ring),
     .rst_n           (rst_ring_n),
+    .checks_held     (checks_held),
     .scan_en         (scan_en),
     .stop_id         (stop_id),
     .link_up         (agent_link_up),
@@ -236,6 +248,7 @@ module ring_tile #(
   tile_wb_tracker u_wb_tracker (
     .clk               (clk_ring),
     .rst_n             (rst_ring_n),
+    .checks_held       (checks_held),
     .scan_en           (scan_en),
     .stop_id           (stop_id),
     .writeback_write   (writeback_write),
@@ -254,6 +267,7 @@ module ring_tile #(
   tile_snoop_queue u_snoop_queue (
     .clk              (clk_ring),
     .rst_n            (rst_ring_n),
+    .checks_held      (checks_held),
     .scan_en          (scan_en),
     .link_up          (agent_link_up),
     .queue_capture    (queue_capture),
@@ -276,6 +290,7 @@ module ring_tile #(
   tile_response_buffer u_response_buffer (
     .clk               (clk_ring),
     .rst_n             (rst_ring_n),
+    .checks_held       (checks_held),
     .link_up           (agent_link_up),
     .agent_rsp_valid   (agent_rsp_valid),
     .agent_rsp_data    (agent_rsp_data),
@@ -297,6 +312,7 @@ module ring_tile #(
   tile_dat_stop u_dat_stop (
     .clk                 (clk_ring),
     .rst_n               (rst_ring_n),
+    .checks_held         (checks_held),
     .stop_id             (stop_id),
     .ring_dat_in_valid   (ring_dat_in_valid),
     .ring_dat_in_frame   (ring_dat_in_frame),
@@ -329,6 +345,7 @@ module ring_tile #(
   ) u_inject_buffer (
     .clk                (clk_ring),
     .rst_n              (rst_ring_n),
+    .checks_held        (checks_held),
     .scan_en            (scan_en),
     .stop_id            (stop_id),
     .link_up            (agent_link_up),
@@ -347,6 +364,7 @@ module ring_tile #(
   ) u_eject_buffer (
     .clk               (clk_ring),
     .rst_n             (rst_ring_n),
+    .checks_held       (checks_held),
     .scan_en           (scan_en),
     .link_up           (agent_link_up),
     .eject_has_free    (eject_has_free),
@@ -424,6 +442,7 @@ module ring_tile #(
   ) u_link (
     .clk               (clk_ring),
     .rst_n             (rst_ring_n),
+    .checks_held       (checks_held),
     .request_entered   (request_valid),
     .request_count     (request_count),
     .tracker_count     (tracker_count),

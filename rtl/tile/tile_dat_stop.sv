@@ -7,6 +7,7 @@ module tile_dat_stop
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          checks_held,  // functional checks off (check_hold)
   input  logic [STOP_WIDTH-1:0]         stop_id,
 
   // ring input
@@ -241,10 +242,10 @@ module tile_dat_stop
   // Checks
   // ==========================================================================
 
-  serve_is_target: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  serve_is_target: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !serve || (in_frame == target));
 
-  frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> in_frame < FRAME_WIDTH'(F_DAT));
 
 endmodule

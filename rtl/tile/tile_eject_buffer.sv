@@ -9,6 +9,7 @@ module tile_eject_buffer
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    checks_held,  // functional checks off (check_hold)
   input  logic                    scan_en,
   input  logic                    link_up,
 
@@ -159,10 +160,10 @@ module tile_eject_buffer
   // Checks
   // ==========================================================================
 
-  push_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  push_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !eject_push || eject_has_free);
 
-  push_was_captured: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  push_was_captured: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !eject_push || eject_capture);
 
 endmodule

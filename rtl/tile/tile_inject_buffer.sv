@@ -9,6 +9,7 @@ module tile_inject_buffer
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    checks_held,  // functional checks off (check_hold)
   input  logic                    scan_en,
   input  logic [STOP_WIDTH-1:0]   stop_id,
   input  logic                    link_up,
@@ -194,10 +195,10 @@ module tile_inject_buffer
   // Checks
   // ==========================================================================
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !write || (count != COUNT_WIDTH'(DEPTH)) || buffer_pop);
 
-  pop_has_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_has_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !candidate_pop || candidate_valid);
 
 endmodule

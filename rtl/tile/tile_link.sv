@@ -9,6 +9,7 @@ module tile_link
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       checks_held,  // functional checks off (check_hold)
 
   // occupancy and frees
   input  logic       request_entered,
@@ -115,10 +116,10 @@ module tile_link
   // ==========================================================================
 
   // every request was covered by a credit
-  request_covered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_covered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !request_entered || (request_credits != '0));
 
-  request_credit_rule: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_credit_rule: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |->
       (request_credits <= request_free) && (request_credits <= tracker_free));
 

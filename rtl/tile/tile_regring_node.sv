@@ -188,7 +188,7 @@ module tile_regring_node
         if (acknowledge_seen) begin
           packet_error <= packet_error || ring_error;
           if (!packet_write) begin
-            packet_data <= ring_read_data;
+            packet_data <= ring_error ? '0 : ring_read_data;
           end
         end
         else if (!ring_ready_seen) begin
@@ -230,6 +230,9 @@ module tile_regring_node
 
   // The request synchronizer keeps running through a ring reset, so a request
   // still raised from before the reset is seen and answered with an error.
+  // The register side may still hold an acknowledge from before a ring reset,
+  // so the answer flops have no reset and follow the request through it, and
+  // only an access made outside reset loads the read data.
   logic request_seen;
   logic armed;
 
@@ -242,30 +245,31 @@ module tile_regring_node
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      armed       <= 1'b0;
-      acknowledge <= 1'b0;
-      ring_error  <= 1'b0;
+      armed <= 1'b0;
     end
-    else begin
-      if (!request_seen) begin
-        armed       <= 1'b1;
-        acknowledge <= 1'b0;
-      end
-      else if (!acknowledge) begin
-        acknowledge <= 1'b1;
-        ring_error  <= !armed;
-      end
+    else if (!request_seen) begin
+      armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_ring) begin
-    if (request_seen && !acknowledge) begin
-      ring_read_data <= armed ? read_data : '0;
+    if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+    else if (!acknowledge) begin
+      acknowledge <= 1'b1;
+      ring_error  <= !access;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (access) begin
+      ring_read_data <= read_data;
     end
   end
 
   // packet fields are held steady from before the request until its release
-  assign access        = armed && request_seen && !acknowledge;
+  assign access        = rst_ring_n && armed && request_seen && !acknowledge;
   assign access_write  = packet_write;
   assign access_offset = packet_offset;
   assign access_data   = packet_data;

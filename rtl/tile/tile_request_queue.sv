@@ -7,6 +7,7 @@ module tile_request_queue
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   checks_held,  // functional checks off (check_hold)
   input  logic                   scan_en,
   input  logic [STOP_WIDTH-1:0]  stop_id,
   input  logic                   link_up,
@@ -136,10 +137,10 @@ module tile_request_queue
   // Checks
   // ==========================================================================
 
-  read_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !write || (queue_count != 4'(RQ_DEPTH)));
 
-  send_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  send_from_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !read_sent || (queue_count != '0));
 
 endmodule

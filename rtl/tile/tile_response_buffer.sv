@@ -7,6 +7,7 @@ module tile_response_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   checks_held,  // functional checks off (check_hold)
   input  logic                   link_up,
 
   // agent response port
@@ -165,10 +166,10 @@ module tile_response_buffer
   // Checks
   // ==========================================================================
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !write || (count != (INDEX_WIDTH + 1)'(RSP_DEPTH)) || pop);
 
-  agent_codes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  agent_codes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |->
       !response_valid || ((response_code != RSP_SKIP) && (response_code != RSP_RETRY)));
 

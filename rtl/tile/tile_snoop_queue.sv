@@ -7,6 +7,7 @@ module tile_snoop_queue
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   checks_held,  // functional checks off (check_hold)
   input  logic                   scan_en,
   input  logic                   link_up,
 
@@ -269,14 +270,14 @@ module tile_snoop_queue
   // ==========================================================================
 
   // the ordering point never sends beyond its credits
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !allocate || !queue_full);
 
-  answer_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  answer_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |->
       !answer_valid || ((answer_match != '0) && ((answer_match & (answer_match - 1'b1)) == '0)));
 
-  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> credits_due <= 4'(SQ_DEPTH));
 
 endmodule

@@ -7,6 +7,7 @@ module tile_snp_stop
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          checks_held,  // functional checks off (check_hold)
   input  logic [STOP_WIDTH-1:0]         stop_id,
 
   // ring input
@@ -266,13 +267,13 @@ module tile_snp_stop
   // Checks
   // ==========================================================================
 
-  read_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !(rd_credit_in && (rd_credits == 2'(OP_RD_CREDITS)) && !read_sent));
 
-  writeback_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  writeback_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !(wb_credit_in && wb_credits && !writeback_sent));
 
-  frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  frame_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> in_frame < FRAME_WIDTH'(F_SNP));
 
 endmodule

@@ -7,6 +7,7 @@ module tile_wb_tracker
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   checks_held,  // functional checks off (check_hold)
   input  logic                   scan_en,
   input  logic [STOP_WIDTH-1:0]  stop_id,
 
@@ -167,14 +168,14 @@ module tile_wb_tracker
   // ==========================================================================
 
   // a writeback never arrives without a free entry
-  writeback_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  writeback_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !write || !entry_valid[tail]);
 
-  free_only_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  free_only_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |->
       !tracker_free || (head_sent && (entry[head][REQ_LINE_HI:REQ_LINE_LO] == snoop_line)));
 
-  one_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !writeback_sent || !head_sent || tracker_free);
 
 endmodule

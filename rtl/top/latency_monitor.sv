@@ -106,6 +106,38 @@ module latency_monitor
   end
 
   // ==========================================================================
+  // Counter wraps
+  // ==========================================================================
+
+  // Each open txn counts the counter's wraps since its start, up to two. A
+  // latency over 0xFFFF saturates there: after two wraps, or after one with
+  // the counter back at or above the start time.
+  logic            wrap;
+  logic [TXNS-1:0] wrapped_once;
+  logic [TXNS-1:0] wrapped_twice;
+
+  assign wrap = now == 16'hFFFF;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wrapped_once  <= '0;
+      wrapped_twice <= '0;
+    end
+    else begin
+      for (int txn = 0; txn < TXNS; txn++) begin
+        if (start_valid && (start_txn == TXN_WIDTH'(txn))) begin
+          wrapped_once[txn]  <= wrap;
+          wrapped_twice[txn] <= 1'b0;
+        end
+        else if (wrap) begin
+          wrapped_once[txn]  <= 1'b1;
+          wrapped_twice[txn] <= wrapped_once[txn];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // First beats
   // ==========================================================================
 
@@ -155,8 +187,15 @@ module latency_monitor
     .gated_clk   (latency_clk)
   );
 
+  logic [16:0] elapsed;
+  logic        saturated;
+
+  // bit 16 is the borrow: the counter is below the start time
+  assign elapsed   = {1'b0, now} - {1'b0, start_time[beat_txn]};
+  assign saturated = wrapped_twice[beat_txn] || (wrapped_once[beat_txn] && !elapsed[16]);
+
   always_ff @(posedge latency_clk) begin
-    latency <= now - start_time[beat_txn];
+    latency <= saturated ? 16'hFFFF : elapsed[15:0];
   end
 
   // ==========================================================================

@@ -7,6 +7,7 @@ module op_credits
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           checks_held,  // functional checks off (check_hold)
 
   // snoop-queue credits
   input  logic [N_STOPS-1:0]             snoop_credit,
@@ -94,14 +95,14 @@ module op_credits
   // Checks
   // ==========================================================================
 
-  snoop_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  snoop_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     (power_up_done(rst_n) && snoop_issued) |-> credits_ok);
 
   for (genvar stop = 0; stop < N_STOPS; stop++) begin : g_check
-    snoop_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    snoop_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
       power_up_done(rst_n) |-> snoop_credits[stop] <= COUNT_WIDTH'(SQ_DEPTH));
 
-    read_pending_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_pending_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
       power_up_done(rst_n) |-> read_pending[stop] <= 2'(OP_RD_CREDITS - 1));
   end
 

@@ -7,6 +7,7 @@ module op_read_entry
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   checks_held,  // functional checks off (check_hold)
   input  logic                   scan_en,
 
   // allocation from the ejected request
@@ -272,13 +273,13 @@ module op_read_entry
   // Checks
   // ==========================================================================
 
-  allocate_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  allocate_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     (power_up_done(rst_n) && allocate) |-> !valid);
 
-  one_response_per_stop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_response_per_stop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !(|(responded & response_hit)));
 
-  issue_when_eligible: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  issue_when_eligible: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     (power_up_done(rst_n) && issue) |-> (waiting || due || released));
 
 endmodule

@@ -10,6 +10,7 @@ module op_scheduler
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   checks_held,  // functional checks off (check_hold)
 
   // allocation, for the age order
   input  logic [READS-1:0]                       allocate_read,
@@ -338,16 +339,16 @@ module op_scheduler
   // Checks
   // ==========================================================================
 
-  snoop_select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  snoop_select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> $onehot0(snoop_select));
 
-  combined_select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  combined_select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> $onehot0(combined_select));
 
-  order_head_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  order_head_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> $onehot0(order_head) && ((order_head == '0) == (order_count == '0)));
 
-  order_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  order_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> (order_count < COUNT_WIDTH'(ENTRIES)) || !order_push || order_pop);
 
 endmodule

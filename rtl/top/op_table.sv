@@ -7,6 +7,7 @@ module op_table
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        checks_held,  // functional checks off (check_hold)
 
   // snoop ring: frame about to reach the OP, and the mark now at the OP
   input  logic [FRAME_WIDTH-1:0]      snp_ahead_frame,
@@ -166,7 +167,7 @@ module op_table
   // Checks
   // ==========================================================================
 
-  ahead_frame_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  ahead_frame_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> snp_ahead_frame < FRAME_WIDTH'(F_SNP));
 
 endmodule

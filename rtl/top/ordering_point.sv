@@ -7,6 +7,7 @@ module ordering_point
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              checks_held,  // functional checks off (check_hold)
   input  logic                              scan_en,
 
   // snoop ring from the segment stage after stop 7
@@ -239,6 +240,7 @@ module ordering_point
     op_read_entry u_entry (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .checks_held         (checks_held),
       .scan_en             (scan_en),
       .allocate            (allocate_read[read]),
       .request_opcode      (eject_opcode),
@@ -281,6 +283,7 @@ module ordering_point
     op_writeback_entry u_entry (
       .clk              (clk),
       .rst_n            (rst_n),
+      .checks_held      (checks_held),
       .scan_en          (scan_en),
       .allocate         (allocate_writeback[writeback]),
       .request_txn      (eject_txn),
@@ -339,6 +342,7 @@ module ordering_point
   ) u_scheduler (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .checks_held           (checks_held),
     .allocate_read         (allocate_read),
     .allocate_writeback    (allocate_writeback),
     .writeback_waiting     (writeback_waiting),
@@ -361,6 +365,7 @@ module ordering_point
   op_credits u_credits (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .checks_held         (checks_held),
     .snoop_credit        (snp_credit),
     .snoop_issued        (insert_snoop),
     .reservation_release (|read_reservation_release),
@@ -374,6 +379,7 @@ module ordering_point
   op_table u_table (
     .clk               (clk),
     .rst_n             (rst_n),
+    .checks_held       (checks_held),
     .snp_ahead_frame   (snp_ahead_frame),
     .snp_mark_returned (snp_in_switch),
     .slot_owned        (slot_owned),
@@ -447,21 +453,21 @@ module ordering_point
   // Checks
   // ==========================================================================
 
-  no_combined_at_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_combined_at_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     power_up_done(rst_n) |-> !(snp_in_valid && (snp_in_class == CLASS_CR)));
 
-  request_for_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_for_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     (power_up_done(rst_n) && snp_in_valid && (snp_in_class != CLASS_CR)) |->
       (snp_in_dest == OP_NODE));
 
-  combined_from_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  combined_from_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
     (power_up_done(rst_n) && combined_select_valid) |-> |(combined_select & combined_ready));
 
   for (genvar stop = 0; stop < N_STOPS; stop++) begin : g_check
-    answer_tag_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    answer_tag_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
       (power_up_done(rst_n) && snoop_answer[stop]) |-> (answer_tag[stop] < TAG_WIDTH'(ENTRIES)));
 
-    writeback_never_retried: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    writeback_never_retried: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_held)
       (power_up_done(rst_n) && snoop_answer[stop] && answer_retry[stop]) |->
         (answer_tag[stop] < TAG_WIDTH'(READS)));
   end

@@ -252,6 +252,16 @@ module ring_top
     .rst_out_n (rst_reg_master_n)
   );
 
+  // functional checks held off from test mode until the next ring reset
+  logic checks_held;
+
+  check_hold u_check_hold (
+    .clk         (clk_ring_top),
+    .rst_n       (rst_ring_op_n),
+    .test_mode   (test_mode),
+    .checks_held (checks_held)
+  );
+
   // ==========================================================================
   // Ring, spine and OP wires
   // ==========================================================================
@@ -608,6 +618,7 @@ module ring_top
   ordering_point u_ordering_point (
     .clk             (clk_ring_top),
     .rst_n           (rst_ring_op_n),
+    .checks_held     (checks_held),
     .scan_en         (scan_en),
     .snp_in_valid    (segment_snp_valid[N_STOPS-1]),
     .snp_in_frame    (segment_snp_frame[N_STOPS-1]),

@@ -100,12 +100,10 @@ module top_registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state            <= STATE_IDLE;
-      armed            <= 1'b0;
-      host_acknowledge <= 1'b0;
-      host_error       <= 1'b0;
-      monitor_valid    <= 1'b0;
-      wait_count       <= '0;
+      state         <= STATE_IDLE;
+      armed         <= 1'b0;
+      monitor_valid <= 1'b0;
+      wait_count    <= '0;
     end
     else begin
       monitor_valid <= 1'b0;
@@ -115,13 +113,10 @@ module top_registers
             armed <= 1'b1;
           end
           if (start) begin
-            host_error <= 1'b0;
-            state      <= STATE_ACCESS;
+            state <= STATE_ACCESS;
           end
           if (refuse) begin
-            host_acknowledge <= 1'b1;
-            host_error       <= 1'b1;
-            state            <= STATE_DONE;
+            state <= STATE_DONE;
           end
         end
         STATE_ACCESS: begin
@@ -142,16 +137,32 @@ module top_registers
           state <= STATE_COLLECT;
         end
         STATE_COLLECT: begin
-          host_acknowledge <= 1'b1;
-          state            <= STATE_DONE;
+          state <= STATE_DONE;
         end
         default: begin
           if (!request_sync) begin
-            host_acknowledge <= 1'b0;
-            state            <= STATE_IDLE;
+            state <= STATE_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // The master may still hold an acknowledge from before a ring reset, so the
+  // acknowledge and the error flag have no reset and follow the request
+  // through it. The read data is written only before the acknowledge.
+  logic answer;
+
+  assign answer = rst_n && request_sync && !host_acknowledge
+               && ((state == STATE_COLLECT) || refuse);
+
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      host_acknowledge <= 1'b0;
+    end
+    else if (answer) begin
+      host_acknowledge <= 1'b1;
+      host_error       <= refuse;
     end
   end
 
