@@ -244,3 +244,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 set lengths [lmap chain $chains {llength $chain}]
 puts "scan stitch: $flop_count flops on $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+if {[info exists scan_in_delay_cells]} {
+  puts "scan stitch: [expr {$chain_count * $scan_in_delay_cells}] delay cells behind the scan inputs"
+}
