@@ -17,7 +17,8 @@ include flow/flow.mk
 # sign-off command judges function (lock, design, bench, mutants and, from
 # the RTL freeze on, coverage) at both levels and the early constraint
 # checks; the flow takes the tile through global placement; the project's
-# own checks follow, each with a run on a damaged input that must fail.
+# own checks follow, each with a run on a damaged input that must fail, and
+# the testbench runs that the sign-off command does not make.
 SIGNOFF      ?= signoff
 # Cores for a whole sign-off run: a run of the top near 85,000 cells takes
 # about 36 GB at 8, so one runs at a time.
@@ -42,6 +43,7 @@ ci:
 	  cell-mix-tile   "$(CI_MAKE) check-cell-mix-tile" \
 	  negative        "$(CI_MAKE) check-negative check-floorplan-negative" \
 	  reset-x         "$(CI_MAKE) check-reset-x" \
+	  bench-own       "$(CI_MAKE) bench-own" \
 	  early-top       "$(CI_MAKE) views-tile synth-top && $(SIGNOFF) run signoff/ring_top.toml -j 4 --early $(BUILD)/synth/ring_top/synth.v --out $(BUILD)/signoff/ci_top_early" \
 	  --lane \
 	  function-tile   "$(SIGNOFF) run signoff/ring_tile.toml -j 3 --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_tile" \

@@ -98,7 +98,8 @@
       "+test=coherent +seed=8",
       "+test=cases +seed=9",
       "+test=reservation +seed=10",
-      "+test=home_writeback +seed=11"
+      "+test=home_writeback +seed=11",
+      "+test=reset_and_shift +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

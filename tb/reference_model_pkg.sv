@@ -76,6 +76,7 @@ package reference_model_pkg;
     int unsigned     latency_count [STOPS];
     int unsigned     latency_over  [STOPS];
     int unsigned     latency_limit [STOPS];
+    int unsigned     latency_last  [STOPS];
 
     // Totals
     int              reads_completed;
@@ -122,6 +123,7 @@ package reference_model_pkg;
       latency_sum[stop] = 0;
       latency_count[stop] = 0;
       latency_over[stop] = 0;
+      latency_last[stop] = 0;
     endfunction
 
     function void open_window();
@@ -811,7 +813,11 @@ package reference_model_pkg;
       end
     endfunction
 
-    function void take_latency(input int stop, input int latency);
+    // a latency over 0xFFFF counts as 0xFFFF in every figure
+    function void take_latency(input int stop, input int measured);
+      int latency;
+      latency_last[stop] = measured;
+      latency = (measured > 32'hFFFF) ? 32'hFFFF : measured;
       if (latency < latency_min[stop]) latency_min[stop] = latency;
       if (latency > latency_max[stop]) latency_max[stop] = latency;
       latency_sum[stop] = latency_sum[stop] + latency;
@@ -825,13 +831,15 @@ package reference_model_pkg;
 
     // Expected monitor registers, queued as register steps
     function void plan_monitor_checks();
-      for (int stop = 0; stop < STOPS; stop++) begin
-        register_plan::add_read(monitor_address(stop, MON_MIN), latency_min[stop], 32'h0000_FFFF, $sformatf("MON_MIN of stop %0d", stop));
-        register_plan::add_read(monitor_address(stop, MON_MAX), latency_max[stop], 32'h0000_FFFF, $sformatf("MON_MAX of stop %0d", stop));
-        register_plan::add_read(monitor_address(stop, MON_SUM), latency_sum[stop], 32'hFFFF_FFFF, $sformatf("MON_SUM of stop %0d", stop));
-        register_plan::add_read(monitor_address(stop, MON_COUNT), latency_count[stop], 32'h0000_FFFF, $sformatf("MON_COUNT of stop %0d", stop));
-        register_plan::add_read(monitor_address(stop, MON_OVER), latency_over[stop], 32'h0000_FFFF, $sformatf("MON_OVER of stop %0d", stop));
-      end
+      for (int stop = 0; stop < STOPS; stop++) plan_monitor_check(stop);
+    endfunction
+
+    function void plan_monitor_check(input int stop);
+      register_plan::add_read(monitor_address(stop, MON_MIN), latency_min[stop], 32'h0000_FFFF, $sformatf("MON_MIN of stop %0d", stop));
+      register_plan::add_read(monitor_address(stop, MON_MAX), latency_max[stop], 32'h0000_FFFF, $sformatf("MON_MAX of stop %0d", stop));
+      register_plan::add_read(monitor_address(stop, MON_SUM), latency_sum[stop], 32'hFFFF_FFFF, $sformatf("MON_SUM of stop %0d", stop));
+      register_plan::add_read(monitor_address(stop, MON_COUNT), latency_count[stop], 32'h0000_FFFF, $sformatf("MON_COUNT of stop %0d", stop));
+      register_plan::add_read(monitor_address(stop, MON_OVER), latency_over[stop], 32'h0000_FFFF, $sformatf("MON_OVER of stop %0d", stop));
     endfunction
 
     // Each beat delivered in the window is counted on every data-ring hop of

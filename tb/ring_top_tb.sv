@@ -21,14 +21,17 @@ module ring_top_tb;
   logic            rst_ring_n;
   logic            rst_reg_n;
   longint unsigned cycle;
+  bit              clocks_parked;
 
+  // A parked clock stays low from the end of its high phase, and starts
+  // again at its own phase.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     clock_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clock_low_ns = period_ns - clock_high_ns;
     clk_ring = 1'b0;
     forever begin
-      #(clock_low_ns) clk_ring = 1'b1;
+      #(clock_low_ns) clk_ring = !clocks_parked;
       #(clock_high_ns) clk_ring = 1'b0;
     end
   end
@@ -38,7 +41,7 @@ module ring_top_tb;
   initial begin
     clk_reg = 1'b0;
     #3.7;
-    forever #5.0 clk_reg = ~clk_reg;
+    forever #5.0 clk_reg = !clk_reg && !clocks_parked;
   end
 
   initial begin
@@ -87,29 +90,32 @@ module ring_top_tb;
   wire  [SCAN_CHAINS-1:0] scan_out;
   wire                    shift_phase;
 
+  // every agent valid and credit input high, as a tester may hold them
+  bit                     ports_held;
+
   ring_top dut (
     .clk_ring          (clk_ring),
     .clk_reg           (clk_reg),
     .clk_test          (clk_test),
     .rst_ring_n        (rst_ring_n),
     .rst_reg_n         (rst_reg_n),
-    .agent_req_valid   (agent_req_valid),
+    .agent_req_valid   (agent_req_valid | {8{ports_held}}),
     .agent_req_data    (agent_req_data),
     .agent_req_credit  (agent_req_credit),
     .agent_snp_valid   (agent_snp_valid),
     .agent_snp_data    (agent_snp_data),
-    .agent_snp_credit  (agent_snp_credit),
-    .agent_rsp_valid   (agent_rsp_valid),
+    .agent_snp_credit  (agent_snp_credit | {8{ports_held}}),
+    .agent_rsp_valid   (agent_rsp_valid | {8{ports_held}}),
     .agent_rsp_data    (agent_rsp_data),
     .agent_rsp_credit  (agent_rsp_credit),
-    .agent_wdat_valid  (agent_wdat_valid),
+    .agent_wdat_valid  (agent_wdat_valid | {8{ports_held}}),
     .agent_wdat_header (agent_wdat_header),
     .agent_wdat_data   (agent_wdat_data),
     .agent_wdat_credit (agent_wdat_credit),
     .agent_rdat_valid  (agent_rdat_valid),
     .agent_rdat_header (agent_rdat_header),
     .agent_rdat_data   (agent_rdat_data),
-    .agent_rdat_credit (agent_rdat_credit),
+    .agent_rdat_credit (agent_rdat_credit | {8{ports_held}}),
     .agent_link_up     (agent_link_up),
     .reg_req_valid     (reg_req_valid),
     .reg_req_ready     (reg_req_ready),
@@ -136,7 +142,8 @@ module ring_top_tb;
   // only once rst_ring_n has been low for RESET_CYCLES ring cycles, well
   // beyond that pipeline. Until then the agents and the scoreboard see
   // every stop down and silent. From then on agent_link_up must be low
-  // while the reset input stays low.
+  // while the reset input stays low. A shift burst leaves the registers as
+  // meaningless as at power-up, so a test clears ring_reset_acted before it.
   localparam int RESET_CYCLES = 16;
 
   int         ring_reset_cycles;
@@ -1547,6 +1554,323 @@ module ring_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: ring resets across register reads, a slow read, a shift burst
+  // ==========================================================================
+
+  // +scenario=NAME runs one part of reset_and_shift alone: cut_reads or shift
+  string scenario;
+
+  function automatic bit scenario_selected(input string name);
+    return scenario == "" || scenario == name;
+  endfunction
+
+  function automatic bit comp_ack_sent(input int stop);
+    response_message_t response;
+    response = response_message_t'(agent_rsp_data[stop*16 +: 16]);
+    return agent_rsp_valid[stop] === 1'b1 && response.code === RESPONSE_COMP_ACK;
+  endfunction
+
+  task automatic wait_comp_ack(input int stop, input string what);
+    int waited;
+    waited = 0;
+    while (!comp_ack_sent(stop)) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 2000) begin
+        report_error($sformatf("%s: no COMP_ACK from stop %0d within 2000 cycles", what, stop));
+        u_scoreboard.model.report_outstanding();
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_request(input int stop, input string what);
+    int waited;
+    waited = 0;
+    while (agent_req_valid[stop] !== 1'b1) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 200) begin
+        report_error($sformatf("%s: stop %0d sent no request within 200 cycles", what, stop));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void read_new_line(input int stop, input int index);
+    command_queue[stop].push_back('{kind: COMMAND_READ_SHARED, line: 42'(codec::line_of(index)), value: 32'd0});
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register reads cut by a ring reset
+  // --------------------------------------------------------------------------
+
+  // A read that a ring reset cuts answers with an error and zero data, or
+  // with the register's value. The reset starts DELAY ring cycles after the
+  // host's read is taken, for every DELAY of a span that runs from resets
+  // that the access meets to resets after the answer was taken, so that it
+  // covers the cycles just after the ring side's acknowledge. The registers
+  // and the reset lengths take turns, the minimum of four cycles among them.
+  localparam int TILE_CUT_FIRST = 110;
+  localparam int TILE_CUT_LAST  = 146;
+  localparam int TOP_CUT_FIRST  = 4;
+  localparam int TOP_CUT_LAST   = 44;
+  localparam int CUT_LENGTHS [3] = '{4, 28, 9};
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    string       name;
+  } cut_register_t;
+
+  int cut_errors;
+  int cut_values;
+
+  task automatic cut_read(input cut_register_t target, input int delay);
+    register_step step;
+    int           accesses;
+    int           length;
+    int           waited;
+    length = CUT_LENGTHS[delay % 3];
+    step = register_plan::make_step(STEP_RAW, target.address, 32'd0, target.expected, target.mask,
+                                    $sformatf("%s, ring reset of %0d cycles from %0d cycles after it was taken",
+                                              target.name, length, delay));
+    accesses = u_register_host.accesses;
+    register_queue.push_back(step);
+    while (u_register_host.accesses == accesses) @(posedge clk_reg);
+    repeat (delay) @(posedge clk_ring);
+    #0.29;
+    rst_ring_n = 1'b0;
+    repeat (length) @(posedge clk_ring);
+    #0.29;
+    rst_ring_n = 1'b1;
+    while (!step.done) @(posedge clk_reg);
+    if (step.lost) begin
+      report_error($sformatf("register %s (%h): access lost without a register reset", step.name, step.address));
+    end
+    else if (step.error) begin
+      cut_errors++;
+      if (step.read_data !== 32'd0) begin
+        report_error($sformatf("register %s (%h): error response with rdata %h, expected zero", step.name, step.address, step.read_data));
+      end
+    end
+    else if (!step.answer_matches()) begin
+      report_error($sformatf("register %s (%h): read %h without an error, expected %h under mask %h",
+                             step.name, step.address, step.read_data, step.expected, step.mask));
+    end
+    else begin
+      cut_values++;
+    end
+
+    // the next read starts with the top registers out of reset
+    wait_cycles(RESET_CYCLES);
+    wait_link(1'b1, 64, "ring reset across a register read", waited);
+    repeat (TOP_RELEASE_CYCLES + 1) @(posedge clk_reg);
+  endtask
+
+  task automatic cut_reads(input cut_register_t targets[$], input string what, input int first_delay, input int last_delay);
+    cut_errors = 0;
+    cut_values = 0;
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      cut_read(targets[delay % targets.size()], delay);
+    end
+    $display("cut reads of %s: resets from %0d to %0d cycles after the read was taken, %0d answered with an error, %0d with the value",
+             what, first_delay, last_delay, cut_errors, cut_values);
+    if (cut_errors == 0 || cut_values == 0) begin
+      report_error($sformatf("cut reads of %s: %0d errors and %0d values, so the resets did not span the answer", what, cut_errors, cut_values));
+    end
+  endtask
+
+  // Registers that keep their value through a ring reset, none of them zero
+  task automatic cut_tile_and_top_reads();
+    cut_register_t tile_targets[$];
+    cut_register_t top_targets[$];
+    tile_targets.push_back('{node_address(4, TILE_ID), tile_id(4), TILE_ID_MASK, "ID of stop 4"});
+    tile_targets.push_back('{node_address(4, TILE_STATUS), 32'h0000_0001, 32'h0000_FFFF, "STATUS of stop 4"});
+    tile_targets.push_back('{node_address(4, TILE_DAT_SHADOW + 16'h4), reservation_table::data_word(0, 1), DATA_WORD_MASK,
+                             "DAT_SHADOW1 of stop 4"});
+    tile_targets.push_back('{node_address(4, TILE_SNP_ACTIVE), reservation_table::snoop_word(0, 0), reservation_table::snoop_mask(0),
+                             "SNP_ACTIVE0 of stop 4"});
+    top_targets.push_back('{node_address(NODE_TOP, TOP_ID), 32'h5249_4E47, 32'hFFFF_FFFF, "top ID"});
+    top_targets.push_back('{monitor_address(6, MON_LIMIT), 32'd200, 32'h0000_FFFF, "MON_LIMIT of stop 6"});
+    top_targets.push_back('{node_address(NODE_TOP, TOP_SNP_SHADOW + 16'h4), reservation_table::snoop_word(0, 1),
+                            reservation_table::snoop_mask(1), "OP SNP_SHADOW1"});
+    cut_reads(tile_targets, "stop 4", TILE_CUT_FIRST, TILE_CUT_LAST);
+    cut_reads(top_targets, "node 8", TOP_CUT_FIRST, TOP_CUT_LAST);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Read slower than the monitors' counter
+  // --------------------------------------------------------------------------
+
+  // The agent of LONG_READ_STOP keeps its beats in the ejection buffer for
+  // LONG_READ_WAIT cycles, so the read's latency is over 0xFFFF and counts
+  // as 0xFFFF in every figure. A read of WRAP_STOP starts WRAP_LEAD cycles
+  // before the monitors' counter wraps and is measured exactly. The counter
+  // starts MONITOR_RESET_CYCLES after rst_ring_n rises, behind the reset
+  // synchronizer and pipeline.
+  localparam int LONG_READ_STOP       = 3;
+  localparam int WRAP_STOP            = 5;
+  localparam int LONG_READ_WAIT       = 66000;
+  localparam int LONG_READ_LIMIT      = 10000;
+  localparam int MONITOR_RESET_CYCLES = 5;
+  localparam int MONITOR_WRAP         = 65536;
+  localparam int WRAP_LEAD            = 24;
+
+  task automatic long_read();
+    longint unsigned released;
+    longint unsigned requested;
+    longint unsigned wrap_start;
+    longint unsigned wrap_cycle;
+    int              waited;
+
+    // The ring reset dates the counter. The agent then grants only the
+    // read-data credit of its first cycle, and a beat from the stop before
+    // takes it.
+    read_credits[LONG_READ_STOP] = 0;
+    #0.29;
+    rst_ring_n = 1'b0;
+    wait_link(1'b0, 64, "ring reset before the long read", waited);
+    wait_cycles(RESET_CYCLES);
+    #0.29;
+    rst_ring_n = 1'b1;
+    released = cycle;
+    wait_link(1'b1, 64, "ring reset before the long read", waited);
+    repeat (TOP_RELEASE_CYCLES + 1) @(posedge clk_reg);
+    set_monitor_limit(LONG_READ_STOP, LONG_READ_LIMIT);
+    clear_monitor(LONG_READ_STOP);
+    run_steps();
+    @(negedge clk_ring);
+    fill_mode[LONG_READ_STOP - 1] = FILL_NEIGHBOUR;
+    @(negedge clk_ring);
+    fill_mode[LONG_READ_STOP - 1] = FILL_NONE;
+    settle("beat that takes the read-data credit");
+    if (gen_cache_agent[LONG_READ_STOP].u_agent.model.read_granted != 0) begin
+      report_error($sformatf("long read: stop %0d still holds %0d read-data credits, so the test did not reach its case",
+                             LONG_READ_STOP, gen_cache_agent[LONG_READ_STOP].u_agent.model.read_granted));
+    end
+
+    read_new_line(LONG_READ_STOP, 60000);
+    wait_request(LONG_READ_STOP, "long read");
+    requested = cycle;
+
+    // the read across the wrap
+    wrap_cycle = released + MONITOR_RESET_CYCLES + MONITOR_WRAP;
+    while (cycle + WRAP_LEAD < wrap_cycle) @(posedge clk_ring);
+    read_new_line(WRAP_STOP, 60001);
+    wait_request(WRAP_STOP, "read across the counter wrap");
+    wrap_start = cycle;
+    wait_comp_ack(WRAP_STOP, "read across the counter wrap");
+    $display("long read: read of stop %0d from %0d cycles before the counter wrap, latency %0d",
+             WRAP_STOP, wrap_cycle - wrap_start, u_scoreboard.model.latency_last[WRAP_STOP]);
+    if (wrap_start >= wrap_cycle || wrap_start + u_scoreboard.model.latency_last[WRAP_STOP] <= wrap_cycle) begin
+      report_error($sformatf("read of stop %0d did not span the counter wrap at cycle %0d", WRAP_STOP, wrap_cycle));
+    end
+
+    while (cycle < requested + LONG_READ_WAIT) @(posedge clk_ring);
+    read_credits[LONG_READ_STOP] = 8;
+    wait_comp_ack(LONG_READ_STOP, "long read");
+    settle("long read");
+    $display("long read: latency %0d cycles", u_scoreboard.model.latency_last[LONG_READ_STOP]);
+    if (u_scoreboard.model.latency_last[LONG_READ_STOP] <= 32'hFFFF) begin
+      report_error($sformatf("long read: latency %0d, not over 0xFFFF, so the test did not reach its case",
+                             u_scoreboard.model.latency_last[LONG_READ_STOP]));
+    end
+    u_scoreboard.model.plan_monitor_check(LONG_READ_STOP);
+    u_scoreboard.model.plan_monitor_check(WRAP_STOP);
+    run_steps();
+
+    // a read after it
+    read_new_line(LONG_READ_STOP, 60002);
+    settle("read after the long read");
+    u_scoreboard.model.plan_monitor_check(LONG_READ_STOP);
+    run_steps();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shift burst after a read
+  // --------------------------------------------------------------------------
+
+  // A read of SHIFT_STOP completes, and the clocks park for a shift burst
+  // SHIFT_DELAY cycles after its COMP_ACK, while the read credit that the
+  // freed OP entry returns is still on its way. The burst moves every flop,
+  // so no check may fire from the rise of test_mode until the ring reset
+  // after it has acted, and the design must work after that reset. The
+  // agents see every stop down in that time.
+  localparam int SHIFT_STOP  = 2;
+  localparam int SHIFT_DELAY = 4;
+
+  task automatic shift_after_read(input bit hold_ports, input int line_index);
+    read_new_line(SHIFT_STOP, line_index);
+    wait_comp_ack(SHIFT_STOP, "read before a shift burst");
+    repeat (SHIFT_DELAY) @(posedge clk_ring);
+
+    // mode change sequence, every clock parked between the steps
+    clocks_parked = 1'b1;
+    #(REG_PERIOD_NS);
+    ring_reset_acted = 1'b0;
+    test_mode = 1'b1;
+    #2.0;
+    scan_en = 1'b1;
+    ports_held = hold_ports;
+    #2.0;
+    for (int pulse = 0; pulse < SHIFT_PULSES; pulse++) begin
+      clk_test = 1'b1;
+      #(TEST_PERIOD_NS / 2.0);
+      clk_test = 1'b0;
+      #(TEST_PERIOD_NS / 2.0);
+    end
+    #2.0;
+    scan_en = 1'b0;
+    ports_held = 1'b0;
+    #2.0;
+    test_mode = 1'b0;
+    #2.0;
+    clocks_parked = 1'b0;
+
+    // both resets three cycles after the clocks start
+    repeat (3) @(posedge clk_ring);
+    #0.29;
+    power_up();
+    read_new_line(SHIFT_STOP, line_index + 1);
+    wait_comp_ack(SHIFT_STOP, "read after a shift burst");
+    settle("read after a shift burst");
+    register_plan::add_read(node_address(SHIFT_STOP, TILE_STATUS), 32'h0000_0001, 32'h0000_FFFF,
+                            $sformatf("STATUS of stop %0d after a shift burst", SHIFT_STOP));
+    run_steps();
+  endtask
+
+  task automatic test_reset_and_shift();
+    watchdog_cycles = 120000;
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "";
+    power_up();
+
+    // quiet ports, then every agent valid and credit held high
+    if (scenario_selected("shift")) begin
+      shift_after_read(1'b0, 61000);
+      shift_after_read(1'b1, 61002);
+    end
+
+    if (scenario_selected("cut_reads")) cut_tile_and_top_reads();
+
+    settle("end of test");
+    plan_idle_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  task automatic test_slow_read();
+    watchdog_cycles = 120000;
+    power_up();
+    long_read();
+    settle("end of test");
+    plan_idle_checks();
+    run_steps();
+    check_credits();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1579,6 +1903,8 @@ module ring_top_tb;
       "cases":          test_cases();
       "reservation":    test_reservation();
       "home_writeback": test_home_writeback();
+      "reset_and_shift": test_reset_and_shift();
+      "slow_read":       test_slow_read();
       default:          report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

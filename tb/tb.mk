@@ -52,7 +52,16 @@ TB_RUNS := \
   test=coherent,seed=8 \
   test=cases,seed=9 \
   test=reservation,seed=10 \
-  test=home_writeback,seed=11
+  test=home_writeback,seed=11 \
+  test=reset_and_shift,seed=12
+
+# The sign-off command takes twelve runs at most, in about 40 seconds. A read
+# slower than the monitors' 16-bit counter needs 66,000 cycles (about 9 s),
+# so this run is the project's alone, and CI runs it beside the others.
+TB_OWN_RUNS := \
+  test=slow_read,seed=13
+
+TB_ALL_RUNS := $(TB_RUNS) $(TB_OWN_RUNS)
 
 tb_plusargs = +$(subst $(comma), +,$(1))
 tb_seed     = $(patsubst seed=%,%,$(filter seed=%,$(subst $(comma), ,$(1))))
@@ -108,10 +117,18 @@ $(TB_BINARY): $(TB_FILE_LIST) $(TB_FILES) $(TB_RTL_FILES)
 bench: bench-cases-listed $(TB_BINARY)
 	@mkdir -p $(TB_LOGS)
 	@rm -f $(TB_LOGS)/failed
-	$(foreach run,$(TB_RUNS),$(call tb_run_two_state,$(run)))
-	@passed=$$(( $(words $(TB_RUNS)) - $$(cat $(TB_LOGS)/failed 2>/dev/null | wc -l) )); \
+	$(foreach run,$(TB_ALL_RUNS),$(call tb_run_two_state,$(run)))
+	@passed=$$(( $(words $(TB_ALL_RUNS)) - $$(cat $(TB_LOGS)/failed 2>/dev/null | wc -l) )); \
 	failed=$$(cat $(TB_LOGS)/failed 2>/dev/null | wc -l); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The runs that the sign-off command does not make
+.PHONY: bench-own
+bench-own: bench-cases-listed $(TB_BINARY)
+	@mkdir -p $(TB_LOGS)
+	@rm -f $(TB_LOGS)/failed
+	$(foreach run,$(TB_OWN_RUNS),$(call tb_run_two_state,$(run)))
+	@test ! -f $(TB_LOGS)/failed
 
 bench-one: bench-cases-listed $(TB_BINARY)
 	@test -n "$(RUN)" || { echo "bench-one: give RUN=test=NAME,seed=N" >&2; exit 1; }
@@ -135,8 +152,8 @@ bench-four-state: bench-cases-listed $(TB_FILE_LIST)
 	@test -n "$(SIM)" || { echo "bench-four-state: SIM is not set; tools/tools.mk names the four-state simulator" >&2; exit 1; }
 	@mkdir -p $(TB_LOGS)/four_state
 	@rm -f $(TB_LOGS)/failed
-	$(foreach run,$(TB_RUNS),$(call tb_run_four_state,$(run)))
-	@passed=$$(( $(words $(TB_RUNS)) - $$(cat $(TB_LOGS)/failed 2>/dev/null | wc -l) )); \
+	$(foreach run,$(TB_ALL_RUNS),$(call tb_run_four_state,$(run)))
+	@passed=$$(( $(words $(TB_ALL_RUNS)) - $$(cat $(TB_LOGS)/failed 2>/dev/null | wc -l) )); \
 	failed=$$(cat $(TB_LOGS)/failed 2>/dev/null | wc -l); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
