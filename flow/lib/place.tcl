@@ -47,21 +47,24 @@ if {[info exists place_setup_margin]} {
   repair_timing -setup -setup_margin $place_setup_margin
 }
 
-# Port nets are kept from here on. Setup repair otherwise removes a port's
-# buffer where the buffer is not on a critical path, and every port must
-# meet its buffer first.
-set port_nets {}
-foreach port [get_ports *] {
-  if {[string match clk_* [get_full_name $port]]} {
-    continue
+# A level that buffers its ports here keeps their nets from then on
+# (keep_port_nets). Setup repair otherwise removes a port's buffer where the
+# buffer is not on a critical path, and every port must meet its buffer
+# first.
+if {[info exists keep_port_nets] && $keep_port_nets} {
+  set port_nets {}
+  foreach port [get_ports *] {
+    if {[string match clk_* [get_full_name $port]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne ""} {
+      lappend port_nets $net
+    }
   }
-  set net [get_nets -quiet -of_objects $port]
-  if {$net ne ""} {
-    lappend port_nets $net
-  }
+  set_dont_touch $port_nets
+  puts "port nets: [llength $port_nets] kept from repair"
 }
-set_dont_touch $port_nets
-puts "port nets: [llength $port_nets] kept from repair"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -26,6 +26,7 @@ set pin_length       0.3
 # cell as the input buffer gives most of it in one cell.
 set input_buffer_cell  HB4xp67_ASAP7_75t_R
 set output_buffer_cell BUFx2_ASAP7_75t_R
+set keep_port_nets     1
 
 # ============================================================================
 # Taps
