@@ -88,9 +88,12 @@ low between the steps.
    5     lower ``scan_en``
    6     give the capture pulses on ``clk_ring`` and ``clk_reg``, then park
          them
-   7     repeat from step 3, or lower ``test_mode`` and start the functional
-         clocks
+   7     repeat from step 3, or lower ``test_mode``, start the functional
+         clocks and reset both domains before any transfer
    ====  ====================================================================
+
+After shift every flop holds scan data, so the functional state is valid
+only after both resets have acted.
 
 4 Modes
 =======
@@ -167,10 +170,13 @@ each group's rows, and the third at each tile's ``rst_ring_n`` port or
 beside the top's own logic. After the third register the reset spreads
 through a buffer tree timed within one cycle.
 
-The register-domain reset needs no pipeline. At 10 ns it reaches every node
-from its synchronizer as a buffered net. The tile's reset ports are
-synchronous to the tile's clocks, and all flops use synchronous reset,
-since no ASAP7 scan flop has an asynchronous one. The first stage of each
+The synchronized register reset passes through two pipeline registers to
+the register master and to each tile's ``rst_reg_n`` port. Counted with the
+two synchronizer stages, ``reg_req_ready`` falls at the fifth rising edge of
+``clk_reg`` after ``rst_reg_n`` falls, and rises at the fifth after it
+rises. The tile's reset ports are synchronous to the tile's clocks, and
+all flops use synchronous reset, since no ASAP7 scan flop has an
+asynchronous one. The first stage of each
 synchronizer is not on a chain.
 
 7 Clock trees of the top

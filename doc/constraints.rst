@@ -110,9 +110,9 @@ The first three rows are the requirements, and ``shift_phase`` is read in
 shift like a scan output of group 0. The other rows cover ports that the
 tester holds steady in that mode, and ``shift_phase``, which cannot change
 outside shift. They get a nominal 10% so that no path
-is left unconstrained, which leaves most of the period to the spine. Scan chains 16s to 16s+15 belong to tile s and are timed
-against the shift clock of its group. Chains 128 to 151 are the top's own
-and belong to group 0. In shift mode the agent ports of stop s are timed
+is left unconstrained, which leaves most of the period to the spine. Scan
+chains 19s to 19s+18 belong to tile s and are timed against the shift clock
+of its group. Chains 152 to 185 are the top's own and belong to group 0. In shift mode the agent ports of stop s are timed
 against the shift clock of its group, and the register host port against
 ``clk_shift0``, which clocks the top's own registers. An agent input of
 group 3 also reaches a latency monitor on ``clk_shift0`` 1,250 ps later,
@@ -350,6 +350,9 @@ those of this table.
    ``scan_en``
    case analysis 0 on ``clk_ring``,       top      shift           functional clocks parked by the tester
    ``clk_reg``
+   false path between ``clk_shift<g>``    top      shift           every chain stays within its group, and in
+   and ``clk_shift<h>``, g and h of                                shift every scan flop takes its scan input, so
+   0 to 3 and different                                            no path between groups carries used data
    =====================================  =======  ==============  ===============================================
 
 The maximum delays ignore clock latency and are one ring period, so a value

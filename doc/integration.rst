@@ -211,8 +211,9 @@ Inputs are modelled as driven by a ``BUFx4_ASAP7_75t_R``, and outputs as
 loaded with 3 fF (5 fF on ``scan_out``). The nominal row covers ports that
 the tester holds steady in that mode. ``shift_phase`` is held cleared by
 ``test_mode`` in ``func`` and holds its value in ``capture``, where
-``clk_test`` is parked, so it also has a nominal budget there. Flat timing
-of the present layout meets setup by 32.8 ps at SS and hold by 8.0 ps at FF.
+``clk_test`` is parked, so it also has a nominal budget there. The README's
+table of results gives the flat timing of the final layout under these
+budgets.
 
 6 Views and constraints
 =======================
@@ -301,8 +302,8 @@ low between the steps (Clocks, resets and test modes, section 3).
    5     lower ``scan_en``
    6     give the capture pulses on ``clk_ring`` and ``clk_reg``, then park
          them
-   7     repeat from step 3, or lower ``test_mode`` and start the functional
-         clocks
+   7     repeat from step 3, or lower ``test_mode``, start the functional
+         clocks and reset both domains before any transfer
    ====  ====================================================================
 
 The shift clock counter is cleared while ``test_mode`` is low, and it leaves

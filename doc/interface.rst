@@ -2,9 +2,9 @@
 .. interface.rst : ports, messages and registers of the ring interconnect
 .. ==========================================================================
 
-==============================================
+===============================================
 Coherent ring interconnect: interface datasheet
-==============================================
+===============================================
 
 1 Overview
 ==========
@@ -85,7 +85,8 @@ occupies bits ``[s*W +: W]`` of a vector of width ``8*W``.
    ``reg_req_wdata``       in     32     ``clk_reg``   write data
    ``reg_rsp_valid``       out    1      ``clk_reg``   response
    ``reg_rsp_ready``       in     1      ``clk_reg``   response taken when both are high
-   ``reg_rsp_rdata``       out    32     ``clk_reg``   read data, zero for writes
+   ``reg_rsp_rdata``       out    32     ``clk_reg``   read data, zero for writes and for
+                                                       accesses that end with an error
    ``reg_rsp_error``       out    1      ``clk_reg``   access failed (section 5.3)
    ``test_mode``           in     1      static        1 in capture and shift
    ``scan_en``             in     1      static        1 in shift
@@ -169,7 +170,8 @@ carried unchanged.
    Bits       Field      Meaning
    =========  =========  ==================================================
    [95:92]    opcode     1 RD_SHARED, 2 RD_UNIQUE, 3 WB, others reserved
-   [91:88]    txn        transaction identifier, unique among the agent's open reads
+   [91:88]    txn        transaction identifier, unique among the agent's open reads,
+                         and for a WB among its open writebacks (below)
    [87:85]    source     stop number, written by the tile
    [84:80]    tag        zero in a request; OP entry in a snoop
    [79:64]    timestamp  zero in a request; OP order stamp in a snoop
@@ -181,7 +183,11 @@ carried unchanged.
 Opcode 3 (WB) is a writeback of a dirty line. Every other opcode is handled as
 a read. An agent that sends a WB sends the line's two data beats to stop 7 on
 its write-data port, with the same ``txn``, in any order relative to the
-request.
+request. The home agent joins a writeback's two beats with its CR by source
+and ``txn``, and beats of one source can reach stop 7 out of order after a
+bypass (section 7.3). A writeback's ``txn`` must therefore differ from that
+of every earlier writeback of the same agent until the home agent has
+received that writeback's CR and both of its beats.
 
 4.2 Snoop and combined response
 -------------------------------
@@ -198,7 +204,8 @@ stop delivers SNP and CR messages. A CR goes to stop 7 only, and has
    =====  ===============================================================
    60     at least one agent answered SHARED
    61     one agent answered FWD and sent the line to the requester
-   62     the read was issued directly behind a writeback of its line
+   62     the read was parked and is released by the SNP of a writeback of
+          its line (section 7.4)
    63     the message is a CR; always zero in an SNP
    =====  ===============================================================
 
@@ -217,8 +224,16 @@ stop delivers SNP and CR messages. A CR goes to stop 7 only, and has
    ========  ========  ===================================================
 
 An agent answers every SNP that it receives, exactly once, with INV, SHARED
-or FWD and the SNP's tag. It never answers a CR. A requester sends COMP_ACK
+or FWD and the SNP's tag. It never answers a CR. An agent answers each SNP
+without waiting for any of its own requests. A requester sends COMP_ACK
 with the read's ``txn`` once the last beat of the read's data has arrived.
+
+An agent that evicts a dirty line answers snoops of it from the dirty state
+until it transfers the line's WB request, and INV from the cycle of that
+transfer. A line that it gives up by FWD before then is not written back.
+
+Stop 7 applies the data of every earlier writeback CR of a line before it
+serves a later read CR of that line, whether bit 62 is set or not.
 
 4.4 Data beat header
 --------------------
@@ -271,7 +286,7 @@ indices in ascending order. Ring positions for distances are stop ``s`` at
    =======  ==========================================
    0 to 7   the tile of that stop, over the register ring
    8        the top's registers (OP and latency monitors)
-   15       broadcast write to all eight tiles
+   15       broadcast write to all eight tiles; a read ends with an error
    others   no target, error response
    =======  ==========================================
 
@@ -283,8 +298,8 @@ indices in ascending order. Ring positions for distances are stop ``s`` at
    0x000     ID            RO      [2:0] stop_id, [7:4] BEAT_DEPTH, [15:8] 0x52
    0x004     STATUS        RO      [0] link up, [7:4] request-queue count,
                                    [11:8] tracker count, [15:12] snoop-queue count
-   0x008     BYPASS_COUNT  RW      beats bypassed at this stop because the
-                                   ejection buffer was full; write clears
+   0x008     BYPASS_COUNT  RW      beats for this stop that it bypassed
+                                   (section 7.3); write clears
    0x010     DAT_SHADOW0   RW      shadow data-ring owners, frame 8k+i in bits
    0x014     DAT_SHADOW1   RW      [4i+2:4i] for word k (i = 0 to 7)
    0x018     DAT_SHADOW2   RW
@@ -301,9 +316,6 @@ indices in ascending order. Ring positions for distances are stop ``s`` at
    0x04C     SNP_ACTIVE3   RO
    ========  ============  ======  ==============================================
 
-Reads of an undefined offset return zero. Writes to a read-only or
-undefined offset are ignored.
-
 .. table:: Top registers (node 8)
 
    ===========  ============  ======  ===========================================
@@ -317,8 +329,9 @@ undefined offset are ignored.
    0x024        SNP_SHADOW1   RW
    0x028        SNP_SHADOW2   RW
    0x02C        SNP_SHADOW3   RW
-   0x100+32s    MON_MIN       RO      least read latency of stop s, cycles
-   0x104+32s    MON_MAX       RO      greatest read latency
+   0x100+32s    MON_MIN       RO      least read latency of stop s, cycles,
+                                      16 bits
+   0x104+32s    MON_MAX       RO      greatest read latency, 16 bits
    0x108+32s    MON_SUM       RO      sum of latencies, 32 bits
    0x10C+32s    MON_COUNT     RO      reads measured, 16 bits, saturating
    0x110+32s    MON_OVER      RO      reads over MON_LIMIT, 16 bits, saturating
@@ -326,10 +339,16 @@ undefined offset are ignored.
    0x118+32s    MON_CLEAR     WO      write 1: clear min, max, sum, count, over
    ===========  ============  ======  ===========================================
 
+Reads of an undefined offset return zero without an error. Bits that no
+field names read as zero and ignore writes. Write-only registers read as
+zero. A write to TABLE_SWITCH or MON_CLEAR acts when bit 0 of its data is 1.
+``reg_req_addr[1:0]`` is ignored.
+
 A read's latency is the number of ring-clock cycles from the cycle in which
 its request is transferred at the top's request port to the cycle in which
-its second beat leaves the top's read-data port. MON_MIN resets to 0xFFFF and
-MON_MAX to 0.
+the later of its two beats leaves the top's read-data port. A latency over
+65,535 cycles counts as 65,535 (0xFFFF) in every figure. MON_MIN and MON_MAX
+are 16 bits wide. MON_MIN resets to 0xFFFF and MON_MAX to 0.
 
 5.2 Register ring
 -----------------
@@ -359,7 +378,13 @@ read as zero.
 
 A response has ``reg_rsp_error`` high when the node does not exist, or when
 the ring domain of the addressed node is in reset. In that case no register
-changes.
+changes. A broadcast write that ends with an error can have written the
+tiles that it reached after the reset.
+
+An access that meets a ring-domain reset of its node ends either with
+``reg_rsp_error`` high or as made before the reset, so a read then returns
+the register's value from before the reset. A node keeps the answer that it
+has given until the register side has taken it, whatever the reset does.
 
 The register side sees the end of a ring-domain reset through a
 synchronizer on ``clk_reg``. An access to node 8 taken at one of the first
@@ -385,7 +410,13 @@ with an error, and then changes no register. An access to a tile taken after
 While ``agent_link_up`` is low the tile sends nothing, grants no credit,
 ignores every valid and credit input, and the agent must count zero credits
 in both directions. After it rises, the tile grants its credits one per
-cycle, and the agent grants its own.
+cycle from the cycle after ``agent_link_up`` rises, and the agent grants its
+own.
+
+After reset the tile holds ``OP_RD_CREDITS`` read credits and
+``OP_WB_CREDITS`` writeback credits, and the OP holds ``SQ_DEPTH``
+snoop-queue credits of every stop. No credit crosses the ``op_*`` wires at
+reset.
 
 7 Rules
 =======
@@ -432,13 +463,20 @@ at most one further revolution.
    ==========================================  ===========================
 
 SKIP and RETRY answers and the snoop-queue credit of a stop that takes no copy
-go to the OP at once. A copied SNP holds its snoop-queue entry until the
+go to the OP at once. An SNP in the tile's input stage in cycle ``S`` returns
+that credit on ``op_snp_credit`` in cycle ``S`` + 1 and its SKIP or RETRY on
+``op_rsp_*`` in cycle ``S`` + 2. A copied SNP reaches the snoop port in cycle
+``S`` + 2 at the earliest. The snoop queue delivers its entries in the order in
+which it took them. A copied SNP holds its snoop-queue entry until the
 agent answers it. A CR frees its entry when delivered. When a writeback enters
 the tracker, every SNP in the snoop queue, delivered or not, whose line
 matches is marked, and the agent's answer to it is replaced by RETRY.
 
 A stop inserts a request into an empty slot by the rule of section 7.1. A
-writeback waiting in the tracker goes first, while the stop holds a
+request transferred at the request port in cycle ``T`` can leave the stop in
+cycle ``T`` + 3 at the earliest, and the request credit that its free entry
+allows (section 7.5) follows one cycle after it leaves. A writeback waiting
+in the tracker goes first, while the stop holds a
 writeback credit. A read from the request queue goes next, while it holds a
 read credit. A read whose line matches a writeback waiting in the tracker is
 not sent until that writeback has been sent.
@@ -453,8 +491,12 @@ free entry for a target frame and ejects only that slot. The target is the
 recorded frame next in ascending order after the last one served, and it is
 held until its beat is ejected. With an agent that frees an ejection entry at
 least once per revolution, a bypassed beat is therefore ejected within
-``F_DAT + 1`` revolutions. An empty slot takes the head of the injection buffer by
-the rule of section 7.1. A beat with ``dest = s`` travels one whole
+``F_DAT + 1`` revolutions. An empty slot takes the head of the injection
+buffer by the rule of section 7.1. A beat transferred at the write-data port
+in cycle ``T`` can leave the stop in cycle ``T`` + 2 at the earliest, and the
+write-data credit of its entry is returned in the cycle in which it leaves. The
+ejection buffer and the injection buffer each deliver their entries in the
+order in which they took them. A beat with ``dest = s`` travels one whole
 revolution.
 
 7.4 Ordering point
@@ -476,7 +518,11 @@ and the OP frees its credit of stop 7 when that CR is delivered. CRs
 therefore reach stop 7 in issue order, so a read issued behind a writeback
 of its line finds that writeback's CR ahead of its own. A read entry is freed
 when its CR has been sent and its COMP_ACK has arrived, in either order, and a
-writeback entry when its CR is sent. Each freed entry returns its credit to
+writeback entry when its CR is sent. A COMP_ACK transferred at a response
+port in cycle ``R`` reaches the OP in cycle ``R`` + 5, and if the read's CR has
+been sent, its line is no longer busy from cycle ``R`` + 6. Each response
+that waits ahead of it in the tile's response buffer, and each SKIP or RETRY
+that the tile sends meanwhile, delays it by one cycle. Each freed entry returns its credit to
 the stop. A retried SNP frees its kept credit of stop 7, and a reissue keeps
 a new one.
 
@@ -504,15 +550,19 @@ entries.
    =================  ==================================================
    ``rst_ring_n``     every ring-domain register of the top and the tiles
                       returns to its reset value. Messages in the rings,
-                      queues and the OP are lost. ``agent_link_up`` is low
-                      from the cycle after the reset is seen until the cycle
-                      after it ends. Register accesses to ring-domain
+                      queues and the OP are lost. ``agent_link_up`` falls
+                      at the sixth rising edge of ``clk_ring`` after
+                      ``rst_ring_n`` falls, and rises at the sixth after it
+                      rises. Register accesses to ring-domain
                       registers during the reset answer with an error, and
                       so can accesses to node 8 in the first three
                       ``clk_reg`` cycles after it (section 5.3). Reservation
                       tables return to the reset table.
    ``rst_reg_n``      the master, the register ring and the register side
-                      of every node are reset. ``reg_req_ready`` is low.
+                      of every node are reset. ``reg_req_ready`` falls at
+                      the fifth rising edge of ``clk_reg`` after
+                      ``rst_reg_n`` falls, and rises at the fifth after it
+                      rises.
                       An access in flight is lost without a response. Ring
                       traffic and the tables are unaffected.
    =================  ==================================================

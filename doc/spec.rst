@@ -218,9 +218,14 @@ snoop credits it needs and no older SNP waits at the OP.
    total                             78      73.6 ns
    ================================  ======  =================================
 
-The OP pipeline and the port registers add a few cycles. For any table that
-gives each node at least one slot, each of the four parts is shorter than a
-frame, so the bound is below 4F = 100 cycles. Waits for credits depend on how
+The port registers and pipelines add 8 cycles to these parts. A request
+can leave stop ``s`` in a free slot 3 cycles after its transfer at the
+request port, the OP can issue an SNP into an owned slot 3 cycles after it
+ejects the REQ, and an SNP in stop ``t``'s input stage is delivered at the
+snoop port 2 cycles later. From the request's transfer to the SNP's delivery
+the bound is therefore 86 cycles (81.1 ns). For any table that gives each
+node at least one slot, each of the four parts is shorter than a frame, so
+the bound is below 4F + 8 = 108 cycles. Waits for credits depend on how
 fast the agents answer, and the latency monitors (section 11) measure the
 result.
 
@@ -325,9 +330,10 @@ answer to a marked SNP is replaced by RETRY (Interface datasheet, section
 section 6.
 
 The mark protects an SNP only when the writeback reaches the tile before the
-agent's answer. The Interface datasheet does not yet order an agent's
-writeback against its answers for the same line. This is an open point of the
-agent rules.
+agent's answer. The agent rules order the two (Interface datasheet, section
+4.3). An agent answers snoops of a line that it evicts from the dirty state
+until it transfers the line's WB request, and INV from the cycle of that
+transfer, so an INV that could lose data always meets a marked SNP.
 
 9 Bypass on the data ring
 =========================
@@ -350,7 +356,9 @@ revolutions after the beat was bypassed, which is 600 cycles or 566 ns.
 
 A circling beat occupies its slot, so the slot can reach its owner full. This
 is the only case in which the guarantee of section 3 lapses outside a table
-update, and it happens only on the data ring.
+update, and it happens only on the data ring. Beats that circle for one slow
+destination can hold every slot of the ring, and the other stops' inserts
+then run at the rate at which that destination drains.
 
 10 Table update
 ===============
@@ -447,8 +455,8 @@ cycles.
 A data-ring hop carries one beat of 32 bytes per cycle (section 3). At 0.943
 ns per cycle this is 33.9 GB/s of payload per hop, which the workload run
 measures on the least loaded hop. The three slots a stop owns in each frame
-guarantee it one eighth of that rate for its inserts, whatever the other
-stops send.
+guarantee it one eighth of that rate for its inserts while no beat circles
+(section 9).
 
 The snoop ring can also carry a message in each slot, but the OP issues
 SNPs far below that rate. Two limits apply. The OP inserts only into the nine
@@ -484,7 +492,7 @@ tighter limit. The measured rate is 69% of what their least hold time
 allows, because the credits also pass the spine pipeline and wait for owned
 slots. A hop of the snoop ring therefore carries a message in less than a
 fifth of its cycles, not a snoop in every cycle as the requirements ask
-(Design review, R3-4). No sign-off goal measures this rate.
+(Design review, R2-4). No sign-off goal measures this rate.
 
 16 Sizes
 ========
@@ -520,49 +528,33 @@ the widths of the Interface datasheet before the first synthesis.
 
 A tile thus has about 6,650 flops and the top about 10,200. The
 requirements estimate 26,000 cells for a tile, 16,000 for the top's own
-logic, 42,000 unique and about 224,000 placed in all. The counts measured
-since are those of this table. Neither level is padded or cut to meet an
-estimate.
-
-.. table:: Planned and measured cell counts
-
-   ===============  =======  ===========  =======  ================================================
-   Level            Planned  Synthesized  Placed   Run
-   ===============  =======  ===========  =======  ================================================
-   tile             26,000   16,880       22,406   Tile signed off after the last RTL fixes
-   top's own logic  16,000   33,265       86,966   Second top layout and sign-off
-   unique           42,000   50,145       109,372  the two above
-   whole block      224,000  168,305      266,214  the two above, 8 tiles and the top
-   ===============  =======  ===========  =======  ================================================
-
-Placed counts include the taps, port buffers, clock trees and repair
-buffers, and the top's is taken after the ECO stage.
+logic, 42,000 unique and about 224,000 placed in all. The synthesized and
+placed counts of the final layouts are those of the README's table of
+results. Neither level is padded or cut to meet an estimate.
 
 The tile is smaller than estimated because its beat buffers, queues and
 tables are clock-gated flop arrays with little logic around them. The
 estimate put 19,350 other cells beside 6,650 flops, while the tile holds
-7,221 flops and about 9,700 other cells. In the trial synthesis each extra
+7,221 flops and about 9,600 other cells. In the trial synthesis each extra
 beat-buffer entry cost flops and little logic, and the tile came to between
 13,187 cells at ``BEAT_DEPTH`` = 2 and 15,921 at 5 (run record Trial
 synthesis and BEAT_DEPTH). ``BEAT_DEPTH`` is therefore set to 5, the legal
-depth nearest the estimate, and the RTL changes since then brought the tile
-to 16,880 cells. Its flops need 19 chains of at most 400 flops.
+depth nearest the estimate. The tile's flops need 19 chains of at most 400
+flops.
 
 The top's own logic is about twice its estimate. The ordering point's 24
-entries (about 13,000 cells) and the latency monitors (3,672 flops, of which
-2,048 hold the start time of each open read) make up most of it. Every
-ASAP7 flop has an inverted output only, so about 6,500 inverters stand
-behind pipeline flops (run record Trial synthesis and BEAT_DEPTH). The top
-held 11,198 flops on chains once its spine paths were pipelined. The layout
-then called for about 1,400 more flops, a three-stage spine pipeline on
-each monitor's register access (Design review, L-1), which raised the chain
-flops to 12,474 (run record Top closed to its first whole sign-off), and a
-register on each of the 114 scan inputs of groups 1 to 3 (L-2). The top now
-has 12,595 flops after synthesis (run record Second top layout and
-sign-off) and 34 chains of about 367 flops. Placement adds about
-7,000 port buffers (run record First placement of the top), which the
-estimate left out (Design review, DR-13), and the taps, clock trees and
-hold repair. The scan ports of the Interface datasheet follow these counts.
+entries (about 13,000 cells) and the latency monitors make up most of it.
+Each monitor holds the start time of each of the 16 open reads an agent can
+have, 2,048 flops in all. Every ASAP7 flop has an inverted output only, so
+about 6,500 inverters stand behind pipeline flops (run record Trial
+synthesis and BEAT_DEPTH). The layout called for a three-stage spine
+pipeline on each monitor's register access (Design review, L-1) and a
+register on each of the 114 scan inputs of groups 1 to 3 (L-2), about 1,400
+flops in all. The top's flops fill 34 chains of at most 383 flops.
+Placement adds about 7,000 port buffers (run record First placement of the
+top), which the estimate left out (Design review, DR-13), and the taps,
+clock trees and hold repair. The scan ports of the Interface datasheet
+follow these counts.
 
 17 Verification
 ===============
@@ -570,50 +562,62 @@ hold repair. The scan ports of the Interface datasheet follow these counts.
 The testbench of ``ring_top`` is self-checking and written from this
 specification and the Interface datasheet. It compares each agent port with
 a reference model, tests each tile where it stands in the ring, and runs the
-directed cases in this table as ``+test=NAME``.
+directed cases in this table as ``+test=NAME``. Sign-off makes every run but
+``slow_read``, whose 66,000 cycles would take it past the time that its
+bench runs may take together. ``make bench`` and CI make that one too.
 
 .. table:: Testbench runs
 
-   ==================  =======================================================
-   Run                 What it checks
-   ==================  =======================================================
-   ``workload``        saturates both rings with random data, reports the
-                       payload of the least loaded hop and the snoop rate per
-                       hop, loads the snoop ring with reads from every stop
-                       (section 15), and gives the activity for power
-   ``ring_reset``      ring-domain reset alone in mid-traffic, a transfer
-                       in the first cycle after ``agent_link_up`` rises,
-                       accesses to tile and top registers in the reset and in
-                       each of the first six ``clk_reg`` cycles after it, and
-                       ``shift_phase`` over sixteen ``clk_test`` pulses in
-                       test mode
-   ``register_reset``  register-domain reset alone in mid-access, and an
-                       access in the first cycle after ``reg_req_ready`` rises
-   ``slow_drain``      a slowly draining agent, with the bound of section 9 on
-                       each bypassed beat
-   ``table_switch``    a table rewrite under traffic, with the owner checks
-                       of section 10
-   ``home_hold``       a home agent that holds each SNP until its CR
-   ``coherent``        random coherent traffic on shared lines, two seeds
-   ``cases``           the directed scenarios of the test cases folder: both
-                       timings of a parked read against its writeback, two
-                       stops whose reads and writebacks cross, ten evictions
-                       with a racing read, two writers of one line in flight,
-                       a writeback that arrives while an SNP of its line
-                       waits in the snoop queue, a retried SNP with an
-                       answer still due from a stop ahead of the retry, a
-                       read behind its own waiting writeback, read credits
-                       returned behind a delayed COMP_ACK, home-agent
-                       recalls, and every model counterexample
-   ``reservation``     the snoop-ring slots that each stop uses, from the
-                       insertion times of reads sent one at a time, on the
-                       reset table and on a table that interleaves the OP's
-                       frames with the stops', and a slowly answering agent
-                       whose snoop queue fills to seven entries
-   ``home_writeback``  writebacks of the home agent started at every
-                       snoop-ring frame phase, each needing the writeback
-                       credit that the CR of the one before returns
-   ==================  =======================================================
+   ====================  =======================================================
+   Run                   What it checks
+   ====================  =======================================================
+   ``workload``          saturates both rings with random data, reports the
+                         payload of the least loaded hop and the snoop rate per
+                         hop, loads the snoop ring with reads from every stop
+                         (section 15), and gives the activity for power
+   ``ring_reset``        ring-domain reset alone in mid-traffic, a transfer
+                         in the first cycle after ``agent_link_up`` rises,
+                         accesses to tile and top registers in the reset and in
+                         each of the first six ``clk_reg`` cycles after it, and
+                         ``shift_phase`` over sixteen ``clk_test`` pulses in
+                         test mode
+   ``register_reset``    register-domain reset alone in mid-access, and an
+                         access in the first cycle after ``reg_req_ready`` rises
+   ``slow_drain``        a slowly draining agent, with the bound of section 9 on
+                         each bypassed beat
+   ``table_switch``      a table rewrite under traffic, with the owner checks
+                         of section 10
+   ``home_hold``         a home agent that holds each SNP until its CR
+   ``coherent``          random coherent traffic on shared lines, two seeds
+   ``cases``             the directed scenarios of the test cases folder: both
+                         timings of a parked read against its writeback, two
+                         stops whose reads and writebacks cross, ten evictions
+                         with a racing read, two writers of one line in flight,
+                         a writeback that arrives while an SNP of its line
+                         waits in the snoop queue, a retried SNP with an
+                         answer still due from a stop ahead of the retry, a
+                         read behind its own waiting writeback, read credits
+                         returned behind a delayed COMP_ACK, home-agent
+                         recalls, and every model counterexample
+   ``reservation``       the snoop-ring slots that each stop uses, from the
+                         insertion times of reads sent one at a time, on the
+                         reset table and on a table that interleaves the OP's
+                         frames with the stops', and a slowly answering agent
+                         whose snoop queue fills to seven entries
+   ``home_writeback``    writebacks of the home agent started at every
+                         snoop-ring frame phase, each needing the writeback
+                         credit that the CR of the one before returns
+   ``reset_and_shift``   reads of tile and top registers cut by ring resets of
+                         4 to 44 cycles started across the window after the
+                         node answers, each ending with an error or the true
+                         value, and a shift burst after a completed read, with
+                         the agent inputs quiet and then held high, followed
+                         by both resets and a read
+   ``slow_read``         a read held 66,000 cycles by the agent's read-data
+                         credits, whose latency saturates at 0xFFFF in every
+                         monitor figure, a read across the monitor counter's
+                         wrap, and a normal read after both
+   ====================  =======================================================
 
 Sign-off's mutant draw leaves the survivors in this table. Each was run
 against the testbench and found unobservable at the ports and registers of
