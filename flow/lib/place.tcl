@@ -52,18 +52,16 @@ if {[info exists place_setup_margin]} {
 # buffer is not on a critical path, and every port must meet its buffer
 # first.
 if {[info exists keep_port_nets] && $keep_port_nets} {
-  set port_nets {}
-  foreach port [get_ports *] {
-    if {[string match clk_* [get_full_name $port]]} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]]} {
       continue
     }
-    set net [get_nets -quiet -of_objects $port]
-    if {$net ne ""} {
-      lappend port_nets $net
-    }
+    $net setDoNotTouch 1
+    incr kept
   }
-  set_dont_touch $port_nets
-  puts "port nets: [llength $port_nets] kept from repair"
+  puts "port nets: $kept kept from repair"
 }
 global_connect
 detailed_placement
