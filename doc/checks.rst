@@ -148,16 +148,27 @@ items in this table.
 
 ``scripts/check_cell_mix.py`` counts the cells whose master has a signal
 pin. A cell is SLVT when its master ends in ``_SL``. A hold buffer is a
-buffer or delay cell named ``hold<N>`` by the timing repair, a delay cell
-named ``tile_hold<N>`` that the top's hold stage puts at a tile's input, or
-an input port buffer (``input<N>``) with a delay cell master, which is
-chosen there for hold. The limits are the specification's: SLVT at most 35% of the cells,
-hold buffers under 8% of the cell area.
+buffer or delay cell that the flow places for hold, known by its name, as
+this table lists. The limits are the specification's: SLVT at most 35% of
+the cells, hold buffers under 8% of the cell area.
 
-``check-cell-mix-tile`` reads the routed tile with the repair logs of
-placement, clock tree and routing, whose counts must account for every cell
-found by name. A log that inserts hold buffers while none is found, or a
-``hold<N>`` cell of another master, fails the check. ``check-cell-mix-top``
+.. table:: Hold buffers by name
+
+   ===========================  ===============================================  ==================================
+   Name                         Placed by                                        Count in the stage logs
+   ===========================  ===============================================  ==================================
+   ``hold<N>``                  timing repair for hold                           hold buffers inserted
+   ``tile_hold<N>``             the top's hold stage, at a tile's input          tile inputs padded
+   ``port_hold<N>``             the top's hold stage, behind an input port       delay cells of the padded paths
+   ``input<N>``, delay cell     port buffering, a delay cell chosen for hold     input buffers inserted
+   ``scan_in_<N>_delay<M>``     the top's scan stitch, behind each scan input    delay cells behind the scan inputs
+   ===========================  ===============================================  ==================================
+
+``check-cell-mix-tile`` reads the routed tile with the logs of placement,
+clock tree, routing and the hold stages, whose counts must account for
+every cell found by name. A log that inserts hold buffers while none is
+found, or a cell of one of these names with a master that is no buffer or
+delay cell, fails the check. ``check-cell-mix-top``
 reads the routed top alike without the tiles, which their own check holds to
 the same limits. Both read the layout after the last hold repair, at the
 fast corner, so every repair stage's buffers are counted.
@@ -248,6 +259,8 @@ check fails for the reason that the damage gives, as this table lists.
    ``check-cell-mix-negative``         every regular cell of the placed tile SLVT         SLVT share
    ``check-cell-mix-port-negative``    every routed tile buffer an input delay cell       hold area, repair log count
    ``check-cell-mix-top-negative``     every top cell SLVT, every top buffer ``hold<N>``  SLVT share, hold area
+   ``check-cell-mix-top-negative``     every top buffer ``port_hold<N>``, every delay     repair log count, each
+                                       cell ``scan_in_<N>_delay0``
    ``check-floorplan-negative``        an agent pin of the tile moved east                a failed check
    ``check-floorplan-negative``        a register-clock and a ring-clock flop swapped     scan chain domains alone
    ``check-floorplan-negative``        the register clock tree on ``clk_ring``            chain balance alone

@@ -12,16 +12,22 @@ Cells are the instances whose master has a signal pin, so taps, fillers and
 decaps are left out. Instances of a --macro master (the tiles at the top)
 are left out as well, since each macro is held to the limits by its own
 level's check, and neither share of the whole can then exceed the larger
-of the two levels' shares. A cell is SLVT when its master ends in _SL. A hold
-buffer is a cell named hold<N> with a buffer or delay master (BUF*, HB*),
-the name that the timing repair gives the buffers that it inserts for hold,
-or tile_hold<N>, a delay cell that the top's hold stage puts at a tile's
-input.
-A port buffer named input<N> with a delay master (HB*) counts as a hold
-buffer too, since a delay cell is chosen there to give the inputs their
-hold margin. Repair logs, when given, must account for every such cell:
-their lines "Inserted N hold buffers", "hold paths: N tile inputs padded"
-and "Inserted N CELL input buffers" must add up to at least the counts found. Exit status 0 when both limits
+of the two levels' shares. A cell is SLVT when its master ends in _SL.
+
+A hold buffer is a buffer or delay cell (BUF*, HB*) that the flow places
+for hold, known by the name that it gets:
+
+  hold<N>            timing repair for hold
+  tile_hold<N>       the top's hold stage, at a tile's input
+  port_hold<N>       the top's hold stage, behind an input port
+  input<N>           a port buffer with a delay master (HB*)
+  scan_in_<N>_delay<M>  the delay cells behind a scan input of the top
+
+Repair logs, when given, must account for every such cell: their lines
+"Inserted N hold buffers", "hold paths: N tile inputs padded", "hold paths:
+N data pins, M delay cells", "scan stitch: N delay cells behind the scan
+inputs" and "Inserted N CELL input buffers" must add up to at least the
+counts found. Exit status 0 when both limits
 are met, 1 when one is missed, 2 when an input cannot be read or the
 method does not hold.
 """
@@ -35,9 +41,12 @@ from pathlib import Path
 from gate_netlist import InputError, plain, read_lef, read_netlist
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
-HOLD_NAME = re.compile(r"^(tile_)?hold\d+$")
+HOLD_NAME = re.compile(r"^(tile_|port_)?hold\d+$")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
-LOGGED_HOLD = re.compile(r"Inserted (\d+) hold buffers|hold paths: (\d+) tile inputs padded")
+LOGGED_HOLD = re.compile(r"Inserted (\d+) hold buffers|hold paths: (\d+) tile inputs padded"
+                         r"|hold paths: \d+ data pins, (\d+) delay cells")
+SCAN_DELAY_NAME = re.compile(r"^scan_in_\d+_delay\d+$")
+LOGGED_SCAN_DELAY = re.compile(r"scan stitch: (\d+) delay cells behind the scan inputs")
 INPUT_NAME = re.compile(r"^input\d+$")
 DELAY_MASTER = re.compile(r"^HB")
 LOGGED_INPUT = re.compile(r"Inserted (\d+) \S+ input buffers")
@@ -147,13 +156,21 @@ def main():
             raise InputError(f"cells named as hold buffers that are no buffers: {', '.join(odd[:3])}")
         port_hold = {name: master for name, master in cells.items()
                      if INPUT_NAME.match(name.rsplit("/", 1)[-1]) and DELAY_MASTER.match(master)}
+        scan_delay = {name: master for name, master in cells.items()
+                      if SCAN_DELAY_NAME.match(name.rsplit("/", 1)[-1])}
+        odd = sorted(f"{name} ({master})" for name, master in scan_delay.items()
+                     if not DELAY_MASTER.match(master))
+        if odd:
+            raise InputError(f"cells named as scan input delay cells that are no delay cells: {', '.join(odd[:3])}")
         hold_area = sum(macros[master].area
-                        for master in list(named_hold.values()) + list(port_hold.values()))
+                        for master in list(named_hold.values()) + list(port_hold.values())
+                        + list(scan_delay.values()))
 
-        logged = logged_inputs = None
+        logged = logged_inputs = logged_scan = None
         if arguments.repair_log:
             logged = logged_buffers(arguments.repair_log, LOGGED_HOLD)
             logged_inputs = logged_buffers(arguments.repair_log, LOGGED_INPUT)
+            logged_scan = logged_buffers(arguments.repair_log, LOGGED_SCAN_DELAY)
             if len(named_hold) > logged:
                 raise InputError(f"{len(named_hold)} cells named as hold buffers, "
                                  f"the repair logs insert {logged}")
@@ -163,6 +180,12 @@ def main():
             if len(port_hold) > logged_inputs:
                 raise InputError(f"{len(port_hold)} delay cells named as input buffers, "
                                  f"the repair logs insert {logged_inputs} input buffers")
+            if len(scan_delay) > logged_scan:
+                raise InputError(f"{len(scan_delay)} delay cells named as scan input delays, "
+                                 f"the logs insert {logged_scan}")
+            if logged_scan > 0 and not scan_delay:
+                raise InputError(f"the logs insert {logged_scan} scan input delay cells, "
+                                 "none is found by name")
     except InputError as error:
         print(f"check_cell_mix: ERROR {error}", file=sys.stderr)
         return 2
@@ -178,10 +201,15 @@ def main():
               + ", ".join(f"{count} {macro}" for macro, count in left_out.items()))
     if logged is not None:
         print(f"  repair logs: {logged} hold buffers inserted, {len(named_hold)} in the design, "
-              f"{logged_inputs} input buffers inserted")
+              f"{logged_inputs} input buffers inserted, {logged_scan} scan input delay cells inserted")
     if port_hold:
         print(f"  {len(port_hold)} input port buffers are delay cells ("
               + ", ".join(f"{count} {master}" for master, count in sorted(Counter(port_hold.values()).items()))
+              + "), counted as hold buffers since they are placed for hold")
+
+    if scan_delay:
+        print(f"  {len(scan_delay)} delay cells behind scan inputs ("
+              + ", ".join(f"{count} {master}" for master, count in sorted(Counter(scan_delay.values()).items()))
               + "), counted as hold buffers since they are placed for hold")
 
     failures = 0
@@ -192,7 +220,8 @@ def main():
              f"{len(slvt)} of {len(cells)} cells"),
             ("hold buffer area", hold_pct, arguments.hold_max_pct,
              hold_pct < arguments.hold_max_pct, "under",
-             f"{len(named_hold)} from hold repair and {len(port_hold)} at input ports, "
+             f"{len(named_hold)} from hold repair and hold stages, {len(port_hold)} input port "
+             f"buffers, {len(scan_delay)} behind scan inputs, "
              f"{hold_area:.1f} of {area:.1f} um2")):
         failures += not passed
         print(f"  {'PASS' if passed else 'FAIL'}  {label:<17} {value:6.2f}%  "
