@@ -391,9 +391,23 @@ define cell_mix_top_fails
 	  || { echo "check-cell-mix-top-negative: $(1) did not fail $(2)" >&2; exit 1; }
 endef
 
-# Two copies of the placed top: every regular cell made SLVT, and every
-# buffer and delay cell named as a hold buffer.
-check-cell-mix-top-negative: $(BUILD)/ring_top/2_place.odb
+# $(call cell_mix_top_unlogged,NAME,MESSAGE): the repair logs must not
+# account for the cells that the copy names as hold cells
+define cell_mix_top_unlogged
+	@$(PYTHON) scripts/check_cell_mix.py --def $(CHECKS_NEGATIVE)/cell_mix_top/$(1).def --macro ring_tile \
+	  $(addprefix --repair-log ,$(TOP_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS) \
+	  > $(CHECKS_NEGATIVE)/cell_mix_top/$(1).log 2>&1; \
+	status=$$?; cat $(CHECKS_NEGATIVE)/cell_mix_top/$(1).log; \
+	test $$status -eq 2 && grep -q "$(2)" $(CHECKS_NEGATIVE)/cell_mix_top/$(1).log \
+	  && echo "check-cell-mix-top-negative: the repair logs do not account for $(1), as expected" \
+	  || { echo "check-cell-mix-top-negative: $(1) was not held to the repair logs" >&2; exit 1; }
+endef
+
+# Copies of the placed top: every regular cell made SLVT, and every buffer
+# and delay cell named as a hold buffer. Copies of the top after its last
+# hold repair: every buffer named as a hold stage's port delay cell, and
+# every delay cell named as a scan input's, each against the repair logs.
+check-cell-mix-top-negative: $(BUILD)/ring_top/2_place.odb $(BUILD)/ring_top/5_4_hold.odb
 	@mkdir -p $(CHECKS_NEGATIVE)/cell_mix_top
 	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
 	      cells && $$3 !~ /^TAPCELL/ && sub(/_ASAP7_75t_[RL] /, "_ASAP7_75t_SL ") { changed++ } \
@@ -405,3 +419,13 @@ check-cell-mix-top-negative: $(BUILD)/ring_top/2_place.odb
 	      { print } END { exit !changed }' \
 	  $(BUILD)/ring_top/2_place.def > $(CHECKS_NEGATIVE)/cell_mix_top/hold.def
 	$(call cell_mix_top_fails,hold,hold buffer area)
+	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
+	      cells && $$1 == "-" && $$3 ~ /^BUF/ { $$2 = "port_hold" (1000000 + NR); $$0 = "    " $$0; changed++ } \
+	      { print } END { exit !changed }' \
+	  $(BUILD)/ring_top/5_4_hold.def > $(CHECKS_NEGATIVE)/cell_mix_top/port_hold.def
+	$(call cell_mix_top_unlogged,port_hold,cells named as hold buffers)
+	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
+	      cells && $$1 == "-" && $$3 ~ /^HB/ { $$2 = "scan_in_" (1000000 + NR) "_delay0"; $$0 = "    " $$0; changed++ } \
+	      { print } END { exit !changed }' \
+	  $(BUILD)/ring_top/5_4_hold.def > $(CHECKS_NEGATIVE)/cell_mix_top/scan_delay.def
+	$(call cell_mix_top_unlogged,scan_delay,delay cells named as scan input delays)
