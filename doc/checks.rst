@@ -168,10 +168,11 @@ the cells, hold buffers under 8% of the cell area.
 clock tree, routing and the hold stages, whose counts must account for
 every cell found by name. A log that inserts hold buffers while none is
 found, or a cell of one of these names with a master that is no buffer or
-delay cell, fails the check. ``check-cell-mix-top``
-reads the routed top alike without the tiles, which their own check holds to
-the same limits. Both read the layout after the last hold repair, at the
-fast corner, so every repair stage's buffers are counted.
+delay cell, fails the check. ``check-cell-mix-top`` reads the routed top
+alike without the tiles, which their own check holds to the same limits.
+Both read the layout after the last stage that adds or resizes hold cells
+(the tile's hold stage, the top's slew stage after its second hold stage),
+so every repair stage's cells are counted at their final size.
 
 5 Flat timing
 =============

@@ -72,7 +72,7 @@ endef
 # From the tree on, each session loads one corner, as sign-off times them:
 # setup and slow hold at the slow corner, fast hold in stages of its own.
 $(BUILD)/ring_top/%: export TREE_STAGE := 3_1_hold
-$(BUILD)/ring_top/%: export ROUTED_STAGE := 5_4_hold
+$(BUILD)/ring_top/%: export ROUTED_STAGE := 5_5_slew
 
 TOP_FLOORPLAN_INPUTS := $(BUILD)/synth/ring_top/synth.v $(ring_top_CONSTRAINTS) $(FLOORPLAN_SCRIPTS) \
                         $(TOP_SETUP) flow/ring_top/floorplan.tcl flow/ring_top/pdn.tcl \
@@ -93,7 +93,9 @@ TOP_SLEW_INPUTS      := $(BUILD)/ring_top/5_2_hold.odb $(ring_top_CONSTRAINTS) $
                         flow/ring_top/clock.tcl
 TOP_HOLD2_INPUTS     := $(BUILD)/ring_top/5_3_slew.odb $(ring_top_CONSTRAINTS) $(HOLD_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl flow/ring_top/hold.tcl
-TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_4_hold.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
+TOP_SLEW2_INPUTS     := $(BUILD)/ring_top/5_4_hold.odb $(ring_top_CONSTRAINTS) $(SLEW_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl
+TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_5_slew.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
 # The floorplan stage writes no report of its own.
 $(BUILD)/ring_top/1_floorplan.md5: $(TOP_FLOORPLAN_INPUTS) FORCE | check-tile-views
@@ -129,6 +131,15 @@ $(BUILD)/ring_top/5_4_hold.md5: $(TOP_HOLD2_INPUTS) FORCE | check-tile-views
 $(BUILD)/ring_top/5_4_hold.odb: $(BUILD)/ring_top/5_4_hold.md5
 	$(call run_layout,$(FLOW_LIB)/hold.tcl,$(BUILD)/ring_top/logs/5_4_hold.log,CORNERS=fast HOLD_INPUT=5_3_slew HOLD_STAGE=5_4_hold)
 	@sed -n '1,28p' $(BUILD)/ring_top/5_4_hold.rpt
+
+# The second hold stage can chain delay cells that slew too slowly at SS,
+# so the routed slew check runs once more after it, adding delay alone.
+$(BUILD)/ring_top/5_5_slew.md5: $(TOP_SLEW2_INPUTS) FORCE | check-tile-views
+	$(call stamp,$(TOP_SLEW2_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS) slow)
+
+$(BUILD)/ring_top/5_5_slew.odb: $(BUILD)/ring_top/5_5_slew.md5
+	$(call run_layout,$(FLOW_LIB)/slew.tcl,$(BUILD)/ring_top/logs/5_5_slew.log,CORNERS=slow SLEW_INPUT=5_4_hold SLEW_STAGE=5_5_slew)
+	@sed -n '1,28p' $(BUILD)/ring_top/5_5_slew.rpt
 
 $(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
 	$(call stamp,$(TOP_FINAL_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
@@ -262,7 +273,7 @@ check-floorplan-top-domain-negative: $(BUILD)/ring_top/2_place.odb
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top slew-top hold2-top final-top gds-top views-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top slew-top hold2-top slew2-top final-top gds-top views-top
 synth-top:     $(BUILD)/synth/ring_top/synth.v
 floorplan-top: $(BUILD)/ring_top/1_floorplan.odb
 place-top:     $(BUILD)/ring_top/2_place.odb
@@ -273,6 +284,7 @@ eco-top:       $(BUILD)/ring_top/5_1_eco.odb
 hold-top:      $(BUILD)/ring_top/5_2_hold.odb
 slew-top:      $(BUILD)/ring_top/5_3_slew.odb
 hold2-top:     $(BUILD)/ring_top/5_4_hold.odb
+slew2-top:     $(BUILD)/ring_top/5_5_slew.odb
 final-top:     $(BUILD)/ring_top/final.odb
 gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png
 views-top:     $(ring_top_VIEWS)

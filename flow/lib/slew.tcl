@@ -14,25 +14,42 @@ source $flow_lib/stage.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(LEVEL_DIR)/clock.tcl
 
-read_db $::env(RESULTS_DIR)/5_2_hold.odb
+# A level runs the routed check once more after its last hold stage
+# (SLEW_INPUT and SLEW_STAGE name that pass). That stage loads the fast
+# corner alone and can chain delay cells whose slow edges stack up at SS:
+# on the layout of the RTL repair an HB1xp67 behind another slewed 333 ps
+# into a segment stage flop at sign-off. The pass after hold leaves design
+# repair out and only adds delay: a delay cell over the limit becomes the
+# next larger one, whose inner stages restore the edge, and any other
+# driver gets a buffer ahead of its loads.
+set slew_input  5_2_hold
+set slew_stage  5_3_slew
+set after_hold  0
+if {[info exists ::env(SLEW_INPUT)]} {
+  set slew_input $::env(SLEW_INPUT)
+  set slew_stage $::env(SLEW_STAGE)
+  set after_hold 1
+}
+read_db $::env(RESULTS_DIR)/$slew_input.odb
 set ::clock_tree_built 1
 read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# The delay cells keep their sizes. On the third layout this stage turned a
-# scan input's HB2xp67 into an HB1xp67, and flat timing then read 3.9 ps
-# of hold missing in shift at the fast corner, which this session does
-# not load.
-set delay_cells [get_cells -filter "ref_name =~ HB*"]
-set_dont_touch $delay_cells
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-global_route -start_incremental
-repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
-detailed_placement
-global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# The delay cells keep their sizes in design repair. On the third layout
+# this stage turned a scan input's HB2xp67 into an HB1xp67, and flat timing
+# then read 3.9 ps of hold missing in shift at the fast corner, which this
+# session does not load.
+set delay_cells [get_cells -filter "ref_name =~ HB*"]
+if {!$after_hold} {
+  set_dont_touch $delay_cells
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  global_route -start_incremental
+  repair_design_all -slew_margin $slew_margin {*}[design_repair_options]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
 
 # ============================================================================
 # Slew on routed wires
@@ -138,6 +155,20 @@ proc stronger_buffer {master} {
   return ""
 }
 
+# Delay cells, by delay
+set delay_cell_steps {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+proc longer_delay_cell {master} {
+  if {![regexp {^(HB\w+?)_ASAP7_75t_(\w+)$} $master -> base vt]} {
+    return ""
+  }
+  set index [lsearch -exact $::delay_cell_steps $base]
+  if {$index < 0 || $index + 1 >= [llength $::delay_cell_steps]} {
+    return ""
+  }
+  return [lindex $::delay_cell_steps [expr {$index + 1}]]_ASAP7_75t_$vt
+}
+
 # A clock gate that drives its registers or its tree's root slowly is
 # replaced by one two steps stronger; the largest stays.
 proc stronger_clock_gate {master} {
@@ -153,7 +184,11 @@ proc stronger_clock_gate {master} {
 }
 
 proc repair_slew_net {pin} {
-  set net [get_nets -of_objects [get_pins $pin]]
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} {
+    set object [get_ports $pin]
+  }
+  set net [get_nets -of_objects $object]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $driver] == 0 && [llength [get_ports -quiet -of_objects $net]] > 0} {
     puts "slew: $pin: driven by a port, left as it is"
@@ -164,9 +199,13 @@ proc repair_slew_net {pin} {
   }
   set inst [get_cells -of_objects $driver]
   set master [get_property $inst ref_name]
-  set stronger [stronger_buffer $master]
-  if {$stronger eq ""} {
-    set stronger [stronger_clock_gate $master]
+  if {$::after_hold} {
+    set stronger [longer_delay_cell $master]
+  } else {
+    set stronger [stronger_buffer $master]
+    if {$stronger eq ""} {
+      set stronger [stronger_clock_gate $master]
+    }
   }
   set nets [list [get_full_name $net]]
   if {$stronger ne "" && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
@@ -188,7 +227,7 @@ proc repair_slew_net {pin} {
 }
 
 for {set round 1} {1} {incr round} {
-  read_routed_parasitics $::env(RESULTS_DIR)/5_3_slew.spef
+  read_routed_parasitics $::env(RESULTS_DIR)/$slew_stage.spef
   set limit [expr {$slew_limit_ps * (100 - $routed_slew_margin) / 100.0}]
   set misses [routed_slew_misses $limit]
   puts [format "slew: round %d, %d pins over %.0f ps (clock pins %.0f ps) on routed wires" \
@@ -213,7 +252,11 @@ for {set round 1} {1} {incr round} {
   # loads moves them to a new net.
   set miss_nets {}
   foreach {pin slew} $misses {
-    lappend miss_nets $pin [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports $pin]
+    }
+    lappend miss_nets $pin [get_full_name [get_nets -of_objects $object]]
   }
   foreach {pin net} $miss_nets {
     if {![info exists repaired($net)]} {
@@ -245,13 +288,15 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 }
-unset_dont_touch $delay_cells
+if {!$after_hold} {
+  unset_dont_touch $delay_cells
+}
 
-save_stage 5_3_slew
+save_stage $slew_stage
 
 # ============================================================================
 # Reports
 # ============================================================================
 
-read_routed_parasitics $::env(RESULTS_DIR)/5_3_slew.spef
-report_stage 5_3_slew
+read_routed_parasitics $::env(RESULTS_DIR)/$slew_stage.spef
+report_stage $slew_stage
