@@ -265,13 +265,14 @@ check-cell-mix-tile: $(BUILD)/ring_tile/5_2_hold.odb
 	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_tile/5_2_hold.def \
 	  $(addprefix --repair-log ,$(TILE_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS)
 
-# The top's own cells after its last hold repair. The tiles are left out,
+# The top's own cells after its last stage that changes hold cells, the
+# slew stage after the second hold. The tiles are left out,
 # since check-cell-mix-tile holds them to the same limits.
-TOP_REPAIR_LOGS := $(addprefix $(BUILD)/ring_top/logs/,2_place.log 3_cts.log 3_1_hold.log 4_global_route.log 5_route.log 5_1_eco.log 5_2_hold.log 5_3_slew.log 5_4_hold.log)
+TOP_REPAIR_LOGS := $(addprefix $(BUILD)/ring_top/logs/,2_place.log 3_cts.log 3_1_hold.log 4_global_route.log 5_route.log 5_1_eco.log 5_2_hold.log 5_3_slew.log 5_4_hold.log 5_5_slew.log)
 
 .PHONY: check-cell-mix-top check-cell-mix-top-negative
-check-cell-mix-top: $(BUILD)/ring_top/5_4_hold.odb
-	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_top/5_4_hold.def --macro ring_tile \
+check-cell-mix-top: $(BUILD)/ring_top/5_5_slew.odb
+	$(PYTHON) scripts/check_cell_mix.py --def $(BUILD)/ring_top/5_5_slew.def --macro ring_tile \
 	  $(addprefix --repair-log ,$(TOP_REPAIR_LOGS)) $(addprefix --lef ,$(CELL_LEF)) $(CELL_MIX_LIMITS)
 
 # ============================================================================
@@ -407,7 +408,7 @@ endef
 # and delay cell named as a hold buffer. Copies of the top after its last
 # hold repair: every buffer named as a hold stage's port delay cell, and
 # every delay cell named as a scan input's, each against the repair logs.
-check-cell-mix-top-negative: $(BUILD)/ring_top/2_place.odb $(BUILD)/ring_top/5_4_hold.odb
+check-cell-mix-top-negative: $(BUILD)/ring_top/2_place.odb $(BUILD)/ring_top/5_5_slew.odb
 	@mkdir -p $(CHECKS_NEGATIVE)/cell_mix_top
 	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
 	      cells && $$3 !~ /^TAPCELL/ && sub(/_ASAP7_75t_[RL] /, "_ASAP7_75t_SL ") { changed++ } \
@@ -422,10 +423,10 @@ check-cell-mix-top-negative: $(BUILD)/ring_top/2_place.odb $(BUILD)/ring_top/5_4
 	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
 	      cells && $$1 == "-" && $$3 ~ /^BUF/ { $$2 = "port_hold" (1000000 + NR); $$0 = "    " $$0; changed++ } \
 	      { print } END { exit !changed }' \
-	  $(BUILD)/ring_top/5_4_hold.def > $(CHECKS_NEGATIVE)/cell_mix_top/port_hold.def
+	  $(BUILD)/ring_top/5_5_slew.def > $(CHECKS_NEGATIVE)/cell_mix_top/port_hold.def
 	$(call cell_mix_top_unlogged,port_hold,cells named as hold buffers)
 	@awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
 	      cells && $$1 == "-" && $$3 ~ /^HB/ { $$2 = "scan_in_" (1000000 + NR) "_delay0"; $$0 = "    " $$0; changed++ } \
 	      { print } END { exit !changed }' \
-	  $(BUILD)/ring_top/5_4_hold.def > $(CHECKS_NEGATIVE)/cell_mix_top/scan_delay.def
+	  $(BUILD)/ring_top/5_5_slew.def > $(CHECKS_NEGATIVE)/cell_mix_top/scan_delay.def
 	$(call cell_mix_top_unlogged,scan_delay,delay cells named as scan input delays)
