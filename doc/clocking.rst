@@ -213,7 +213,8 @@ limits:
 - The routed slew stage reads the clock pins on extracted wires and
   strengthens the driver of each that slews over 59.4 ps at SS (66 ps less
   10%). A stronger clock gate clocks its registers earlier, so a second
-  hold stage at the fast corner alone follows it.
+  hold stage at the fast corner alone follows it, and the routed slew
+  check runs once more after that stage, adding delay alone.
 
 The register clock's port registers keep the spread that its 500 ps limit
 allows, and the register nearest the mean arrival, which sets the port
@@ -224,22 +225,8 @@ register host's inputs and the register clock's scan inputs into the top's
 registers to 100 ps of hold, and the agent inputs' paths into the top's
 registers to 20 ps (run record Rebuilt clock trees to sign-off).
 
-The sign-off command's clocks check of the layout of commit 396283c read
-47.5 ps of clock slew at TT and the ``shift_phase`` flop at its clock's
-mean, and failed the ring clock's port skew on six access registers of the
-top's register file: 61.0 ps before the mean at SS against 47.15 ps. The
-port balance had moved them two levels up, past the root buffer of their
-clock gate's subtree onto the ICGx1's own output, where they slewed 268 ps
-on estimated wires; the routed slew stage then strengthened the gate to
-ICGx5, which clocked them about 60 ps earlier (run record Port registers
-off the clock gate). Since commit 78cc0ec a register is moved only onto a
-net that a plain buffer drives: these six stay on the root buffer, 17.4 ps
-late at the tree stage, and the routed slew stage finds no clock pin over
-its limit.
-
-On the tree stage of commit 973fe57, before routing, the ring clock's port
-registers lay within 15.0 ps of their mean (215 registers), the register
-clock's within 42.3 ps (91), ``clk_shift0``'s within 86.8 ps (203, the
-``shift_phase`` flop included) and those of the other shift clocks within
-78.6 ps (38 each). These are the flow's own readings on estimated wires,
-not the sign-off command's.
+A port register moves only onto a net that a plain buffer drives. On a
+clock gate's output it would share the gate with the root buffer of the
+gate's subtree, and the routed slew stage would then strengthen the gate
+and clock it about 60 ps early (run record Port registers off the clock
+gate). The README's table gives the clocks check of the final layout.

@@ -466,8 +466,8 @@ SKIP and RETRY answers and the snoop-queue credit of a stop that takes no copy
 go to the OP at once. An SNP in the tile's input stage in cycle ``S`` returns
 that credit on ``op_snp_credit`` in cycle ``S`` + 1 and its SKIP or RETRY on
 ``op_rsp_*`` in cycle ``S`` + 2. A copied SNP reaches the snoop port in cycle
-``S`` + 2 at the earliest. The snoop queue delivers its entries in the order in
-which it took them. A copied SNP holds its snoop-queue entry until the
+``S`` + 2 at the earliest. The snoop queue delivers its entries in the order
+in which it took them. A copied SNP holds its snoop-queue entry until the
 agent answers it. A CR frees its entry when delivered. When a writeback enters
 the tracker, every SNP in the snoop queue, delivered or not, whose line
 matches is marked, and the agent's answer to it is replaced by RETRY.
@@ -492,12 +492,11 @@ recorded frame next in ascending order after the last one served, and it is
 held until its beat is ejected. With an agent that frees an ejection entry at
 least once per revolution, a bypassed beat is therefore ejected within
 ``F_DAT + 1`` revolutions. An empty slot takes the head of the injection
-buffer by the rule of section 7.1. A beat transferred at the write-data port
-in cycle ``T`` can leave the stop in cycle ``T`` + 2 at the earliest, and the
-write-data credit of its entry is returned in the cycle in which it leaves. The
-ejection buffer and the injection buffer each deliver their entries in the
-order in which they took them. A beat with ``dest = s`` travels one whole
-revolution.
+buffer by the rule of section 7.1. A beat transferred at the write-data port in cycle ``T``
+can leave the stop in cycle ``T`` + 2 at the earliest, and the write-data
+credit of its entry is returned in the cycle in which it leaves. The ejection
+buffer and the injection buffer each deliver their entries in the order in
+which they took them. A beat with ``dest = s`` travels one whole revolution.
 
 7.4 Ordering point
 ------------------
@@ -510,21 +509,21 @@ releases (below), then a retried read due for reissue, then the oldest stored
 read whose line is not busy.
 
 A line is busy from the issue of a read of it until that read's entry is
-freed, and while a read of it is parked. A writeback is never held for a busy line. The
-OP completes snoops in the order in which it issued them. A snoop is complete
-when its SNP has returned and all eight responses of its stops are in. A
-complete snoop without RETRY sends its CR to stop 7 in the next owned slot,
-and the OP frees its credit of stop 7 when that CR is delivered. CRs
-therefore reach stop 7 in issue order, so a read issued behind a writeback
-of its line finds that writeback's CR ahead of its own. A read entry is freed
+freed, and while a read of it is parked. A writeback is never held for a busy
+line. The OP completes snoops in the order in which it issued them. A snoop is
+complete when its SNP has returned and all eight responses of its stops are
+in. A complete snoop without RETRY sends its CR to stop 7 in the next owned
+slot, and the OP frees its credit of stop 7 when that CR is delivered. CRs
+therefore reach stop 7 in issue order, so a read issued behind a writeback of
+its line finds that writeback's CR ahead of its own. A read entry is freed
 when its CR has been sent and its COMP_ACK has arrived, in either order, and a
-writeback entry when its CR is sent. A COMP_ACK transferred at a response
-port in cycle ``R`` reaches the OP in cycle ``R`` + 5, and if the read's CR has
-been sent, its line is no longer busy from cycle ``R`` + 6. Each response
-that waits ahead of it in the tile's response buffer, and each SKIP or RETRY
-that the tile sends meanwhile, delays it by one cycle. Each freed entry returns its credit to
-the stop. A retried SNP frees its kept credit of stop 7, and a reissue keeps
-a new one.
+writeback entry when its CR is sent. A COMP_ACK transferred at a response port
+in cycle ``R`` reaches the OP in cycle ``R`` + 5, and if the read's CR has
+been sent, its line is no longer busy from cycle ``R`` + 6. Each response that
+waits ahead of it in the tile's response buffer, and each SKIP or RETRY that
+the tile sends meanwhile, delays it by one cycle. Each freed entry returns its
+credit to the stop. A retried SNP frees its kept credit of stop 7, and a
+reissue keeps a new one.
 
 An SNP is retried when any stop answered RETRY. A retried read is reissued at
 once, without counting, if a writeback of its line was issued after the read's
