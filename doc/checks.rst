@@ -277,32 +277,32 @@ check fails for the reason that the damage gives, as this table lists.
 9 Results
 =========
 
-The tile's figures come from the layout of the run record Tile at the 54%
-outline, signed off, and the top's from the final layout of the run record
-Slew on routed wires and the constraint audit (commit 9bdae26), as this
-table lists.
+The figures come from the layouts of the run record RTL repair, both
+levels signed off (commit bbd6cf3), as this table lists.
 
 .. table:: Results
 
    =====  ==================  ==========  ============================================================================
    Level  Check               Result      Figures
    =====  ==================  ==========  ============================================================================
+   tile   floorplan and scan  PASS        71.280 x 112.320 um, aspect 1.576, 51.40% utilization at placement, 18
+                                          chains of 397 to 398 flops on ``clk_ring`` and one of 67 on ``clk_reg``
    tile   scan shift          PASS        19 chains of 67 to 398 flops, 860 shift cycles
-   tile   cell mix            PASS        SLVT 0.00%, hold buffers 5.23% (2,556 from hold repair, 638 port delay cells)
-   tile   shift load          measured    7.63 mW, drop 0.250% on VDD, 0.244% on VSS
+   tile   cell mix            PASS        SLVT 0.00%, hold buffers 6.93% (3,788 from hold repair, 657 port delay cells)
+   tile   shift load          measured    7.66 mW, drop 0.258% on VDD, 0.263% on VSS
    top    scan shift          PASS        186 chains in 4 groups, ``shift_phase`` toggled on each of 2,251 group 0
                                           pulses
-   top    floorplan and scan  PASS        channels 5.1 um, 34 top chains: 33 on ``clk_ring`` of 374 to 375 flops, one
-                                          on ``clk_reg`` of 117
-   top    cell mix            PASS        SLVT 0.00%, hold buffers 5.77% of the top's own cell area (8,724 cells)
-   top    constraint counts   PASS        every mode: no unmatched constraint, no unclocked register; 4 (func) and
-                                          14 (capture, shift) unconstrained endpoints, all behind the reset ports or
-                                          unread inputs
-   top    flat timing         PASS        func and capture: setup +33.6 ps at SS, hold +25.6 ps at SS and +7.9 ps at
-                                          FF
-   top    flat timing         PASS        shift: setup +766.2 ps at SS, hold +25.6 ps at SS and +7.1 ps at FF (from
-                                          ``scan_in[153]``)
-   top    shift load          measured    90.6 mW, drop 0.80% on VDD, 0.77% on VSS
-   both   IR budget           PASS        1.25 x the workload, the heavier load: 2.37% on VDD, 2.25% on VSS (tile
-                                          0.63% and 0.64%, top 1.74% and 1.62%)
+   top    floorplan and scan  PASS        channels 5.184 um, 34 top chains: 33 on ``clk_ring`` of 382 to 383 flops,
+                                          one on ``clk_reg`` of 117
+   top    cell mix            PASS        SLVT 0.00%, hold buffers 5.85% of the top's own cell area (8,726 hold
+                                          cells, 68 scan input delay cells)
+   top    constraint counts   PASS        every mode: no unmatched constraint, no unexplained endpoint, no
+                                          unclocked register
+   top    flat timing         FAIL        func and capture: setup -80.7 ps at SS (-2,178.3 ps in all, agent outputs
+                                          of stops 1 and 6), hold +27.1 ps at SS and -2.1 ps at FF (from
+                                          ``agent_req_valid[5]``)
+   top    flat timing         PASS        shift: setup +513.1 ps at SS, hold +27.1 ps at SS and +8.0 ps at FF
+   top    shift load          measured    91.1 mW, drop 0.86% on VDD, 0.83% on VSS
+   both   IR budget           PASS        1.25 x the workload, the heavier load: 2.46% on VDD, 2.58% on VSS (tile
+                                          0.56% and 0.58%, top 1.90% and 2.00%)
    =====  ==================  ==========  ============================================================================

@@ -27,8 +27,8 @@ the plan with the run that measured it.
 The tile area follows from its cell count. Scan flops are counted at the
 size of the scan flop (1.35 by 0.27 um), and the other cells at an average of
 4.5 placement sites of 0.054 by 0.27 um. The plan and the measured tile are
-those of this table, measured in the run record Tile signed off after the
-last RTL fixes.
+those of this table, measured on the layout of the run record RTL repair,
+both levels signed off.
 
 .. table:: Tile cells and core, planned and measured
 
@@ -36,11 +36,11 @@ last RTL fixes.
    Item                        Planned  Area (um2)  Measured  Area (um2)
    ==========================  =======  ==========  ========  ==========
    flops                       6,650    2,420       7,221
-   other cells                 19,350   1,270       9,659
-   cells after synthesis       26,000   3,700       16,880
-   cells after routing                              22,406    4,083
-   core                                 6,850                 7,001
-   utilization                 54%                  58.8%
+   other cells                 19,350   1,270       9,611
+   cells after synthesis       26,000   3,700       16,832
+   cells after routing                              23,908    4,169
+   core                                 6,850                 7,614
+   utilization                 54%                  54.8%
    ==========================  =======  ==========  ========  ==========
 
 The tile has far fewer cells than planned, because its beat buffers, queues
@@ -51,9 +51,9 @@ signal port, the clock tree and the hold repair.
 
 With an aspect ratio of 1.6 the core is 65.4 by 104.7 um, rounded to 65 um
 wide and 104 um tall (385 rows). The long side faces west toward the spine.
-The routed tile has a core of 66.3 by 105.6 um and a die of 68.5 by 107.7 um
-(aspect 1.57), sized by the flow from the synthesized area with the port
-buffers counted (run record Tile signed off after the last RTL fixes).
+The routed tile has a core of 69.12 by 110.16 um and a die of 71.28 by
+112.32 um (aspect 1.576), which the flow sizes from the synthesized area
+at 54% utilization with the port buffers counted.
 The tile routes on M1 to M6.
 
 3 Tile pins
@@ -111,8 +111,8 @@ The ring is folded so that no segment is long. Stops 0 to 3 pass slots
 southward and stops 4 to 7 northward. Every tile is placed unmirrored (R0),
 so the agent pin order is the same in all rows. The plan below used 104 um
 tiles with 5 um channels, a pitch of 109 um; the routed tiles stand at a
-pitch of 112.9 um with channels of 5.2 um (floorplan check of the run record
-Top closed to its first whole sign-off). The rows and planned tile positions
+pitch of 117.504 um with channels of 5.184 um (floorplan check of the run
+record RTL repair, both levels signed off). The rows and planned tile positions
 are those in this table, with the block origin at its south-west corner.
 
 .. table:: Tile rows, north to south
@@ -174,22 +174,20 @@ the north block global routing has no overflow. The die grows by the block's hei
 ===============
 
 The block was planned 120 um wide and 900 um tall. With the routed tiles and
-the north block it is 117.288 by 970.752 um (run record Second top layout
-and sign-off). Across, it holds a 5 um margin at the west edge, the 45 um
+the north block it is 120.096 by 1006.656 um (run record RTL repair, both
+levels signed off). Across, it holds a 5 um margin at the west edge, the 45 um
 spine, a 5 um gap, and the 65 um tiles at the east edge. Along, it holds
 eight rows with seven channels (867 um) and about 16.5 um at each end for
 the north and south ports. The west edge carries 827 agent pins along each
 tile's height, 8 per um, half the density at the tile edge.
 
 The spine and the north block were planned for 16,000 cells of the top's own
-logic. It came to 33,265 cells after synthesis and 86,966 placed after the
-ECO stage, with taps, port buffers, clock trees and repair buffers (run
-record Second top layout and sign-off). Most of the difference is the
-ordering point, the latency monitors and the pipelines and scan input
-registers that the layout called for (Specification, section 16). With
-eight tiles of 22,406 placed cells (run record Tile signed off after the
-last RTL fixes) the block places 266,214 cells, against about 224,000
-planned.
+logic. The README's table of results gives its cells after synthesis and
+after placement, with taps, port buffers, clock trees and repair buffers,
+about twice the plan. Most of the difference is the ordering point, the
+latency monitors and the pipelines and scan input registers that the layout
+called for (Specification, section 16). With the eight tiles the block
+places more than the 224,000 cells planned.
 
 7 Power grid
 ============
@@ -266,35 +264,34 @@ the top's chains, draws the most in shift.
 The static drop of each rail was measured at both levels for both loads,
 as this table shows. The workload figures come from the sign-off command
 at the typical corner with the workload run's activity, each tile drawing
-its own run's 8.31 mW at the top. The shift figures come from the
-project's shift-load check (Checks, section 6). Currents are the power
-over the 0.7 V supply. The top's rows are those of the final layout (run
-record Port registers off the clock gate).
+its own run's power at the top. The shift figures come from the project's
+shift-load check (Checks, section 6). Currents are the power over the
+0.7 V supply. All rows are those of the layouts of the run record RTL
+repair, both levels signed off.
 
 .. table:: Static drop per rail at the plain load
 
-   =====  ========  ========  =======  ======  ===================================  =============================
-   Level  Load      Power     Current  Drop    Worst location                       Run
-   =====  ========  ========  =======  ======  ===================================  =============================
-   tile   workload  8.28 mW   11.8 mA  0.511%  VDD, (4.8, 41.3) um, a clock buffer  Tile at the 54% outline
-                                       0.509%  VSS, (2.6, 73.4) um, a clock buffer
-   tile   shift     7.63 mW   10.9 mA  0.250%  VDD, (2.5, 7.3) um, a port buffer    Third top layout and sign-off
-                                       0.244%  VSS, (2.5, 8.6) um
-   top    workload  110.0 mW  157 mA   1.70%   VDD, (43.7, 951.2) um, north block   Port registers off the gate
-                                       1.42%   VSS, (44.0, 545.4) um, spine's edge
-   top    shift     91.4 mW   131 mA   0.84%   VDD, (11.2, 1007.4) um, north edge   Port registers off the gate
-                                       0.79%   VSS, (44.4, 763.6) um, spine's edge
-   =====  ========  ========  =======  ======  ===================================  =============================
+   =====  ========  ========  =======  ======  ========================================
+   Level  Load      Power     Current  Drop    Worst location
+   =====  ========  ========  =======  ======  ========================================
+   tile   workload  8.34 mW   11.9 mA  0.451%  VDD, (4.6, 59.1) um, a clock buffer
+                                       0.461%  VSS, (4.6, 58.9) um, the same buffer
+   tile   shift     7.66 mW   10.9 mA  0.258%  VDD, (2.4, 18.6) um, a port buffer
+                                       0.263%  VSS, (2.6, 8.1) um, a port buffer
+   top    workload  108.9 mW  156 mA   1.52%   VDD, (17.2, 949.6) um, a clock buffer
+                                       1.60%   VSS, (43.8, 820.3) um, a clock buffer
+   top    shift     91.1 mW   130 mA   0.86%   VDD, (81.8, 949.6) um, a clock buffer
+                                       0.83%   VSS, (81.8, 949.3) um, the same tree
+   =====  ========  ========  =======  ======  ========================================
 
 The workload is the heavier load at both levels. At 1.25 times it, tile
-plus top comes to 2.76% on VDD and 2.41% on VSS, within the 3% limit, and
-the top alone stays within its 1.8% share at the plain load, on VDD by
-0.10 points. The maps below
-show the workload's drop on VDD, the tile on a scale to 1% and the top to
-2%. The top's drop is highest along one row at y = 951 um, from the west
-edge to x = 50 um, where the north block meets the column of tiles, and
-along the spine beside the segment stages, and the tiles (grey) are fed through the M7
-pairs above them.
+plus top comes to 2.46% on VDD and 2.58% on VSS, within the 3% limit,
+and the top alone stays within its 1.8% share at the plain load, by 0.28
+points on VDD and 0.20 on VSS. The maps below show the workload's drop on VDD, the
+tile on a scale to 1% and the top to 2%. The top's drop is highest along
+one row at y = 950 um, from the west edge to x = 50 um, where the north
+block meets the column of tiles, and along the spine beside the segment
+stages, and the tiles (grey) are fed through the M7 pairs above them.
 
 .. figure:: ir_ring_tile.png
 

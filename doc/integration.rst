@@ -10,9 +10,8 @@ Coherent ring interconnect: integration notes
 partition ``ring_tile`` in a column and the spine that joins them. The
 hardened agents abut its west edge, the chip's bumps feed its M8 and M9
 supply mesh, and the tester reaches its clock, test and scan ports on the
-north and south edges. Layout figures of the block come from the run record
-Slew on routed wires and the constraint audit, and those of the tile from
-the run record Tile at the 54% outline, signed off, unless a table names
+north and south edges. Layout figures of the block and the tile come from
+the run record RTL repair, both levels signed off, unless a table names
 another run.
 
 1 Outline
@@ -26,12 +25,12 @@ corner of the die. Its outline and layers are those of this table.
    ======================  =======================================================
    Item                    Value
    ======================  =======================================================
-   die                     120.096 by 1008.768 um, origin (0, 0) at the south-west
+   die                     120.096 by 1006.656 um, origin (0, 0) at the south-west
    core margin             1.08 um
    signal layers           M2 to M7
    supply layers           M8 and M9, supply pins on M9
-   tile                    71.28 by 112.59 um, R0, routed up to M6
-   tile column             x = 46.656 um, pitch 117.696 um, channels 5.106 um
+   tile                    71.28 by 112.32 um, R0, routed up to M6
+   tile column             x = 46.656 um, pitch 117.504 um, channels 5.184 um
    spine                   from the core edge to the tile column, 45.6 um wide
    north block             ordering point, register-ring master, reset
                            synchronizers, shift clock generator and shift phase
@@ -39,21 +38,22 @@ corner of the die. Its outline and layers are those of this table.
    ======================  =======================================================
 
 The tiles stand in the rows of this table, with the agent pins of each
-stop on the west edge beside its tile. Positions are in um.
+stop on the west edge beside its tile. Positions are in um, pin spans
+between pin centres.
 
 .. table:: Tile rows and agent pin spans, north to south
 
    ===  ====  =====  ===================  ================  ================
    Row  Stop  Group  Tile origin          Agent inputs, y   Agent outputs, y
    ===  ====  =====  ===================  ================  ================
-   0    0     0      (46.656, 834.048)    916.18 to 942.67  837.46 to 863.00
-   1    7     0      (46.656, 716.352)    798.48 to 824.98  719.76 to 745.31
-   2    1     1      (46.656, 598.656)    680.78 to 707.28  602.06 to 627.61
-   3    6     1      (46.656, 480.960)    563.09 to 589.58  484.37 to 509.92
-   4    2     2      (46.656, 363.264)    445.39 to 471.89  366.67 to 392.22
-   5    5     2      (46.656, 245.568)    327.70 to 354.19  248.98 to 274.52
-   6    3     3      (46.656, 127.872)    210.00 to 236.50  131.28 to 156.83
-   7    4     3      (46.656, 10.176)     92.30 to 118.80   13.58 to 39.13
+   0    0     0      (46.656, 832.704)    914.64 to 941.01  836.12 to 861.58
+   1    7     0      (46.656, 715.200)    797.14 to 823.50  718.62 to 744.08
+   2    1     1      (46.656, 597.696)    679.63 to 706.00  601.12 to 626.58
+   3    6     1      (46.656, 480.192)    562.13 to 588.50  483.61 to 509.07
+   4    2     2      (46.656, 362.688)    444.62 to 470.99  366.11 to 391.57
+   5    5     2      (46.656, 245.184)    327.12 to 353.49  248.60 to 274.06
+   6    3     3      (46.656, 127.680)    209.62 to 235.98  131.10 to 156.56
+   7    4     3      (46.656, 10.176)     92.11 to 118.48   13.60 to 39.06
    ===  ====  =====  ===================  ================  ================
 
 2 West edge
@@ -69,7 +69,7 @@ about half of the ports the hold repair has added one or more delay cells in
 series with the port buffer.
 
 The 827 agent pins of a stop form the two bands of this table, whose
-heights are given from the tile's origin. Between them the tile's ring pins
+heights are given from the tile's origin to the pin centres. Between them the tile's ring pins
 face the spine, and the west edge of the block has no pins there.
 
 .. table:: Agent pin bands of one stop, north to south
@@ -77,12 +77,12 @@ face the spine, and the west edge of the block has no pins there.
    =============  ====  ===================  ===============================================
    Band           Pins  Height (um)          Order, north to south
    =============  ====  ===================  ===============================================
-   agent inputs   421   82.128 to 108.624    ``agent_req_valid``, ``agent_req_data[95:0]``,
+   agent inputs   421   81.936 to 108.304    ``agent_req_valid``, ``agent_req_data[95:0]``,
                                              ``agent_snp_credit``, ``agent_rsp_valid``,
                                              ``agent_rsp_data[15:0]``, ``agent_wdat_valid``,
                                              ``agent_wdat_header[15:0]``,
                                              ``agent_wdat_data[287:0]``, ``agent_rdat_credit``
-   agent outputs  406   3.408 to 28.956      ``agent_req_credit``, ``agent_snp_valid``,
+   agent outputs  406   3.420 to 28.880      ``agent_req_credit``, ``agent_snp_valid``,
                                              ``agent_snp_data[95:0]``, ``agent_rsp_credit``,
                                              ``agent_wdat_credit``, ``agent_rdat_valid``,
                                              ``agent_rdat_header[15:0]``,
@@ -95,7 +95,7 @@ the pins alternate between M4 and M6, with a few neighbours on the same layer,
 at a mean pitch of 63 nm along the edge. On M4 neighbouring pins stand 48,
 96 or 144 nm apart (one to three tracks of 48 nm), and on M6 64 or 128 nm
 apart (one or two tracks of 64 nm), apart from two gaps of about 1 um in
-each band. Of the 6,616 agent pins of the block, 3,504 are on M4 and 3,112
+each band. Of the 6,616 agent pins of the block, 3,496 are on M4 and 3,120
 on M6. The pin lists ``doc/pins/ring_top_pins.txt`` (the block's
 ports) and ``doc/pins/ring_tile_pins.txt`` (the tile's pins) give the order
 of every pin.
@@ -266,22 +266,23 @@ data and an alternating pattern shifting through every chain.
 
 .. table:: Power and static drop at the typical corner
 
-   ========  ================  ===========================  ==============  =================================
-   Load      Level             Power (mW)                   Drop VDD, VSS   Run
-   ========  ================  ===========================  ==============  =================================
-   workload  block with tiles  110.0, of which 66.3 in the  1.70%, 1.42%    Port registers off the clock gate
+   ========  ================  ===========================  ==============
+   Load      Level             Power (mW)                   Drop VDD, VSS
+   ========  ================  ===========================  ==============
+   workload  block with tiles  108.9, of which 66.7 in the   1.52%, 1.60%
                                tiles
-   workload  one tile          8.31                         0.505%, 0.509%  Tile at the 54% outline
-   shift     block with tiles  91.4, of which 61.0 in the   0.84%, 0.79%    Port registers off the clock gate
+   workload  one tile          8.34                         0.451%, 0.461%
+   shift     block with tiles  91.1, of which 61.3 in the   0.86%, 0.83%
                                tiles
-   shift     one tile          7.63                         0.250%, 0.244%  Third top layout and sign-off
-   ========  ================  ===========================  ==============  =================================
+   shift     one tile          7.66                         0.258%, 0.263%
+   ========  ================  ===========================  ==============
 
-The shift figures come from the project's shift load check (Project checks,
-sections 6 and 9), in which each tile of the block draws the tile's
-measured shift power. At 1.25 times the workload, the heavier load, tile
-and block together drop 2.76% on VDD and 2.41% on VSS, within the 3% of
-the specification (Floorplan and supply, section 9).
+The figures are those of the layouts of the run record RTL repair, both
+levels signed off. The shift figures come from the project's shift load
+check (Project checks, sections 6 and 9), in which each tile of the block
+draws the tile's measured shift power. At 1.25 times the workload, the
+heavier load, tile and block together drop 2.46% on VDD and 2.58% on
+VSS, within the 3% of the specification (Floorplan and supply, section 9).
 
 8 Test modes and shift
 ======================
@@ -337,13 +338,12 @@ of each group can be aligned to its pulse without counting from the rise of
 9 Open items
 ============
 
-Both levels are signed off. ``ring_tile`` has SIGNOFF PASS on commit
-3ea58d5 (run record Tile at the 54% outline, signed off), and again on the
-same layout rebuilt at commit b89c44e. ``ring_top`` has SIGNOFF PASS on its
-layout of commit 78cc0ec in the whole run of commit e5d0b9b (run record
-Port registers off the clock gate). ``make signoff`` on a clean checkout
-of commit eb7c828 rebuilt both levels to the same layouts and gave SIGNOFF
-PASS at both, with every project check passing (run record Sign-off from a
-clean checkout). No sign-off item stays open. The release bars of the
-sign-off command pass at both levels (release ring-1.0, commit 91c5c9c), and the known weaknesses are listed in
-the README.
+Both levels are signed off on the layouts of the RTL repair (run record
+RTL repair, both levels signed off): ``ring_tile`` and ``ring_top`` each
+have SIGNOFF PASS in a whole run of the sign-off command on commit bbd6cf3.
+The project's own checks pass on the same layouts except flat timing of
+the top, which misses setup at SS at agent outputs of stops 1 and 6 and
+hold at FF at one agent input (Project checks, section 9). Integration
+that times the block flat, with the tiles' netlists, sees those misses.
+The release bars have not run on these layouts. The known weaknesses are
+listed in the README.

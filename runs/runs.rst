@@ -30,4 +30,6 @@ routing's; area is standard-cell area.
    Port registers off the clock gate         top    sign-off       +46.6   0         +3.4   53        0    74,408
    Sign-off from a clean checkout            tile   sign-off       +51.2   0         +7.5   0         0    4,103
    Sign-off from a clean checkout            top    sign-off       +46.6   0         +3.4   53        0    74,408
+   RTL repair, both levels signed off        tile   sign-off       +43.3   0         +6.8   0         0    4,169
+   RTL repair, both levels signed off        top    sign-off       +31.4   0         +4.0   55        0    9,875
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========
