@@ -339,10 +339,11 @@ indices in ascending order. Ring positions for distances are stop ``s`` at
    0x118+32s    MON_CLEAR     WO      write 1: clear min, max, sum, count, over
    ===========  ============  ======  ===========================================
 
-Reads of an undefined offset return zero without an error. Bits that no
-field names read as zero and ignore writes. Write-only registers read as
-zero. A write to TABLE_SWITCH or MON_CLEAR acts when bit 0 of its data is 1.
-``reg_req_addr[1:0]`` is ignored.
+Reads of an undefined offset return zero without an error. Writes to a
+read-only or undefined offset are ignored and end without an error. Bits
+that no field names read as zero and ignore writes. Write-only registers
+read as zero. A write to TABLE_SWITCH or MON_CLEAR acts when bit 0 of its
+data is 1. ``reg_req_addr[1:0]`` is ignored.
 
 A read's latency is the number of ring-clock cycles from the cycle in which
 its request is transferred at the top's request port to the cycle in which
