@@ -17,16 +17,12 @@ checks and the integration notes.
 
 ## Targets and results
 
-Both levels are signed off on the layouts built from commit bbd6cf3, each
-by a whole run of the sign-off command with the verdict SIGNOFF PASS
-(`signoff run signoff/NAME.toml -j 8 --record`; run record RTL repair,
-both levels signed off). That commit holds the mend of three RTL defects
-found at the ports after the freeze (register reads cut by a ring reset,
-monitor latencies past 65,535 cycles, assertions after a shift burst); the
-RTL is otherwise frozen at commit 481ee36, with two earlier changes for
-sign-off and review findings (commits 12b424f and ecab962). The project's
-own checks ran on the same layouts and pass, apart from flat timing
-(Status). The figures below are those of these layouts and runs.
+The design is not signed off. The sign-off command gives SIGNOFF PASS at
+both levels on the layouts built from commit bbd6cf3 (`signoff run
+signoff/NAME.toml -j 8 --record`; run record RTL repair, both levels signed
+off), but the project's flat timing check fails on the top there, and that
+miss stands in `signoff/pending`. The figures below are those of these
+layouts and runs.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
