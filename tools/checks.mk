@@ -268,7 +268,7 @@ check-cell-mix-tile: $(BUILD)/ring_tile/5_2_hold.odb
 # The top's own cells after its last stage that changes hold cells, the
 # slew stage after the second hold. The tiles are left out,
 # since check-cell-mix-tile holds them to the same limits.
-TOP_REPAIR_LOGS := $(addprefix $(BUILD)/ring_top/logs/,2_place.log 3_cts.log 3_1_hold.log 4_global_route.log 5_route.log 5_1_eco.log 5_2_hold.log 5_3_slew.log 5_4_hold.log 5_5_slew.log)
+TOP_REPAIR_LOGS := $(addprefix $(BUILD)/ring_top/logs/,2_place.log 3_cts.log 3_1_hold.log 4_global_route.log 5_route.log 5_1_eco.log 5_2_hold.log 5_3_slew.log 5_4_hold.log 5_4_setup.log 5_5_slew.log)
 
 .PHONY: check-cell-mix-top check-cell-mix-top-negative
 check-cell-mix-top: $(BUILD)/ring_top/5_5_slew.odb
