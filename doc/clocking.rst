@@ -186,9 +186,16 @@ The trees start at ``clk_ring``, ``clk_reg`` and ``clk_test`` on the north
 edge and reach through the group multiplexers, whose shift inputs are
 disconnected while the trees are built, so that the four groups of each
 clock are balanced to one insertion delay with each tile's own delay taken
-from its timing view. After the trees, each group's ring clock is delayed
-at its multiplexer until its tiles' registers reach the latest group. The
-settings are in the top's clock settings of the flow.
+from its timing view. After the trees, at SS, each group's ring clock is
+delayed at its multiplexer until the mean arrival of the top's registers on
+its tree reaches the latest group's. Each tile then gets a delay buffer at
+its clock pin, sized so that its registers' mean arrival, the pin's arrival
+plus the mean insertion delay of its timing view, meets the mean arrival of
+the top's registers. Sign-off, which times the tiles as macros, and flat
+timing, which counts the tiles' registers too, then take port reference
+registers clocked at about the same time. All arrivals here are midway
+between early and late, as the mean is. The settings are in the top's clock
+settings of the flow.
 
 The specification holds every clock pin to 60 ps of slew at TT and every
 register on a port path to within 5% of its clock's period of that clock's
@@ -213,17 +220,20 @@ limits:
 - The routed slew stage reads the clock pins on extracted wires and
   strengthens the driver of each that slews over 59.4 ps at SS (66 ps less
   10%). A stronger clock gate clocks its registers earlier, so a second
-  hold stage at the fast corner alone follows it, and the routed slew
-  check runs once more after that stage, adding delay alone.
+  hold stage at the fast corner alone follows it. A stage with both corners
+  then reads the port references on extracted wires, mends hold to the
+  common margin where it cannot cost setup, and makes the hold repair's
+  delay cells smaller on paths that miss setup at SS, as far as hold at
+  both corners and the slew limit allow. The routed slew check runs once
+  more after it, adding delay alone.
 
 The register clock's port registers keep the spread that its 500 ps limit
-allows, and the register nearest the mean arrival, which sets the port
+allows, so the register nearest the mean arrival, which sets the port
 delays, is another one when the tiles' registers are counted too, as in
-flat timing: 87 ps earlier at FF than the one that sign-off takes with the
-tiles as macros. The top's hold stages therefore pad the paths from the
+flat timing. The top's hold stages therefore pad the paths from the
 register host's inputs and the register clock's scan inputs into the top's
 registers to 100 ps of hold, and the agent inputs' paths into the top's
-registers to 20 ps (run record Rebuilt clock trees to sign-off).
+registers to 20 ps.
 
 A port register moves only onto a net that a plain buffer drives. On a
 clock gate's output it would share the gate with the root buffer of the

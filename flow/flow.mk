@@ -68,6 +68,7 @@ ECO_SCRIPTS       := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl eco.tcl) $(
 TREE_HOLD_SCRIPTS := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl tree_hold.tcl) $(LAYOUT_TOOL_FILES)
 SLEW_SCRIPTS      := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl slew.tcl) $(LAYOUT_TOOL_FILES)
 HOLD_SCRIPTS      := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl hold.tcl) $(LAYOUT_TOOL_FILES)
+RECOVER_SCRIPTS   := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl setup_recover.tcl) $(LAYOUT_TOOL_FILES)
 FINAL_SCRIPTS     := $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl final.tcl) $(LAYOUT_TOOL_FILES)
 
 # $(1) level

@@ -93,7 +93,9 @@ TOP_SLEW_INPUTS      := $(BUILD)/ring_top/5_2_hold.odb $(ring_top_CONSTRAINTS) $
                         flow/ring_top/clock.tcl
 TOP_HOLD2_INPUTS     := $(BUILD)/ring_top/5_3_slew.odb $(ring_top_CONSTRAINTS) $(HOLD_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl flow/ring_top/hold.tcl
-TOP_SLEW2_INPUTS     := $(BUILD)/ring_top/5_4_hold.odb $(ring_top_CONSTRAINTS) $(SLEW_SCRIPTS) $(TOP_SETUP) \
+TOP_RECOVER_INPUTS   := $(BUILD)/ring_top/5_4_hold.odb $(ring_top_CONSTRAINTS) $(RECOVER_SCRIPTS) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl
+TOP_SLEW2_INPUTS     := $(BUILD)/ring_top/5_4_setup.odb $(ring_top_CONSTRAINTS) $(SLEW_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl
 TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_5_slew.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
@@ -132,13 +134,23 @@ $(BUILD)/ring_top/5_4_hold.odb: $(BUILD)/ring_top/5_4_hold.md5
 	$(call run_layout,$(FLOW_LIB)/hold.tcl,$(BUILD)/ring_top/logs/5_4_hold.log,CORNERS=fast HOLD_INPUT=5_3_slew HOLD_STAGE=5_4_hold)
 	@sed -n '1,28p' $(BUILD)/ring_top/5_4_hold.rpt
 
+# The hold stages cannot see setup at SS, so delay cells that they added
+# are made smaller where a path misses setup there, in a session with both
+# corners, as far as hold allows.
+$(BUILD)/ring_top/5_4_setup.md5: $(TOP_RECOVER_INPUTS) FORCE | check-tile-views
+	$(call stamp,$(TOP_RECOVER_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS) slow fast)
+
+$(BUILD)/ring_top/5_4_setup.odb: $(BUILD)/ring_top/5_4_setup.md5
+	$(call run_layout,$(FLOW_LIB)/setup_recover.tcl,$(BUILD)/ring_top/logs/5_4_setup.log,CORNERS='slow fast' RECOVER_INPUT=5_4_hold RECOVER_STAGE=5_4_setup)
+	@sed -n '1,28p' $(BUILD)/ring_top/5_4_setup.rpt
+
 # The second hold stage can chain delay cells that slew too slowly at SS,
 # so the routed slew check runs once more after it, adding delay alone.
 $(BUILD)/ring_top/5_5_slew.md5: $(TOP_SLEW2_INPUTS) FORCE | check-tile-views
 	$(call stamp,$(TOP_SLEW2_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS) slow)
 
 $(BUILD)/ring_top/5_5_slew.odb: $(BUILD)/ring_top/5_5_slew.md5
-	$(call run_layout,$(FLOW_LIB)/slew.tcl,$(BUILD)/ring_top/logs/5_5_slew.log,CORNERS=slow SLEW_INPUT=5_4_hold SLEW_STAGE=5_5_slew)
+	$(call run_layout,$(FLOW_LIB)/slew.tcl,$(BUILD)/ring_top/logs/5_5_slew.log,CORNERS=slow SLEW_INPUT=5_4_setup SLEW_STAGE=5_5_slew)
 	@sed -n '1,28p' $(BUILD)/ring_top/5_5_slew.rpt
 
 $(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
@@ -284,6 +296,7 @@ eco-top:       $(BUILD)/ring_top/5_1_eco.odb
 hold-top:      $(BUILD)/ring_top/5_2_hold.odb
 slew-top:      $(BUILD)/ring_top/5_3_slew.odb
 hold2-top:     $(BUILD)/ring_top/5_4_hold.odb
+recover-top:   $(BUILD)/ring_top/5_4_setup.odb
 slew2-top:     $(BUILD)/ring_top/5_5_slew.odb
 final-top:     $(BUILD)/ring_top/final.odb
 gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png

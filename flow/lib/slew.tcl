@@ -16,12 +16,10 @@ source $::env(LEVEL_DIR)/clock.tcl
 
 # A level runs the routed check once more after its last hold stage
 # (SLEW_INPUT and SLEW_STAGE name that pass). That stage loads the fast
-# corner alone and can chain delay cells whose slow edges stack up at SS:
-# on the layout of the RTL repair an HB1xp67 behind another slewed 333 ps
-# into a segment stage flop at sign-off. The pass after hold leaves design
-# repair out and only adds delay: a delay cell over the limit becomes the
-# next larger one, whose inner stages restore the edge, and any other
-# driver gets a buffer ahead of its loads.
+# corner alone and can leave a delay cell driving a long wire, whose edge
+# is slow at SS. The pass after hold leaves design repair out and only adds
+# delay: a delay cell over the limit gets a BUFx2 beside it, which takes
+# its wire, and any other driver a BUFx12f.
 set slew_input  5_2_hold
 set slew_stage  5_3_slew
 set after_hold  0
@@ -155,20 +153,6 @@ proc stronger_buffer {master} {
   return ""
 }
 
-# Delay cells, by delay
-set delay_cell_steps {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-
-proc longer_delay_cell {master} {
-  if {![regexp {^(HB\w+?)_ASAP7_75t_(\w+)$} $master -> base vt]} {
-    return ""
-  }
-  set index [lsearch -exact $::delay_cell_steps $base]
-  if {$index < 0 || $index + 1 >= [llength $::delay_cell_steps]} {
-    return ""
-  }
-  return [lindex $::delay_cell_steps [expr {$index + 1}]]_ASAP7_75t_$vt
-}
-
 # A clock gate that drives its registers or its tree's root slowly is
 # replaced by one two steps stronger; the largest stays.
 proc stronger_clock_gate {master} {
@@ -199,9 +183,8 @@ proc repair_slew_net {pin} {
   }
   set inst [get_cells -of_objects $driver]
   set master [get_property $inst ref_name]
-  if {$::after_hold} {
-    set stronger [longer_delay_cell $master]
-  } else {
+  set stronger ""
+  if {!$::after_hold} {
     set stronger [stronger_buffer $master]
     if {$stronger eq ""} {
       set stronger [stronger_clock_gate $master]
@@ -219,9 +202,20 @@ proc repair_slew_net {pin} {
     }
     puts "slew: [get_full_name $inst] $master -> $stronger for $pin"
   } else {
+    # The buffer stands at the driver, so that it drives the long wire in
+    # its place; legalization moves it to the nearest free site. A delay
+    # cell's edge is slow at SS whatever its size, so it drives the small
+    # input of a BUFx2.
+    set cell BUFx12f_ASAP7_75t_R
+    if {[regexp {^HB} $master]} {
+      set cell BUFx2_ASAP7_75t_R
+    }
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name slew_buffer -net_name slew_net
-    puts "slew: BUFx12f ahead of the [llength $loads] loads of [get_full_name $net] for $pin"
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
+                  -buffer_name slew_buffer -net_name slew_net]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    [sta::sta_to_db_inst $buffer] setLocation $x $y
+    puts "slew: $cell at the driver of the [llength $loads] loads of [get_full_name $net] for $pin"
   }
   return $nets
 }

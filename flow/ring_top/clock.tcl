@@ -74,81 +74,277 @@ proc after_clock_trees {} {
 # ring and register trees of a group are not balanced to each other here.
 set clock_balance {}
 
-# The tree builder left the tiles of groups 2 and 3, whose trunks run 600 to
-# 800 um south, with their registers 60 to 80 ps after the top's own, and
-# the agent inputs of those tiles then took four hold buffers a bit. After
-# the tree, each group's ring clock is delayed at its mux output until its
-# tiles' registers, pin arrival and the view's insertion delay, reach the
-# latest group. Group 0 is held to the mean of the top's own registers.
+# Sign-off times the tiles as macros and takes the ring clock's ports
+# against the register nearest the mean arrival of the top's own registers.
+# Flat timing reads every tile's registers too, which are most of the
+# design, and takes the register nearest the mean of them all. The two
+# references agree only where every group's registers are clocked together,
+# the top's and the tiles' alike. After the trees, at the slow corner that
+# the tree's session loads, each group's ring clock is therefore delayed at
+# its mux output until the mean of the top's registers on its tree reaches
+# the latest group's, and then each tile is brought to the mean of all the
+# top's registers by a delay buffer at its clock pin. A tile's register
+# arrival is its pin's arrival plus the mean insertion delay of its timing
+# view, taken midway between the view's earliest and latest register at
+# the pin's slew. Every arrival is midway between early and late, as the
+# mean is.
 set group_mux           {u_ring_mux%d.u_select_gate}
 set group_mux_pin       Y
 set group_stops         {0 {0 7} 1 {1 6} 2 {2 5} 3 {3 4}}
 set group_tile_pin      clk_ring
+set group_corners       {slow}
 set group_delay_buffer  BUFx2_ASAP7_75t_L
-set group_tolerance     8
+set group_tolerance     10
 set group_delay_limit   12
+# Every group_sample-th register of a group counts into its mean.
+set group_sample        4
+# Delay buffers at a tile's clock pin, tried in turn for the one that
+# leaves the smallest offset; a tile within group_tolerance is left alone.
+set tile_delay_cells    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                         BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tile_delay_limit    4
 
-# Insertion delay of the tile's ring clock in its slow view, at the second
-# input slew of the table
-proc tile_insertion_delay {} {
-  set file [open $::env(TILE_LIB_SLOW)]
+# {index min max} of the view's clock tree paths at a corner: the rising
+# earliest and latest register arrival by the input slew at the clock pin
+proc view_insertion_table {corner} {
+  set file_name [dict get {slow TILE_LIB_SLOW fast TILE_LIB_FAST} $corner]
+  set file [open $::env($file_name)]
   set text [read $file]
   close $file
-  set pin  [string first "pin(\"$::group_tile_pin\")" $text]
-  set arc  [string first "max_clock_tree_path" $text $pin]
-  if {$pin < 0 || $arc < 0 ||
-      ![regexp -start $arc {cell_rise\([^)]*\) \{\s*values\("([^"]*)"\)} $text -> values]} {
-    error "clock: no insertion delay of $::group_tile_pin in $::env(TILE_LIB_SLOW)"
+  set pin [string first "pin(\"$::group_tile_pin\")" $text]
+  set table {}
+  foreach kind {min max} {
+    set arc [string first "timing_type : ${kind}_clock_tree_path" $text $pin]
+    if {$pin < 0 || $arc < 0 ||
+        ![regexp -start $arc {cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $text -> template values]} {
+      error "clock: no $kind clock tree path of $::group_tile_pin in $::env($file_name)"
+    }
+    set template_at [string first "lu_table_template($template)" $text]
+    if {$template_at < 0 ||
+        ![regexp -start $template_at {index_1\("([^"]*)"\)} $text -> index]} {
+      error "clock: no table template $template in $::env($file_name)"
+    }
+    dict set table index [split $index ,]
+    dict set table $kind [split $values ,]
   }
-  return [lindex [split $values ,] 1]
+  return $table
 }
 
-# Late arrival of a pin's rising clock edge at the slow corner of func
-proc pin_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "clock: no arrival at $pin"
+# Linear interpolation in a one-dimensional table, held at its ends
+proc table_value {index values x} {
+  if {$x <= [lindex $index 0]} {
+    return [lindex $values 0]
   }
-  return $late
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x1 [lindex $index $i]
+    if {$x <= $x1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values end]
 }
 
-# Mean register arrival of each group
-proc group_arrivals {insertion} {
-  set arrivals [dict create 0 [mean_clock_arrival clk_ring slow]]
-  dict for {group stops} $::group_stops {
-    if {$group == 0} {
-      continue
-    }
-    set sum 0.0
-    foreach stop $stops {
-      set sum [expr {$sum + [pin_arrival "g_stop\\\[$stop\\\].u_tile/$::group_tile_pin"] + $insertion}]
-    }
-    dict set arrivals $group [expr {$sum / [llength $stops]}]
+# Rising arrival and slew of a tile's clock pin at a corner's scene, each
+# midway between early and late
+proc tile_pin_clock {corner stop} {
+  set pin [get_pins "g_stop\\\[$stop\\\].u_tile/$::group_tile_pin"]
+  with_output_to_variable arrival_text {report_arrival -scene $corner -digits 3 $pin}
+  with_output_to_variable slew_text {report_slews -scenes $corner $pin}
+  if {![regexp {\(clk_ring \^\) r ([-0-9.]+):([-0-9.]+)} $arrival_text -> early late] ||
+      ![regexp {\^ ([-0-9.]+):([-0-9.]+)} $slew_text -> slew_early slew_late]} {
+    error "clock: no ring clock arrival or slew at [get_full_name $pin] at $corner"
   }
-  return $arrivals
+  return [list [expr {($early + $late) / 2.0}] [expr {($slew_early + $slew_late) / 2.0}]]
+}
+
+# {stop {corner offset}}: each tile's register arrival less the mean of the
+# top's own registers, in ps
+proc tile_offsets {} {
+  set offsets {}
+  foreach corner $::group_corners {
+    # The pins' arrivals first: they have the timer find the corner's
+    # arrivals, which the mean then reads.
+    set table $::view_insertion($corner)
+    set tiles {}
+    foreach stop [concat {*}[dict values $::group_stops]] {
+      lassign [tile_pin_clock $corner $stop] arrival slew
+      set insertion [expr {([table_value [dict get $table index] [dict get $table min] $slew] +
+                            [table_value [dict get $table index] [dict get $table max] $slew]) / 2.0}]
+      dict set tiles $stop [expr {$arrival + $insertion}]
+    }
+    set mean [mean_clock_arrival clk_ring $corner]
+    dict for {stop arrival} $tiles {
+      dict set offsets $stop $corner [expr {$arrival - $mean}]
+    }
+  }
+  return $offsets
+}
+
+# Mean offset of some tiles over the corners
+proc mean_offset {offsets stops} {
+  set sum 0.0
+  set count 0
+  foreach stop $stops {
+    foreach corner $::group_corners {
+      set sum [expr {$sum + [dict get $offsets $stop $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc report_tile_offsets {label offsets} {
+  set words {}
+  foreach stop [lsort -integer [dict keys $offsets]] {
+    lappend words [format "%d %s" $stop [join [lmap corner $::group_corners {
+      format %+.1f [dict get $offsets $stop $corner]}] /]]
+  }
+  puts "group balance: $label, tile offsets at [join $::group_corners /] in ps: [join $words {, }]"
+}
+
+# Clock pins of the top's registers below a net, through buffers and
+# clock gates; the tiles' pins and the muxes of other groups end the search.
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+          lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[regexp {^(BUF|ICG|HB)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Mean rising arrival of a sample of pins at a corner, midway between early
+# and late
+proc sample_mean {corner pins} {
+  set sum 0.0
+  set count 0
+  for {set i 0} {$i < [llength $pins]} {incr i $::group_sample} {
+    set arrival [mid_arrival $corner [get_pins [lindex $pins $i]]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "group balance: no arrival in a group's sample"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc group_mux_net {group} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [format $::group_mux $group]]
+  if {$inst eq "NULL"} {
+    error "group balance: no [format $::group_mux $group]"
+  }
+  return [[$inst findITerm $::group_mux_pin] getNet]
+}
+
+proc group_means {groups} {
+  set corner [lindex $::group_corners 0]
+  set means {}
+  dict for {group pins} $groups {
+    dict set means $group [sample_mean $corner $pins]
+  }
+  return $means
 }
 
 proc balance_clock_groups {} {
-  set insertion [tile_insertion_delay]
-  set arrivals  [group_arrivals $insertion]
-  set target    [tcl::mathfunc::max {*}[dict values $arrivals]]
-  puts [format "group balance: tile insertion %.1f ps, target %.1f ps" $insertion $target]
-  dict for {group arrival} $arrivals {
+  foreach corner $::group_corners {
+    set ::view_insertion($corner) [view_insertion_table $corner]
+  }
+
+  # The top's registers on each group's tree
+  set groups {}
+  foreach group [dict keys $::group_stops] {
+    set pins [registers_below [group_mux_net $group]]
+    if {[llength $pins] == 0} {
+      error "group balance: group $group clocks none of the top's registers"
+    }
+    dict set groups $group [lsort $pins]
+  }
+  set means  [group_means $groups]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {group mean} $means {
+    puts [format "group balance: group %d, %d of the top's registers at %.1f ps, target %.1f ps" \
+            $group [llength [dict get $groups $group]] $mean $target]
+  }
+  foreach group [dict keys $groups] {
     set count 0
-    while {$arrival < $target - $::group_tolerance} {
+    while {[dict get $means $group] < $target - $::group_tolerance} {
       if {[incr count] > $::group_delay_limit} {
         error "group balance: group $group stays early after $::group_delay_limit buffers"
       }
-      set mux [get_cells [format $::group_mux $group]]
-      set net [get_nets -of_objects [get_pins [get_full_name $mux]/$::group_mux_pin]]
-      set buffer [insert_buffer -buffer_cell $::group_delay_buffer -net [get_full_name $net] \
+      set net [group_mux_net $group]
+      set buffer [insert_buffer -buffer_cell $::group_delay_buffer -net [$net getName] \
                     -buffer_name group${group}_delay -net_name group${group}_delay]
       set_dont_touch $buffer
       estimate_parasitics -placement
-      set arrival [dict get [group_arrivals $insertion] $group]
+      set means [group_means $groups]
     }
-    puts [format "group balance: group %d at %.1f ps after %d buffers" $group $arrival $count]
+    puts [format "group balance: group %d at %.1f ps after %d buffers" $group [dict get $means $group] $count]
   }
+
+  set offsets [tile_offsets]
+  report_tile_offsets "groups balanced" $offsets
+  foreach stop [lsort -integer [dict keys $offsets]] {
+    set count 0
+    while {[mean_offset $offsets $stop] < -$::group_tolerance} {
+      if {[incr count] > $::tile_delay_limit} {
+        error "group balance: stop $stop stays early after $::tile_delay_limit buffers"
+      }
+      set pin [get_pins "g_stop\\\[$stop\\\].u_tile/$::group_tile_pin"]
+      set buffer [insert_buffer -buffer_cell [lindex $::tile_delay_cells 0] -load_pins $pin \
+                    -buffer_name tile${stop}_delay -net_name tile${stop}_delay]
+      # Each size in turn; the one nearest the mean stays.
+      set best ""
+      foreach cell $::tile_delay_cells {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set offset [mean_offset [tile_offsets] $stop]
+        if {$best eq "" || abs($offset) < abs($best_offset)} {
+          set best $cell
+          set best_offset $offset
+        }
+      }
+      replace_cell $buffer $best
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      set offsets [tile_offsets]
+      puts [format "group balance: stop %d, %s at its clock pin, %+.1f ps" $stop $best [mean_offset $offsets $stop]]
+    }
+    if {[mean_offset $offsets $stop] > $::group_tolerance} {
+      puts [format "group balance: stop %d stays %.1f ps late" $stop [mean_offset $offsets $stop]]
+    }
+  }
+  report_tile_offsets "tiles balanced" $offsets
   balance_port_registers
 }
 
