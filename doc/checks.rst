@@ -184,13 +184,15 @@ tile's hand-off netlist and parasitics under every tile instance, and the
 top's SDC of the mode with propagated clocks. The port delays there count
 from the register nearest the mean arrival of all the clock's registers,
 the tiles' included, which is another register than sign-off takes with
-the tiles as macros: for the register clock it was clocked 87 ps earlier
-at FF on the layout of commit 69fcad2. The top's hold stage therefore pads
-the paths from the register host's inputs, the register clock's scan inputs
-and the agent inputs into the top's own registers (run record Rebuilt
-clock trees to sign-off). Each session runs one
-mode at one corner, because a generated clock's latency mixes the corners
-loaded. Setup is checked at SS, hold at SS and FF.
+the tiles as macros. The top's clock balance brings each tile's registers
+to the mean of the top's own, so that the two reference registers of the
+ring clock are clocked at about the same time (Clocks, resets and test
+modes, section 7); the register clock's port registers keep their 500 ps
+spread, and the top's hold stage pads the paths from the register host's
+inputs, the register clock's scan inputs and the agent inputs into the
+top's own registers. Each session runs one mode at one corner, because a
+generated clock's latency mixes the corners loaded. Setup is checked at
+SS, hold at SS and FF.
 
 A run fails on a missing input, a cell without a timing view (fillers and
 taps aside), an unlinked tile, a loaded driver without parasitics, a
@@ -277,8 +279,9 @@ check fails for the reason that the damage gives, as this table lists.
 9 Results
 =========
 
-The figures come from the layouts of the run record RTL repair, both
-levels signed off (commit bbd6cf3), as this table lists.
+The tile's figures come from the layout of commit bbd6cf3, which commit
+857ffeb rebuilds byte for byte; the top's come from the layout of commit
+857ffeb (run record One port reference for both timings).
 
 .. table:: Results
 
@@ -294,15 +297,13 @@ levels signed off (commit bbd6cf3), as this table lists.
                                           pulses
    top    floorplan and scan  PASS        channels 5.184 um, 34 top chains: 33 on ``clk_ring`` of 382 to 383 flops,
                                           one on ``clk_reg`` of 117
-   top    cell mix            PASS        SLVT 0.00%, hold buffers 5.85% of the top's own cell area (8,726 hold
+   top    cell mix            PASS        SLVT 0.00%, hold buffers 6.80% of the top's own cell area (10,848 hold
                                           cells, 68 scan input delay cells)
    top    constraint counts   PASS        every mode: no unmatched constraint, no unexplained endpoint, no
                                           unclocked register
-   top    flat timing         FAIL        func and capture: setup -80.7 ps at SS (-2,178.3 ps in all, agent outputs
-                                          of stops 1 and 6), hold +27.1 ps at SS and -2.1 ps at FF (from
-                                          ``agent_req_valid[5]``)
-   top    flat timing         PASS        shift: setup +513.1 ps at SS, hold +27.1 ps at SS and +8.0 ps at FF
-   top    shift load          measured    91.1 mW, drop 0.86% on VDD, 0.83% on VSS
+   top    flat timing         PASS        func and capture: setup +6.1 ps at SS, hold +27.1 ps at SS and +6.6 ps at
+                                          FF; shift: setup +568.8 ps at SS, hold +27.1 ps at SS and +6.8 ps at FF
+   top    shift load          measured    90.9 mW, drop 0.88% on VDD, 0.83% on VSS
    both   IR budget           PASS        1.25 x the workload, the heavier load: 2.46% on VDD, 2.58% on VSS (tile
                                           0.56% and 0.58%, top 1.90% and 2.00%)
    =====  ==================  ==========  ============================================================================
