@@ -338,12 +338,11 @@ of each group can be aligned to its pulse without counting from the rise of
 9 Open items
 ============
 
-Both levels are signed off on the layouts of the RTL repair (run record
-RTL repair, both levels signed off): ``ring_tile`` and ``ring_top`` each
-have SIGNOFF PASS in a whole run of the sign-off command on commit bbd6cf3.
-The project's own checks pass on the same layouts except flat timing of
-the top, which misses setup at SS at agent outputs of stops 1 and 6 and
-hold at FF at one agent input (Project checks, section 9). Integration
-that times the block flat, with the tiles' netlists, sees those misses.
-The release bars have not run on these layouts. The known weaknesses are
-listed in the README.
+The top was laid out again from commit e8aa897, so that sign-off and flat
+timing time its ports against one reference (run record One port
+reference for both timings). The project's own checks pass on it, flat
+timing of the top included; the IR budget check, which reads the top's
+whole sign-off run, waits for that run. Integration that times the block flat
+with the tiles' netlists sees setup and hold met in every mode. The tile's
+layout is unchanged and passes its whole sign-off and its release bars.
+The README lists what stays open at the top and the known weaknesses.

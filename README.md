@@ -17,34 +17,29 @@ checks and the integration notes.
 
 ## Targets and results
 
-The design is not signed off. The sign-off command gives SIGNOFF PASS at
-both levels on the layouts built from commit bbd6cf3 (`signoff run
-signoff/NAME.toml -j 8 --record`; run record RTL repair, both levels signed
-off), but the project's flat timing check fails on the top there, and that
-miss stands in `signoff/pending`. The figures below are those of these
-layouts and runs.
+The design is not signed off. The top was laid out again from commit e8aa897 so that sign-off and flat timing time its ports against one reference (run record One port reference for both timings); the project's flat timing check passes on it. The tile's layout is that of commit bbd6cf3 byte for byte: on a clean checkout of commit 857ffeb its whole sign-off gave SIGNOFF PASS (27 passed), and its release bars SIGNOFF PASS (29 passed). The top's whole sign-off of the new layout is not done at this commit, so the top's sign-off figures below are marked not measured.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top +31.4 ps | sign-off of each level |
-| Hold, SS and FF | met | tile +6.8 ps at FF; top +4.0 ps at FF in every mode, +27.5 ps at SS | sign-off of each level |
-| Modes | func, capture, shift | met in all three at SS and FF, both levels | sign-off of each level |
-| Flat timing of the top | met | not met: setup -80.7 ps at SS in func and capture at stop 1's and stop 6's agent outputs; hold -2.1 ps at FF from `agent_req_valid[5]`; shift met | flat timing check |
-| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top met: slew 46.4 ps at TT; ring clock port skew 36.5 ps at SS, 36.4 ps at TT, 36.3 ps at FF against 47.15 ps | top sign-off |
-| Slew | 320 ps | tile met; top 282.5 ps at SS at worst | sign-off of each level |
+| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top not measured (flow's own timing +9.9 ps at SS) | sign-off of each level |
+| Hold, SS and FF | met | tile +6.8 ps at FF; top not measured | sign-off of each level |
+| Modes | func, capture, shift | tile met in all three at SS and FF; top not measured | sign-off of each level |
+| Flat timing of the top | met | func and capture: setup +6.1 ps at SS, hold +6.6 ps at FF; shift: +568.8 ps, +6.8 ps | flat timing check |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top not measured | top sign-off |
+| Slew | 320 ps | tile met; top not measured (flow's routed check 296 ps at SS at worst) | sign-off of each level |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,832 synthesized, 23,908 placed | tile sign-off |
-| Top size | about 16,000 own cells | 34,801 synthesized, 76,485 placed without fillers | top sign-off |
-| Cells placed in all | about 224,000 | 267,749 (8 x 23,908 + 76,485) | the two runs above |
+| Top size | about 16,000 own cells | 34,801 synthesized, not measured placed without fillers | top sign-off |
+| Cells placed in all | about 224,000 | not measured | the two runs above |
 | Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 55.2%, 1.576, 8,006 um2 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.2 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.461% workload; top 1.516% VDD and 1.600% VSS workload, 0.86% shift; 2.46% on VDD, 2.58% on VSS | sign-off of each level; IR budget check |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.461% workload; top not measured; top 0.88% VDD and 0.83% VSS in shift | sign-off of each level; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
-| Hold buffers | under 8% of cell area | tile 6.93%; top 5.85% | cell-mix check |
+| Hold buffers | under 8% of cell area | tile 6.93%; top 6.80% | cell-mix check |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 382 to 383 and one of 117 | floorplan check |
 | Shift simulation | every chain, staggered clocks | 186 chains pass, `shift_phase` on every group 0 pulse | scan shift check |
-| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | sign-off of each level |
-| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 99.8% | sign-off of each level |
+| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 (RTL unchanged) | sign-off of each level |
+| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 99.8% (RTL unchanged) | sign-off of each level |
 
 The tile is below its size estimate because its beat buffers, queues and
 tables are clock-gated flop arrays with little logic around them. The top's
@@ -63,43 +58,45 @@ levels, the self-checking testbench (thirteen runs, all passing in both
 simulators; the sign-off command makes twelve, and CI makes `slow_read`
 with `make bench-own`), the constraints of all three modes at both levels,
 the flows of both levels to GDS with an ECO stage and the top's hold, slew,
-second hold and second slew stages on the routed database, both levels'
-whole sign-off runs with SIGNOFF PASS, the project's own checks with their
-negative runs, the hand-off views and pin tables, the integration notes,
-and CI with coverage.
+second hold, setup and second slew stages on the routed database, the
+top's clock balance of its groups and tiles to one port reference (run
+record One port reference for both timings), the tile's whole sign-off and release bars with SIGNOFF PASS, the project's
+own checks with their negative runs, flat timing of the top included, the
+hand-off views and pin tables, the integration notes, and CI with coverage.
 
 Open:
 
-- Flat timing of the top fails on the repaired layout. In func and capture
-  at SS, agent outputs of stops 1 and 6 miss setup by up to 80.7 ps
-  (-2,178 ps in all). Their paths carry up to five hold cells, which the
-  hold stages add for the port reference register that sign-off takes with
-  the tiles as macros, while flat timing, which sees the tiles' registers,
-  takes an earlier one. At FF, `agent_req_valid[5]` into stop 5's monitor
-  misses hold by 2.1 ps. Shift meets both. Sign-off meets setup and hold on
-  the same layout. Bringing the two references together needs the groups'
-  clock trees changed, and so a new layout.
-- The release bars (`signoff run --release`) have not run on the repaired
-  layouts. Release ring-1.0 (commit 91c5c9c) passed them on the layouts
-  before the repair.
+- The top's whole sign-off and the IR budget check, which reads it, on the new layout.
+- The top's release bars (`signoff run --release`).
+- Review case 4 (R2-4): the busiest snoop-ring hop carries a snoop in 18%
+  of its cycles, bound by the ordering point's credits at stop 7.
 
-Known weaknesses: the flow's final report reads timing with both corners
-loaded, and there takes another ring-clock reference register than sign-off
-and the fast-corner hold stages do: on the repaired top it read -57.7 ps of
-setup at SS where sign-off read +31.4 ps. The ring clock's port skew passes with 10.6 ps to spare at SS (36.5 ps against 47.15 ps, a scan stage register of stop 3 late). Global
-routing of the top ends with 55 tracks of overflow, which detailed routing
-clears. The top's static drop at the workload is 1.60% on VSS, within the top's 1.8% by 0.20 points; tile plus top at 1.25 times the load reach 2.58% of the 3% budget. The tile's hold buffers rose from 2,556 to 3,788 with the
-repaired netlist, most of the rise on scan inputs of the beat buffers'
-entries, where the chains, stitched by location, now link more clock-gate
-domains. One surviving mutant of the
-ordering point stays unseen only while agents keep a rule that the interface
-datasheet does not state (specification, section 17). The node-8 part of
-`reset_and_shift` gave no wrong answer on the RTL before the repair either. The monitors' saturated latency branch is reached only by `slow_read`, which
-the sign-off command does not make, so its coverage there reads 556 of 557
-branches.
+Known weaknesses:
 
-Review case 4 (R2-4) stays open: the busiest snoop-ring hop carries a snoop
-in 18% of its cycles, bound by the ordering point's credits at stop 7.
+- The sign-off command's timer takes a port's reference register at its
+  late clock arrival in setup and at its early one in hold; the flow's
+  timer and flat timing take the early one in setup and the late one in
+  hold. On the layout of commit bbd6cf3 it read +50.9 ps of setup on a
+  path to `agent_rdat_data[309]` where the flow's timer read -76.5 ps. The
+  sign-off command therefore passes port paths by up to about a tenth of
+  the clock latency more than the project's own timing; the flat timing
+  check stands for it and passes.
+- The clock balance after the trees runs on estimated wires. After routing
+  the tiles' registers lie from -18.3 to +24.9 ps of the mean of the top's
+  registers at SS and from -34.9 to +24.7 ps at FF; the hold and setup
+  stages take up the rest. The flow's final report reads timing with both
+  corners loaded and the constraints read before the wires, so its figures
+  are not sign-off's.
+- One delay cell of the top keeps a 296 ps edge at SS, under the 320 ps
+  limit and over the slew stage's 288 ps aim.
+- Global routing of the top ends with 64 tracks of overflow,
+  which detailed routing clears.
+- The top's static drop at the workload has not been measured on the new layout.
+- One surviving mutant of the ordering point stays unseen only while agents
+  keep a rule that the interface datasheet does not state (specification,
+  section 17). The monitors' saturated latency branch is reached only by
+  `slow_read`, which the sign-off command does not make, so its coverage
+  there reads 556 of 557 branches.
 
 ## Building and testing
 
@@ -113,8 +110,8 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, the project's own checks
 with a failing run of each on a damaged input, and the testbench run that
 the sign-off command does not make (`make bench-own`). It ends with a line
-`N passed, N failed`; on a clean clone of commit bbd6cf3 it gave 11
-passed, 0 failed in 10.5 minutes, with an empty HOME, beside a sign-off
+`N passed, N failed`; on a clean clone of commit 857ffeb it gave 11
+passed, 0 failed in 13 minutes, with an empty HOME, beside a sign-off
 run. The steps run in three lanes side by side, with one make at a time,
 and each writes its log to `build/ci/NAME.log`.
 
@@ -128,15 +125,14 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench`, `make bench-own` | every testbench run; the run that the sign-off command does not make |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on the repaired layouts its steps ran one at a time (run record RTL repair, both levels signed off), not as one command |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 857ffeb its tile steps passed; its top steps had not ended at this commit |
 
 ## Hand-off
 
 `make handoff` gathers the database and views of each level from its
 final layout into `build/handoff/ring_tile` and `build/handoff/ring_top`,
 as the table below lists. Nothing there is committed. The hand-off
-views come from the layouts of commit bbd6cf3, which both levels' whole
-sign-off runs passed (run record RTL repair, both levels signed off). Each
+views come from the layouts of commit 857ffeb. Each
 Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
