@@ -281,7 +281,8 @@ check fails for the reason that the damage gives, as this table lists.
 
 The tile's figures come from the layout of commit bbd6cf3, which commit
 857ffeb rebuilds byte for byte; the top's come from the layout of commit
-857ffeb (run record One port reference for both timings).
+857ffeb (run record One port reference for both timings); the IR budget
+reads the top's whole sign-off of that layout.
 
 .. table:: Results
 
@@ -304,6 +305,6 @@ The tile's figures come from the layout of commit bbd6cf3, which commit
    top    flat timing         PASS        func and capture: setup +6.1 ps at SS, hold +27.1 ps at SS and +6.6 ps at
                                           FF; shift: setup +568.8 ps at SS, hold +27.1 ps at SS and +6.8 ps at FF
    top    shift load          measured    90.9 mW, drop 0.88% on VDD, 0.83% on VSS
-   both   IR budget           PASS        1.25 x the workload, the heavier load: 2.46% on VDD, 2.58% on VSS (tile
-                                          0.56% and 0.58%, top 1.90% and 2.00%)
+   both   IR budget           PASS        1.25 x the workload, the heavier load: 2.85% on VDD, 2.67% on VSS (tile
+                                          0.56% and 0.58%, top 2.28% and 2.09%)
    =====  ==================  ==========  ============================================================================

@@ -266,8 +266,9 @@ as this table shows. The workload figures come from the sign-off command
 at the typical corner with the workload run's activity, each tile drawing
 its own run's power at the top. The shift figures come from the project's
 shift-load check (Checks, section 6). Currents are the power over the
-0.7 V supply. All rows are those of the layouts of the run record RTL
-repair, both levels signed off.
+0.7 V supply. The tile's rows are those of the layout of the run record
+RTL repair, both levels signed off, the top's those of the layout of the
+run record One port reference for both timings.
 
 .. table:: Static drop per rail at the plain load
 
@@ -278,16 +279,18 @@ repair, both levels signed off.
                                        0.461%  VSS, (4.6, 58.9) um, the same buffer
    tile   shift     7.66 mW   10.9 mA  0.258%  VDD, (2.4, 18.6) um, a port buffer
                                        0.263%  VSS, (2.6, 8.1) um, a port buffer
-   top    workload  108.9 mW  156 mA   1.52%   VDD, (17.2, 949.6) um, a clock buffer
-                                       1.60%   VSS, (43.8, 820.3) um, a clock buffer
-   top    shift     91.1 mW   130 mA   0.86%   VDD, (81.8, 949.6) um, a clock buffer
-                                       0.83%   VSS, (81.8, 949.3) um, the same tree
+   top    workload  109.0 mW  156 mA   1.83%   VDD, (5.7, 949.6) um, a clock buffer
+                                       1.67%   VSS, (44.2, 820.3) um, a clock buffer
+   top    shift     90.9 mW   130 mA   0.88%   VDD, (81.8, 949.1) um, a clock buffer
+                                       0.83%   VSS, (81.8, 949.3) um, the same buffer
    =====  ========  ========  =======  ======  ========================================
 
 The workload is the heavier load at both levels. At 1.25 times it, tile
-plus top comes to 2.46% on VDD and 2.58% on VSS, within the 3% limit,
-and the top alone stays within its 1.8% share at the plain load, by 0.28
-points on VDD and 0.20 on VSS. The maps below show the workload's drop on VDD, the
+plus top comes to 2.85% on VDD and 2.67% on VSS, within the 3% limit.
+The top alone misses its 1.8% share at the plain load on VDD, at 1.83%,
+and stays within it on VSS by 0.13 points; the miss is an open item. The
+maps below, of the layouts of the run record RTL repair, both levels
+signed off, show the workload's drop on VDD, the
 tile on a scale to 1% and the top to 2%. The top's drop is highest along
 one row at y = 950 um, from the west edge to x = 50 um, where the north
 block meets the column of tiles, and along the spine beside the segment

@@ -269,20 +269,23 @@ data and an alternating pattern shifting through every chain.
    ========  ================  ===========================  ==============
    Load      Level             Power (mW)                   Drop VDD, VSS
    ========  ================  ===========================  ==============
-   workload  block with tiles  108.9, of which 66.7 in the   1.52%, 1.60%
+   workload  block with tiles  109.0, of which 66.7 in the   1.83%, 1.67%
                                tiles
    workload  one tile          8.34                         0.451%, 0.461%
-   shift     block with tiles  91.1, of which 61.3 in the   0.86%, 0.83%
+   shift     block with tiles  90.9, of which 61.3 in the   0.88%, 0.83%
                                tiles
    shift     one tile          7.66                         0.258%, 0.263%
    ========  ================  ===========================  ==============
 
-The figures are those of the layouts of the run record RTL repair, both
-levels signed off. The shift figures come from the project's shift load
+The block's figures are those of the layout of the run record One port
+reference for both timings, the tile's those of the run record RTL
+repair, both levels signed off. The shift figures come from the project's shift load
 check (Project checks, sections 6 and 9), in which each tile of the block
 draws the tile's measured shift power. At 1.25 times the workload, the
-heavier load, tile and block together drop 2.46% on VDD and 2.58% on
+heavier load, tile and block together drop 2.85% on VDD and 2.67% on
 VSS, within the 3% of the specification (Floorplan and supply, section 9).
+The block alone drops 1.83% on VDD at the workload, over its 1.8% share;
+this is open (section 9).
 
 8 Test modes and shift
 ======================
@@ -341,8 +344,9 @@ of each group can be aligned to its pulse without counting from the rise of
 The top was laid out again from commit e8aa897, so that sign-off and flat
 timing time its ports against one reference (run record One port
 reference for both timings). The project's own checks pass on it, flat
-timing of the top included; the IR budget check, which reads the top's
-whole sign-off run, waits for that run. Integration that times the block flat
-with the tiles' netlists sees setup and hold met in every mode. The tile's
-layout is unchanged and passes its whole sign-off and its release bars.
-The README lists what stays open at the top and the known weaknesses.
+timing of the top included, and integration that times the block flat
+with the tiles' netlists sees setup and hold met in every mode. The tile
+passes its whole sign-off and its release bars. The top's whole sign-off
+passes every check but the static drop: 1.83% on VDD at the workload
+against 1.8%. The block is therefore not signed off. The README lists what
+stays open and the known weaknesses.

@@ -133,3 +133,46 @@ check-flat-timing``)::
 
 The top's hold-buffer share is 6.80% of its cell area (10,848 hold buffers
 and 68 scan input delay cells), against 5.85% before, under the 8% limit.
+
+Sign-off from a clean checkout
+==============================
+
+``make signoff SIGNOFF_JOBS="8 --record"`` ran on a fresh clone of commit
+857ffeb with an empty build folder; both final DEF files equal those of the
+working copy byte for byte. The tile's layout is that of commit bbd6cf3.
+
+::
+
+   === layout-tile: PASS in 131 s
+   === signoff-tile: PASS in 1207 s
+   === layout-top: PASS in 1637 s
+   === signoff-top: FAIL in 13060 s
+
+   SIGNOFF PASS ring_tile: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
+   SIGNOFF FAIL ring_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna,
+        faults, record
+
+   top slack     setup +20.3 ps at SS; hold +2.3 ps at FF and +27.8 ps at SS; shift hold +4.0 ps at FF
+   top clocks    slew 49.5 ps at TT; ring clock port skew 42.4 ps at SS, 39.6 ps at TT, 45.0 ps at FF
+                 against 47.15 ps
+   top electrical  slew 315.1 ps at SS at worst (slew_buffer66050/A), against 320 ps
+   top ir        FAIL drop/VDD 1.826% against 1.8% (12.8 mV at clkbuf_leaf_510__016437_, 5.7 by
+                 949.6 um); drop/VSS 1.674%; 109.0 mW at TT
+   top mutants   27 of 30, 20 of 20 in control logic; coverage 100% of lines, 99.8% of branches
+
+The lock check is not applicable in the clone, which has no locked copy
+beside it; ``signoff lock`` in the working copy gives LOCK PASS. The tile's
+release bars ran in the working copy (``signoff run signoff/ring_tile.toml
+-j 6 --release``): SIGNOFF PASS, 29 passed.
+
+The top misses the specification's 1.8% drop at the workload on VDD by
+0.026 points, where the layout of commit bbd6cf3 read 1.516%. The worst
+point is a clock buffer at the north end of the spine, where the group
+delay buffers and the tiles' clock-pin buffers of this mend stand beside
+the clock muxes, and the worst point before was a clock buffer there too
+(17.2 by 949.6 um). Which of the new cells raise the drop there was not
+analysed. The miss stands in the pending list; the top is not signed off.
+
+The top's ring clock port skew at FF is 45.0 ps against 47.15 ps (a scan
+stage register of stop 1, 45.0 ps early), against 36.3 ps on the layout
+before. The top's release bars have not run on this layout.

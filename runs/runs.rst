@@ -32,4 +32,6 @@ routing's; area is standard-cell area.
    Sign-off from a clean checkout            top    sign-off       +46.6   0         +3.4   53        0    74,408
    RTL repair, both levels signed off        tile   sign-off       +43.3   0         +6.8   0         0    4,169
    RTL repair, both levels signed off        top    sign-off       +31.4   0         +4.0   55        0    9,875
+   One port reference for both timings       tile   sign-off       +43.3   0         +6.8   0         0    4,169
+   One port reference for both timings       top    sign-off       +20.3   0         +2.3   64        0    10,024
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

@@ -17,29 +17,29 @@ checks and the integration notes.
 
 ## Targets and results
 
-The design is not signed off. The top was laid out again from commit e8aa897 so that sign-off and flat timing time its ports against one reference (run record One port reference for both timings); the project's flat timing check passes on it. The tile's layout is that of commit bbd6cf3 byte for byte: on a clean checkout of commit 857ffeb its whole sign-off gave SIGNOFF PASS (27 passed), and its release bars SIGNOFF PASS (29 passed). The top's whole sign-off of the new layout is not done at this commit, so the top's sign-off figures below are marked not measured.
+The design is not signed off. `make signoff` ran on a clean checkout of commit 857ffeb (run record One port reference for both timings): the tile passed its whole sign-off (SIGNOFF PASS, 27 passed), the project's own checks all passed, flat timing of the top included, and the top's whole sign-off passed every check but one: its static drop on VDD at the workload is 1.826% against the specification's 1.8% (SIGNOFF FAIL, 28 passed, ir failed). That miss stands in `signoff/pending`. The tile's release bars pass (SIGNOFF PASS, 29 passed); the top's have not run. The figures below are those of that run; the tile's layout is that of commit bbd6cf3 byte for byte, and the top's was laid out from commit e8aa897.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top not measured (flow's own timing +9.9 ps at SS) | sign-off of each level |
-| Hold, SS and FF | met | tile +6.8 ps at FF; top not measured | sign-off of each level |
-| Modes | func, capture, shift | tile met in all three at SS and FF; top not measured | sign-off of each level |
+| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top +20.3 ps | sign-off of each level |
+| Hold, SS and FF | met | tile +6.8 ps at FF; top +2.3 ps at FF in func and capture, +4.0 ps in shift, +27.8 ps at SS | sign-off of each level |
+| Modes | func, capture, shift | met in all three at SS and FF, both levels | sign-off of each level |
 | Flat timing of the top | met | func and capture: setup +6.1 ps at SS, hold +6.6 ps at FF; shift: +568.8 ps, +6.8 ps | flat timing check |
-| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top not measured | top sign-off |
-| Slew | 320 ps | tile met; top not measured (flow's routed check 296 ps at SS at worst) | sign-off of each level |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top met: slew 49.5 ps at TT; ring clock port skew 42.4 ps at SS, 39.6 ps at TT, 45.0 ps at FF against 47.15 ps | top sign-off |
+| Slew | 320 ps | tile met; top 315.1 ps at SS at worst | sign-off of each level |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,832 synthesized, 23,908 placed | tile sign-off |
-| Top size | about 16,000 own cells | 34,801 synthesized, not measured placed without fillers | top sign-off |
-| Cells placed in all | about 224,000 | not measured | the two runs above |
+| Top size | about 16,000 own cells | 34,801 synthesized, 78,431 placed without fillers | top sign-off |
+| Cells placed in all | about 224,000 | 269,695 (8 x 23,908 + 78,431) | the two runs above |
 | Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 55.2%, 1.576, 8,006 um2 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.2 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.461% workload; top not measured; top 0.88% VDD and 0.83% VSS in shift | sign-off of each level; IR budget check |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.461% workload; top 1.826% VDD (not met) and 1.674% VSS workload; tile plus top at 1.25 x the workload 2.85% on VDD, 2.67% on VSS; top 0.88% VDD and 0.83% VSS in shift | sign-off of each level; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
 | Hold buffers | under 8% of cell area | tile 6.93%; top 6.80% | cell-mix check |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 382 to 383 and one of 117 | floorplan check |
 | Shift simulation | every chain, staggered clocks | 186 chains pass, `shift_phase` on every group 0 pulse | scan shift check |
-| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 (RTL unchanged) | sign-off of each level |
-| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 99.8% (RTL unchanged) | sign-off of each level |
+| Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | sign-off of each level |
+| Coverage | 90% of lines and branches | tile 100%, 100%; top 100%, 99.8% | sign-off of each level |
 
 The tile is below its size estimate because its beat buffers, queues and
 tables are clock-gated flop arrays with little logic around them. The top's
@@ -66,8 +66,8 @@ hand-off views and pin tables, the integration notes, and CI with coverage.
 
 Open:
 
-- The top's whole sign-off and the IR budget check, which reads it, on the new layout.
-- The top's release bars (`signoff run --release`).
+- The top's static drop on VDD at the workload: 1.826% against 1.8%, at a clock buffer at the north end of the spine (5.7, 949.6 um), where the group and tile clock delay buffers stand beside the clock muxes; the cause there is not analysed and no layout mends it yet. The top is therefore not signed off (pending row `ring_top:ir:drop/VDD`).
+- The top's release bars (`signoff run --release`) have not run on the new layout.
 - Review case 4 (R2-4): the busiest snoop-ring hop carries a snoop in 18%
   of its cycles, bound by the ordering point's credits at stop 7.
 
@@ -89,9 +89,9 @@ Known weaknesses:
   are not sign-off's.
 - One delay cell of the top keeps a 296 ps edge at SS, under the 320 ps
   limit and over the slew stage's 288 ps aim.
-- Global routing of the top ends with 64 tracks of overflow,
+- The ring clock's port skew passes at FF with 2.1 ps to spare (45.0 ps against 47.15 ps, a scan stage register of stop 1 early). Top hold at FF passes by 2.3 ps in sign-off. Global routing of the top ends with 64 tracks of overflow,
   which detailed routing clears.
-- The top's static drop at the workload has not been measured on the new layout.
+- The top's static drop on VSS at the workload is 1.674%, within 1.8% by 0.13 points.
 - One surviving mutant of the ordering point stays unseen only while agents
   keep a rule that the interface datasheet does not state (specification,
   section 17). The monitors' saturated latency branch is reached only by
@@ -125,14 +125,14 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench`, `make bench-own` | every testbench run; the run that the sign-off command does not make |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 857ffeb its tile steps passed; its top steps had not ended at this commit |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 857ffeb every step passed but the top's sign-off, which failed the static drop alone (run record One port reference for both timings) |
 
 ## Hand-off
 
 `make handoff` gathers the database and views of each level from its
 final layout into `build/handoff/ring_tile` and `build/handoff/ring_top`,
 as the table below lists. Nothing there is committed. The hand-off
-views come from the layouts of commit 857ffeb. Each
+views come from the layouts of commit 857ffeb, which the whole sign-off runs of a clean checkout of commit 857ffeb read (the top's failed its static drop). Each
 Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
