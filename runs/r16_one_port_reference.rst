@@ -147,6 +147,8 @@ working copy byte for byte. The tile's layout is that of commit bbd6cf3.
    === signoff-tile: PASS in 1207 s
    === layout-top: PASS in 1637 s
    === signoff-top: FAIL in 13060 s
+   === floorplan-top, constraints-top, cell-mix, scan-top, flat-timing, ir-shift, reset-x, negative: PASS
+   11 passed, 1 failed
 
    SIGNOFF PASS ring_tile: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
    SIGNOFF FAIL ring_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna,
