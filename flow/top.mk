@@ -57,7 +57,7 @@ $(BUILD)/ring_top/%: export RESULTS_DIR := $(BUILD)/ring_top
 $(BUILD)/ring_top/%: export NETLIST     := $(BUILD)/synth/ring_top/synth.v
 $(BUILD)/ring_top/%: export SDC         := $(ring_top_SDC)
 
-TOP_SETUP := flow/ring_top/setup.tcl
+TOP_SETUP := flow/ring_top/setup.tcl flow/ring_top/regions.tcl
 
 # $(1) stage, $(2) stage script, $(3) inputs, $(4) corners of the session
 define top_stage

@@ -50,6 +50,15 @@ set clock_sink_slew_ps     66
 set clock_mux_gate {^u_r\w+_mux\d\.u_select_gate$}
 set clock_mux_pin  B1
 
+# The placement regions are lifted before the trees (lift_regions), and
+# timing repair then moves cells along late paths: on the first layout so
+# made it drew each group's multiplexers 300 to 820 um down the spine toward
+# their trees, and the shift clock reached the group 0 multiplexer through
+# a 300 um wire that slewed 429 ps at SS. The multiplexers and the shift
+# clock gates that feed them therefore stay where placement put them, in
+# the north block.
+set clock_fixed_cells {^(u_r\w+_mux\d\.u_select_gate|u_shift_gate\d\.u_icg)$}
+
 proc before_clock_trees {} {
   set ::held_mux_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -62,6 +71,15 @@ proc before_clock_trees {} {
   if {[llength $::held_mux_pins] == 0} {
     error "clock: no clock mux matches $::clock_mux_gate"
   }
+  set fixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::clock_fixed_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      incr fixed
+    }
+  }
+  puts "clock: $fixed multiplexers and shift clock gates locked in place"
+  lift_regions
 }
 
 proc after_clock_trees {} {

@@ -103,6 +103,8 @@ set pipeline_fanout      64
 
 set region_type          INCLUSIVE
 set region_density       0.45
+# Cells added after the floorplan join a region up to this fill.
+set region_fill_limit    0.8
 set monitor_width        12.0
 
 # A segment stage's 860 cells switch every cycle. In 11.8 um of height they
@@ -110,6 +112,9 @@ set monitor_width        12.0
 set segment_least_height 17.28
 
 set north_least_height   20.0
+
+# Cells added after the floorplan join the region they stand in.
+source [file join [file dirname [info script]] regions.tcl]
 
 # ============================================================================
 # Taps
