@@ -72,7 +72,7 @@ endef
 # From the tree on, each session loads one corner, as sign-off times them:
 # setup and slow hold at the slow corner, fast hold in stages of its own.
 $(BUILD)/ring_top/%: export TREE_STAGE := 3_1_hold
-$(BUILD)/ring_top/%: export ROUTED_STAGE := 5_5_slew
+$(BUILD)/ring_top/%: export ROUTED_STAGE := 5_6_ports
 
 TOP_FLOORPLAN_INPUTS := $(BUILD)/synth/ring_top/synth.v $(ring_top_CONSTRAINTS) $(FLOORPLAN_SCRIPTS) \
                         $(TOP_SETUP) flow/ring_top/floorplan.tcl flow/ring_top/pdn.tcl \
@@ -97,7 +97,10 @@ TOP_RECOVER_INPUTS   := $(BUILD)/ring_top/5_4_hold.odb $(ring_top_CONSTRAINTS) $
                         flow/ring_top/clock.tcl
 TOP_SLEW2_INPUTS     := $(BUILD)/ring_top/5_4_setup.odb $(ring_top_CONSTRAINTS) $(SLEW_SCRIPTS) $(TOP_SETUP) \
                         flow/ring_top/clock.tcl
-TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_5_slew.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
+TOP_PORTS_INPUTS     := $(BUILD)/ring_top/5_5_slew.odb $(ring_top_CONSTRAINTS) \
+                        $(addprefix $(FLOW_LIB)/,platform.tcl stage.tcl) $(LAYOUT_TOOL_FILES) $(TOP_SETUP) \
+                        flow/ring_top/clock.tcl flow/ring_top/ports.tcl
+TOP_FINAL_INPUTS     := $(BUILD)/ring_top/5_6_ports.odb $(ring_top_CONSTRAINTS) $(FINAL_SCRIPTS) $(TOP_SETUP)
 
 # The floorplan stage writes no report of its own.
 $(BUILD)/ring_top/1_floorplan.md5: $(TOP_FLOORPLAN_INPUTS) FORCE | check-tile-views
@@ -152,6 +155,15 @@ $(BUILD)/ring_top/5_5_slew.md5: $(TOP_SLEW2_INPUTS) FORCE | check-tile-views
 $(BUILD)/ring_top/5_5_slew.odb: $(BUILD)/ring_top/5_5_slew.md5
 	$(call run_layout,$(FLOW_LIB)/slew.tcl,$(BUILD)/ring_top/logs/5_5_slew.log,CORNERS=slow SLEW_INPUT=5_4_setup SLEW_STAGE=5_5_slew)
 	@sed -n '1,28p' $(BUILD)/ring_top/5_5_slew.rpt
+
+# Ring clock port registers that routing left late are moved up their
+# tree, after the hold stages, at the slow corner.
+$(BUILD)/ring_top/5_6_ports.md5: $(TOP_PORTS_INPUTS) FORCE | check-tile-views
+	$(call stamp,$(TOP_PORTS_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS) slow)
+
+$(BUILD)/ring_top/5_6_ports.odb: $(BUILD)/ring_top/5_6_ports.md5
+	$(call run_layout,flow/ring_top/ports.tcl,$(BUILD)/ring_top/logs/5_6_ports.log,CORNERS=slow PORTS_INPUT=5_5_slew PORTS_STAGE=5_6_ports)
+	@sed -n '1,28p' $(BUILD)/ring_top/5_6_ports.rpt
 
 $(BUILD)/ring_top/final.md5: $(TOP_FINAL_INPUTS) FORCE | check-tile-views
 	$(call stamp,$(TOP_FINAL_INPUTS) $(TILE_FILES),$(PNR_VERSION) $(VT_TAGS))
@@ -285,7 +297,7 @@ check-floorplan-top-domain-negative: $(BUILD)/ring_top/2_place.odb
 # Stage targets
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top slew-top hold2-top slew2-top final-top gds-top views-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top hold-top slew-top hold2-top slew2-top ports-top final-top gds-top views-top
 synth-top:     $(BUILD)/synth/ring_top/synth.v
 floorplan-top: $(BUILD)/ring_top/1_floorplan.odb
 place-top:     $(BUILD)/ring_top/2_place.odb
@@ -298,6 +310,7 @@ slew-top:      $(BUILD)/ring_top/5_3_slew.odb
 hold2-top:     $(BUILD)/ring_top/5_4_hold.odb
 recover-top:   $(BUILD)/ring_top/5_4_setup.odb
 slew2-top:     $(BUILD)/ring_top/5_5_slew.odb
+ports-top:     $(BUILD)/ring_top/5_6_ports.odb
 final-top:     $(BUILD)/ring_top/final.odb
 gds-top:       $(BUILD)/ring_top/final.gds $(BUILD)/ring_top/ring_top.png
 views-top:     $(ring_top_VIEWS)
