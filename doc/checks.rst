@@ -279,10 +279,12 @@ check fails for the reason that the damage gives, as this table lists.
 9 Results
 =========
 
-The tile's figures come from the layout of commit bbd6cf3, which commit
-857ffeb rebuilds byte for byte; the top's come from the layout of commit
-857ffeb (run record One port reference for both timings); the IR budget
-reads the top's whole sign-off of that layout.
+The figures come from ``make signoff`` on a clean checkout of commit
+05b5e5f (run record Regions lifted for the clock trees); the tile's layout
+there is that of commit bbd6cf3 byte for byte, and the IR budget reads the
+whole sign-off of each level's layout. On the top laid out from commit
+70c4eef, whose last stage moves one ring clock port register, the flat
+timing, cell mix, floorplan and constraint checks give the same figures.
 
 .. table:: Results
 
@@ -298,13 +300,13 @@ reads the top's whole sign-off of that layout.
                                           pulses
    top    floorplan and scan  PASS        channels 5.184 um, 34 top chains: 33 on ``clk_ring`` of 382 to 383 flops,
                                           one on ``clk_reg`` of 117
-   top    cell mix            PASS        SLVT 0.00%, hold buffers 6.80% of the top's own cell area (10,848 hold
+   top    cell mix            PASS        SLVT 0.00%, hold buffers 7.67% of the top's own cell area (11,984 hold
                                           cells, 68 scan input delay cells)
    top    constraint counts   PASS        every mode: no unmatched constraint, no unexplained endpoint, no
                                           unclocked register
-   top    flat timing         PASS        func and capture: setup +6.1 ps at SS, hold +27.1 ps at SS and +6.6 ps at
-                                          FF; shift: setup +568.8 ps at SS, hold +27.1 ps at SS and +6.8 ps at FF
-   top    shift load          measured    90.9 mW, drop 0.88% on VDD, 0.83% on VSS
-   both   IR budget           PASS        1.25 x the workload, the heavier load: 2.85% on VDD, 2.67% on VSS (tile
-                                          0.56% and 0.58%, top 2.28% and 2.09%)
+   top    flat timing         PASS        func and capture: setup +5.4 ps at SS, hold +27.1 ps at SS and +8.0 ps at
+                                          FF; shift: setup +704.7 ps at SS, hold +27.1 ps at SS and +8.0 ps at FF
+   top    shift load          measured    88.3 mW, drop 0.73% on VDD, 0.61% on VSS
+   both   IR budget           PASS        1.25 x the workload, the heavier load: 2.13% on VDD, 2.28% on VSS (tile
+                                          0.56% and 0.58%, top 1.57% and 1.70%)
    =====  ==================  ==========  ============================================================================

@@ -200,9 +200,14 @@ settings of the flow.
 The specification holds every clock pin to 60 ps of slew at TT and every
 register on a port path to within 5% of its clock's period of that clock's
 mean register arrival at every corner (47.15 ps for ``clk_ring``, 500 ps
-for ``clk_reg``, 250 ps for the shift clocks). Three measures serve these
-limits:
+for ``clk_reg``, 250 ps for the shift clocks). These measures serve
+those limits:
 
+- The trees are built with the placement regions lifted (Floorplan and
+  supply, section 5), so that the tree builder places its buffers at their
+  registers rather than in the channels beside the regions. The group
+  multiplexers and the shift clock gates stay locked in the north block
+  from then on (run record Regions lifted for the clock trees).
 - Leaves of at most 16 registers within 20 um, under a slew limit of 55 ps
   at the register pins. With leaves of up to 64 registers the tree of the
   layout of commit 9bdae26 slewed up to 97.3 ps at TT at 750 of 12,596
@@ -226,6 +231,14 @@ limits:
   delay cells smaller on paths that miss setup at SS, as far as hold at
   both corners and the slew limit allow. The routed slew check runs once
   more after it, adding delay alone.
+- A last stage on the routed database, after every hold stage, reads the
+  ring clock's port registers on extracted wires at SS and moves each that
+  lies more than 45 ps after the mean one level up its tree, as the port
+  balance does; a leaf buffer left without loads is removed and the changed
+  nets are routed again. It comes after the hold stages because a register
+  moved earlier takes hold from the paths that it launches, and a hold
+  stage triggered by one path under its margin pads every path under it
+  (run record Regions lifted for the clock trees).
 
 The register clock's port registers keep the spread that its 500 ps limit
 allows, so the register nearest the mean arrival, which sets the port

@@ -170,6 +170,20 @@ point missed timing by 2.3 ns (run record First placement of the top). In
 the north block global routing has no overflow. The die grows by the block's height of about
 44 um.
 
+Each of these units is a placement region with its own group of cells: the
+north block, a segment stage, a monitor or a pipeline stage. The legaliser
+keeps a region for its group's cells, and the cells that the flow adds
+later, repair buffers and the clock tree, belong to no group; left so, they
+crowd the channels beside the regions, far from their loads, and raise the
+static drop there. So a cell that placement adds joins the region it
+stands in, while the cells in the region fill at most 80% of it, and the
+regions are lifted before the clock trees are built: the tree builder
+places its buffers at their registers, and every later stage legalises
+without regions. The group clock multiplexers and the shift clock gates
+ahead of them are locked where placement put them, in the north block, so
+that timing repair does not draw them toward their trees (run record
+Regions lifted for the clock trees).
+
 6 Block outline
 ===============
 
@@ -268,7 +282,7 @@ its own run's power at the top. The shift figures come from the project's
 shift-load check (Checks, section 6). Currents are the power over the
 0.7 V supply. The tile's rows are those of the layout of the run record
 RTL repair, both levels signed off, the top's those of the layout of the
-run record One port reference for both timings.
+run record Regions lifted for the clock trees (commit 05b5e5f).
 
 .. table:: Static drop per rail at the plain load
 
@@ -279,22 +293,19 @@ run record One port reference for both timings.
                                        0.461%  VSS, (4.6, 58.9) um, the same buffer
    tile   shift     7.66 mW   10.9 mA  0.258%  VDD, (2.4, 18.6) um, a port buffer
                                        0.263%  VSS, (2.6, 8.1) um, a port buffer
-   top    workload  109.0 mW  156 mA   1.83%   VDD, (5.7, 949.6) um, a clock buffer
-                                       1.67%   VSS, (44.2, 820.3) um, a clock buffer
-   top    shift     90.9 mW   130 mA   0.88%   VDD, (81.8, 949.1) um, a clock buffer
-                                       0.83%   VSS, (81.8, 949.3) um, the same buffer
+   top    workload  105.7 mW  151 mA   1.25%   VDD, (44.0, 538.1) um, a clock buffer
+                                       1.36%   VSS, (44.0, 537.8) um, the same buffer
+   top    shift     88.3 mW   126 mA   0.73%   VDD, (11.2, 1005.2) um, a port buffer
+                                       0.61%   VSS, (27.8, 1004.9) um, a port buffer
    =====  ========  ========  =======  ======  ========================================
 
 The workload is the heavier load at both levels. At 1.25 times it, tile
-plus top comes to 2.85% on VDD and 2.67% on VSS, within the 3% limit.
-The top alone misses its 1.8% share at the plain load on VDD, at 1.83%,
-and stays within it on VSS by 0.13 points; the miss is an open item. The
-maps below, of the layouts of the run record RTL repair, both levels
-signed off, show the workload's drop on VDD, the
-tile on a scale to 1% and the top to 2%. The top's drop is highest along
-one row at y = 950 um, from the west edge to x = 50 um, where the north
-block meets the column of tiles, and along the spine beside the segment
-stages, and the tiles (grey) are fed through the M7 pairs above them.
+plus top comes to 2.13% on VDD and 2.28% on VSS, within the 3% limit, and
+the top alone stays within its 1.8% share on both rails, by 0.44 points on
+VSS. The maps below show the workload's drop on VDD, the tile on a scale
+to 1% and the top to 2%, from the same layouts. The top's drop is highest
+along the spine near x = 44 um, where the clock trees' upper levels stand
+(the worst point is a buffer of the ring clock's tree), and the tiles (grey) are fed through the M7 pairs above them.
 
 .. figure:: ir_ring_tile.png
 

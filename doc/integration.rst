@@ -269,23 +269,22 @@ data and an alternating pattern shifting through every chain.
    ========  ================  ===========================  ==============
    Load      Level             Power (mW)                   Drop VDD, VSS
    ========  ================  ===========================  ==============
-   workload  block with tiles  109.0, of which 66.7 in the   1.83%, 1.67%
+   workload  block with tiles  105.7, of which 66.7 in the   1.25%, 1.36%
                                tiles
    workload  one tile          8.34                         0.451%, 0.461%
-   shift     block with tiles  90.9, of which 61.3 in the   0.88%, 0.83%
+   shift     block with tiles  88.3, of which 61.3 in the    0.73%, 0.61%
                                tiles
    shift     one tile          7.66                         0.258%, 0.263%
    ========  ================  ===========================  ==============
 
-The block's figures are those of the layout of the run record One port
-reference for both timings, the tile's those of the run record RTL
-repair, both levels signed off. The shift figures come from the project's shift load
-check (Project checks, sections 6 and 9), in which each tile of the block
-draws the tile's measured shift power. At 1.25 times the workload, the
-heavier load, tile and block together drop 2.85% on VDD and 2.67% on
-VSS, within the 3% of the specification (Floorplan and supply, section 9).
-The block alone drops 1.83% on VDD at the workload, over its 1.8% share;
-this is open (section 9).
+The block's figures are those of the layout of the run record Regions
+lifted for the clock trees (commit 05b5e5f), the tile's those of the run
+record RTL repair, both levels signed off. The shift figures come from the
+project's shift load check (Project checks, sections 6 and 9), in which
+each tile of the block draws the tile's measured shift power. At 1.25 times
+the workload, the heavier load, tile and block together drop 2.13% on VDD
+and 2.28% on VSS, within the 3% of the specification (Floorplan and supply,
+section 9), and the block alone stays within its 1.8% share.
 
 8 Test modes and shift
 ======================
@@ -341,12 +340,13 @@ of each group can be aligned to its pulse without counting from the rise of
 9 Open items
 ============
 
-The top was laid out again from commit e8aa897, so that sign-off and flat
-timing time its ports against one reference (run record One port
-reference for both timings). The project's own checks pass on it, flat
-timing of the top included, and integration that times the block flat
-with the tiles' netlists sees setup and hold met in every mode. The tile
-passes its whole sign-off and its release bars. The top's whole sign-off
-passes every check but the static drop: 1.83% on VDD at the workload
-against 1.8%. The block is therefore not signed off. The README lists what
-stays open and the known weaknesses.
+The block laid out from commit 05b5e5f passes the project's own checks,
+flat timing included, so integration that times the block flat with the
+tiles' netlists sees setup and hold met in every mode, and its whole
+sign-off passes every check but the ring clock's port skew at SS: one scan
+stage register of stop 3 is clocked 50.8 ps after the mean register
+arrival against 47.15 ps. The last routed stage of commit 70c4eef moves
+that register one level up its tree; the whole sign-off of that layout has
+not finished. The tile passes its whole sign-off and its release bars. The
+block is therefore not signed off. The README lists what stays open and
+the known weaknesses.

@@ -34,4 +34,6 @@ routing's; area is standard-cell area.
    RTL repair, both levels signed off        top    sign-off       +31.4   0         +4.0   55        0    9,875
    One port reference for both timings       tile   sign-off       +43.3   0         +6.8   0         0    4,169
    One port reference for both timings       top    sign-off       +20.3   0         +2.3   64        0    10,024
+   Regions lifted for the clock trees        tile   sign-off       +43.3   0         +6.8   0         0    4,169
+   Regions lifted for the clock trees        top    sign-off       +8.3    0         +13.4  63        0    9,620
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

@@ -9,7 +9,7 @@ the top `ring_top` holds the eight tiles and the spine with the segment
 stages, the ordering point, the latency monitors, the register-ring master
 and the staggered shift clock generator.
 
-![ring_top after routing, north at the left, agents along the bottom edge](doc/ring_top.png)
+![ring_top after routing, laid out from commit 70c4eef, north at the left, agents along the bottom edge](doc/ring_top.png)
 
 The specification is in [doc/](doc/index.rst): the interface datasheet,
 specification, floorplan and supply, clocking, constraints, design review,
@@ -17,25 +17,38 @@ checks and the integration notes.
 
 ## Targets and results
 
-The design is not signed off. `make signoff` ran on a clean checkout of commit 857ffeb (run record One port reference for both timings): the tile passed its whole sign-off (SIGNOFF PASS, 27 passed), the project's own checks all passed, flat timing of the top included, and the top's whole sign-off passed every check but one: its static drop on VDD at the workload is 1.826% against the specification's 1.8% (SIGNOFF FAIL, 28 passed, ir failed). That miss stands in `signoff/pending`. The tile's release bars pass (SIGNOFF PASS, 29 passed); the top's have not run. The figures below are those of that run; the tile's layout is that of commit bbd6cf3 byte for byte, and the top's was laid out from commit e8aa897.
+The design is not signed off. `make signoff` ran on a clean checkout of
+commit 05b5e5f (run record Regions lifted for the clock trees): the tile
+passed its whole sign-off (SIGNOFF PASS, 27 passed) and, in a run of its own
+on the same layout, its release bars (SIGNOFF PASS, 28 passed); the
+project's own checks all passed, flat timing of the top included; and the
+top's whole sign-off passed every check but one, the ring clock's port skew
+at SS in func and capture: 50.8 ps against 47.15 ps, at one scan stage
+register of stop 3 (SIGNOFF FAIL, 28 passed, clocks failed). That miss
+stands in `signoff/pending`. Commit 70c4eef adds a last routed stage that
+moves that register one level up its tree; on its layout the flow's timing
+reads the latest ring clock port register 42.0 ps after the mean at SS, and
+flat timing, the cell mix, floorplan and constraint checks pass, but the
+top's whole sign-off of that layout has not finished. The top's release bars
+have not run. The figures below are those of the run on commit 05b5e5f.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top +20.3 ps | sign-off of each level |
-| Hold, SS and FF | met | tile +6.8 ps at FF; top +2.3 ps at FF in func and capture, +4.0 ps in shift, +27.8 ps at SS | sign-off of each level |
+| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top +8.3 ps | sign-off of each level |
+| Hold, SS and FF | met | tile +6.8 ps at FF; top +13.4 ps at FF in every mode, +41.4 ps at SS | sign-off of each level |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | sign-off of each level |
-| Flat timing of the top | met | func and capture: setup +6.1 ps at SS, hold +6.6 ps at FF; shift: +568.8 ps, +6.8 ps | flat timing check |
-| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top met: slew 49.5 ps at TT; ring clock port skew 42.4 ps at SS, 39.6 ps at TT, 45.0 ps at FF against 47.15 ps | top sign-off |
-| Slew | 320 ps | tile met; top 315.1 ps at SS at worst | sign-off of each level |
+| Flat timing of the top | met | func and capture: setup +5.4 ps at SS, hold +8.0 ps at FF; shift: +704.7 ps, +8.0 ps | flat timing check |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top: slew 41.7 ps at TT; ring clock port skew 50.8 ps at SS (not met), 46.5 ps at TT, 43.0 ps at FF against 47.15 ps | top sign-off |
+| Slew | 320 ps | tile met; top 283.7 ps at SS at worst | sign-off of each level |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,832 synthesized, 23,908 placed | tile sign-off |
-| Top size | about 16,000 own cells | 34,801 synthesized, 78,431 placed without fillers | top sign-off |
-| Cells placed in all | about 224,000 | 269,695 (8 x 23,908 + 78,431) | the two runs above |
+| Top size | about 16,000 own cells | 34,801 synthesized, 73,066 placed without fillers | top sign-off |
+| Cells placed in all | about 224,000 | 264,330 (8 x 23,908 + 73,066) | the two runs above |
 | Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 55.2%, 1.576, 8,006 um2 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.2 um | floorplan check |
-| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.461% workload; top 1.826% VDD (not met) and 1.674% VSS workload; tile plus top at 1.25 x the workload 2.85% on VDD, 2.67% on VSS; top 0.88% VDD and 0.83% VSS in shift | sign-off of each level; IR budget check |
+| Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.451% VDD and 0.461% VSS at the workload; top 1.253% VDD and 1.361% VSS at the workload; tile plus top at 1.25 x the workload 2.13% on VDD, 2.28% on VSS; top 0.73% VDD and 0.61% VSS in shift | sign-off of each level; IR budget check |
 | SLVT share | at most 35% of cells | 0% at both levels | cell-mix check |
-| Hold buffers | under 8% of cell area | tile 6.93%; top 6.80% | cell-mix check |
+| Hold buffers | under 8% of cell area | tile 6.93%; top 7.67% | cell-mix check |
 | Scan chains | at most 400 flops, in groups | tile 18 of 397 to 398 and one of 67; top 33 of 382 to 383 and one of 117 | floorplan check |
 | Shift simulation | every chain, staggered clocks | 186 chains pass, `shift_phase` on every group 0 pulse | scan shift check |
 | Mutants | 26 of 30, 14 of 20 control | tile 26/30, 19/20; top 27/30, 20/20 | sign-off of each level |
@@ -58,16 +71,25 @@ levels, the self-checking testbench (thirteen runs, all passing in both
 simulators; the sign-off command makes twelve, and CI makes `slow_read`
 with `make bench-own`), the constraints of all three modes at both levels,
 the flows of both levels to GDS with an ECO stage and the top's hold, slew,
-second hold, setup and second slew stages on the routed database, the
-top's clock balance of its groups and tiles to one port reference (run
-record One port reference for both timings), the tile's whole sign-off and release bars with SIGNOFF PASS, the project's
-own checks with their negative runs, flat timing of the top included, the
-hand-off views and pin tables, the integration notes, and CI with coverage.
+second hold, setup, second slew and port register stages on the routed
+database, the
+top's clock balance of its groups and tiles to one port reference, the
+top's placement regions that take in the cells placement adds and are
+lifted for the clock trees, the top's static drop within its share, the
+tile's whole sign-off and release bars, the project's own checks with their
+negative runs, flat timing of the top included, the hand-off views and pin
+tables, the integration notes, and CI with coverage.
 
 Open:
 
-- The top's static drop on VDD at the workload: 1.826% against 1.8%, at a clock buffer at the north end of the spine (5.7, 949.6 um), where the group and tile clock delay buffers stand beside the clock muxes; the cause there is not analysed and no layout mends it yet. The top is therefore not signed off (pending row `ring_top:ir:drop/VDD`).
-- The top's release bars (`signoff run --release`) have not run on the new layout.
+- The ring clock's port skew at SS: 50.8 ps against 47.15 ps on the layout
+  of commit 05b5e5f. The routed port register stage of commit 70c4eef
+  moves that register; the top's whole sign-off of the new layout has not
+  finished, so the top is not signed off (pending row
+  `ring_top_clock_port_skew`).
+- The top's release bars (`signoff run --release`) have not run. They
+  compare a run's figures with the committed record, so they follow the
+  recording run; each whole run of the top takes about 2.7 hours.
 - Review case 4 (R2-4): the busiest snoop-ring hop carries a snoop in 18%
   of its cycles, bound by the ordering point's credits at stop 7.
 
@@ -76,22 +98,23 @@ Known weaknesses:
 - The sign-off command's timer takes a port's reference register at its
   late clock arrival in setup and at its early one in hold; the flow's
   timer and flat timing take the early one in setup and the late one in
-  hold. On the layout of commit bbd6cf3 it read +50.9 ps of setup on a
-  path to `agent_rdat_data[309]` where the flow's timer read -76.5 ps. The
-  sign-off command therefore passes port paths by up to about a tenth of
-  the clock latency more than the project's own timing; the flat timing
-  check stands for it and passes.
-- The clock balance after the trees runs on estimated wires. After routing
-  the tiles' registers lie from -18.3 to +24.9 ps of the mean of the top's
-  registers at SS and from -34.9 to +24.7 ps at FF; the hold and setup
-  stages take up the rest. The flow's final report reads timing with both
-  corners loaded and the constraints read before the wires, so its figures
-  are not sign-off's.
-- One delay cell of the top keeps a 296 ps edge at SS, under the 320 ps
-  limit and over the slew stage's 288 ps aim.
-- The ring clock's port skew passes at FF with 2.1 ps to spare (45.0 ps against 47.15 ps, a scan stage register of stop 1 early). Top hold at FF passes by 2.3 ps in sign-off. Global routing of the top ends with 64 tracks of overflow,
-  which detailed routing clears.
-- The top's static drop on VSS at the workload is 1.674%, within 1.8% by 0.13 points.
+  hold. The sign-off command therefore passes port paths by up to about a
+  tenth of the clock latency more than the project's own timing; the flat
+  timing check stands for it and passes.
+- The clock balance after the trees runs on estimated wires, so after
+  routing the tiles' registers no longer sit exactly at the mean arrival of
+  the top's registers; the routed hold and setup stages take up the rest.
+  The flow's final report reads timing with both corners loaded and the
+  constraints read before the wires, so its figures are not sign-off's.
+- Margins are thin: the top's setup at SS is +8.3 ps in sign-off and +5.4 ps
+  in flat timing, its hold at FF +13.4 ps and +8.0 ps; the scan stage
+  registers of the ring clock sit up to 42.0 ps after its mean at SS in the
+  flow's timing, against the 47.15 ps limit. Global routing of the top ends
+  with 63 tracks of overflow, which detailed routing clears.
+- Once the placement regions are lifted, timing repair may move a unit's
+  cells outside its region; only the group clock multiplexers and the
+  shift clock gates are locked. The top's hold buffers fill 7.67% of
+  its cell area, within the 8% limit by 0.33 points.
 - One surviving mutant of the ordering point stays unseen only while agents
   keep a rule that the interface datasheet does not state (specification,
   section 17). The monitors' saturated latency branch is reached only by
@@ -110,8 +133,8 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, the project's own checks
 with a failing run of each on a damaged input, and the testbench run that
 the sign-off command does not make (`make bench-own`). It ends with a line
-`N passed, N failed`; on a clean clone of commit 857ffeb it gave 11
-passed, 0 failed in 13 minutes, with an empty HOME, beside a sign-off
+`N passed, N failed`; on a clean clone of commit 05b5e5f it gave 11
+passed, 0 failed in 11 minutes, with an empty HOME, beside a sign-off
 run. The steps run in three lanes side by side, with one make at a time,
 and each writes its log to `build/ci/NAME.log`.
 
@@ -125,14 +148,15 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench`, `make bench-own` | every testbench run; the run that the sign-off command does not make |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 857ffeb every step passed but the top's sign-off, which failed the static drop alone (run record One port reference for both timings) |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 05b5e5f every step passed but the top's sign-off, which failed the ring clock's port skew at SS alone (run record Regions lifted for the clock trees) |
 
 ## Hand-off
 
 `make handoff` gathers the database and views of each level from its
 final layout into `build/handoff/ring_tile` and `build/handoff/ring_top`,
 as the table below lists. Nothing there is committed. The hand-off
-views come from the layouts of commit 857ffeb, which the whole sign-off runs of a clean checkout of commit 857ffeb read (the top's failed its static drop). Each
+views come from the final layouts that `make` builds from the committed
+files. Each
 Liberty model is written in a session that loads its corner
 alone, from the func constraints without `set_driving_cell`. The SDC files
 hold each mode's constraints as they apply to the final database.
