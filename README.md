@@ -133,8 +133,8 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, the project's own checks
 with a failing run of each on a damaged input, and the testbench run that
 the sign-off command does not make (`make bench-own`). It ends with a line
-`N passed, N failed`; on a clean clone of commit 05b5e5f it gave 11
-passed, 0 failed in 11 minutes, with an empty HOME, beside a sign-off
+`N passed, N failed`; on a clean clone of commit 3fdeded it gave 11
+passed, 0 failed in 14 minutes, with an empty HOME, beside a sign-off
 run. The steps run in three lanes side by side, with one make at a time,
 and each writes its log to `build/ci/NAME.log`.
 
