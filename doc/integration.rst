@@ -340,13 +340,9 @@ of each group can be aligned to its pulse without counting from the rise of
 9 Open items
 ============
 
-The block laid out from commit 05b5e5f passes the project's own checks,
-flat timing included, so integration that times the block flat with the
-tiles' netlists sees setup and hold met in every mode, and its whole
-sign-off passes every check but the ring clock's port skew at SS: one scan
-stage register of stop 3 is clocked 50.8 ps after the mean register
-arrival against 47.15 ps. The last routed stage of commit 70c4eef moves
-that register one level up its tree; the whole sign-off of that layout has
-not finished. The tile passes its whole sign-off and its release bars. The
-block is therefore not signed off. The README lists what stays open and
-the known weaknesses.
+The block laid out from commit 70c4eef passes its whole sign-off and the
+project's own checks, flat timing included, so integration that times the
+block flat with the tiles' netlists sees setup and hold met in every mode.
+The tile passes its whole sign-off and its release bars. The block's
+release bars have not run. The README lists what stays open and the known
+weaknesses.

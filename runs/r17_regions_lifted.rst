@@ -173,4 +173,24 @@ project's flat timing check gives the same figures as above (setup +5.4 ps
 at SS, hold +8.0 ps at FF, shift +704.7 ps), and the cell mix (7.67%),
 floorplan and constraint checks pass.
 
-The top's whole sign-off of the layout of commit 70c4eef has not finished.
+In the clone of commit 05b5e5f, with the stage's two files of commit
+70c4eef in place, ``make gds-top views-top pin-table-top`` rebuilt the top
+from the new stage on (the stages before it kept their content stamps and
+were not run), and the top's whole sign-off ran on that layout::
+
+   signoff run signoff/ring_top.toml -j 8 --record
+   SIGNOFF PASS ring_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+   top slack       setup +9.5 ps at SS; hold +13.4 ps at FF in every mode, +41.4 ps at SS
+   top clocks      slew 40.8 ps at TT; ring clock port skew 44.8 ps at SS, 45.2 ps at TT, 42.8 ps at FF
+                   against 47.15 ps, at g_stop[4].g_scan_stage.scan_stage[13]
+   top electrical  slew 283.7 ps at SS at worst, against 320 ps
+   top ir          drop/VDD 1.253%, drop/VSS 1.361%; 105.7 mW at TT
+   top mutants     27 of 30, 20 of 20 in control logic; coverage 100% of lines, 99.8% of branches
+
+The project's checks of the top ran again on that layout and passed: flat
+timing, floorplan, constraints, cell mix, scan shift, reset X, shift load
+(88.3 mW, 0.73% on VDD, 0.61% on VSS), IR budget (2.13% on VDD, 2.28% on
+VSS) and the negative runs. Its record is the one committed. ``make
+signoff`` has not run as one command from an empty build folder on commit
+70c4eef, and the top's release bars have not run.

@@ -36,4 +36,5 @@ routing's; area is standard-cell area.
    One port reference for both timings       top    sign-off       +20.3   0         +2.3   64        0    10,024
    Regions lifted for the clock trees        tile   sign-off       +43.3   0         +6.8   0         0    4,169
    Regions lifted for the clock trees        top    sign-off       +8.3    0         +13.4  63        0    9,620
+   Regions lifted for the clock trees        top    sign-off       +9.5    0         +13.4  63        0    9,620
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

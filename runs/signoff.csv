@@ -20,7 +20,7 @@ ring_top,bench_cycles,20529
 ring_top,bench_hop_payload_gbps,33.93
 ring_top,bench_snoop_hop_use,0.18
 ring_top,bench_snoop_issue_per_cycle,0.0603
-ring_top,cell_area_um2,9620.23
+ring_top,cell_area_um2,9620.13
 ring_top,core_area_um2,117370
 ring_top,die_area_um2,120895
 ring_top,excepted_endpoints,5620
@@ -28,8 +28,8 @@ ring_top,exceptions,14
 ring_top,hold_slack_ns,0.013355
 ring_top,max_delays_ns,0.943
 ring_top,period_ns,0.943
-ring_top,power_mw,105.668
-ring_top,setup_slack_ns,0.00828
+ring_top,power_mw,105.664
+ring_top,setup_slack_ns,0.009502
 ring_top,synth_cells,34801
 ring_top,timed_endpoints,102722
-ring_top,wire_length_um,1.79715e+06
+ring_top,wire_length_um,1.79713e+06

@@ -17,33 +17,35 @@ checks and the integration notes.
 
 ## Targets and results
 
-The design is not signed off. `make signoff` ran on a clean checkout of
-commit 05b5e5f (run record Regions lifted for the clock trees): the tile
-passed its whole sign-off (SIGNOFF PASS, 27 passed) and, in a run of its own
-on the same layout, its release bars (SIGNOFF PASS, 28 passed); the
-project's own checks all passed, flat timing of the top included; and the
-top's whole sign-off passed every check but one, the ring clock's port skew
-at SS in func and capture: 50.8 ps against 47.15 ps, at one scan stage
-register of stop 3 (SIGNOFF FAIL, 28 passed, clocks failed). That miss
-stands in `signoff/pending`. Commit 70c4eef adds a last routed stage that
-moves that register one level up its tree; on its layout the flow's timing
-reads the latest ring clock port register 42.0 ps after the mean at SS, and
-flat timing, the cell mix, floorplan and constraint checks pass, but the
-top's whole sign-off of that layout has not finished. The top's release bars
-have not run. The figures below are those of the run on commit 05b5e5f.
+Both levels pass their whole sign-off on their final layouts; the top's
+release bars have not run. `make signoff` ran on a clean checkout of commit
+05b5e5f (run record Regions lifted for the clock trees): the tile passed its
+whole sign-off (SIGNOFF PASS, 27 passed) and, in a run of its own on the
+same layout, its release bars (SIGNOFF PASS, 28 passed); the project's own
+checks all passed, flat timing of the top included; and the top's whole
+sign-off failed the ring clock's port skew at SS alone (50.8 ps against
+47.15 ps at one scan stage register). Commit 70c4eef adds a last routed
+stage that moves that register one level up its tree. In the same clone,
+`make` rebuilt the top from that stage on, the top's whole sign-off passed
+(`signoff run signoff/ring_top.toml -j 8 --record`: SIGNOFF PASS, 29
+passed), and the project's checks of the top passed again on it: flat
+timing, floorplan, constraints, cell mix, scan shift, reset X, shift load,
+IR budget and the negative runs. `make signoff` has not run as one command on commit
+70c4eef. The figures below are those of the tile from the first run and of
+the top from the second.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top +8.3 ps | sign-off of each level |
+| Clock | 1.06 GHz (0.943 ns) | tile +43.3 ps setup at SS; top +9.5 ps | sign-off of each level |
 | Hold, SS and FF | met | tile +6.8 ps at FF; top +13.4 ps at FF in every mode, +41.4 ps at SS | sign-off of each level |
 | Modes | func, capture, shift | met in all three at SS and FF, both levels | sign-off of each level |
 | Flat timing of the top | met | func and capture: setup +5.4 ps at SS, hold +8.0 ps at FF; shift: +704.7 ps, +8.0 ps | flat timing check |
-| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top: slew 41.7 ps at TT; ring clock port skew 50.8 ps at SS (not met), 46.5 ps at TT, 43.0 ps at FF against 47.15 ps | top sign-off |
+| Clock trees (sign-off clocks check) | slew at most 60 ps at TT; port registers near their mean arrival | top met: slew 40.8 ps at TT; ring clock port skew 44.8 ps at SS, 45.2 ps at TT, 42.8 ps at FF against 47.15 ps | top sign-off |
 | Slew | 320 ps | tile met; top 283.7 ps at SS at worst | sign-off of each level |
 | Hop payload | at least 33.9 GB/s | 33.93 GB/s | `+test=workload` |
 | Tile size | about 26,000 cells | 16,832 synthesized, 23,908 placed | tile sign-off |
-| Top size | about 16,000 own cells | 34,801 synthesized, 73,066 placed without fillers | top sign-off |
-| Cells placed in all | about 224,000 | 264,330 (8 x 23,908 + 73,066) | the two runs above |
+| Top size | about 16,000 own cells | 34,801 synthesized, 73,065 placed without fillers | top sign-off |
+| Cells placed in all | about 224,000 | 264,329 (8 x 23,908 + 73,065) | the two runs above |
 | Tile outline | 54% utilization, aspect at most 1.6, 7,650 to 8,250 um2 | 55.2%, 1.576, 8,006 um2 | tile sign-off |
 | Channels between tiles | at most 10 um | 5.2 um | floorplan check |
 | Static drop per rail | 3% at 1.25 x heavier load, tile plus top (top within 1.8% at the workload) | tile 0.451% VDD and 0.461% VSS at the workload; top 1.253% VDD and 1.361% VSS at the workload; tile plus top at 1.25 x the workload 2.13% on VDD, 2.28% on VSS; top 0.73% VDD and 0.61% VSS in shift | sign-off of each level; IR budget check |
@@ -76,20 +78,19 @@ database, the
 top's clock balance of its groups and tiles to one port reference, the
 top's placement regions that take in the cells placement adds and are
 lifted for the clock trees, the top's static drop within its share, the
-tile's whole sign-off and release bars, the project's own checks with their
+whole sign-off of both levels, the tile's release bars, the project's own checks with their
 negative runs, flat timing of the top included, the hand-off views and pin
 tables, the integration notes, and CI with coverage.
 
 Open:
 
-- The ring clock's port skew at SS: 50.8 ps against 47.15 ps on the layout
-  of commit 05b5e5f. The routed port register stage of commit 70c4eef
-  moves that register; the top's whole sign-off of the new layout has not
-  finished, so the top is not signed off (pending row
-  `ring_top_clock_port_skew`).
 - The top's release bars (`signoff run --release`) have not run. They
   compare a run's figures with the committed record, so they follow the
   recording run; each whole run of the top takes about 2.7 hours.
+- `make signoff` as one command on a clean checkout of commit 70c4eef: the
+  top's whole sign-off and checks ran on its layout in the clone of commit
+  05b5e5f, after `make` rebuilt the changed stages, not in one run from an
+  empty build folder.
 - Review case 4 (R2-4): the busiest snoop-ring hop carries a snoop in 18%
   of its cycles, bound by the ordering point's credits at stop 7.
 
@@ -106,10 +107,11 @@ Known weaknesses:
   the top's registers; the routed hold and setup stages take up the rest.
   The flow's final report reads timing with both corners loaded and the
   constraints read before the wires, so its figures are not sign-off's.
-- Margins are thin: the top's setup at SS is +8.3 ps in sign-off and +5.4 ps
-  in flat timing, its hold at FF +13.4 ps and +8.0 ps; the scan stage
-  registers of the ring clock sit up to 42.0 ps after its mean at SS in the
-  flow's timing, against the 47.15 ps limit. Global routing of the top ends
+- Margins are thin: the top's setup at SS is +9.5 ps in sign-off and +5.4 ps
+  in flat timing, its hold at FF +13.4 ps and +8.0 ps; the ring clock's
+  scan stage registers sit up to 45.2 ps after its mean at TT in sign-off,
+  against the 47.15 ps limit. The port register stage mends late port
+  registers of the ring clock alone, and only at SS. Global routing of the top ends
   with 63 tracks of overflow, which detailed routing clears.
 - Once the placement regions are lifted, timing repair may move a unit's
   cells outside its region; only the group clock multiplexers and the
@@ -148,7 +150,7 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench`, `make bench-own` | every testbench run; the run that the sign-off command does not make |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 05b5e5f every step passed but the top's sign-off, which failed the ring clock's port skew at SS alone (run record Regions lifted for the clock trees) |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 05b5e5f every step passed but the top's sign-off, which failed the ring clock's port skew at SS alone; the top of commit 70c4eef passes (run record Regions lifted for the clock trees) |
 
 ## Hand-off
 
