@@ -280,11 +280,9 @@ check fails for the reason that the damage gives, as this table lists.
 =========
 
 The figures come from ``make signoff`` on a clean checkout of commit
-05b5e5f (run record Regions lifted for the clock trees); the tile's layout
-there is that of commit bbd6cf3 byte for byte, and the IR budget reads the
-whole sign-off of each level's layout. On the top laid out from commit
-70c4eef, whose last stage moves one ring clock port register, every check
-of the top gives the same figures.
+c6f0018 (run record One sign-off run and the release bars), in which every
+check passed; the IR budget reads the whole sign-off of each level's
+layout.
 
 .. table:: Results
 

@@ -280,9 +280,8 @@ as this table shows. The workload figures come from the sign-off command
 at the typical corner with the workload run's activity, each tile drawing
 its own run's power at the top. The shift figures come from the project's
 shift-load check (Checks, section 6). Currents are the power over the
-0.7 V supply. The tile's rows are those of the layout of the run record
-RTL repair, both levels signed off, the top's those of the layout of the
-run record Regions lifted for the clock trees (commit 05b5e5f).
+0.7 V supply. The figures are those of the run record One sign-off run
+and the release bars (commit c6f0018).
 
 .. table:: Static drop per rail at the plain load
 

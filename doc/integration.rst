@@ -277,10 +277,9 @@ data and an alternating pattern shifting through every chain.
    shift     one tile          7.66                         0.258%, 0.263%
    ========  ================  ===========================  ==============
 
-The block's figures are those of the layout of the run record Regions
-lifted for the clock trees (commit 05b5e5f), the tile's those of the run
-record RTL repair, both levels signed off. The shift figures come from the
-project's shift load check (Project checks, sections 6 and 9), in which
+The figures are those of the run record One sign-off run and the release
+bars (commit c6f0018). The shift figures come from the project's shift
+load check (Project checks, sections 6 and 9), in which
 each tile of the block draws the tile's measured shift power. At 1.25 times
 the workload, the heavier load, tile and block together drop 2.13% on VDD
 and 2.28% on VSS, within the 3% of the specification (Floorplan and supply,
@@ -340,9 +339,9 @@ of each group can be aligned to its pulse without counting from the rise of
 9 Open items
 ============
 
-The block laid out from commit 70c4eef passes its whole sign-off and the
-project's own checks, flat timing included, so integration that times the
-block flat with the tiles' netlists sees setup and hold met in every mode.
-The tile passes its whole sign-off and its release bars. The block's
-release bars have not run. The README lists what stays open and the known
-weaknesses.
+Both levels are signed off: one ``make signoff`` run on a clean checkout
+of commit c6f0018 gave SIGNOFF PASS at the tile and the block and passed
+the project's own checks, flat timing included, so integration that times
+the block flat with the tiles' netlists sees setup and hold met in every
+mode. The release bars of both levels passed on the same layouts. The
+README lists what stays open and the known weaknesses.

@@ -192,5 +192,6 @@ The project's checks of the top ran again on that layout and passed: flat
 timing, floorplan, constraints, cell mix, scan shift, reset X, shift load
 (88.3 mW, 0.73% on VDD, 0.61% on VSS), IR budget (2.13% on VDD, 2.28% on
 VSS) and the negative runs. Its record is the one committed. ``make
-signoff`` has not run as one command from an empty build folder on commit
-70c4eef, and the top's release bars have not run.
+signoff`` had not run as one command from an empty build folder on commit
+70c4eef, nor the top's release bars; the run record One sign-off run and
+the release bars holds both.

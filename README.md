@@ -9,7 +9,7 @@ the top `ring_top` holds the eight tiles and the spine with the segment
 stages, the ordering point, the latency monitors, the register-ring master
 and the staggered shift clock generator.
 
-![ring_top after routing, laid out from commit 70c4eef, north at the left, agents along the bottom edge](doc/ring_top.png)
+![ring_top after routing, laid out from a clean checkout of commit c6f0018, north at the left, agents along the bottom edge](doc/ring_top.png)
 
 The specification is in [doc/](doc/index.rst): the interface datasheet,
 specification, floorplan and supply, clocking, constraints, design review,
@@ -17,22 +17,15 @@ checks and the integration notes.
 
 ## Targets and results
 
-Both levels pass their whole sign-off on their final layouts; the top's
-release bars have not run. `make signoff` ran on a clean checkout of commit
-05b5e5f (run record Regions lifted for the clock trees): the tile passed its
-whole sign-off (SIGNOFF PASS, 27 passed) and, in a run of its own on the
-same layout, its release bars (SIGNOFF PASS, 28 passed); the project's own
-checks all passed, flat timing of the top included; and the top's whole
-sign-off failed the ring clock's port skew at SS alone (50.8 ps against
-47.15 ps at one scan stage register). Commit 70c4eef adds a last routed
-stage that moves that register one level up its tree. In the same clone,
-`make` rebuilt the top from that stage on, the top's whole sign-off passed
-(`signoff run signoff/ring_top.toml -j 8 --record`: SIGNOFF PASS, 29
-passed), and the project's checks of the top passed again on it: flat
-timing, floorplan, constraints, cell mix, scan shift, reset X, shift load,
-IR budget and the negative runs. `make signoff` has not run as one command on commit
-70c4eef. The figures below are those of the tile from the first run and of
-the top from the second.
+Both levels are signed off. `make signoff` ran as one command on a clean
+checkout of commit c6f0018, from an empty build folder (run record One
+sign-off run and the release bars): the whole sign-off of each level gave
+SIGNOFF PASS (tile 27 passed, top 29 passed) and the project's own checks
+all passed, flat timing of the top included; it ended 12 passed, 0 failed.
+The release bars of both levels passed on the same layouts, each in a run
+of its own (tile 28 passed, top 30 passed, the top's figures compared with
+the committed record). Later commits change documents and records alone.
+The figures below come from those runs.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -78,19 +71,12 @@ database, the
 top's clock balance of its groups and tiles to one port reference, the
 top's placement regions that take in the cells placement adds and are
 lifted for the clock trees, the top's static drop within its share, the
-whole sign-off of both levels, the tile's release bars, the project's own checks with their
+whole sign-off and release bars of both levels, the project's own checks with their
 negative runs, flat timing of the top included, the hand-off views and pin
 tables, the integration notes, and CI with coverage.
 
 Open:
 
-- The top's release bars (`signoff run --release`) have not run. They
-  compare a run's figures with the committed record, so they follow the
-  recording run; each whole run of the top takes about 2.7 hours.
-- `make signoff` as one command on a clean checkout of commit 70c4eef: the
-  top's whole sign-off and checks ran on its layout in the clone of commit
-  05b5e5f, after `make` rebuilt the changed stages, not in one run from an
-  empty build folder.
 - Review case 4 (R2-4): the busiest snoop-ring hop carries a snoop in 18%
   of its cycles, bound by the ordering point's credits at stop 7.
 
@@ -150,7 +136,7 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench`, `make bench-own` | every testbench run; the run that the sign-off command does not make |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit 05b5e5f every step passed but the top's sign-off, which failed the ring clock's port skew at SS alone; the top of commit 70c4eef passes (run record Regions lifted for the clock trees) |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit c6f0018: 12 passed, 0 failed, in 3.4 hours (run record One sign-off run and the release bars) |
 
 ## Hand-off
 
