@@ -45,9 +45,9 @@ It ended ``12 passed, 0 failed``. The two sign-off runs' verdicts::
    SIGNOFF PASS ring_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
 
 The lock check is not applicable in a clone, which has no lock folder
-beside it; ``signoff lock`` in the working copy gives LOCK PASS. The
+beside it, and ``signoff lock`` in the working copy gives LOCK PASS. The
 ``--record`` runs wrote ``runs/signoff.csv`` with the figures already
-committed: the clone's copy was unchanged after the run.
+committed, so the clone's copy was unchanged after the run.
 
 The build is repeatable. The top's final database, the top's GDS and the
 tile's GDS that this run built match byte for byte (by MD5) those of the
@@ -64,8 +64,8 @@ on the same layout::
    signoff run signoff/ring_top.toml --release -j 7 --out build/signoff/ring_top_release
    SIGNOFF PASS ring_top: 30 passed; not applicable: lock, frozen, antenna, faults
 
-Its record check compared the run's figures with the committed record:
-19 of 19 items passed. The tile's release bars ran in the clean clone after
+Its record check compared the run's figures with the committed record and
+passed 19 of 19 items. The tile's release bars ran in the clean clone after
 ``make signoff``, on its layout::
 
    signoff run signoff/ring_tile.toml --release -j 8 --out build/signoff/ring_tile_release
@@ -73,8 +73,10 @@ Its record check compared the run's figures with the committed record:
 
 Its record check passed 19 of 19 items as well.
 
-The top's release run and ``make signoff`` ran side by side, 7 sign-off
-jobs each; the machine's used memory peaked at 38.3 GB of 47 GB.
+The top's release run and ``make signoff`` ran side by side with 7
+sign-off jobs each, and the machine's used memory peaked at 38.3 GB of
+47 GB. No check was skipped or waived beyond the ones the verdicts list as
+not applicable.
 
 Figures
 =======

@@ -18,14 +18,14 @@ checks and the integration notes.
 ## Targets and results
 
 Both levels are signed off. `make signoff` ran as one command on a clean
-checkout of commit c6f0018, from an empty build folder (run record One
-sign-off run and the release bars): the whole sign-off of each level gave
-SIGNOFF PASS (tile 27 passed, top 29 passed) and the project's own checks
-all passed, flat timing of the top included; it ended 12 passed, 0 failed.
-The release bars of both levels passed on the same layouts, each in a run
-of its own (tile 28 passed, top 30 passed, the top's figures compared with
-the committed record). Later commits change documents and records alone.
-The figures below come from those runs.
+checkout of commit c6f0018, from an empty build folder, and ended with 12
+passed and 0 failed (run record One sign-off run and the release bars).
+The whole sign-off of each level gave SIGNOFF PASS (tile 27 passed, top 29
+passed), and every project check passed, flat timing of the top included.
+The release bars of both levels then passed on the same layouts, each in a
+run of its own (tile 28 passed, top 30 passed), with the figures compared
+against the committed record. Later commits change only documents and
+records, and the figures below come from those runs.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -121,10 +121,10 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, the project's own checks
 with a failing run of each on a damaged input, and the testbench run that
 the sign-off command does not make (`make bench-own`). It ends with a line
-`N passed, N failed`; on a clean clone of commit 3fdeded it gave 11
-passed, 0 failed in 14 minutes, with an empty HOME, beside a sign-off
-run. The steps run in three lanes side by side, with one make at a time,
-and each writes its log to `build/ci/NAME.log`.
+`N passed, N failed`. On a clean clone of commit 99d27ce, with an empty
+HOME, it gave 11 passed, 0 failed in 11 minutes. The steps run in three
+lanes side by side, with one make at a time, and each writes its log to
+`build/ci/NAME.log`.
 
 Other targets:
 
@@ -136,7 +136,7 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench`, `make bench-own` | every testbench run; the run that the sign-off command does not make |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit c6f0018: 12 passed, 0 failed, in 3.4 hours (run record One sign-off run and the release bars) |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit c6f0018 it gave 12 passed, 0 failed in 3.4 hours (run record One sign-off run and the release bars) |
 
 ## Hand-off
 
