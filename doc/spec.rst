@@ -575,12 +575,15 @@ bench runs may take together. ``make bench`` and CI make that one too.
                          payload of the least loaded hop and the snoop rate per
                          hop, loads the snoop ring with reads from every stop
                          (section 15), and gives the activity for power
-   ``ring_reset``        ring-domain reset alone in mid-traffic, a transfer
-                         in the first cycle after ``agent_link_up`` rises,
-                         accesses to tile and top registers in the reset and in
-                         each of the first six ``clk_reg`` cycles after it, and
-                         ``shift_phase`` over sixteen ``clk_test`` pulses in
-                         test mode
+   ``ring_reset``        ring-domain reset alone in mid-traffic, taken with
+                         two or more SNPs waiting for snoop credits in the
+                         snoop queue of a stop whose agent holds its SNPs,
+                         none of which may reach the agent after the reset;
+                         a transfer in the first cycle after
+                         ``agent_link_up`` rises, accesses to tile and top
+                         registers in the reset and in each of the first six
+                         ``clk_reg`` cycles after it, and ``shift_phase`` over
+                         sixteen ``clk_test`` pulses in test mode
    ``register_reset``    register-domain reset alone in mid-access, and an
                          access in the first cycle after ``reg_req_ready`` rises
    ``slow_drain``        a slowly draining agent, with the bound of section 9 on

@@ -568,6 +568,9 @@ module ring_top_tb;
   // clk_reg cycles after it.
   localparam int TOP_RELEASE_CYCLES = 3;
 
+  // the stop whose snoop queue holds SNPs across the reset
+  localparam int HELD_SNOOP_STOP = 3;
+
   task automatic test_ring_reset();
     int              waited;
     longint unsigned fall_cycles;
@@ -589,11 +592,24 @@ module ring_top_tb;
     junk_while_link_down = 1'b1;
     wait_cycles(1000);
 
+    // Stop 3's agent then holds every SNP it is given. It has granted four
+    // snoop credits, so four entries of its snoop queue at most are
+    // delivered, and STATUS is polled until the queue's count holds six or
+    // seven (bits 14 and 13): two or more SNPs then wait there for a credit
+    // when the reset comes. An SNP that the tile still counted after
+    // the reset would reach the agent with its first credit and match no
+    // open request in the reference model.
+    snoop_delay[HELD_SNOOP_STOP] = 100000;
+    void'(register_plan::add_step(STEP_POLL, node_address(HELD_SNOOP_STOP, TILE_STATUS), 32'd0, 32'h0000_6000,
+                                  32'h0000_6000, $sformatf("STATUS of stop %0d with SNPs waiting for snoop credits", HELD_SNOOP_STOP)));
+    run_steps();
+
     // reset in mid-traffic
     #0.29;
     rst_ring_n = 1'b0;
     asserted = cycle;
     wait_link(1'b0, 64, "ring reset entry", waited);
+    snoop_delay[HELD_SNOOP_STOP] = 0;
     $display("ring reset: agent_link_up fell %0d cycles after rst_ring_n", cycle - asserted);
     fall_cycles = cycle - asserted;
 
