@@ -18,13 +18,20 @@ checks and the integration notes.
 ## Targets and results
 
 Both levels are signed off. `make signoff` ran as one command on a clean
-checkout of commit c6f0018, from an empty build folder, and ended with 12
-passed and 0 failed (run record One sign-off run and the release bars).
-The whole sign-off of each level gave SIGNOFF PASS (tile 27 passed, top 29
-passed), and every project check passed, flat timing of the top included.
-The release bars of both levels then passed on the same layouts, each in a
-run of its own (tile 28 passed, top 30 passed), with the figures compared
-against the committed record. Later commits change only documents and
+checkout of commit a318261, from an empty build folder, and ended with 12
+passed and 0 failed (run record A ring reset with SNPs waiting, and the
+sign-off). The whole sign-off of each level gave SIGNOFF PASS (tile 27
+passed, top 29 passed), and every project check passed, flat timing of the
+top included. Commit a318261 changed the testbench alone, and every
+sign-off figure equals that of commit c6f0018.
+
+The release bars of both levels passed on the layouts of commit c6f0018,
+each in a run of its own (tile 28 passed, top 30 passed), with the figures
+compared against the committed record (run record One sign-off run and the
+release bars). At commit a318261 the tile's release bars passed again (28
+passed). The top's release run there was stopped before its verdict, when
+it and the top's sign-off side by side left 2 GB of the machine's memory
+free; it has not been run again. Later commits change only documents and
 records, and the figures below come from those runs.
 
 | Target | Required | Measured | Source |
@@ -71,14 +78,18 @@ database, the
 top's clock balance of its groups and tiles to one port reference, the
 top's placement regions that take in the cells placement adds and are
 lifted for the clock trees, the top's static drop within its share, the
-whole sign-off and release bars of both levels, the project's own checks with their
-negative runs, flat timing of the top included, the hand-off views and pin
+whole sign-off of both levels, the release bars of both levels at
+commit c6f0018 and of the tile at commit a318261, the project's own checks
+with their negative runs, flat timing of the top included, the hand-off views and pin
 tables, the integration notes, and CI with coverage.
 
 Open:
 
 - Review case 4 (R2-4): the busiest snoop-ring hop carries a snoop in 18%
   of its cycles, bound by the ordering point's credits at stop 7.
+- The top's release bars at commit a318261: the run was stopped before its
+  verdict for want of memory and has not been run again (run record A ring
+  reset with SNPs waiting, and the sign-off).
 
 Known weaknesses:
 
@@ -121,8 +132,8 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, the project's own checks
 with a failing run of each on a damaged input, and the testbench run that
 the sign-off command does not make (`make bench-own`). It ends with a line
-`N passed, N failed`. On a clean clone of commit 99d27ce, with an empty
-HOME, it gave 11 passed, 0 failed in 11 minutes. The steps run in three
+`N passed, N failed`. On a clean clone of commit a318261, with an empty
+HOME, it gave 11 passed, 0 failed in 15 minutes, beside a `make signoff`. The steps run in three
 lanes side by side, with one make at a time, and each writes its log to
 `build/ci/NAME.log`.
 
@@ -136,7 +147,7 @@ Other targets:
 | `make handoff`, `make pin-orders`, `make drop-maps-doc` | the hand-off folder, the pin tables and the drop maps |
 | `make bench`, `make bench-own` | every testbench run; the run that the sign-off command does not make |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit c6f0018 it gave 12 passed, 0 failed in 3.4 hours (run record One sign-off run and the release bars) |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks and their negative runs; on a clean checkout of commit a318261 it gave 12 passed, 0 failed in 4.1 hours (run record A ring reset with SNPs waiting, and the sign-off) |
 
 ## Hand-off
 
