@@ -578,7 +578,9 @@ bench runs may take together. ``make bench`` and CI make that one too.
    ``ring_reset``        ring-domain reset alone in mid-traffic, taken with
                          two or more SNPs waiting for snoop credits in the
                          snoop queue of a stop whose agent holds its SNPs,
-                         none of which may reach the agent after the reset;
+                         the SNPs of reads that the other CPU stops make of
+                         lines of their own, whatever the seed, none of
+                         which may reach the agent after the reset;
                          a transfer in the first cycle after
                          ``agent_link_up`` rises, accesses to tile and top
                          registers in the reset and in each of the first six

@@ -568,8 +568,39 @@ module ring_top_tb;
   // clk_reg cycles after it.
   localparam int TOP_RELEASE_CYCLES = 3;
 
-  // the stop whose snoop queue holds SNPs across the reset
-  localparam int HELD_SNOOP_STOP = 3;
+  // the stop whose snoop queue holds SNPs across the reset, the first line
+  // index of the reads whose SNPs it holds, and the ring cycles within which
+  // those SNPs must reach its snoop queue: a frame for the agents to transfer
+  // the reads, below 4F + 8 cycles from the transfer of the first read to the
+  // delivery of its SNP (Coherent ring interconnect: specification, section
+  // 4.5), and a frame for each of the other five SNPs, since the OP owns at
+  // least one slot per frame
+  localparam int HELD_SNOOP_STOP  = 3;
+  localparam int HELD_READ_LINE   = 220;
+  localparam int HELD_READ_CYCLES = F_SNP + 4 * F_SNP + 8 + 5 * F_SNP;
+
+  // Reads STATUS of STOP until its snoop-queue count is COUNT, and judges the
+  // last read. A read that starts LIMIT ring cycles or more after the task
+  // was called is the last one.
+  task automatic wait_snoop_queue_count(input int stop, input int count, input int limit, input string what);
+    register_step    step;
+    longint unsigned start;
+    longint unsigned read_start;
+    int              reads;
+    start = cycle;
+    reads = 0;
+    forever begin
+      step = register_plan::make_step(STEP_READ, node_address(stop, TILE_STATUS), 32'd0, 32'(count) << 12, 32'h0000_F000, what);
+      read_start = cycle;
+      register_queue.push_back(step);
+      while (!step.done) @(posedge clk_reg);
+      reads++;
+      if (step.answer_matches() || read_start - start >= longint'(limit)) break;
+    end
+    step.judge();
+    $display("%s: snoop-queue count %0d in read %0d, which started %0d ring cycles after the held reads were queued, limit %0d cycles",
+             what, step.read_data[15:12], reads, read_start - start, limit);
+  endtask
 
   task automatic test_ring_reset();
     int              waited;
@@ -592,17 +623,24 @@ module ring_top_tb;
     junk_while_link_down = 1'b1;
     wait_cycles(1000);
 
-    // Stop 3's agent then holds every SNP it is given. It has granted four
-    // snoop credits, so four entries of its snoop queue at most are
-    // delivered, and STATUS is polled until the queue's count holds six or
-    // seven (bits 14 and 13): two or more SNPs then wait there for a credit
-    // when the reset comes. An SNP that the tile still counted after
-    // the reset would reach the agent with its first credit and match no
-    // open request in the reference model.
+    // The traffic drains, and stop 3's agent then holds every SNP it is
+    // given. Each other CPU stop reads a line that no other request uses, so
+    // each read's SNP is copied into stop 3's snoop queue, whatever the
+    // seed. The agent has granted four snoop credits, so the tile delivers
+    // four of the six and two wait there for a credit. The traffic then
+    // starts again and the reset comes in it. An SNP that the tile still
+    // counted after the reset would reach the agent with its first credit
+    // and match no open request in the reference model.
+    settle("before the held SNPs");
     snoop_delay[HELD_SNOOP_STOP] = 100000;
-    void'(register_plan::add_step(STEP_POLL, node_address(HELD_SNOOP_STOP, TILE_STATUS), 32'd0, 32'h0000_6000,
-                                  32'h0000_6000, $sformatf("STATUS of stop %0d with SNPs waiting for snoop credits", HELD_SNOOP_STOP)));
-    run_steps();
+    for (int stop = 0; stop < HOME_STOP; stop++) begin
+      if (stop != HELD_SNOOP_STOP) read_new_line(stop, HELD_READ_LINE + stop);
+    end
+    wait_snoop_queue_count(HELD_SNOOP_STOP, HOME_STOP - 1, HELD_READ_CYCLES,
+                           $sformatf("STATUS of stop %0d with SNPs waiting for snoop credits", HELD_SNOOP_STOP));
+    coherent_traffic(0, 16, 30, 40, 3);
+    fill_all(FILL_UNIFORM);
+    wait_cycles(300);
 
     // reset in mid-traffic
     #0.29;
