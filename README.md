@@ -23,7 +23,11 @@ passed and 0 failed (run record A ring reset with SNPs waiting, and the
 sign-off). The whole sign-off of each level gave SIGNOFF PASS (tile 27
 passed, top 29 passed), and every project check passed, flat timing of the
 top included. Commit a318261 changed the testbench alone, and every
-sign-off figure equals that of commit c6f0018.
+sign-off figure equals that of commit c6f0018. Commit 7557641 changed the
+testbench alone again, so that `ring_reset` builds its waiting SNPs from
+reads of its own at every seed (run record The ring reset's held SNPs at
+every seed). At that commit the top's sign-off checks of design and bench
+passed, and so did CI; the layouts are those of commit a318261.
 
 The release bars of both levels passed on the layouts of commit c6f0018,
 each in a run of its own (tile 28 passed, top 30 passed), with the figures
@@ -132,8 +136,9 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, the project's own checks
 with a failing run of each on a damaged input, and the testbench run that
 the sign-off command does not make (`make bench-own`). It ends with a line
-`N passed, N failed`. On a clean clone of commit a318261, with an empty
-HOME, it gave 11 passed, 0 failed in 15 minutes, beside a `make signoff`. The steps run in three
+`N passed, N failed`. On a clean clone of commit 7557641, with an empty
+HOME, it gave 11 passed, 0 failed in 20 minutes, beside the top's release
+run. The steps run in three
 lanes side by side, with one make at a time, and each writes its log to
 `build/ci/NAME.log`.
 
