@@ -117,3 +117,27 @@ The sign-off command's mutant draw gave the same counts as before: top 27
 of 30 caught and 20 of 20 in control logic, tile 26 of 30 and 19 of 20,
 with the survivors that the specification's table of surviving mutants
 lists.
+
+Release bars
+============
+
+Both release runs ran in the clean clone where ``make signoff`` of commit
+a318261 ran (run record A ring reset with SNPs waiting, and the sign-off),
+brought to commit 7557641. No layout stage ran again: the top's
+``final.odb`` and ``final.gds`` and the tile's ``final.gds`` kept the MD5
+sums that they had after that ``make signoff``. Each level ran in a run of
+its own, the tile's beside the top's::
+
+   signoff run signoff/ring_top.toml --release -j 7 --out build/signoff/ring_top_release
+   SIGNOFF PASS ring_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+   signoff run signoff/ring_tile.toml --release -j 6 --out build/signoff/ring_tile_release
+   SIGNOFF PASS ring_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+
+Each record check compared the run's figures with the committed record and
+passed 19 of 19 items. The top's run took 3.5 hours, most of it in its
+routing check (12,593 s); the tile's took 32 minutes. Their figures equal
+those of commit a318261: the top's setup +9.5 ps at SS and hold +13.4 ps at
+FF, 105.66 mW, 9,620 um2 of cells; the tile's setup +43.3 ps and hold
++6.8 ps, 8.34 mW, 4,169 um2. No check was skipped or waived beyond the ones
+the verdicts list as not applicable.

@@ -41,4 +41,6 @@ routing's; area is standard-cell area.
    One sign-off run and the release bars     top    sign-off       +9.5    0         +13.4  63        0    9,620
    A ring reset with SNPs waiting            tile   sign-off       +43.3   0         +6.8   0         0    4,169
    A ring reset with SNPs waiting            top    sign-off       +9.5    0         +13.4  63        0    9,620
+   The ring reset's held SNPs at every seed  tile   sign-off       +43.3   0         +6.8   0         0    4,169
+   The ring reset's held SNPs at every seed  top    sign-off       +9.5    0         +13.4  63        0    9,620
    ========================================  =====  =============  ======  ========  =====  ========  ===  ==========

@@ -29,14 +29,11 @@ reads of its own at every seed (run record The ring reset's held SNPs at
 every seed). At that commit the top's sign-off checks of design and bench
 passed, and so did CI; the layouts are those of commit a318261.
 
-The release bars of both levels passed on the layouts of commit c6f0018,
+The release bars of both levels passed at commit 7557641 on those layouts,
 each in a run of its own (tile 28 passed, top 30 passed), with the figures
-compared against the committed record (run record One sign-off run and the
-release bars). At commit a318261 the tile's release bars passed again (28
-passed). The top's release run there was stopped before its verdict, when
-it and the top's sign-off side by side left 2 GB of the machine's memory
-free; it has not been run again. Later commits change only documents and
-records, and the figures below come from those runs.
+compared against the committed record (run record The ring reset's held
+SNPs at every seed). Later commits change only documents and records, and
+the figures below come from those runs.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -83,7 +80,7 @@ top's clock balance of its groups and tiles to one port reference, the
 top's placement regions that take in the cells placement adds and are
 lifted for the clock trees, the top's static drop within its share, the
 whole sign-off of both levels, the release bars of both levels at
-commit c6f0018 and of the tile at commit a318261, the project's own checks
+commit 7557641, the project's own checks
 with their negative runs, flat timing of the top included, the hand-off views and pin
 tables, the integration notes, and CI with coverage.
 
@@ -91,9 +88,6 @@ Open:
 
 - Review case 4 (R2-4): the busiest snoop-ring hop carries a snoop in 18%
   of its cycles, bound by the ordering point's credits at stop 7.
-- The top's release bars at commit a318261: the run was stopped before its
-  verdict for want of memory and has not been run again (run record A ring
-  reset with SNPs waiting, and the sign-off).
 
 Known weaknesses:
 
