@@ -118,6 +118,10 @@ of 30 caught and 20 of 20 in control logic, tile 26 of 30 and 19 of 20,
 with the survivors that the specification's table of surviving mutants
 lists.
 
+On a clean clone of commit e76b076, whose changes after commit 7557641 are
+records and the README alone, ``.ci/run`` with an empty HOME gave
+``11 passed, 0 failed`` in 877 s, with nothing else running.
+
 Release bars
 ============
 

@@ -130,9 +130,8 @@ with its floorplan and scan checks, the equivalence proof of the placed
 tile, the early constraint checks of both levels, the project's own checks
 with a failing run of each on a damaged input, and the testbench run that
 the sign-off command does not make (`make bench-own`). It ends with a line
-`N passed, N failed`. On a clean clone of commit 7557641, with an empty
-HOME, it gave 11 passed, 0 failed in 20 minutes, beside the top's release
-run. The steps run in three
+`N passed, N failed`. On a clean clone of commit e76b076, with an empty
+HOME, it gave 11 passed, 0 failed in 15 minutes. The steps run in three
 lanes side by side, with one make at a time, and each writes its log to
 `build/ci/NAME.log`.
 
