@@ -112,6 +112,9 @@ Known weaknesses:
   cells outside its region; only the group clock multiplexers and the
   shift clock gates are locked. The top's hold buffers fill 7.67% of
   its cell area, within the 8% limit by 0.33 points.
+- `ring_reset` bounds its wait for the held SNPs at 258 ring cycles, but a
+  STATUS read takes about 315, so the bound applies to the start of the
+  last read, not to the cycle in which the count is sampled.
 - One surviving mutant of the ordering point stays unseen only while agents
   keep a rule that the interface datasheet does not state (specification,
   section 17). The monitors' saturated latency branch is reached only by
